@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+The implementation plan was checked against the requirements before design work, by
+working concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each fault found is kept below with its failing case, the fix made to the plan
+and the test or run that covers it. R12 to R14 came from a second reading of the plan, and
+all three held for it. The bench runs are named as in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The check-latency limit runs from a row read issue to its row syndrome, both inside a
+       partition. No port shows either event, so the testbench could only type the figure
+       in.
+     - high
+     - The latency is defined at the ports on a lone tile block. The first result beat
+       follows the last operand beat by 146 fixed cycles plus the check latency, and the
+       testbench prints the interval less 146.
+     - ``latency`` run, ``errors_single`` for errors in several rows
+   * - R2
+     - The ring sets four K-blocks and the core copies them. A core reset alone returns the
+       core's copy to one block while the ring still reads four and nothing resends it. A
+       four-block tile block is then checked and drained as four one-block tiles whose
+       checksums all agree, so C is wrong and nothing is reported. A ring reset alone is
+       the mirror case.
+     - high
+     - CTRL and STATUS cross continuously, so each side holds the other's latest values
+       again after either reset. The core holds ``op_ready`` low after its reset until a
+       copy applies. ARM clears itself once copied.
+     - ``reset_core``, ``reset_ring``, each followed by a multi-block tile block checked
+       against the model and an access in the first cycle after the reset
+   * - R3
+     - Partition views written with a driving cell on the clock port add about 25 ps to
+       every arc, and the top balances its tree to that latency. Flat, the S2 to S3 operand
+       paths and the drain outputs miss hold by 21 to 23 ps at FF while both levels pass
+       alone.
+     - high
+     - Views from the routed partition, one corner per session, from an SDC without
+       ``set_driving_cell``. The partition keeps 6 ps of hold margin on its port paths at
+       FF. Flat timing at SS and FF before every top sign-off.
+     - the flat timing script
+   * - R4
+     - M6 and M8 both run east to west, so the top's supply reaches a partition only
+       through M7, which the plan gave to signals. The partition's IR run fed its M6 pins
+       along their whole length and the top saw only the pins, so the drop along 115 µm of
+       M6 (about 23 mV, 3.3% of 0.7 V) counted at neither level.
+     - high
+     - M7 feed lines on unreserved tracks under M8 straps, at most 15 µm apart, counted in
+       the M7 budget. The partition's IR run is fed at those points.
+     - the IR runs of both levels, the floorplan check (no shape on a reserved M7 track)
+   * - R5
+     - One injection register corrupts one write of one tile, so every reachable pattern
+       is corrected or checksum only. Class 3, its counter and its ``res_status`` value
+       cannot be reached.
+     - medium
+     - Two injection entries under one arm, both applied to the same tile block.
+     - ``errors_double`` (two entries in one row, in one column), ``errors_single`` (one
+       entry in data, the checksum lane and the checksum row)
+   * - R6
+     - With compute given priority on the 256x32 that both buffers use, the next tile's
+       checksum-lane accesses take read slots from the checker, and 128 rows take 133 to
+       138 cycles where the requirements ask for one row per cycle.
+     - medium
+     - During a check compute is in a first K-block, which only writes. Its checksum-lane
+       writes wait in a six-entry queue, and checker reads have priority.
+     - ``workload``, with the assertions of a row read in each of 128 consecutive cycles and
+       of no compute read during a check
+   * - R7
+     - A register with a reset value behind a gate whose enable stays 0 sees no clock in
+       reset, and after a scan load a gated control register stays unknown. With
+       synchronous resets the ports also kept accepting beats for three or four cycles
+       after the pin fell.
+     - medium
+     - A gated register with a reset value has the reset in its gate's enable. The
+       specification gives the edges from each pin to the internal reset, closes the ports
+       at that edge and derives the minimum reset lengths.
+     - ``reset_core``, ``reset_ring``, ``reset_both_min``, the four-state reset
+       simulation after a scan load
+   * - R8
+     - With a toggle carrying error events, a core reset alone clears the toggle and the
+       ring counts a false event. A ring reset alone counts one at release, and a reset
+       inside the sampling window logs a mixed location.
+     - medium
+     - Four-phase request and acknowledge, counted on the synchronized request's rising
+       edge. The location data hold still while the request is high and have no reset.
+       The fate of a pending event at each reset is specified.
+     - ``reset_crossing``
+   * - R9
+     - A new K-block count crosses with 10 to 30 ns of uncertainty. Landing near the end of
+       tile block n, it makes the engine take n+1 as two K-blocks while the source sent
+       one, and the two tile blocks summed together still pass their checksums.
+     - medium
+     - The count is applied only while the engine is idle and disabled, the enable only at
+       a tile boundary.
+     - ``count_while_streaming``
+   * - R10
+     - A drain FIFO of L entries with credit-gated requests carries one beat per L+1 cycles
+       in each slot, so at L = 5 a tile drains in about 2,458 cycles instead of 2,048.
+       Without credits a dip of ``res_ready`` overflows it.
+     - low
+     - Credits, and eight entries, which cover the loop from request to transfer.
+     - ``workload`` (2,048 beats in 2,048 cycles), ``stalls`` (random ``res_ready``)
+   * - R11
+     - A core sized at 52% from the netlist before the scan swap reads at least 53.1% once
+       about 2,300 flops become scan flops.
+     - low
+     - The core is sized from the area with the scan flops swapped in, and the top's
+       outline follows the partition's.
+     - the floorplan check on the placed partition
+   * - R12
+     - The engine is stopped by ENABLE = 0 and still draining. Software writes a count of
+       two and then ENABLE = 1. The enable applies at once, the count waits for idle, and
+       the source's 8,320-beat tile block is closed after 4,160 beats as two one-block
+       tiles whose checksums agree.
+     - high
+     - The count is applied only while the enable is off and the engine idle, and an
+       enable of 1 applies only once the shadow's count equals the applied count.
+     - ``count_while_streaming``, writing the count and then the enable while the engine
+       drains and checking that the next tile block uses the new count
+   * - R13
+     - Row 5 has +4 in lane 0, +8 in lane 1 and -8 in lane 2. Then s_r = 4 and only lane 0
+       matches it, so the plan's rule reports the tile corrected while lanes 1 and 2 stay
+       wrong.
+     - high
+     - Correct only when s_c[j] = s_r and every other column syndrome, the checksum column
+       included, is zero.
+     - ``errors_double``, with one data error and one checksum-row error in another
+       column, expecting class 3
+   * - R14
+     - A ring reset that ends in the middle of a frame leaves its remaining bytes on the
+       ring, and a node decodes them as a new frame, a false register access.
+     - medium
+     - Each node's previous-valid register has no reset and keeps sampling. A node accepts
+       a frame only on a rising edge of its input valid and forwards only bytes of frames
+       it accepted.
+     - ``ring_config``, pulsing ``ring_rst_n`` during a frame and checking that no register
+       changes and the next frame is taken

@@ -1,0 +1,375 @@
+package mxe_model_pkg;
+
+  // SIZES
+  localparam int PARTS = 8;
+  localparam int LANES = 8;
+  localparam int COLS = 64;
+  localparam int ROWS = 128;
+  localparam int KDIM = 64;
+  localparam int PASSES = 130;
+  localparam int BEATS = 32;
+  localparam int BLOCK_BEATS = PASSES * BEATS;
+  localparam int DRAIN_BEATS = ROWS * PARTS * 2;
+  localparam int OP_WIDTH = 16 + 16 * COLS;
+
+  // Fixed stage counts around the check, so that the check latency is the remainder.
+  localparam int LATENCY_FIXED = 146;
+  localparam int LATENCY_TOTAL = 150;
+  localparam int STATUS_EDGE = 141;
+
+  // CLASSES
+  localparam bit [1:0] CLASS_CLEAN = 2'd0;
+  localparam bit [1:0] CLASS_CORRECTED = 2'd1;
+  localparam bit [1:0] CLASS_CSUM_ONLY = 2'd2;
+  localparam bit [1:0] CLASS_UNCORRECTABLE = 2'd3;
+
+  // RING ADDRESSES
+  localparam bit [7:0] REG_CTRL = 8'h00;
+  localparam bit [7:0] REG_STATUS = 8'h01;
+  localparam bit [7:0] REG_CORRECTED = 8'h00;
+  localparam bit [7:0] REG_UNCORRECTABLE = 8'h01;
+  localparam bit [7:0] REG_CSUM_ONLY = 8'h02;
+  localparam bit [7:0] REG_LAST = 8'h03;
+  localparam bit [7:0] REG_INJ0 = 8'h04;
+  localparam bit [7:0] REG_INJ0_MASK = 8'h05;
+  localparam bit [7:0] REG_INJ1 = 8'h06;
+  localparam bit [7:0] REG_INJ1_MASK = 8'h07;
+  localparam bit [7:0] REG_INJ_ARM = 8'h08;
+
+  typedef logic [OP_WIDTH-1:0] op_beat_t;
+
+  typedef struct packed {
+    bit        enable;
+    bit        csrow;
+    bit [3:0]  lane;
+    bit [6:0]  row;
+    bit [31:0] mask;
+  } inj_entry_t;
+
+  // INJ0 and INJ1 register image of one entry
+  function automatic bit [31:0] inj_word(inj_entry_t entry);
+    return {15'd0, entry.enable, 3'd0, entry.csrow, entry.lane, 1'b0, entry.row};
+  endfunction
+
+  function automatic inj_entry_t make_entry(int lane, int row, bit csrow, bit [31:0] mask);
+    inj_entry_t entry;
+    entry.enable = 1'b1;
+    entry.csrow = csrow;
+    entry.lane = 4'(lane);
+    entry.row = 7'(row);
+    entry.mask = mask;
+    return entry;
+  endfunction
+
+  // LAST register image of one event
+  function automatic bit [31:0] last_word(int row, int lane, bit [1:0] cls, int tile);
+    return {16'(tile), 2'd0, cls, 4'(lane), 1'b0, 7'(row)};
+  endfunction
+
+  // ONE TILE BLOCK
+  class mxe_tile;
+    int kb;
+    int number;
+    byte a[];                            // [block][row][k]
+    byte b[];                            // [block][k][column]
+    byte filler[];                       // A field of passes 128 and 129, which the engine ignores
+    inj_entry_t inj[PARTS][2];
+    bit [31:0] c_true[ROWS][COLS];
+    bit [31:0] c_out[ROWS][COLS];
+    bit [1:0] cls[PARTS];
+    int loc_row[PARTS];
+    int loc_lane[PARTS];
+    bit [31:0] row_syndrome_first[PARTS];
+    longint first_accept;                // bench timestamps in core cycles
+    longint last_accept;
+    longint first_result;
+    longint last_result;
+
+    function new(int kb_in);
+      kb = kb_in;
+      number = -1;
+      first_accept = -1;
+      last_accept = -1;
+      first_result = -1;
+      last_result = -1;
+      a = new[kb * ROWS * KDIM];
+      b = new[kb * KDIM * COLS];
+      filler = new[kb * 2 * BEATS * 2];
+      foreach (inj[p, e]) inj[p][e] = '0;
+    endfunction
+
+    function automatic int a_index(int blk, int row, int k);
+      return (blk * ROWS + row) * KDIM + k;
+    endfunction
+
+    function automatic int b_index(int blk, int k, int col);
+      return (blk * KDIM + k) * COLS + col;
+    endfunction
+
+    // Mode 0 full range, 1 all -128, 2 only -128 and 127, 3 small values.
+    function void fill(int mode);
+      foreach (a[n]) a[n] = pick(mode);
+      foreach (b[n]) b[n] = pick(mode);
+      foreach (filler[n]) filler[n] = byte'($urandom);
+    endfunction
+
+    static function byte pick(int mode);
+      case (mode)
+        1: return -8'sd128;
+        2: return ($urandom % 2) ? 8'sd127 : -8'sd128;
+        3: return byte'(int'($urandom % 7) - 3);
+        default: return byte'($urandom);
+      endcase
+    endfunction
+
+    function void add_injection(int part, int entry, int lane, int row, bit csrow, bit [31:0] mask);
+      inj[part][entry] = make_entry(lane, row, csrow, mask);
+    endfunction
+
+    function bit has_injection(int part);
+      return inj[part][0].enable || inj[part][1].enable;
+    endfunction
+
+    // A checksum row e[k] of one K-block, 15-bit signed
+    function automatic int e_sum(int blk, int k);
+      int total = 0;
+      for (int row = 0; row < ROWS; row++) total += int'(a[a_index(blk, row, k)]);
+      return total;
+    endfunction
+
+    // OPERAND BEAT
+    function automatic op_beat_t op_data(int index);
+      op_beat_t beat;
+      int blk = index / BLOCK_BEATS;
+      int pass = (index % BLOCK_BEATS) / BEATS;
+      int t = index % BEATS;
+      if (pass < ROWS) begin
+        beat[7:0] = a[a_index(blk, pass, 2 * t)];
+        beat[15:8] = a[a_index(blk, pass, 2 * t + 1)];
+      end else begin
+        beat[7:0] = filler[((blk * 2 + pass - ROWS) * BEATS + t) * 2];
+        beat[15:8] = filler[((blk * 2 + pass - ROWS) * BEATS + t) * 2 + 1];
+      end
+      for (int col = 0; col < COLS; col++) begin
+        beat[16 + 16 * col +: 8] = b[b_index(blk, 2 * t, col)];
+        beat[16 + 16 * col + 8 +: 8] = b[b_index(blk, 2 * t + 1, col)];
+      end
+      return beat;
+    endfunction
+
+    function int total_beats();
+      return kb * BLOCK_BEATS;
+    endfunction
+
+    // REFERENCE RESULT AND CHECK
+    function void compute();
+      bit [31:0] stored[ROWS][LANES + 1];
+      bit [31:0] csum_row[LANES + 1];
+      bit [31:0] row_syn[ROWS];
+      bit [31:0] col_syn[LANES + 1];
+      bit [31:0] colsum[LANES + 1];
+
+      foreach (c_true[row, col]) begin
+        bit [31:0] acc = '0;
+        for (int blk = 0; blk < kb; blk++) begin
+          for (int k = 0; k < KDIM; k++) begin
+            acc += 32'(int'(a[a_index(blk, row, k)]) * int'(b[b_index(blk, k, col)]));
+          end
+        end
+        c_true[row][col] = acc;
+      end
+      c_out = c_true;
+
+      for (int part = 0; part < PARTS; part++) begin
+        // lanes and checksum lane
+        for (int row = 0; row < ROWS; row++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            stored[row][lane] = c_true[row][LANES * part + lane];
+          end
+          stored[row][LANES] = '0;
+        end
+        foreach (csum_row[j]) csum_row[j] = '0;
+        for (int blk = 0; blk < kb; blk++) begin
+          for (int k = 0; k < KDIM; k++) begin
+            int e_val = e_sum(blk, k);
+            int e_low = e_val & 255;
+            int e_high = e_val >>> 8;
+            int f_k = 0;
+            for (int lane = 0; lane < LANES; lane++) f_k += int'(b[b_index(blk, k, LANES * part + lane)]);
+            for (int row = 0; row < ROWS; row++) begin
+              stored[row][LANES] += 32'(int'(a[a_index(blk, row, k)]) * f_k);
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+              int bv = int'(b[b_index(blk, k, LANES * part + lane)]);
+              csum_row[lane] += 32'(e_low * bv) + (32'(e_high * bv) << 8);
+            end
+            csum_row[LANES] += 32'(e_low * f_k) + (32'(e_high * f_k) << 8);
+          end
+        end
+
+        // injected faults on the final writes
+        for (int entry = 0; entry < 2; entry++) begin
+          inj_entry_t ie = inj[part][entry];
+          if (ie.enable) begin
+            if (ie.csrow) begin
+              if (ie.lane <= LANES) csum_row[ie.lane] ^= ie.mask;
+            end else if (ie.lane <= LANES) begin
+              stored[ie.row][ie.lane] ^= ie.mask;
+            end
+          end
+        end
+
+        // row and column syndromes
+        foreach (colsum[j]) colsum[j] = '0;
+        for (int row = 0; row < ROWS; row++) begin
+          bit [31:0] sum = '0;
+          for (int lane = 0; lane < LANES; lane++) sum += stored[row][lane];
+          row_syn[row] = sum - stored[row][LANES];
+          for (int j = 0; j <= LANES; j++) colsum[j] += stored[row][j];
+        end
+        for (int j = 0; j <= LANES; j++) col_syn[j] = colsum[j] - csum_row[j];
+
+        classify(part, stored, row_syn, col_syn);
+
+        for (int row = 0; row < ROWS; row++) begin
+          for (int lane = 0; lane < LANES; lane++) c_out[row][LANES * part + lane] = stored[row][lane];
+        end
+      end
+    endfunction
+
+    function void classify(int part, ref bit [31:0] stored[ROWS][LANES + 1], ref bit [31:0] row_syn[ROWS],
+                           ref bit [31:0] col_syn[LANES + 1]);
+      int bad_rows = 0;
+      int first_row = 0;
+      int bad_cols = 0;
+      int bad_col = 0;
+      bit [31:0] syndrome = '0;
+      for (int row = ROWS - 1; row >= 0; row--) begin
+        if (row_syn[row] != 0) begin
+          bad_rows++;
+          first_row = row;
+        end
+      end
+      for (int j = 0; j <= LANES; j++) begin
+        if (col_syn[j] != 0) begin
+          bad_cols++;
+          bad_col = j;
+        end
+      end
+      syndrome = row_syn[first_row];
+      row_syndrome_first[part] = bad_rows > 0 ? syndrome : '0;
+      loc_row[part] = bad_rows > 0 ? first_row : 0;
+      loc_lane[part] = 15;
+      cls[part] = CLASS_UNCORRECTABLE;
+      if (bad_rows == 0 && bad_cols == 0) begin
+        cls[part] = CLASS_CLEAN;
+      end else if (bad_rows == 1) begin
+        if (bad_cols == 1 && bad_col < LANES && col_syn[bad_col] == syndrome) begin
+          cls[part] = CLASS_CORRECTED;
+          loc_lane[part] = bad_col;
+          stored[first_row][bad_col] -= syndrome;
+        end else if (bad_cols == 1 && bad_col == LANES && col_syn[LANES] == -syndrome) begin
+          cls[part] = CLASS_CSUM_ONLY;
+          loc_lane[part] = LANES;
+        end
+      end else if (bad_rows == 0 && bad_cols == 1) begin
+        cls[part] = CLASS_CSUM_ONLY;
+        loc_lane[part] = bad_col;
+      end
+    endfunction
+
+    // RESULT BEATS
+    function automatic logic [127:0] res_data(int index);
+      logic [127:0] data;
+      int row = index / (PARTS * 2);
+      int part = (index / 2) % PARTS;
+      int half = index % 2;
+      for (int q = 0; q < 4; q++) data[32 * q +: 32] = c_out[row][LANES * part + 4 * half + q];
+      return data;
+    endfunction
+
+    function automatic bit [1:0] res_status(int index);
+      return cls[(index / 2) % PARTS];
+    endfunction
+
+    function automatic bit res_last(int index);
+      return index == DRAIN_BEATS - 1;
+    endfunction
+
+    // Drain of one partition: row and half as the partition serves them
+    function automatic logic [127:0] part_data(int part, int row, int half);
+      logic [127:0] data;
+      for (int q = 0; q < 4; q++) data[32 * q +: 32] = c_out[row][LANES * part + 4 * half + q];
+      return data;
+    endfunction
+
+    function bit [31:0] event_word(int part);
+      return last_word(loc_row[part], loc_lane[part], cls[part], number);
+    endfunction
+  endclass
+
+  // ERROR LOG OF ONE PARTITION NODE
+  class mxe_error_log;
+    int corrected;
+    int uncorrectable;
+    int csum_only;
+    bit [31:0] last;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      corrected = 0;
+      uncorrectable = 0;
+      csum_only = 0;
+      last = '0;
+    endfunction
+
+    function void record(bit [1:0] cls, bit [31:0] word);
+      case (cls)
+        CLASS_CORRECTED: if (corrected < 65535) corrected++;
+        CLASS_UNCORRECTABLE: if (uncorrectable < 65535) uncorrectable++;
+        CLASS_CSUM_ONLY: if (csum_only < 65535) csum_only++;
+        default: return;
+      endcase
+      last = word;
+    endfunction
+
+    function int count(bit [1:0] cls);
+      case (cls)
+        CLASS_CORRECTED: return corrected;
+        CLASS_UNCORRECTABLE: return uncorrectable;
+        CLASS_CSUM_ONLY: return csum_only;
+        default: return 0;
+      endcase
+    endfunction
+  endclass
+
+  // CONFIGURATION APPLICATION IN THE CORE
+  class mxe_config;
+    bit shadow_enable;
+    int shadow_kb_m1;
+    bit applied_enable;
+    int applied_kb_m1;
+
+    function new();
+      core_reset();
+      shadow_enable = 1'b1;
+      shadow_kb_m1 = 0;
+    endfunction
+
+    function void core_reset();
+      applied_enable = 1'b0;
+      applied_kb_m1 = 0;
+    endfunction
+
+    // One step at a tile boundary or while idle
+    function void settle(bit idle);
+      if (shadow_enable == 1'b0) applied_enable = 1'b0;
+      if (!applied_enable && idle) applied_kb_m1 = shadow_kb_m1;
+      if (shadow_enable && shadow_kb_m1 == applied_kb_m1) applied_enable = 1'b1;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,23 @@
+// Reset pin synchronizer followed by the domain's reset register.
+module mxe_reset_sync (
+  input  logic clk,
+  input  logic pin_rst_n,
+  output logic rst_n_q
+);
+
+  logic pin_rst_n_synced;
+
+  mxe_sync #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (pin_rst_n),
+    .q   (pin_rst_n_synced)
+  );
+
+  // RESET REGISTER
+  always_ff @(posedge clk) begin
+    rst_n_q <= pin_rst_n_synced;
+  end
+
+endmodule

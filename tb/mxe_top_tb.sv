@@ -1,0 +1,997 @@
+`timescale 1ns / 1ps
+
+module mxe_top_tb;
+  import mxe_model_pkg::*;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  real ring_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // Inputs change a quarter period after the sampling edge, so that gated clocks inside the
+  // design never see them at their own edge.
+  real core_skew = 0.25;
+  real ring_skew = 2.5;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_skew = period_ns / 4.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts off any core edge so that aligned pin changes never meet both clocks.
+  initial begin
+    #2.37;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // DESIGN
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic op_valid = 1'b0;
+  logic op_ready;
+  logic [OP_WIDTH-1:0] op_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [127:0] res_data;
+  logic res_last;
+  logic [1:0] res_status;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+
+  mxe_top dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_data(op_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .res_last(res_last),
+    .res_status(res_status),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BOOKKEEPING
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  bit monitor_on = 1'b0;
+  bit core_reset_active = 1'b0;
+  bit ring_reset_active = 1'b0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL [cycle %0d] %s", cycle, message);
+  endfunction
+
+  // Watchdog in core cycles, checked in time so that a stopped clock is caught too.
+  initial begin
+    #1;
+    #(period_ns * 700000.0);
+    $display("BENCH FAIL watchdog expired in test %s", test_name);
+    $fatal(1, "watchdog");
+  end
+
+  // MODEL STATE
+  mxe_tile source_queue[$];
+  mxe_tile expect_queue[$];
+  mxe_error_log logs[PARTS];
+  int source_index = 0;
+  int result_index = 0;
+  int bubble_percent = 0;
+  int ready_percent = 100;
+  int next_number = 0;
+  bit log_auto = 1'b1;
+  bit ready_previous = 1'b0;
+  int tiles_accepted = 0;
+  int tiles_drained = 0;
+
+  initial begin
+    foreach (logs[p]) logs[p] = new();
+  end
+
+  // OPERAND SOURCE
+  always @(posedge clk) begin
+    mxe_tile current;
+    bit transfer;
+    transfer = op_valid && op_ready === 1'b1;
+    if (monitor_on && !core_reset_active) begin
+      if (op_ready === 1'bx) fail("op_ready unknown after reset");
+      if (ready_previous && op_ready === 1'b0 && source_index != 0) begin
+        fail($sformatf("op_ready fell inside a tile block at beat %0d", source_index));
+      end
+    end
+    ready_previous = op_ready === 1'b1;
+    if (transfer && source_queue.size() > 0) begin
+      current = source_queue[0];
+      if (source_index == 0) current.first_accept = cycle;
+      source_index++;
+      if (source_index == current.total_beats()) begin
+        current.last_accept = cycle;
+        current.number = next_number;
+        next_number = (next_number + 1) % 65536;
+        if (log_auto) begin
+          for (int p = 0; p < PARTS; p++) logs[p].record(current.cls[p], current.event_word(p));
+        end
+        expect_queue.push_back(current);
+        void'(source_queue.pop_front());
+        source_index = 0;
+        tiles_accepted++;
+      end
+    end else if (transfer) begin
+      fail("operand beat accepted with no valid beat offered");
+    end
+    if (source_queue.size() > 0 && (op_valid && !transfer || ($urandom % 100) >= bubble_percent)) begin
+      op_valid <= #(core_skew) 1'b1;
+      op_data <= #(core_skew) source_queue[0].op_data(source_index);
+    end else begin
+      op_valid <= #(core_skew) 1'b0;
+      op_data <= #(core_skew) {($bits(op_data) / 32 + 1){$urandom}};
+    end
+  end
+
+  // RESULT CHECK
+  always @(posedge clk) begin
+    mxe_tile current;
+    if (monitor_on && !core_reset_active && res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
+    if (monitor_on && res_valid === 1'b1 && res_ready) begin
+      if (expect_queue.size() == 0) begin
+        fail("result beat with no tile block expected");
+      end else begin
+        current = expect_queue[0];
+        if (res_data !== current.res_data(result_index)) begin
+          fail($sformatf("tile %0d beat %0d (row %0d part %0d half %0d): res_data %h expected %h", current.number,
+                         result_index, result_index / 16, (result_index / 2) % 8, result_index % 2, res_data,
+                         current.res_data(result_index)));
+        end
+        if (res_last !== current.res_last(result_index)) begin
+          fail($sformatf("tile %0d beat %0d: res_last %b", current.number, result_index, res_last));
+        end
+        if (res_status !== current.res_status(result_index)) begin
+          fail($sformatf("tile %0d beat %0d: res_status %0d expected %0d", current.number, result_index, res_status,
+                         current.res_status(result_index)));
+        end
+        if (result_index == 0) current.first_result = cycle;
+        result_index++;
+        if (result_index == DRAIN_BEATS) begin
+          current.last_result = cycle;
+          void'(expect_queue.pop_front());
+          result_index = 0;
+          tiles_drained++;
+        end
+      end
+    end
+    res_ready <= #(core_skew) ($urandom % 100) < ready_percent;
+  end
+
+  // RING MONITOR
+  bit [47:0] ring_sent[$];
+  longint ring_sent_time[$];
+  bit [47:0] ring_received[$];
+  int ring_received_length[$];
+  longint ring_received_time[$];
+  bit [47:0] ring_frame = '0;
+  int ring_length = 0;
+  longint ring_start = 0;
+
+  always @(posedge ring_clk) begin
+    if (monitor_on && !ring_reset_active && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail("ring_out_valid unknown");
+    end
+    if (monitor_on && ring_out_valid === 1'b1) begin
+      if (ring_length == 0) ring_start = ring_cycle;
+      if (ring_length < 6) ring_frame[8 * ring_length +: 8] = ring_out_data;
+      ring_length++;
+      if (ring_length == 7) fail("ring frame longer than six bytes");
+    end else if (ring_length > 0) begin
+      ring_received.push_back(ring_frame);
+      ring_received_length.push_back(ring_length);
+      ring_received_time.push_back(ring_start);
+      ring_length = 0;
+    end
+  end
+
+  // RING DRIVER
+  task automatic ring_send(bit [47:0] frame, int length = 6);
+    @(posedge ring_clk);
+    ring_sent.push_back(frame);
+    ring_sent_time.push_back(ring_cycle + 1);
+    for (int n = 0; n < length; n++) begin
+      ring_in_valid <= #(ring_skew) 1'b1;
+      ring_in_data <= #(ring_skew) frame[8 * n +: 8];
+      @(posedge ring_clk);
+    end
+    ring_in_valid <= #(ring_skew) 1'b0;
+    ring_in_data <= #(ring_skew) 8'($urandom);
+  endtask
+
+  function automatic bit [47:0] make_frame(bit write, int hop, bit [7:0] address, bit [31:0] data);
+    return {data, address, write, 3'd0, 4'(hop)};
+  endfunction
+
+  // Waits for every frame sent so far, and checks the echo of each.
+  task automatic ring_wait(output bit [31:0] last_data);
+    int waited = 0;
+    last_data = '0;
+    while (ring_received.size() < ring_sent.size() && waited < 300) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_received.size() != ring_sent.size()) begin
+      fail($sformatf("ring: %0d frames sent, %0d returned", ring_sent.size(), ring_received.size()));
+      ring_clear();
+      return;
+    end
+    while (ring_sent.size() > 0) begin
+      bit [47:0] sent = ring_sent.pop_front();
+      bit [47:0] got = ring_received.pop_front();
+      int length = ring_received_length.pop_front();
+      longint sent_time = ring_sent_time.pop_front();
+      longint got_time = ring_received_time.pop_front();
+      bit [7:0] hop_out = {sent[7], 3'd0, 4'(sent[3:0] - 4'd9)};
+      if (length != 6) fail($sformatf("ring frame returned with %0d bytes", length));
+      if (got[15:0] !== {sent[15:8], hop_out}) begin
+        fail($sformatf("ring frame header returned %h, sent %h", got[15:0], sent[15:0]));
+      end
+      if (got_time - sent_time != 10) fail($sformatf("ring latency %0d cycles", got_time - sent_time));
+      if (sent[7] && got[47:16] !== sent[47:16]) fail($sformatf("ring write data returned %h", got[47:16]));
+      last_data = got[47:16];
+    end
+  endtask
+
+  task automatic ring_clear();
+    repeat (30) @(posedge ring_clk);
+    ring_sent.delete();
+    ring_sent_time.delete();
+    ring_received.delete();
+    ring_received_length.delete();
+    ring_received_time.delete();
+  endtask
+
+  task automatic write_reg(int hop, bit [7:0] address, bit [31:0] data);
+    ring_send(make_frame(1'b1, hop, address, data));
+  endtask
+
+  task automatic read_reg(int hop, bit [7:0] address, output bit [31:0] data);
+    ring_send(make_frame(1'b0, hop, address, $urandom));
+    ring_wait(data);
+  endtask
+
+  task automatic expect_reg(int hop, bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    read_reg(hop, address, data);
+    if (data !== expected) fail($sformatf("%s: node %0d register %h reads %h, expected %h", what, hop, address, data,
+                                          expected));
+  endtask
+
+  task automatic poll_reg(int hop, bit [7:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_reg(hop, address, data);
+      if ((data & mask) == expected) return;
+    end
+    fail($sformatf("%s: node %0d register %h stays %h, waiting for %h", what, hop, address, data, expected));
+  endtask
+
+  // CONFIGURATION
+  task automatic configure(int kb);
+    bit [31:0] count = 32'(kb - 1) << 4;
+    write_reg(0, REG_CTRL, count);
+    poll_reg(0, REG_STATUS, 32'h1f1, count | 32'h100, "stop for a new count");
+    write_reg(0, REG_CTRL, count | 32'h1);
+    poll_reg(0, REG_STATUS, 32'h0f1, count | 32'h1, "start with a new count");
+  endtask
+
+  // FAULT INJECTION
+  task automatic arm(mxe_tile tile);
+    bit armed[PARTS];
+    for (int p = 0; p < PARTS; p++) begin
+      armed[p] = tile.has_injection(p);
+      if (armed[p]) begin
+        write_reg(1 + p, REG_INJ0, inj_word(tile.inj[p][0]));
+        write_reg(1 + p, REG_INJ0_MASK, tile.inj[p][0].mask);
+        write_reg(1 + p, REG_INJ1, inj_word(tile.inj[p][1]));
+        write_reg(1 + p, REG_INJ1_MASK, tile.inj[p][1].mask);
+        write_reg(1 + p, REG_INJ_ARM, 32'h1);
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (armed[p]) poll_reg(1 + p, REG_INJ_ARM, 32'h1, 32'h0, "arm taken by the core");
+    end
+  endtask
+
+  // ring_wait drops the frames, so the log check keeps its own copy of the read data.
+  task automatic read_logs(output bit [31:0] values[PARTS][4], input bit [PARTS-1:0] which = '1);
+    int waited = 0;
+    int base = ring_sent.size();
+    int index = base;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int address = 0; address < 4; address++) begin
+        values[p][address] = '0;
+        if (which[p]) ring_send(make_frame(1'b0, 1 + p, 8'(address), $urandom));
+      end
+    end
+    while (ring_received.size() < ring_sent.size() && waited < 600) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      for (int address = 0; address < 4; address++) begin
+        if (which[p]) begin
+          values[p][address] = index < ring_received.size() ? ring_received[index][47:16] : 32'hdead_beef;
+          index++;
+        end
+      end
+    end
+    begin
+      bit [31:0] ignored;
+      ring_wait(ignored);
+    end
+  endtask
+
+  task automatic compare_logs(string where);
+    bit [31:0] values[PARTS][4];
+    read_logs(values);
+    for (int p = 0; p < PARTS; p++) begin
+      if (values[p][0] !== 32'(logs[p].corrected)) begin
+        fail($sformatf("%s: part %0d CORRECTED %0d expected %0d", where, p, values[p][0], logs[p].corrected));
+      end
+      if (values[p][1] !== 32'(logs[p].uncorrectable)) begin
+        fail($sformatf("%s: part %0d UNCORRECTABLE %0d expected %0d", where, p, values[p][1], logs[p].uncorrectable));
+      end
+      if (values[p][2] !== 32'(logs[p].csum_only)) begin
+        fail($sformatf("%s: part %0d CSUM_ONLY %0d expected %0d", where, p, values[p][2], logs[p].csum_only));
+      end
+      if (values[p][3] !== logs[p].last) begin
+        fail($sformatf("%s: part %0d LAST %h expected %h", where, p, values[p][3], logs[p].last));
+      end
+    end
+  endtask
+
+  // TRAFFIC
+  function automatic mxe_tile make_tile(int kb, int mode);
+    mxe_tile tile = new(kb);
+    tile.fill(mode);
+    return tile;
+  endfunction
+
+  task automatic send(mxe_tile tile);
+    tile.compute();
+    source_queue.push_back(tile);
+  endtask
+
+  task automatic wait_drained(string what);
+    longint start = cycle;
+    while ((source_queue.size() > 0 || expect_queue.size() > 0) && cycle - start < 200000) @(posedge clk);
+    if (source_queue.size() > 0 || expect_queue.size() > 0) begin
+      fail($sformatf("%s: %0d tile blocks unsent and %0d undrained (beat %0d, result %0d)", what,
+                     source_queue.size(), expect_queue.size(), source_index, result_index));
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_beats(int beats);
+    while (source_index < beats) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int count);
+    longint start = cycle;
+    while (tiles_accepted < count && cycle - start < 100000) @(posedge clk);
+    if (tiles_accepted < count) fail("tile block not accepted in time");
+  endtask
+
+  function automatic void flush_traffic();
+    source_queue.delete();
+    expect_queue.delete();
+    source_index = 0;
+    result_index = 0;
+  endfunction
+
+  // RESETS
+  int close_edge = 4;                  // first sample after the pin falls at which ports must be closed
+
+  function automatic int core_reset_minimum();
+    int by_ring = int'($ceil(4.0 * ring_period_ns / period_ns));
+    return by_ring > 8 ? by_ring : 8;
+  endfunction
+
+  // Core reset aligned to a core edge; the ports must be closed from the fourth edge after the pin
+  // falls until the fourth edge after it rises.
+  task automatic core_reset(int low_cycles);
+    @(posedge clk);
+    rst_n <= #(core_skew) 1'b0;
+    source_queue.delete();
+    source_index = 0;
+    op_valid <= #(core_skew) 1'b0;
+    for (int edge_count = 1; edge_count <= low_cycles; edge_count++) begin
+      @(posedge clk);
+      if (edge_count == 4) begin
+        core_reset_active = 1'b1;
+        flush_traffic();
+      end
+      if (edge_count >= close_edge && monitor_on && (op_ready !== 1'b0 || res_valid !== 1'b0)) begin
+        fail($sformatf("ports open %0d edges into core reset (op_ready %b res_valid %b)", edge_count, op_ready,
+                       res_valid));
+      end
+    end
+    rst_n <= #(core_skew) 1'b1;
+    next_number = 0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      if (monitor_on && (op_ready !== 1'b0 || res_valid !== 1'b0)) begin
+        fail($sformatf("ports open %0d edges after core reset release", edge_count));
+      end
+    end
+    core_reset_active = 1'b0;
+  endtask
+
+  task automatic ring_reset(int low_cycles);
+    @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b0;
+    for (int edge_count = 1; edge_count <= low_cycles; edge_count++) begin
+      @(posedge ring_clk);
+      if (edge_count == 4) ring_reset_active = 1'b1;
+      if (edge_count >= close_edge && monitor_on && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring output valid %b %0d edges into ring reset", ring_out_valid, edge_count));
+      end
+    end
+    ring_rst_n <= #(ring_skew) 1'b1;
+    foreach (logs[p]) logs[p].clear();
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge ring_clk);
+      if (monitor_on && ring_out_valid !== 1'b0) fail("ring output valid before ring reset release");
+    end
+    ring_reset_active = 1'b0;
+  endtask
+
+  // Both pins low from power-up; traffic and checks start once reset has acted.
+  task automatic power_up(int core_cycles, int ring_cycles);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        rst_n <= #(core_skew) 1'b1;
+      end
+      begin
+        repeat (ring_cycles) @(posedge ring_clk);
+        ring_rst_n <= #(ring_skew) 1'b1;
+      end
+    join
+    repeat (5) @(posedge ring_clk);
+    monitor_on = 1'b1;
+    ring_clear();
+  endtask
+
+  task automatic wait_ready(string what);
+    longint start = cycle;
+    while (op_ready !== 1'b1 && cycle - start < 20000) @(posedge clk);
+    if (op_ready !== 1'b1) fail($sformatf("%s: op_ready never rose", what));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    mxe_tile tiles[5];
+    power_up(100, 12);
+    foreach (tiles[n]) begin
+      tiles[n] = make_tile(1, n == 4 ? 2 : 0);
+      send(tiles[n]);
+    end
+    wait_drained("workload");
+    for (int n = 1; n < 5; n++) begin
+      longint interval = tiles[n].first_accept - tiles[n - 1].first_accept;
+      if (interval != BLOCK_BEATS) fail($sformatf("tile interval %0d between blocks %0d and %0d", interval, n - 1, n));
+    end
+    $display("FIGURE tile_cycles %0d", tiles[3].first_accept - tiles[2].first_accept);
+    for (int n = 0; n < 5; n++) begin
+      longint span = tiles[n].last_result - tiles[n].first_result + 1;
+      if (span != DRAIN_BEATS) fail($sformatf("tile %0d drained in %0d cycles", n, span));
+    end
+    $display("FIGURE drain_cycles %0d", tiles[3].last_result - tiles[3].first_result + 1);
+    compare_logs("workload");
+  endtask
+
+  task automatic test_latency();
+    int rows[3] = '{0, 63, 127};
+    longint delay;
+    mxe_tile tile;
+    power_up(100, 12);
+    tile = make_tile(1, 0);
+    send(tile);
+    wait_drained("lone tile");
+    delay = tile.first_result - tile.last_accept;
+    if (delay != LATENCY_TOTAL) fail($sformatf("lone tile latency %0d cycles, expected %0d", delay, LATENCY_TOTAL));
+    $display("FIGURE check_latency_cycles %0d", delay - LATENCY_FIXED);
+    foreach (rows[n]) begin
+      tile = make_tile(1, 0);
+      for (int p = 0; p < PARTS; p++) tile.add_injection(p, 0, (p + n) % LANES, rows[n], 1'b0, $urandom | 32'h1);
+      arm(tile);
+      send(tile);
+      wait_drained("lone tile with an error");
+      for (int p = 0; p < PARTS; p++) begin
+        if (tile.cls[p] != CLASS_CORRECTED) fail("model does not correct a single data error");
+      end
+      delay = tile.first_result - tile.last_accept;
+      $display("latency with an error in row %0d: %0d cycles", rows[n], delay);
+      if (delay != LATENCY_TOTAL) fail($sformatf("latency %0d cycles with an error in row %0d", delay, rows[n]));
+    end
+    compare_logs("latency");
+  endtask
+
+  task automatic test_random_tiles();
+    int counts[3] = '{2, 3, 4};
+    power_up(100, 12);
+    foreach (counts[n]) begin
+      configure(counts[n]);
+      send(make_tile(counts[n], n == 0 ? 1 : (n == 2 ? 2 : 0)));
+      wait_drained($sformatf("tile block of %0d K-blocks", counts[n]));
+    end
+    compare_logs("random tiles");
+  endtask
+
+  task automatic test_stalls();
+    power_up(100, 12);
+    bubble_percent = 30;
+    ready_percent = 45;
+    for (int n = 0; n < 3; n++) send(make_tile(1, n == 1 ? 3 : 0));
+    wait_drained("stalls");
+    bubble_percent = 0;
+    ready_percent = 100;
+    begin
+      mxe_tile tile = make_tile(1, 0);
+      send(tile);
+      wait_drained("stalls, then full rate");
+      if (tile.last_result - tile.first_result + 1 != DRAIN_BEATS) begin
+        fail($sformatf("drain took %0d cycles with res_ready high", tile.last_result - tile.first_result + 1));
+      end
+    end
+  endtask
+
+  task automatic test_errors_single();
+    mxe_tile tile;
+    power_up(100, 12);
+    for (int round = 0; round < 2; round++) begin
+      tile = make_tile(1, 0);
+      for (int p = 0; p < PARTS; p++) begin
+        int kind = (p + 3 * round) % PARTS;
+        int row = (37 * p + 11 * round + 5) % ROWS;
+        bit [31:0] mask = $urandom | 32'h100;
+        case (kind)
+          0: tile.add_injection(p, 0, 3, row, 1'b0, mask);
+          1: tile.add_injection(p, 0, 8, row, 1'b0, mask);
+          2: tile.add_injection(p, 1, 5, 0, 1'b1, mask);
+          3: tile.add_injection(p, 0, 8, 0, 1'b1, mask);
+          4: tile.add_injection(p, 1, 7, 127, 1'b0, 32'h8000_0000);
+          5: ;
+          6: tile.add_injection(p, 0, 0, 0, 1'b0, 32'h1);
+          default: tile.add_injection(p, 1, 8, 127, 1'b0, 32'hffff_ffff);
+        endcase
+      end
+      arm(tile);
+      send(tile);
+      wait_drained("single errors");
+      for (int p = 0; p < PARTS; p++) begin
+        $display("round %0d part %0d: class %0d row %0d lane %0d", round, p, tile.cls[p], tile.loc_row[p],
+                 tile.loc_lane[p]);
+      end
+      compare_logs($sformatf("single errors, round %0d", round));
+    end
+  endtask
+
+  task automatic test_errors_double();
+    mxe_tile tile;
+    power_up(100, 12);
+    tile = make_tile(1, 0);
+    tile.add_injection(0, 0, 1, 40, 1'b0, 32'h0000_0010);
+    tile.add_injection(0, 1, 6, 40, 1'b0, 32'h0001_0000);
+    tile.add_injection(1, 0, 4, 10, 1'b0, 32'h0000_0100);
+    tile.add_injection(1, 1, 4, 90, 1'b0, 32'h0020_0000);
+    tile.add_injection(2, 0, 2, 33, 1'b0, 32'h0000_0004);
+    tile.add_injection(2, 1, 5, 0, 1'b1, 32'h0000_4000);
+    tile.add_injection(3, 0, 5, 60, 1'b0, 32'h0000_0f00);
+    tile.add_injection(3, 1, 5, 60, 1'b0, 32'h0000_0300);
+    tile.add_injection(4, 0, 1, 7, 1'b0, 32'h0000_0020);
+    tile.add_injection(4, 1, 8, 7, 1'b0, 32'h0000_0400);
+    tile.add_injection(5, 0, 0, 0, 1'b1, 32'h0000_0001);
+    tile.add_injection(5, 1, 8, 0, 1'b1, 32'h0100_0000);
+    tile.add_injection(6, 0, 3, 5, 1'b0, 32'h0000_8000);
+    tile.add_injection(6, 1, 3, 0, 1'b1, 32'h0000_0080);
+    arm(tile);
+    send(tile);
+    wait_drained("double errors");
+    for (int p = 0; p < 7; p++) begin
+      int wanted = p == 3 ? CLASS_CORRECTED : CLASS_UNCORRECTABLE;
+      if (tile.cls[p] != wanted) fail($sformatf("model class %0d for part %0d", tile.cls[p], p));
+    end
+    compare_logs("double errors");
+    tile = make_tile(1, 0);
+    for (int p = 0; p < PARTS; p++) begin
+      tile.add_injection(p, 0, 8, 2 * p, 1'b0, $urandom | 32'h1);
+      tile.add_injection(p, 1, 8, 2 * p + 1, 1'b0, $urandom | 32'h1);
+    end
+    arm(tile);
+    send(tile);
+    wait_drained("two checksum-lane errors");
+    compare_logs("two checksum-lane errors");
+  endtask
+
+  task automatic test_ring_config();
+    bit [31:0] data;
+    power_up(100, 12);
+    expect_reg(0, REG_CTRL, 32'h1, "CTRL default");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS after reset");
+    write_reg(0, REG_CTRL, 32'hffff_ff30);
+    expect_reg(0, REG_CTRL, 32'h30, "CTRL write");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h130, "STATUS after stop");
+    write_reg(0, REG_STATUS, 32'h0);
+    expect_reg(0, REG_STATUS, 32'h130, "STATUS is read only");
+    write_reg(0, REG_CTRL, 32'h1);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS after restart");
+    expect_reg(0, 8'h02, 32'h0, "top unknown address");
+    expect_reg(0, 8'hff, 32'h0, "top unknown address");
+
+    // every node by hop count
+    for (int p = 0; p < PARTS; p++) begin
+      write_reg(1 + p, REG_INJ0, 32'hffff_f080 | 32'(p) << 8 | 32'(17 * p));
+      write_reg(1 + p, REG_INJ0_MASK, 32'ha500_0000 | 32'(p));
+      write_reg(1 + p, REG_INJ1, 32'h0000_1000 | 32'(p + 1) << 8 | 32'(100 + p));
+      write_reg(1 + p, REG_INJ1_MASK, 32'h005a_0000 | 32'(p) << 4);
+      write_reg(1 + p, 8'h09, 32'hffff_ffff);
+      write_reg(1 + p, 8'h45, 32'hffff_ffff);
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      expect_reg(1 + p, REG_CORRECTED, 32'h0, "CORRECTED");
+      expect_reg(1 + p, REG_UNCORRECTABLE, 32'h0, "UNCORRECTABLE");
+      expect_reg(1 + p, REG_CSUM_ONLY, 32'h0, "CSUM_ONLY");
+      expect_reg(1 + p, REG_LAST, 32'h0, "LAST");
+      expect_reg(1 + p, REG_INJ0, 32'h0001_1000 | 32'(p) << 8 | 32'(17 * p), "INJ0");
+      expect_reg(1 + p, REG_INJ0_MASK, 32'ha500_0000 | 32'(p), "INJ0_MASK");
+      expect_reg(1 + p, REG_INJ1, 32'h0000_1000 | 32'(p + 1) << 8 | 32'(100 + p), "INJ1");
+      expect_reg(1 + p, REG_INJ1_MASK, 32'h005a_0000 | 32'(p) << 4, "INJ1_MASK");
+      expect_reg(1 + p, REG_INJ_ARM, 32'h0, "INJ_ARM");
+      expect_reg(1 + p, 8'h09, 32'h0, "partition unknown address");
+      expect_reg(1 + p, 8'h45, 32'h0, "partition unknown address");
+    end
+
+    // hop counts past the last node own nothing
+    for (int hop = 9; hop < 16; hop++) begin
+      write_reg(hop, REG_CTRL, 32'h0);
+      write_reg(hop, REG_INJ0_MASK, 32'h0);
+      read_reg(hop, REG_CTRL, data);
+    end
+    expect_reg(0, REG_CTRL, 32'h1, "CTRL after unowned frames");
+    expect_reg(8, REG_INJ0_MASK, 32'ha500_0007, "INJ0_MASK after unowned frames");
+
+    // arm with disabled entries clears itself
+    for (int p = 0; p < PARTS; p++) begin
+      write_reg(1 + p, REG_INJ0, 32'h0);
+      write_reg(1 + p, REG_INJ1, 32'h0);
+    end
+    write_reg(4, REG_INJ_ARM, 32'h1);
+    poll_reg(4, REG_INJ_ARM, 32'hffff_ffff, 32'h0, "INJ_ARM clears itself");
+
+    // A ring reset that ends inside a write frame: bytes 0 to 2 fall in reset, the rest after it.
+    ring_clear();
+    @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b0;
+    ring_reset_active = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      ring_in_valid <= #(ring_skew) 1'b1;
+      ring_in_data <= #(ring_skew) make_frame(1'b1, 0, REG_CTRL, 32'h30) >> (8 * n);
+      @(posedge ring_clk);
+      if (n >= 3 && ring_out_valid !== 1'b0) fail("ring output valid right after ring reset");
+    end
+    ring_in_valid <= #(ring_skew) 1'b0;
+    ring_reset_active = 1'b0;
+    foreach (logs[p]) logs[p].clear();
+    repeat (30) @(posedge ring_clk);
+    if (ring_received.size() != 0) fail("remainder of a frame cut by a ring reset was forwarded");
+    ring_clear();
+    expect_reg(0, REG_CTRL, 32'h1, "CTRL after a frame cut by reset");
+    expect_reg(8, REG_INJ0_MASK, 32'h0, "INJ0_MASK default after ring reset");
+
+    // a frame in the first cycle after the ring reset ends
+    @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b0;
+    ring_reset_active = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_reset_active = 1'b0;
+    ring_send(make_frame(1'b1, 0, REG_CTRL, 32'h20));
+    ring_wait(data);
+    expect_reg(0, REG_CTRL, 32'h20, "write in the first cycle after ring reset");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h120, "STATUS after a write right after ring reset");
+    @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b0;
+    ring_reset_active = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_reset_active = 1'b0;
+    ring_send(make_frame(1'b1, 8, REG_INJ1_MASK, 32'h600d_f00d));
+    ring_wait(data);
+    expect_reg(8, REG_INJ1_MASK, 32'h600d_f00d, "partition write in the first cycle after ring reset");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS back to defaults");
+    send(make_tile(1, 0));
+    wait_drained("ring configuration");
+  endtask
+
+  task automatic test_count_while_streaming();
+    mxe_tile tiles[3];
+    bit [31:0] data;
+    power_up(100, 12);
+    tiles[0] = make_tile(1, 0);
+    tiles[1] = make_tile(1, 0);
+    tiles[2] = make_tile(2, 0);
+    send(tiles[0]);
+    send(tiles[1]);
+    wait_beats(100);
+    write_reg(0, REG_CTRL, 32'h31);
+    expect_reg(0, REG_CTRL, 32'h31, "CTRL count while streaming");
+    repeat (5) read_reg(0, REG_STATUS, data);
+    if (data[7:0] !== 8'h01) fail($sformatf("count applied while streaming (STATUS %h)", data));
+    wait_accepted(1);
+    wait_beats(100);
+    write_reg(0, REG_CTRL, 32'h30);
+    expect_reg(0, REG_CTRL, 32'h30, "CTRL stop");
+    send(tiles[2]);
+    wait_accepted(2);
+    write_reg(0, REG_CTRL, 32'h10);
+    write_reg(0, REG_CTRL, 32'h11);
+    ring_wait(data);
+    if (expect_queue.size() == 0) fail("the last tile block drained before the new count was written");
+    wait_drained("count while streaming");
+    if (tiles[2].first_accept <= tiles[1].last_result) fail("new tile block accepted before the engine was idle");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h111, "STATUS with the new count");
+  endtask
+
+  task automatic test_reset_core();
+    mxe_tile tiles[4];
+    power_up(100, 12);
+    configure(2);
+    tiles[0] = make_tile(2, 0);
+    tiles[1] = make_tile(2, 0);
+    send(tiles[0]);
+    send(tiles[1]);
+    wait_accepted(1);
+    wait_beats(200);
+    tiles[2] = make_tile(2, 0);
+    tiles[2].add_injection(2, 0, 6, 20, 1'b0, 32'h4);
+    arm(tiles[2]);
+    wait_beats(1500);
+    if (result_index == 0) fail("reset test: the first tile block is not draining at the reset");
+    fork
+      core_reset(60);
+      begin
+        // access in the first cycle after reset: offered from the release on
+        repeat (61) @(posedge clk);
+        tiles[2] = make_tile(2, 0);
+        send(tiles[2]);
+      end
+    join
+    wait_accepted(tiles_accepted + 1);
+    tiles[3] = make_tile(2, 0);
+    tiles[3].add_injection(5, 0, 1, 99, 1'b0, 32'h8);
+    arm(tiles[3]);
+    send(tiles[3]);
+    wait_drained("core reset");
+    if (tiles[2].number != 0 || tiles[3].number != 1) fail("tile numbers do not restart at core reset");
+    if (logs[5].last !== last_word(99, 1, CLASS_CORRECTED, 1)) fail("model tile number");
+    compare_logs("core reset");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h111, "STATUS after core reset");
+  endtask
+
+  task automatic test_reset_ring();
+    mxe_tile tiles[2];
+    bit [31:0] data;
+    power_up(100, 12);
+    configure(2);
+    tiles[0] = make_tile(2, 0);
+    tiles[0].add_injection(4, 0, 2, 64, 1'b0, 32'h20);
+    tiles[1] = make_tile(2, 0);
+    arm(tiles[0]);
+    send(tiles[0]);
+    send(tiles[1]);
+    wait_accepted(1);
+    while (tiles_drained < 1) @(posedge clk);
+    expect_reg(5, REG_CORRECTED, 32'h1, "CORRECTED before ring reset");
+    wait_beats(3000);
+    ring_reset(12);
+    // a frame whose first byte the node samples on its first edge out of reset
+    ring_send(make_frame(1'b1, 1, REG_INJ0_MASK, 32'h1234_5678));
+    ring_wait(data);
+    expect_reg(1, REG_INJ0_MASK, 32'h1234_5678, "write in the first cycle after ring reset");
+    expect_reg(0, REG_CTRL, 32'h1, "CTRL default after ring reset");
+    compare_logs("after ring reset");
+    wait_drained("ring reset");
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h111, "STATUS keeps the applied count while enabled");
+    write_reg(1, REG_INJ0_MASK, 32'h0);
+  endtask
+
+  task automatic test_reset_both_min();
+    int core_min = core_reset_minimum();
+    mxe_tile tile;
+    power_up(core_min, 8);
+    send(make_tile(1, 0));
+    wait_drained("after both resets at power-up");
+
+    send(make_tile(1, 0));
+    wait_beats(2000);
+    core_reset(core_min);
+    wait_ready("after a minimum core reset");
+    tile = make_tile(1, 0);
+    send(tile);
+    wait_beats(1000);
+    ring_reset(8);
+    expect_reg(0, REG_CTRL, 32'h1, "CTRL after minimum ring reset");
+    wait_drained("after minimum core and ring resets");
+
+    send(make_tile(1, 0));
+    wait_beats(3000);
+    fork
+      core_reset(core_min);
+      ring_reset(8);
+    join
+    ring_clear();
+    wait_ready("after both resets at minimum length");
+    send(make_tile(1, 0));
+    wait_drained("after both resets together");
+    compare_logs("after minimum resets");
+  endtask
+
+  // Configuration writes with a reset swept across their crossing, then error events likewise.
+  task automatic test_reset_crossing();
+    bit [31:0] data;
+    bit [31:0] values[PARTS][4];
+    int core_min = core_reset_minimum();
+    power_up(100, 12);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      bit [31:0] setting = 32'(offset % 4 + 1) << 4;
+      bit [31:0] ctrl;
+      bit use_core = offset % 2 == 0;
+      ring_send(make_frame(1'b1, 0, REG_CTRL, setting));
+      #(9.1 * real'(offset / 2));
+      if (use_core) core_reset(core_min);
+      else ring_reset(8);
+      ring_clear();
+      read_reg(0, REG_CTRL, ctrl);
+      if (use_core && ctrl !== setting) fail($sformatf("CTRL %h after a core reset, written %h", ctrl, setting));
+      if (!use_core && ctrl !== setting && ctrl !== 32'h1) fail($sformatf("CTRL %h after a ring reset", ctrl));
+      poll_reg(0, REG_STATUS, 32'hffff_ffff, (ctrl & 32'hf1) | 32'h100, "STATUS follows CTRL after a reset");
+    end
+    write_reg(0, REG_CTRL, 32'h0);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h100, "STATUS back to one K-block");
+    write_reg(0, REG_CTRL, 32'h1);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS running");
+
+    // ring resets across events of a running stream
+    log_auto = 1'b0;
+    begin
+      mxe_tile tiles[6];
+      foreach (tiles[n]) begin
+        tiles[n] = make_tile(1, 3);
+        tiles[n].add_injection(0, 0, n % 8, 3 + 7 * n, 1'b0, 32'h10 << n);
+        tiles[n].add_injection(7, 0, 8, 100 - n, 1'b0, 32'h1);
+      end
+      arm(tiles[0]);
+      send(tiles[0]);
+      wait_beats(50);
+      arm(tiles[1]);
+      send(tiles[1]);
+      for (int n = 0; n < 5; n++) begin
+        int previous = tiles_accepted;
+        if (n + 2 < 6) send(tiles[n + 2]);
+        wait_accepted(previous + 1);
+        while (cycle < tiles[n].last_accept + 95 + 22 * n) @(posedge clk);
+        ring_reset(8);
+        repeat (20) @(posedge ring_clk);
+        read_logs(values, 8'h81);
+        foreach (values[p]) begin
+          int counted = values[p][0] + values[p][2];
+          if (values[p][1] != 0 || counted > 1) fail($sformatf("false count after ring reset, part %0d", p));
+          if (counted == 1 && values[p][3] !== tiles[n].event_word(p)) begin
+            fail($sformatf("event after ring reset logged %h, expected %h", values[p][3], tiles[n].event_word(p)));
+          end
+          if (counted == 0 && values[p][3] !== 0) fail($sformatf("LAST %h with no count", values[p][3]));
+        end
+        if (n + 2 < 6) arm(tiles[n + 2]);
+      end
+      wait_drained("ring resets across events");
+    end
+
+    // core resets across events of lone tiles
+    foreach (logs[p]) logs[p].clear();
+    ring_reset(8);
+    for (int n = 0; n < 5; n++) begin
+      mxe_tile tile = make_tile(1, 3);
+      bit [31:0] previous[PARTS][4];
+      read_logs(previous, 8'h44);
+      tile.add_injection(2, 0, n, 50 + n, 1'b0, 32'h100);
+      tile.add_injection(6, 0, 0, 0, 1'b1, 32'h3);
+      wait_ready("core reset sweep");
+      arm(tile);
+      send(tile);
+      wait_accepted(tiles_accepted + 1);
+      while (cycle < tile.last_accept + 136 + 12 * n) @(posedge clk);
+      #(0.3 * real'(n));
+      core_reset(core_min);
+      repeat (20) @(posedge ring_clk);
+      read_logs(values, 8'h44);
+      foreach (values[p]) begin
+        int delta = values[p][0] + values[p][1] + values[p][2] - previous[p][0] - previous[p][1] - previous[p][2];
+        if (delta < 0 || delta > 1 || (delta == 1 && !tile.has_injection(p))) begin
+          fail($sformatf("false count after core reset, part %0d", p));
+        end
+        if (delta == 1 && values[p][3] !== tile.event_word(p)) begin
+          fail($sformatf("event logged %h across a core reset, expected %h", values[p][3], tile.event_word(p)));
+        end
+        if (delta == 0 && values[p][3] !== previous[p][3]) fail("LAST changed with no count");
+      end
+    end
+    log_auto = 1'b1;
+    wait_ready("after the crossing sweep");
+    send(make_tile(1, 0));
+    wait_drained("after the crossing sweep");
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random_tiles": test_random_tiles();
+      "stalls": test_stalls();
+      "errors_single": test_errors_single();
+      "errors_double": test_errors_double();
+      "ring_config": test_ring_config();
+      "count_while_streaming": test_count_while_streaming();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both_min": test_reset_both_min();
+      "reset_crossing": test_reset_crossing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    $display("test %s: %0d tile blocks accepted, %0d drained, %0d core cycles", test_name, tiles_accepted,
+             tiles_drained, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+open_stage
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The strips are mostly empty, so time is worth far more area here than the
+# default price gives it.
+set_opt_config -area_per_period 20 -effort high
+
+# FIRST PLACEMENT
+# Only to find where the flops lie, for the chain order.
+global_placement -density 0.6 -skip_io
+
+# SCAN STITCHING
+source $::env(FLOW_DIR)/mxe_top/scan.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -density 0.6 -timing_driven -routability_driven
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+report_stage place placement
+
+# GLOBAL ROUTE ESTIMATE
+# Long nets run on the upper layers, which the placement estimate does not
+# know. A global route gives their real layers, and a second repair works
+# on those wires.
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+report_stage place_groute global_routing
+
+save_stage

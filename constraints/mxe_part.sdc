@@ -1,0 +1,89 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+set ring_period 10000
+
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
+create_clock -name ring_clk -period $ring_period -waveform [list 0 [expr {$ring_period / 2}]] [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs come with a typical view only, so they take twice the margin of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# SCAN ENABLE
+if {$scan_enable ne "free"} {
+  # Scan enable is static in each mode: low for function, high for shifting the chains.
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
+
+# BOUNDARY
+if {$port_driver ne ""} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# OPERANDS, DRAIN REQUESTS AND CORE RESET
+set core_inputs [get_ports {rst_n opr_* drn_req drn_buf drn_row drn_half}]
+set_input_delay {*}$core_outside -max 300 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+
+# DRAIN DATA AND TILE STATUS
+set core_outputs [get_ports {drn_valid drn_data sts_*}]
+set_output_delay {*}$core_outside -max 250 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# RING
+set ring_inputs [get_ports {ring_rst_n ring_in_*}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# SCAN CHAINS
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[4]}]
+
+if {$scan_enable eq "free"} {
+  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
+# CROSSINGS
+# The injection handshake runs from ring to core, the event handshake from core to ring.
+set into_core [get_pins {u_inj*u_req_sync*stage1*/D u_inj*dst_data*/D u_evt*u_ack_sync*stage1*/D}]
+set into_ring [get_pins {u_evt*u_req_sync*stage1*/D u_evt*dst_data*/D u_inj*u_ack_sync*stage1*/D}]
+
+# Paths into a first synchronizer stage, and the held word into the destination register, must
+# arrive within one period of the capturing clock. The clocks are unrelated, so no edge pair applies.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $into_core
+# Hold between unrelated clocks has no meaning at a synchronized or held crossing.
+set_false_path -hold -from [get_clocks ring_clk] -to $into_core
+
+# The same bound on the paths into the ring domain, one ring period.
+set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to $into_ring
+# Hold between unrelated clocks has no meaning at a synchronized or held crossing.
+set_false_path -hold -from [get_clocks clk] -to $into_ring

@@ -1,0 +1,10 @@
+VERSION 5.8 ;
+MACRO fakeram7_128x64
+  CLASS BLOCK ;
+  SIZE 19.8 BY 21.6 ;
+END fakeram7_128x64
+MACRO SDFHx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.512 BY 0.27 ;
+END SDFHx1_ASAP7_75t_R
+END LIBRARY

@@ -2,6 +2,7 @@ set_units -time ps -capacitance fF
 
 # CLOCKS
 set ring_period 10000
+set shift_period 10000
 
 create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
 create_clock -name ring_clk -period $ring_period -waveform [list 0 [expr {$ring_period / 2}]] [get_ports ring_clk]
@@ -55,11 +56,13 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN CHAINS
+# With scan enable free, as in the flow, the core chains' ports are budgeted at the shift clock.
+set scan_period [expr {$scan_enable eq "free" ? $shift_period : $core_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.4 * $scan_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[4]}]
@@ -68,14 +71,22 @@ set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {s
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[4]}]
 
 if {$scan_enable eq "free"} {
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+  # Scan enable and scan data change only in a scan sequence, at the shift clock's rate, so their
+  # port paths get one shift period, as in the shift mode. Hold stays at the core clock for repair.
+  set_max_delay $shift_period -from [get_ports scan_en]
+  # Scan data into the core chains, one shift period as above.
+  set_max_delay $shift_period -from $core_scan_in
+  # Scan data out of the core chains, one shift period as above.
+  set_max_delay $shift_period -to $core_scan_out
 }
 
 # CROSSINGS
 # The injection handshake runs from ring to core, the event handshake from core to ring.
-set into_core [get_pins {u_inj*u_req_sync*stage1*/D u_inj*dst_data*/D u_evt*u_ack_sync*stage1*/D}]
-set into_ring [get_pins {u_evt*u_req_sync*stage1*/D u_evt*dst_data*/D u_inj*u_ack_sync*stage1*/D}]
+set into_core [get_pins {u_inj.u_req_sync.stage1*/D u_inj.dst_data*/D u_evt.u_ack_sync.stage1*/D}]
+set into_ring [get_pins {u_evt.u_req_sync.stage1*/D u_evt.dst_data*/D u_inj.u_ack_sync.stage1*/D}]
 
 # Paths into a first synchronizer stage, and the held word into the destination register, must
 # arrive within one period of the capturing clock. The clocks are unrelated, so no edge pair applies.

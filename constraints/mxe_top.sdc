@@ -2,6 +2,7 @@ set_units -time ps -capacitance fF
 
 # CLOCKS
 set ring_period 10000
+set shift_period 10000
 
 create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
 create_clock -name ring_clk -period $ring_period -waveform [list 0 [expr {$ring_period / 2}]] [get_ports ring_clk]
@@ -51,15 +52,17 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # SCAN CHAINS
+# With scan enable free, as in the flow, the core chains' ports are budgeted at the shift clock.
+set scan_period [expr {$scan_enable eq "free" ? $shift_period : $core_period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[36]}]
@@ -68,26 +71,37 @@ set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {s
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
 
 if {$scan_enable eq "free"} {
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+  # Scan enable and scan data change only in a scan sequence, at the shift clock's rate, so their
+  # port paths get one shift period, as in the shift mode. Hold stays at the core clock for repair.
+  set_max_delay $shift_period -from [get_ports scan_en]
+  # Scan data into the core chains, one shift period as above.
+  set_max_delay $shift_period -from [get_ports $core_scan_in]
+  # Scan data out of the core chains, one shift period as above.
+  set_max_delay $shift_period -to [get_ports $core_scan_out]
 }
 
 # RESET PINS
+set core_reset_sync [get_pins u_core_reset.u_sync.stage1*/D]
+set ring_reset_sync [get_pins u_ring_reset.u_sync.stage1*/D]
+
 # Both reset pins are asynchronous and enter a two-flop synchronizer. Each pin must reach the
 # first stage within one period of its own clock, since no clock edge at the pin is defined.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_pins u_core_reset*u_sync*stage1*/D]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to $core_reset_sync
 # A synchronized asynchronous pin has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 
 # The ring reset pin, bounded by one ring period.
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to [get_pins u_ring_reset*u_sync*stage1*/D]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to $ring_reset_sync
 # A synchronized asynchronous pin has no hold requirement.
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # CROSSINGS
 # The configuration handshake runs from ring to core, the status handshake from core to ring.
-set into_core [get_pins {u_cfg*u_req_sync*stage1*/D u_cfg*dst_data*/D u_status*u_ack_sync*stage1*/D}]
-set into_ring [get_pins {u_status*u_req_sync*stage1*/D u_status*dst_data*/D u_cfg*u_ack_sync*stage1*/D}]
+set into_core [get_pins {u_cfg.u_req_sync.stage1*/D u_cfg.dst_data*/D u_status.u_ack_sync.stage1*/D}]
+set into_ring [get_pins {u_status.u_req_sync.stage1*/D u_status.dst_data*/D u_cfg.u_ack_sync.stage1*/D}]
 
 # Paths into a first synchronizer stage, and the held word into the destination register, must
 # arrive within one period of the capturing clock. The clocks are unrelated, so no edge pair applies.

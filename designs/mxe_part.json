@@ -49,6 +49,7 @@
   "bench": {
     "top": "mxe_part_tb",
     "files": [
+      "tb/mxe_model_pkg.sv",
       "tb/mxe_part_tb.sv"
     ],
     "inc": [],

@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Counts the register stages from the operand pins to the lanes' multiplier operand registers.
-
-The top's netlist is traced from op_data to the partitions' opr_* pins, and the
-partition's netlist from its opr_* ports to the operand registers. Scan inputs
-and clock pins are not followed.
-"""
-
 import argparse
 import collections
-import fnmatch
+import re
 import sys
 
 import netlist
@@ -51,16 +44,22 @@ def stages(module, starts, stop_cells=()):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Counts the register stages from op_data through the top to the partition's multiplier operand "
+                    "registers (scan and clock pins are not followed); exits 1 above the budget or on an unreadable netlist.",
+        epilog="usage example: scripts/check_operand_latency.py --top build/mxe_top/synth/mxe_top.v "
+               "--part build/mxe_part/synth/mxe_part.v")
     parser.add_argument("--top", required=True, help="the top's netlist")
     parser.add_argument("--part", required=True, help="the partition's netlist")
-    parser.add_argument("--targets", default="u_core*u_operand*beat_[abf]*",
-                        help="instance names of the multiplier operand registers in the partition")
+    # Operand bits only: beat_buf and the other markers are no multiplier inputs.
+    parser.add_argument("--targets", default=r"u_core\.u_operand\.beat_[abf]\[\d+\].*",
+                        help="regular expression for the instance names of the multiplier operand registers")
     arguments = parser.parse_args()
     try:
         top = netlist.top_module(netlist.read(arguments.top), "mxe_top")
         part = netlist.top_module(netlist.read(arguments.part), "mxe_part")
-    except netlist.NetlistError as error:
+        targets_pattern = re.compile(arguments.targets)
+    except (netlist.NetlistError, OSError, UnicodeDecodeError, re.error) as error:
         print(f"FAIL cannot be read: {error}")
         return 1
 
@@ -80,9 +79,9 @@ def main():
         return 1
 
     # PARTITION: PORTS TO OPERAND REGISTERS
-    worst = 0
+    worst, worst_top, worst_part = 0, 0, 0
     targets = [instance for instance in part.instances
-               if instance.cell.startswith(REGISTER) and fnmatch.fnmatchcase(instance.name, arguments.targets)]
+               if instance.cell.startswith(REGISTER) and targets_pattern.fullmatch(instance.name)]
     if not targets:
         print(f"FAIL no register of the partition matches {arguments.targets}")
         return 1
@@ -90,8 +89,8 @@ def main():
         inside = stages(part, part.bits(pin))
         for instance in targets:
             reached = [inside[net] for net in instance.pins.get("D", []) if net in inside]
-            if reached:
-                worst = max(worst, outside + min(reached) + 1)
+            if reached and outside + min(reached) + 1 > worst:
+                worst, worst_top, worst_part = outside + min(reached) + 1, outside, min(reached) + 1
     every = stages(part, [bit for pin in at_pins for bit in part.bits(pin)])
     unreached = [instance.name for instance in targets if not any(net in every for net in instance.pins.get("D", []))]
     if unreached:
@@ -99,7 +98,8 @@ def main():
         return 1
     verdict = "PASS" if worst <= MOST_STAGES else "FAIL"
     print(f"{verdict} operand pins to multiplier operand registers: {worst} register stages "
-          f"(at most {MOST_STAGES}), {len(targets)} registers, {len(at_pins)} partition pins")
+          f"({worst_top} in the top, {worst_part} in the partition; at most {MOST_STAGES}), "
+          f"{len(targets)} registers, {len(at_pins)} partition pins")
     return 0 if verdict == "PASS" else 1
 
 

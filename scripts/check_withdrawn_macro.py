@@ -1,27 +1,38 @@
 #!/usr/bin/env python3
-"""Fails when a netlist or layout holds an instance of the withdrawn SRAM shape."""
-
 import argparse
 import re
 import sys
 from pathlib import Path
 
+import netlist
+
 WITHDRAWN = "fakeram7_64x256"
 
 
 def instances(path):
-    text = path.read_text()
     if path.suffix == ".def":
-        if not re.search(r"^\s*COMPONENTS\s+\d+\s*;", text, re.M):
-            raise ValueError("no COMPONENTS section")
-        return re.findall(rf"^\s*-\s+(\S+)\s+{WITHDRAWN}\b", text, re.M)
-    if not re.search(r"\bmodule\s+\S+", text):
-        raise ValueError("no module")
-    return re.findall(rf"^\s*{WITHDRAWN}\s+(?:#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\(", text, re.M | re.S)
+        text = path.read_text()
+        section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END COMPONENTS", text, re.M | re.S)
+        if not section:
+            raise ValueError(f"{path}: no COMPONENTS section")
+        found = []
+        for statement in re.split(r";\s*$", section[1], flags=re.M):
+            statement = " ".join(statement.split())
+            if not statement:
+                continue
+            match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+            if not match:
+                raise ValueError(f"{path}: component cannot be parsed: {statement[:80]}")
+            if match[2] == WITHDRAWN:
+                found.append(match[1])
+        return found
+    return [instance.name for module in netlist.read(path).values() for instance in module.instances if instance.cell == WITHDRAWN]
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description=f"Fails when a netlist or layout holds an instance of the withdrawn SRAM shape {WITHDRAWN}.",
+        epilog="usage example: scripts/check_withdrawn_macro.py build/mxe_part/synth/mxe_part.v build/mxe_part/place/mxe_part.def")
     parser.add_argument("files", nargs="+", help="Verilog netlists or DEF layouts")
     arguments = parser.parse_args()
     failed = False
@@ -29,7 +40,7 @@ def main():
         path = Path(name)
         try:
             found = instances(path)
-        except (OSError, ValueError) as error:
+        except (OSError, UnicodeDecodeError, ValueError, netlist.NetlistError) as error:
             print(f"FAIL {name}: cannot be read ({error})")
             failed = True
             continue

@@ -1,5 +1,3 @@
-"""Reader for flat gate-level Verilog, as written by synthesis or by the router."""
-
 import re
 from pathlib import Path
 

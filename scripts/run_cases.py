@@ -1,25 +1,54 @@
 #!/usr/bin/env python3
-"""Runs each project check on its bad inputs under tests/cases and passes only if every one of them fails."""
-
+import argparse
 import subprocess
 import sys
 
+FLOORPLAN = ["scripts/check_floorplan.py", "--level", "mxe_part", "--lef", "tests/cases/floorplan_cells.lef", "--flow", "flow/mxe_part"]
+
+# Name, command and the FAIL line that the case must give
 CASES = [
-    ("withdrawn shape in a netlist", ["scripts/check_withdrawn_macro.py", "tests/cases/withdrawn_macro.v"]),
-    ("withdrawn shape in a layout", ["scripts/check_withdrawn_macro.py", "tests/cases/withdrawn_macro.def"]),
-    ("missing netlist", ["scripts/check_withdrawn_macro.py", "tests/cases/no_such_netlist.v"]),
-    ("SLVT over a quarter", ["scripts/check_slvt_share.py", "tests/cases/slvt_heavy.v"]),
-    ("five operand stages", ["scripts/check_operand_latency.py", "--top", "tests/cases/latency_top.v", "--part", "tests/cases/latency_part.v"]),
-    ("bank facing outward", ["scripts/check_floorplan.py", "--level", "mxe_part", "--def", "tests/cases/floorplan_bad_bank.def",
-                             "--lef", "tests/cases/floorplan_cells.lef", "--flow", "flow/mxe_part"]),
+    ("withdrawn shape in a netlist", ["scripts/check_withdrawn_macro.py", "tests/cases/withdrawn_macro.v"],
+     "FAIL tests/cases/withdrawn_macro.v: 1 instances"),
+    ("withdrawn shape in a layout", ["scripts/check_withdrawn_macro.py", "tests/cases/withdrawn_macro.def"],
+     "FAIL tests/cases/withdrawn_macro.def: 1 instances"),
+    ("missing netlist", ["scripts/check_withdrawn_macro.py", "tests/cases/no_such_netlist.v"],
+     "FAIL tests/cases/no_such_netlist.v: cannot be read"),
+    ("SLVT over a quarter", ["scripts/check_slvt_share.py", "tests/cases/slvt_heavy.v"],
+     "FAIL tests/cases/slvt_heavy.v: 2 SLVT"),
+    ("unparsed netlist line", ["scripts/check_slvt_share.py", "tests/cases/unparsed_statement.v"],
+     "FAIL tests/cases/unparsed_statement.v: cannot be read"),
+    ("five operand stages", ["scripts/check_operand_latency.py", "--top", "tests/cases/latency_top.v", "--part", "tests/cases/latency_part.v"],
+     "FAIL operand pins to multiplier operand registers: 5 register stages"),
+    ("missing partition netlist", ["scripts/check_operand_latency.py", "--top", "tests/cases/latency_top.v", "--part", "tests/cases/no_such_netlist.v"],
+     "FAIL cannot be read"),
+    ("bank facing outward", FLOORPLAN + ["--def", "tests/cases/floorplan_bad_bank.def"],
+     "FAIL macro_orientation"),
+    ("missing layout", FLOORPLAN + ["--def", "tests/cases/no_such_layout.def"],
+     "FAIL cannot be read"),
 ]
 
-missed = 0
-for name, command in CASES:
-    result = subprocess.run([sys.executable, *command], capture_output=True, text=True)
-    caught = result.returncode != 0 and "FAIL" in result.stdout
-    missed += not caught
-    first = next((line for line in result.stdout.splitlines() if line.startswith("FAIL")), result.stderr.strip()[-200:])
-    print(f"{'caught' if caught else 'MISSED'} {name}: {first}")
-print(f"{len(CASES) - missed} of {len(CASES)} bad inputs caught")
-sys.exit(1 if missed else 0)
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Runs each project check on its bad inputs under tests/cases; passes only if every case fails as expected.",
+        epilog="usage example: python3 scripts/run_cases.py")
+    parser.parse_args()
+    missed = 0
+    for name, command, expected in CASES:
+        try:
+            result = subprocess.run([sys.executable, *command], capture_output=True, text=True, timeout=300)
+        except subprocess.TimeoutExpired:
+            print(f"MISSED {name}: timed out")
+            missed += 1
+            continue
+        lines = result.stdout.splitlines()
+        caught = result.returncode != 0 and any(line.startswith(expected) for line in lines)
+        missed += not caught
+        first = next((line for line in lines if line.startswith(expected if caught else "FAIL")), result.stderr.strip()[-200:])
+        print(f"{'caught' if caught else 'MISSED'} {name}: {first if caught else f'wanted {expected!r}, got {first!r}'}")
+    print(f"{len(CASES) - missed} of {len(CASES)} bad inputs caught")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -50,24 +50,25 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # CROSSINGS
+# rst_n and ring_rst_n come already synchronized from the top and are timed as data, so they need no entry.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_inj*src_req*", "u_inj*dst_ack*"]
+from = ["u_inj.src_req*", "u_inj.dst_ack*"]
 reason = "request and acknowledge of the four-phase injection handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_inj*src_held*"]
+from = ["u_inj.src_held*"]
 reason = "the held injection word is stable while the request is high and is taken on the synchronized request's rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_evt*src_req*", "u_evt*dst_ack*"]
+from = ["u_evt.src_req*", "u_evt.dst_ack*"]
 reason = "request and acknowledge of the four-phase error event handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_evt*src_held*"]
+from = ["u_evt.src_held*"]
 reason = "the held event word is stable while the request is high and is taken on the synchronized request's rising edge"
 
 # SCAN

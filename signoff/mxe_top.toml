@@ -59,26 +59,26 @@ model = ["tb/models/fakeram7_256x32.sv"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both reset pins are asynchronous and each enters a two-flop synchronizer ahead of its domain's reset register"
+reason = "both reset pins are asynchronous and each enters a two-flop synchronizer (u_core_reset.u_sync, u_ring_reset.u_sync) whose second stage feeds only registers of the pin's own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg*src_req*", "u_cfg*dst_ack*"]
+from = ["u_cfg.src_req*", "u_cfg.dst_ack*"]
 reason = "request and acknowledge of the four-phase configuration handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg*src_held*"]
+from = ["u_cfg.src_held*"]
 reason = "the held configuration word is stable while the request is high and is taken on the synchronized request's rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status*src_req*", "u_status*dst_ack*"]
+from = ["u_status.src_req*", "u_status.dst_ack*"]
 reason = "request and acknowledge of the four-phase status handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status*src_held*"]
+from = ["u_status.src_held*"]
 reason = "the held status word is stable while the request is high and is taken on the synchronized request's rising edge"
 
 # SCAN

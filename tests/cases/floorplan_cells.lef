@@ -1,5 +1,11 @@
 VERSION 5.8 ;
+PROPERTYDEFINITIONS
+  MACRO width INTEGER ;
+  MACRO depth INTEGER ;
+END PROPERTYDEFINITIONS
 MACRO fakeram7_128x64
+  PROPERTY width 64 ;
+  PROPERTY depth 128 ;
   CLASS BLOCK ;
   SIZE 19.8 BY 21.6 ;
 END fakeram7_128x64

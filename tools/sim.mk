@@ -1,0 +1,134 @@
+# SIMULATOR
+# Four-state runs that exit 1 on $error or a failed assertion. Two threads a run.
+BUILD        ?= build
+KIT_DIR      ?= $(BUILD)/platform/asap7
+SIM          = timeout 1800 poppy sim --threads 2 --build-threads 2
+SIM_NETLIST  = $(SIM) -nospecify
+SIM_DIR      = $(BUILD)/sim
+
+sim_design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+SIM_MODELS       = tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv
+SIM_RTL_MODELS   = tb/models/ICGx1_ASAP7_75t_R.sv $(SIM_MODELS)
+
+PART_NETLIST = $(BUILD)/mxe_part/place/mxe_part.v
+TOP_NETLIST  = $(BUILD)/mxe_top/place/mxe_top.v
+
+# Runs a bench, keeps its log, and passes only on exit 0 with the bench's own
+# closing line, so a run that stops early never passes.
+# $(1) log, $(2) closing line, $(3) simulator arguments
+define sim_run
+@mkdir -p $(dir $(1))
+@echo "simulating: $(1)"
+@if $(SIM_COMMAND) $(3) > $(1) 2>&1 ; then status=0 ; else status=$$? ; fi ; \
+  grep -E '^(chain |scan shift|reset:)' $(1) || true ; \
+  if [ $$status -ne 0 ] || ! grep -q '$(2)' $(1) ; then \
+    grep -m 20 -E 'ERROR|error' $(1) || true ; echo "FAILED: $(1)" ; exit 1 ; fi
+endef
+
+# Expects a bench to fail, and with the given message.
+# $(1) log, $(2) message, $(3) simulator arguments
+define sim_must_fail
+@mkdir -p $(dir $(1))
+@echo "simulating, must fail: $(1)"
+@if $(SIM_COMMAND) $(3) > $(1) 2>&1 ; then \
+  echo "FAILED: $(1) passed on a broken design" ; exit 1 ; fi
+@grep -m 5 '$(2)' $(1) || { echo "FAILED: $(1) failed without '$(2)'" ; exit 1 ; }
+@echo "failed as expected: $(1)"
+endef
+
+.PHONY: scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest \
+        xreset-part-rtl xreset-part-netlist xreset-top-rtl xreset-top-netlist
+
+# CELL MODELS
+# Built from the kit's Liberty functions for the cells the placed netlists use.
+SIM_LIBS = $(foreach vt,RVT LVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+             $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
+             INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+
+$(SIM_DIR)/cells.v: tests/scan/cell_models.py $(SIM_LIBS) $(PART_NETLIST) $(wildcard $(TOP_NETLIST))
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_models.py $(addprefix --lib ,$(SIM_LIBS)) --netlist $(PART_NETLIST) \
+	  $(addprefix --netlist ,$(wildcard $(TOP_NETLIST))) -o $@
+
+# SCAN SHIFT
+# Every chain shifts a walking one and then random bits. The lengths are
+# compared with the stitching report of the layout.
+SCAN_BENCH = tests/scan/scan_shift_tb.sv
+
+$(SIM_DIR)/scan_part/expected.txt: tests/scan/expected_lengths.py $(BUILD)/mxe_part/place/scan_chains.txt
+	@mkdir -p $(@D)
+	python3 $< --part $(BUILD)/mxe_part/place/scan_chains.txt -o $@
+
+$(SIM_DIR)/scan_top/expected.txt: tests/scan/expected_lengths.py $(BUILD)/mxe_part/place/scan_chains.txt \
+                                  $(BUILD)/mxe_top/place/scan_chains.txt
+	@mkdir -p $(@D)
+	python3 $< --part $(BUILD)/mxe_part/place/scan_chains.txt --top $(BUILD)/mxe_top/place/scan_chains.txt -o $@
+
+scan-part: SIM_COMMAND = $(SIM_NETLIST)
+scan-part: $(SIM_DIR)/cells.v $(PART_NETLIST) $(SIM_DIR)/scan_part/expected.txt
+	$(call sim_run,$(SIM_DIR)/scan_part/scan.log,scan shift: 5 chains passed,\
+	  --top scan_shift_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(SCAN_BENCH) \
+	  --seed 1 +expected=$(SIM_DIR)/scan_part/expected.txt)
+
+scan-top: SIM_COMMAND = $(SIM_NETLIST)
+scan-top: $(SIM_DIR)/cells.v $(PART_NETLIST) $(TOP_NETLIST) $(SIM_DIR)/scan_top/expected.txt
+	$(call sim_run,$(SIM_DIR)/scan_top/scan.log,scan shift: 37 chains passed,\
+	  +define+MXE_TOP --top scan_shift_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
+	  $(SCAN_BENCH) --seed 1 +expected=$(SIM_DIR)/scan_top/expected.txt)
+
+# A copy of the partition with one flop's SI tied low must fail.
+scan-selftest: SIM_COMMAND = $(SIM_NETLIST)
+scan-selftest: $(SIM_DIR)/cells.v $(PART_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan_selftest
+	python3 tests/scan/break_chain.py $(PART_NETLIST) $(SIM_DIR)/scan_selftest/mxe_part_broken.v --flop 500
+	$(call sim_must_fail,$(SIM_DIR)/scan_selftest/scan.log,came out as,\
+	  --top scan_shift_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(SIM_DIR)/scan_selftest/mxe_part_broken.v \
+	  $(SCAN_BENCH) --seed 1)
+
+# RESET FROM UNKNOWN
+# The RTL starts from X. The placed netlists start from X and, in a second run,
+# from chains loaded with random bits.
+RESET_BENCH = tests/reset/reset_x_tb.sv
+
+xreset-part: xreset-part-rtl xreset-part-netlist
+xreset-top: xreset-top-rtl xreset-top-netlist
+
+xreset-part-rtl: SIM_COMMAND = $(SIM)
+xreset-part-rtl:
+	$(call sim_run,$(SIM_DIR)/xreset_part/rtl.log,every control output known,\
+	  --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_part) $(RESET_BENCH) --seed 1)
+
+xreset-part-netlist: SIM_COMMAND = $(SIM_NETLIST)
+xreset-part-netlist: $(SIM_DIR)/cells.v $(PART_NETLIST)
+	$(call sim_run,$(SIM_DIR)/xreset_part/netlist_x.log,every control output known,\
+	  --top reset_x_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(RESET_BENCH) --seed 1)
+	$(call sim_run,$(SIM_DIR)/xreset_part/netlist_scan.log,every control output known,\
+	  --top reset_x_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(RESET_BENCH) --seed 1 \
+	  +scan_load=random +shift_edges=1200)
+
+xreset-top-rtl: SIM_COMMAND = $(SIM)
+xreset-top-rtl:
+	$(call sim_run,$(SIM_DIR)/xreset_top/rtl.log,every control output known,\
+	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_top) $(RESET_BENCH) --seed 1)
+
+xreset-top-netlist: SIM_COMMAND = $(SIM_NETLIST)
+xreset-top-netlist: $(SIM_DIR)/cells.v $(PART_NETLIST) $(TOP_NETLIST)
+	$(call sim_run,$(SIM_DIR)/xreset_top/netlist_x.log,every control output known,\
+	  +define+MXE_TOP --top reset_x_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
+	  $(RESET_BENCH) --seed 1)
+	$(call sim_run,$(SIM_DIR)/xreset_top/netlist_scan.log,every control output known,\
+	  +define+MXE_TOP --top reset_x_tb $(SIM_DIR)/cells.v $(SIM_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
+	  $(RESET_BENCH) --seed 1 +scan_load=random +shift_edges=3200)
+
+# A copy of the top RTL whose res_valid keeps its value in reset must fail the
+# bench's own check. Assertions are dropped so that only that check can fail.
+XRESET_MUTANT = $(SIM_DIR)/xreset_selftest/mxe_drain.sv
+
+xreset-selftest: SIM_COMMAND = $(SIM)
+xreset-selftest:
+	@mkdir -p $(dir $(XRESET_MUTANT))
+	sed '/^ *res_valid <= 1.b0;/d' rtl/mxe_drain.sv > $(XRESET_MUTANT)
+	@if cmp -s rtl/mxe_drain.sv $(XRESET_MUTANT) ; then echo "FAILED: res_valid reset not found" ; exit 1 ; fi
+	$(call sim_must_fail,$(SIM_DIR)/xreset_selftest/rtl.log,control outputs unknown,\
+	  --no-assert +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) \
+	  $(patsubst rtl/mxe_drain.sv,$(XRESET_MUTANT),$(call sim_design_files,mxe_top)) $(RESET_BENCH) --seed 1)

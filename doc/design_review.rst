@@ -24,8 +24,8 @@ all three held for it. The bench runs are named as in the testbench.
        in.
      - high
      - The latency is defined at the ports on a lone tile block. The first result beat
-       follows the last operand beat by 146 fixed cycles plus the check latency, and the
-       testbench prints the interval less 146.
+       follows the last operand beat by 147 fixed cycles plus the check latency, and the
+       testbench prints the interval less 147.
      - ``latency`` run, ``errors_single`` for errors in several rows
    * - R2
      - The ring sets four K-blocks and the core copies them. A core reset alone returns the

@@ -603,13 +603,15 @@ counted in edges from E0.
    * - E0 + 147
      - the partition's ``drn_data`` register
    * - E0 + 148
-     - the top's capture register
+     - the top's capture register below the partition's column
    * - E0 + 149
-     - the ``res_*`` registers, ``res_valid`` is 1
+     - the top's result FIFO entry
    * - E0 + 150
+     - the ``res_*`` registers, ``res_valid`` is 1
+   * - E0 + 151
      - the first result beat is transferred
 
-The first result beat is therefore transferred at E0 + D with D = 146 + L = 150. Every
+The first result beat is therefore transferred at E0 + D with D = 147 + L = 151. Every
 stage except the check latency is fixed, and the count does not depend on the class.
 
 The testbench prints two figures.
@@ -622,7 +624,7 @@ The testbench prints two figures.
      - Measured as
      - Limit
    * - ``FIGURE check_latency_cycles``
-     - D - 146, on a lone tile block
+     - D - 147, on a lone tile block
      - at most 4
    * - ``FIGURE tile_cycles``
      - the interval between the first accepted beats of consecutive tile blocks, at K = 64
@@ -659,10 +661,14 @@ may be seen one edge later.
      - ``op_ready`` rises once a configuration copy applies
      - a frame whose first byte is sampled at edge 4 is accepted
    * - minimum length
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns in ``func``
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns in ``func``; with ``ring_rst_n``,
+       low until 5 ``ring_clk`` periods plus 8 ``clk`` periods after ``ring_rst_n`` falls
      - 8 ``ring_clk`` periods, 80 ns
 
-No port therefore accepts a transfer while the logic behind it is in reset. Inside the
+The three port registers (``op_ready``, ``res_valid`` and ``ring_out_valid``) are cleared
+from the synchronizer output, one edge before the rest of the top's logic, so they close at
+the edge at which that logic enters reset. They are plain registers with no gate after
+them. No port therefore accepts a transfer while the logic behind it is in reset. Inside the
 block the partitions receive no operand beat or drain request after edge 4, one edge
 before their own logic resets. The minimum lengths are derived in *Nonius-MXE
 specification*, section Minimum reset lengths, and hold for any phase between the pin and
@@ -714,7 +720,7 @@ Where requests meet
      - both proceed, they use different macros. The later tile block drains after the
        earlier one.
    * - ``op_ready`` rising and the last result beats of the buffer it waited for
-     - order free, ``op_ready`` can rise while up to eight beats of that tile block are
+     - order free, ``op_ready`` can rise while up to nine beats of that tile block are
        still to be transferred
    * - injection copy and the first beat of a tile block
      - the copy applies from the next tile block as defined in Fault injection. Seen from

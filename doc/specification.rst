@@ -66,7 +66,11 @@ budget of four. The spare stage is held in reserve for the M7 crossing to the so
 The e accumulators (64 of 15 bits) add the two A bytes of each beat in passes 0 to 127,
 and pass 0 loads instead of adding. The f sums are formed between S1 and S2. The
 sequencer in the north strip counts beats, passes and K-blocks, assigns tile buffers,
-drives ``op_ready`` and applies the configuration.
+drives ``op_ready`` and applies the configuration. The accept (``op_valid`` and
+``op_ready``) selects the next state of ``op_ready`` between two values formed from
+registers in the north strip, so the path from ``op_valid`` to ``op_ready`` is only a few
+gates long and stays near the operand pins. The S1 clock-gate enables and the beat
+counters take the accept directly.
 
 Only ``op_ready`` can stop the operand stream. Inside the engine there is no
 back-pressure. Beats carry a valid bit, and ``op_ready`` falls only at a tile boundary.
@@ -188,12 +192,23 @@ half 0 and so on, 16 beats a row and 2,048 beats a tile. A partition answers a r
 that its input register takes at edge D with ``drn_data`` at edge D + 3 (macro address
 register at D + 1, output register at D + 3). The partition keeps no drain state.
 
-The top's drain pipeline runs in the south strip. Requests are issued at most one per cycle
-against credits of an eight-entry result FIFO ahead of ``res_*``. A request whose
-register loads at edge E gives its beat in the ``res_*`` registers at E + 6, and with
-``res_ready`` high the beat transfers at E + 7 and returns its credit for a request at
-E + 8. Eight credits therefore cover the loop and keep the stream at one beat per cycle,
-and ``res_ready`` may fall in any cycle without losing a beat.
+The top's drain pipeline runs in the south strip. Below each partition column c a capture
+register takes the answer of ``u_part{c}`` or ``u_part{c+4}``. It is selected by a request
+tag registered beside it rather than by the partitions' ``drn_valid``, so no answer
+crosses the strip in the cycle in which it is captured. In the next cycle the result FIFO
+is written from the four capture registers, again under a registered tag.
+
+Requests are issued at most one per cycle against credits of an eight-entry result FIFO
+ahead of ``res_*``. A request whose register loads at edge E gives its beat in the capture
+register at E + 5, in the FIFO at E + 6 and, with the FIFO empty, in the ``res_*``
+registers at E + 7. With ``res_ready`` high the beat transfers at E + 8 and returns its
+credit for a request at E + 9. Nine credits therefore cover the loop and keep the stream at
+one beat per cycle. The FIFO and the ``res_*`` registers hold nine beats, so ``res_ready``
+may fall in any cycle without losing a beat.
+
+The drain's reports to the sequencer (a check complete, a buffer returned) are registered
+in the north strip before use. The sequencer therefore sees a returned buffer one edge
+after its last beat is captured.
 
 Tile blocks are drained in the order in which they were checked. If a check completes
 while the previous buffer is still draining (``res_ready`` held low), the top keeps that
@@ -219,8 +234,8 @@ Each tile buffer passes through three owners in a fixed order.
      - ``sts_valid`` at E0 + 141
    * - drain
      - ``sts_valid``
-     - the top captures the buffer's last beat from its partition, after which the buffer
-       is free
+     - the top captures the buffer's last beat from its partition, and the buffer is free
+       one edge later
 
 After a core reset both buffers are free and the first tile block takes buffer 0. The
 buffers then alternate, because tile blocks complete in order. The check of u and compute on
@@ -349,9 +364,11 @@ We count edges of the domain's own clock, with the pin change set up before edge
   edge 4. Registers take their reset values at edge 4 in the top and edge 5 in the
   partitions.
 * Port closing. ``op_ready``, ``res_valid`` and ``ring_out_valid`` are 0 after edge 3, so
-  no transfer takes place at a top port at edge 4 or later while the reset lasts. To close
-  at edge 3 these three port registers take the synchronizer output as their reset, in
-  parallel with the reset register. The top node ignores ``ring_in`` from edge 4 on. A
+  no transfer takes place at a top port at edge 4 or later while the reset lasts. These
+  three port registers are cleared from the synchronizer output, one edge before the rest
+  of the top's logic, so they close at the edge at which that logic enters reset. They
+  also stay cleared while the reset register is asserted, and they are plain registers
+  with no gate after them. The top node ignores ``ring_in`` from edge 4 on. A
   partition receives no operand beat or drain request after edge 4, because the top's S2
   and request registers are cleared at edge 4, one edge before the partition resets.
 * Release. The top's reset register reads 0 after edge 3 and its logic updates normally
@@ -403,7 +420,18 @@ injection channels.
      - 8 ``ring_clk`` periods (80 ns)
 
 The core reset keeps a margin of three ``clk`` cycles over its need, and the ring reset a
-margin of more than two ``ring_clk`` cycles. The
+margin of more than two ``ring_clk`` cycles.
+
+When both resets are applied, as at power-up, the core must not leave reset before the
+ring side of every crossing has. The ring reset reaches a partition's ring registers at
+the fifth ``ring_clk`` edge after its pin falls (three synchronizer and register edges at
+the top, one partition stage, one edge for the registers to take their values), and the
+core's synchronizers need two ``clk`` edges more to show those values. Until then a
+crossing's request can be unknown or left from before the reset, and a configuration
+channel, which takes a pending request after a core reset, would copy it. So ``rst_n``
+must stay low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods (58 ns in
+``func``) after ``ring_rst_n`` has fallen. The four-state reset simulation and the
+``reset_both_min`` run apply exactly this. The
 testbench applies both resets at exactly these lengths. What each reset does is stated in
 *Nonius-MXE interface*, section Resets.
 
@@ -693,11 +721,11 @@ per cycle, 128 for the engine, and 128 of every 130 passes are data.
 
 The check and drain of a tile block run while the next one streams in. Counting from the
 edge E0 of the tile block's last beat, the check ends with ``sts_valid`` at E0 + 141
-(about 140 cycles). The drain starts at E0 + 143 and its 2,048 beats leave by E0 + 2,197.
+(about 140 cycles). The drain starts at E0 + 143 and its 2,048 beats leave by E0 + 2,198.
 The buffer is needed again at the first beat of the tile block after next, at E0 + 4,161
 at the earliest, so the result stream can be held back for about 1,960 cycles per tile
 block before ``op_ready`` falls.
 
-For a lone tile block the first result beat transfers 150 cycles after its last operand
+For a lone tile block the first result beat transfers 151 cycles after its last operand
 beat, of which 4 are the check latency. The stage-by-stage count is in
 *Nonius-MXE interface*, section Lone-tile latency.

@@ -4,12 +4,12 @@ module mxe_drain #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
   input  logic [7:0]               sts_valid,
   input  logic [7:0][1:0]          sts_class,
   output logic                     check_done,
   input  logic                     check_buf,
-  input  logic [1:0]               buffer_checked,
   output logic                     release_valid,
   output logic                     release_buf,
   output logic [7:0]               drn_req,
@@ -25,10 +25,12 @@ module mxe_drain #(
   input  logic                     res_ready
 );
 
+  // A request loads at edge E and its beat transfers at E + 8 at the earliest, so nine
+  // credits keep one beat a cycle. The FIFO entries and the result register hold all nine.
   localparam int WIDTH = 16 * LANES;
-  localparam int DEPTH = 8;                  // request to FIFO write is 5 cycles
-  localparam int STAGES = 5;                 // request register to partition output register
-  localparam logic [3:0] CREDITS = 4'd9;     // FIFO entries and the result register
+  localparam int DEPTH = 8;
+  localparam int STAGES = 6;                 // request register to column capture register
+  localparam logic [3:0] CREDITS = 4'd9;
 
   // PARTITION STATUS
   logic [7:0]          sts_valid_q;
@@ -60,20 +62,42 @@ module mxe_drain #(
     end
   end
 
+  // CHECKED BUFFERS
+  // A checked buffer waits here until its last request, so a check that completes while the
+  // other buffer drains is taken next.
+  logic [1:0] waiting;
+  logic [1:0] checked;
+  logic       drain_buf;
+  logic       final_issue;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      checked[b] = waiting[b] | (check_done & check_buf == 1'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        waiting[b] <= checked[b] & ~(final_issue & drain_buf == 1'(b));
+      end
+    end
+  end
+
   // DRAIN SEQUENCE
   // Beat order is row, then partition, then half, so the position counter is
   // {row, partition, half}.
   logic        active;
-  logic        drain_buf;
   logic [10:0] position;
   logic        launch;
   logic        credit_ok;
   logic        issue;
-  logic        final_issue;
   logic [3:0]  outstanding;
   logic        transfer;
 
-  assign launch = active | buffer_checked[drain_buf];
+  assign launch = active | checked[drain_buf];
   assign credit_ok = outstanding < CREDITS;
   assign issue = launch & credit_ok;
   assign final_issue = issue & (&position);
@@ -113,45 +137,98 @@ module mxe_drain #(
   end
 
   // REQUEST TAGS
-  // Stage 0 runs beside the request registers, stage 4 beside the partition output registers.
+  // Stage s loads s edges after the request register, so stage 4 runs beside the partition
+  // output registers and stage 5 beside the column capture registers. The last flag carries
+  // the request's valid and has a reset, because it also returns the buffer.
   logic [STAGES-1:0]      tag_valid;
+  logic [STAGES-1:0]      tag_last;
   logic [STAGES-1:0][2:0] tag_part;
   logic [STAGES-1:0]      tag_buf;
-  logic [STAGES-1:0]      tag_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
+      tag_last <= '0;
     end else begin
       tag_valid <= {tag_valid[STAGES-2:0], issue};
+      tag_last <= {tag_last[STAGES-2:0], final_issue};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_part <= {tag_part[STAGES-2:0], position[3:1]};
     tag_buf <= {tag_buf[STAGES-2:0], drain_buf};
-    tag_last <= {tag_last[STAGES-2:0], &position};
   end
 
-  // CAPTURE
-  // The FIFO entry written at the answer is the capture register, so the answer reaches the
-  // result register one edge later when the FIFO is empty.
+  assign release_valid = tag_last[4];
+  assign release_buf = tag_buf[4];
+
+  // COLUMN CAPTURE
+  // One capture register below each partition column takes the answer of u_part{c} or
+  // u_part{c+4}. Its select is a tag registered beside it rather than the partitions'
+  // drn_valid, which would have to cross the south strip.
+  logic [3:0]             column_take;
+  logic [3:0]             column_south;
+  logic [3:0][WIDTH-1:0]  column_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_take <= 4'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        column_take[c] <= tag_valid[3] && tag_part[3][1:0] == 2'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      column_south[c] <= tag_valid[3] && tag_part[3] == 3'(c + 4);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_column
+    logic             capture_clk;
+    logic [WIDTH-1:0] capture_q;
+
+    mxe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (column_take[c]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= column_south[c] ? drn_data[c + 4] : drn_data[c];
+    end
+
+    assign column_data[c] = capture_q;
+  end
+
+  // FIFO WRITE
+  logic [3:0]       write_column;
   logic             write;
   logic [WIDTH-1:0] write_data;
   logic [1:0]       write_status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_column <= 4'd0;
+    end else begin
+      write_column <= column_take;
+    end
+  end
 
   assign write = tag_valid[STAGES-1];
 
   always_comb begin
     write_data = '0;
-    for (int p = 0; p < 8; p++) begin
-      write_data = write_data | (drn_data[p] & {WIDTH{drn_valid[p]}});
+    for (int c = 0; c < 4; c++) begin
+      write_data = write_data | (column_data[c] & {WIDTH{write_column[c]}});
     end
   end
 
   assign write_status = tile_class[tag_buf[STAGES-1]][tag_part[STAGES-1]];
-  assign release_valid = write & tag_last[STAGES-1];
-  assign release_buf = tag_buf[STAGES-1];
 
   // RESULT FIFO
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
@@ -207,17 +284,23 @@ module mxe_drain #(
 
   assign transfer = res_valid & res_ready;
 
+  // res_valid is cleared from the synchronizer output, so it closes at the edge at which the
+  // reset register asserts.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       res_valid <= 1'b0;
-      res_status <= 2'd0;
-      res_last <= 1'b0;
     end else if (result_load) begin
       res_valid <= level != 4'd0;
-      if (read) begin
-        res_status <= entry_status[read_pointer];
-        res_last <= entry_last[read_pointer];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_status <= 2'd0;
+      res_last <= 1'b0;
+    end else if (read) begin
+      res_status <= entry_status[read_pointer];
+      res_last <= entry_last[read_pointer];
     end
   end
 
@@ -246,9 +329,9 @@ module mxe_drain #(
     !write || read || level < 4'(DEPTH));
 
   request_to_checked_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !issue || buffer_checked[drain_buf]);
+    !issue || checked[drain_buf]);
 
   answer_as_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    drn_valid == (write ? 8'd1 << tag_part[STAGES-1] : 8'd0));
+    drn_valid == (tag_valid[4] ? 8'd1 << tag_part[4] : 8'd0));
 
 endmodule

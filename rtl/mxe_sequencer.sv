@@ -2,6 +2,7 @@
 module mxe_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       port_rst_n,
   input  logic       op_valid,
   output logic       op_ready,
   output logic       accept,
@@ -15,7 +16,6 @@ module mxe_sequencer (
   output logic [5:0] status,           // {idle, applied KBLOCKS_M1, applied enable}
   input  logic       check_done,
   output logic       check_buf,
-  output logic [1:0] buffer_checked,
   input  logic       release_valid,
   input  logic       release_buf
 );
@@ -31,6 +31,7 @@ module mxe_sequencer (
   logic [3:0]      kblock;
   logic [1:0][1:0] owner;
   logic [1:0][1:0] owner_next;
+  logic [1:0]      free_next;
   logic            in_progress;
   logic            in_progress_next;
   logic            tile_last_beat;
@@ -39,6 +40,28 @@ module mxe_sequencer (
   logic            compute_buf_next;
   logic            op_ready_next;
   logic            idle;
+
+  // DRAIN REPORTS
+  // The drain sits in the south strip. Its reports are registered here before use, so no path
+  // into op_ready crosses the block. A buffer therefore returns to compute one cycle after
+  // the drain reports it.
+  logic check_done_q;
+  logic release_valid_q;
+  logic release_buf_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_done_q <= 1'b0;
+      release_valid_q <= 1'b0;
+    end else begin
+      check_done_q <= check_done;
+      release_valid_q <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_buf_q <= release_buf;
+  end
 
   // TILE POSITION
   assign in_progress = owner[compute_buf] == FILL;
@@ -82,10 +105,10 @@ module mxe_sequencer (
       if (tile_end && compute_buf == 1'(b)) begin
         owner_next[b] = CHECK;
       end
-      if (check_done && owner[b] == CHECK) begin
+      if (check_done_q && owner[b] == CHECK) begin
         owner_next[b] = DRAIN;
       end
-      if (release_valid && release_buf == 1'(b)) begin
+      if (release_valid_q && release_buf_q == 1'(b)) begin
         owner_next[b] = FREE;
       end
     end
@@ -102,9 +125,10 @@ module mxe_sequencer (
   assign check_buf = owner[1] == CHECK;
   assign idle = owner[0] == FREE && owner[1] == FREE;
 
+  // buffers free after this edge, apart from a tile block starting on one
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      buffer_checked[b] = owner[b] == DRAIN || (owner[b] == CHECK && check_done);
+      free_next[b] = owner[b] == FREE || (release_valid_q && release_buf_q == 1'(b));
     end
   end
 
@@ -116,6 +140,7 @@ module mxe_sequencer (
   logic       applied_enable_next;
   logic [3:0] applied_count;
   logic [3:0] applied_count_next;
+  logic       enable_stopped;
 
   assign shadow_enable = cfg_data[0];
   assign shadow_count = cfg_data[4:1];
@@ -123,16 +148,17 @@ module mxe_sequencer (
   // Enable changes take effect only where no tile block is in progress after this edge, so
   // a beat accepted at the same edge finishes its tile block first.
   always_comb begin
-    applied_enable_next = applied_enable;
-    if (cfg_seen && !in_progress_next) begin
+    enable_stopped = applied_enable;
+    if (cfg_seen) begin
       if (!shadow_enable) begin
-        applied_enable_next = 1'b0;
+        enable_stopped = 1'b0;
       end else if (shadow_count == applied_count) begin
-        applied_enable_next = 1'b1;
+        enable_stopped = 1'b1;
       end
     end
   end
 
+  assign applied_enable_next = in_progress_next ? applied_enable : enable_stopped;
   assign applied_count_next = cfg_seen && !applied_enable && idle ? shadow_count : applied_count;
   assign last_block = kblock == applied_count;
 
@@ -151,10 +177,19 @@ module mxe_sequencer (
   assign status = {idle, applied_count, applied_enable};
 
   // OPERAND READY
-  assign op_ready_next = in_progress_next || (applied_enable_next && owner_next[compute_buf_next] == FREE);
+  // The next state is split on the accept, so op_valid passes only the accept gate and one
+  // multiplexer. Both inputs of the multiplexer come from registers in the north strip.
+  logic ready_on_accept;
+  logic ready_on_hold;
 
+  assign ready_on_accept = ~tile_last_beat | (enable_stopped & free_next[~compute_buf]);
+  assign ready_on_hold = in_progress | (enable_stopped & free_next[compute_buf]);
+  assign op_ready_next = accept ? ready_on_accept : ready_on_hold;
+
+  // op_ready is cleared from the synchronizer output, so it closes at the edge at which the
+  // reset register asserts.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       op_ready <= 1'b0;
     end else begin
       op_ready <= op_ready_next;
@@ -172,7 +207,10 @@ module mxe_sequencer (
     !(owner[0] == CHECK && owner[1] == CHECK));
 
   status_for_checked_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !check_done || owner[0] == CHECK || owner[1] == CHECK);
+    !check_done_q || owner[0] == CHECK || owner[1] == CHECK);
+
+  ready_as_owners: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    op_ready_next == (in_progress_next || (applied_enable_next && owner_next[compute_buf_next] == FREE)));
 
   count_only_when_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     applied_count_next == applied_count || (!applied_enable && idle));

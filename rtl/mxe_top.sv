@@ -24,19 +24,23 @@ module mxe_top #(
 );
 
   // RESETS
+  logic core_port_rst_n;
   logic core_rst_n_q;
+  logic ring_port_rst_n;
   logic ring_rst_n_q;
 
   mxe_reset_sync u_core_reset (
-    .clk       (clk),
-    .pin_rst_n (rst_n),
-    .rst_n_q   (core_rst_n_q)
+    .clk        (clk),
+    .pin_rst_n  (rst_n),
+    .port_rst_n (core_port_rst_n),
+    .rst_n_q    (core_rst_n_q)
   );
 
   mxe_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .pin_rst_n (ring_rst_n),
-    .rst_n_q   (ring_rst_n_q)
+    .clk        (ring_clk),
+    .pin_rst_n  (ring_rst_n),
+    .port_rst_n (ring_port_rst_n),
+    .rst_n_q    (ring_rst_n_q)
   );
 
   // RING NODE AND CONFIGURATION CROSSINGS
@@ -54,6 +58,7 @@ module mxe_top #(
   mxe_top_node u_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n_q),
+    .port_rst_n     (ring_port_rst_n),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (node_out_valid),
@@ -108,13 +113,13 @@ module mxe_top #(
   logic       last_block;
   logic       check_done;
   logic       check_buf;
-  logic [1:0] buffer_checked;
   logic       release_valid;
   logic       release_buf;
 
   mxe_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
+    .port_rst_n     (core_port_rst_n),
     .op_valid       (op_valid),
     .op_ready       (op_ready),
     .accept         (accept),
@@ -128,7 +133,6 @@ module mxe_top #(
     .status         (status),
     .check_done     (check_done),
     .check_buf      (check_buf),
-    .buffer_checked (buffer_checked),
     .release_valid  (release_valid),
     .release_buf    (release_buf)
   );
@@ -318,12 +322,12 @@ module mxe_top #(
   ) u_drain (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
+    .port_rst_n     (core_port_rst_n),
     .scan_en        (scan_en),
     .sts_valid      (sts_valid),
     .sts_class      (sts_class),
     .check_done     (check_done),
     .check_buf      (check_buf),
-    .buffer_checked (buffer_checked),
     .release_valid  (release_valid),
     .release_buf    (release_buf),
     .drn_req        (drn_req),

@@ -2,6 +2,7 @@
 module mxe_top_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        port_rst_n,
   input  logic        in_valid,
   input  logic [7:0]  in_data,
   output logic        out_valid,
@@ -74,12 +75,20 @@ module mxe_top_node (
   end
 
   // RING OUTPUT REGISTER
+  // The valid also stays cleared while the reset register is asserted, so a pin pulse of one
+  // cycle cannot open the port while the node is still in reset.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!port_rst_n || !ring_rst_n) begin
       ring_out_valid <= 1'b0;
-      ring_out_data <= 8'd0;
     end else begin
       ring_out_valid <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_data <= 8'd0;
+    end else begin
       ring_out_data <= ret_data;
     end
   end

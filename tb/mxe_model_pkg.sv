@@ -13,8 +13,8 @@ package mxe_model_pkg;
   localparam int OP_WIDTH = 16 + 16 * COLS;
 
   // Fixed stage counts around the check, so that the check latency is the remainder.
-  localparam int LATENCY_FIXED = 146;
-  localparam int LATENCY_TOTAL = 150;
+  localparam int LATENCY_FIXED = 147;
+  localparam int LATENCY_TOTAL = 151;
   localparam int STATUS_EDGE = 141;
 
   // CLASSES

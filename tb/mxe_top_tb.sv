@@ -416,9 +416,14 @@ module mxe_top_tb;
   // RESETS
   int close_edge = 4;                  // first sample after the pin falls at which ports must be closed
 
+  // rst_n alone: 4 ring_clk periods plus 8 clk periods. With ring_rst_n: until 5 ring_clk periods
+  // plus 8 clk periods after ring_rst_n has fallen.
   function automatic int core_reset_minimum();
-    int by_ring = int'($ceil(4.0 * ring_period_ns / period_ns));
-    return by_ring > 8 ? by_ring : 8;
+    return int'($ceil(4.0 * ring_period_ns / period_ns)) + 8;
+  endfunction
+
+  function automatic int core_reset_together_minimum();
+    return int'($ceil(5.0 * ring_period_ns / period_ns)) + 8;
   endfunction
 
   // Core reset aligned to a core edge; the ports must be closed from the fourth edge after the pin
@@ -837,8 +842,9 @@ module mxe_top_tb;
 
   task automatic test_reset_both_min();
     int core_min = core_reset_minimum();
+    int core_together = core_reset_together_minimum();
     mxe_tile tile;
-    power_up(core_min, 8);
+    power_up(core_together, 8);
     send(make_tile(1, 0));
     wait_drained("after both resets at power-up");
 
@@ -856,8 +862,11 @@ module mxe_top_tb;
     send(make_tile(1, 0));
     wait_beats(3000);
     fork
-      core_reset(core_min);
       ring_reset(8);
+      begin
+        @(negedge ring_rst_n);
+        core_reset(core_together);
+      end
     join
     ring_clear();
     wait_ready("after both resets at minimum length");

@@ -110,6 +110,9 @@ xreset-top-rtl: SIM_COMMAND = $(SIM)
 xreset-top-rtl:
 	$(call sim_run,$(SIM_DIR)/xreset_top/rtl.log,every control output known,\
 	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_top) $(RESET_BENCH) --seed 1)
+	$(call sim_run,$(SIM_DIR)/xreset_top/rtl_ring_late.log,every control output known,\
+	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_top) $(RESET_BENCH) --seed 1 \
+	  +ring_delay_ns=10)
 
 xreset-top-netlist: SIM_COMMAND = $(SIM_NETLIST)
 xreset-top-netlist: $(SIM_DIR)/cells.v $(PART_NETLIST) $(TOP_NETLIST)

@@ -348,9 +348,7 @@ module mxe_top #(
   // of the ring chain to the top's ring flops are stitched in layout.
   logic [7:0][4:0] part_scan_out;
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part0 (
+  mxe_part u_part0 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -381,9 +379,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[0])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part1 (
+  mxe_part u_part1 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -414,9 +410,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[1])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part2 (
+  mxe_part u_part2 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -447,9 +441,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[2])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part3 (
+  mxe_part u_part3 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -480,9 +472,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[3])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part4 (
+  mxe_part u_part4 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -513,9 +503,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[4])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part5 (
+  mxe_part u_part5 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -546,9 +534,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[5])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part6 (
+  mxe_part u_part6 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),
@@ -579,9 +565,7 @@ module mxe_top #(
     .scan_out       (part_scan_out[6])
   );
 
-  mxe_part #(
-    .LANES (LANES)
-  ) u_part7 (
+  mxe_part u_part7 (
     .clk            (clk),
     .rst_n          (core_rst_n_q),
     .ring_clk       (ring_clk),

@@ -1,6 +1,11 @@
 include = "signoff/mxe_top.limits.toml"
 design = "designs/mxe_top.json"
 
+# The partition's views come from its routed database; CI, which does not
+# route it, points part_views at a folder without them.
+[vars]
+part_views = "build/mxe_part/abstract"
+
 [files]
 synth = "build/mxe_top/synth/mxe_top.v"
 def = "build/mxe_top/final/mxe_top.def"
@@ -42,9 +47,9 @@ load_ff = 4.0
 # MACROS
 [[macro]]
 name = "mxe_part"
-lef = "build/mxe_part/abstract/mxe_part.lef"
+lef = "$part_views/mxe_part.lef"
 gds = "build/mxe_part/final/mxe_part.gds"
-lib = { slow = "build/mxe_part/abstract/mxe_part_ss.lib", typical = "build/mxe_part/abstract/mxe_part_tt.lib", fast = "build/mxe_part/abstract/mxe_part_ff.lib" }
+lib = { slow = "$part_views/mxe_part_ss.lib", typical = "$part_views/mxe_part_tt.lib", fast = "$part_views/mxe_part_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -68,10 +68,11 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
             SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
             SYNTH_SDC_DIR=$(SDC_HELPER_DIR)
 
-.PHONY: all platform synth-part floorplan-part place-part abstract-part \
-        synth-top floorplan-top place-top part top clean-part clean-top
+.PHONY: all platform synth-part floorplan-part place-part cts-part route-part final-part views-part \
+        power-sources-part synth-top floorplan-top place-top cts-top route-top final-top part top \
+        clean-part clean-top
 all: part top
-part: place-part abstract-part
+part: final-part views-part
 top: place-top
 
 platform: $(KIT_DIR)/.copied
@@ -114,21 +115,82 @@ $(PART)/place/mxe_part.png: $(PART)/place/mxe_part.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" DEF=$(PART)/place/mxe_part.def IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
 
-# PARTITION: ABSTRACT
-# One corner a session, so that each view carries only its own corner's delays.
-abstract-part: $(PART)/abstract/mxe_part.lef $(PART)/abstract/mxe_part_ss.lib $(PART)/abstract/mxe_part_ff.lib \
-               $(PART)/abstract/mxe_part_tt.lib
+# PARTITION: CLOCK TREE
+# Stages after the tree time SS and FF together and read the constraints
+# through the sign-off helper, which places the port delays at the mean
+# clock arrival.
+PART_TREE_SCRIPTS = flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl $(SDC_HELPER_DIR)/sdc.tcl
+cts-part: $(PART)/cts/mxe_part.odb
 
-$(PART)/abstract/inputs.sha: $(PART)/place/mxe_part.odb $(PART_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc) \
-                             flow/mxe_part/abstract.tcl flow/common/kit.tcl flow/common/stage.tcl FORCE
+$(PART)/cts/inputs.sha: $(PART)/place/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/cts.tcl flow/common/clock.tcl \
+                        $(PART_TREE_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
+$(PART)/cts/mxe_part.odb: $(PART)/cts/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/place/mxe_part.odb SDC=$(PART_SDC) \
+	  $(LAYOUT) flow/mxe_part/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# PARTITION: ROUTING
+route-part: $(PART)/route/mxe_part.odb
+
+$(PART)/route/inputs.sha: $(PART)/cts/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/route.tcl $(PART_TREE_SCRIPTS) \
+                          $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(PART)/route/mxe_part.odb: $(PART)/route/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/cts/mxe_part.odb SDC=$(PART_SDC) \
+	  $(LAYOUT) flow/mxe_part/route.tcl 2>&1 | tee $(@D)/route.log
+
+# PARTITION: FILL, CHECKS AND GDS
+# The SRAMs have no layout in the kit and stay black boxes in the GDS.
+final-part: $(PART)/final/mxe_part.odb $(PART)/final/mxe_part.gds $(PART)/final/mxe_part.png
+
+$(PART)/final/inputs.sha: $(PART)/route/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/final.tcl flow/common/clock.tcl \
+                          $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(PART)/final/mxe_part.odb: $(PART)/final/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/route/mxe_part.odb SDC=$(PART_SDC) \
+	  $(LAYOUT) flow/mxe_part/final.tcl 2>&1 | tee $(@D)/final.log
+
+CELL_GDS = $(foreach vt,$(THRESHOLDS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(PART)/final/mxe_part.gds: $(PART)/final/mxe_part.odb flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(PART)/final/mxe_part.def -rd top=mxe_part \
+	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
+
+$(PART)/final/mxe_part.png: $(PART)/final/mxe_part.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" DEF=$(PART)/final/mxe_part.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+# PARTITION: VIEWS FOR THE TOP
+# From the routed partition, one corner a session, so that each view
+# carries only its own corner's delays.
+views-part: $(PART)/abstract/mxe_part.lef $(PART)/abstract/mxe_part_ss.lib $(PART)/abstract/mxe_part_ff.lib \
+            $(PART)/abstract/mxe_part_tt.lib
+
+$(PART)/abstract/inputs.sha: $(PART)/final/mxe_part.odb $(PART_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc) \
+                             flow/mxe_part/abstract.tcl $(PART_TREE_SCRIPTS) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(PART)/final/mxe_part.spef,$(LAYOUT_VERSION))
+
 $(PART)/abstract/mxe_part_%.lib: $(PART)/abstract/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/place/mxe_part.odb SDC=$(PART_VIEWS_SDC) CORNER=$* \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/final/mxe_part.odb \
+	  SPEF=$(PART)/final/mxe_part.spef SDC=$(PART_VIEWS_SDC) CORNER=$* \
 	  $(LAYOUT) flow/mxe_part/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
 
 $(PART)/abstract/mxe_part.lef: $(PART)/abstract/mxe_part_ss.lib
 	test -s $@
+
+# PARTITION: SUPPLY FEED POINTS
+# The points where the top's M7 feed lines join the partition's M6 straps,
+# for the partition's drop analysis. The top's floorplan is read as it
+# stands, since bringing it up to date would run the top's synthesis.
+power-sources-part:
+	test -s $(TOP)/floorplan/mxe_top.odb
+	mkdir -p $(PART)/final
+	env TOP_DB=$(TOP)/floorplan/mxe_top.odb SOURCES=$(PART)/final/power_sources.toml \
+	  $(LAYOUT) flow/mxe_part/power_sources.tcl 2>&1 | tee $(PART)/final/power_sources.log
 
 # TOP: SYNTHESIS
 # The partition stays a black box, timed by its abstract.
@@ -175,7 +237,152 @@ $(TOP)/place/mxe_top.png: $(TOP)/place/mxe_top.odb flow/common/picture.tcl
 	  DEF=$(TOP)/place/mxe_top.def IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
 
+# TOP: CLOCK TREE
+cts-top: $(TOP)/cts/mxe_top.odb
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/cts.tcl flow/common/clock.tcl \
+                       $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_ss.lib $(PART)/abstract/mxe_part_ff.lib FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(TOP)/cts/mxe_top.odb: $(TOP)/cts/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/place/mxe_top.odb SDC=$(TOP_SDC) \
+	  $(LAYOUT) flow/mxe_top/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# TOP: ROUTING
+route-top: $(TOP)/route/mxe_top.odb
+
+$(TOP)/route/inputs.sha: $(TOP)/cts/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/route.tcl $(PART_TREE_SCRIPTS) \
+                         $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(TOP)/route/mxe_top.odb: $(TOP)/route/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/cts/mxe_top.odb SDC=$(TOP_SDC) \
+	  $(LAYOUT) flow/mxe_top/route.tcl 2>&1 | tee $(@D)/route.log
+
+# TOP: FILL, CHECKS AND GDS
+# The partitions' own GDS goes in under their abstracts.
+final-top: $(TOP)/final/mxe_top.odb $(TOP)/final/mxe_top.gds $(TOP)/final/mxe_top.png
+
+$(TOP)/final/inputs.sha: $(TOP)/route/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
+                         $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(TOP)/final/mxe_top.odb: $(TOP)/final/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/route/mxe_top.odb SDC=$(TOP_SDC) \
+	  $(LAYOUT) flow/mxe_top/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(TOP)/final/mxe_top.gds: $(TOP)/final/mxe_top.odb $(PART)/final/mxe_part.gds flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(TOP)/final/mxe_top.def -rd top=mxe_top \
+	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
+	  -rd gds="$(CELL_GDS) $(PART)/final/mxe_part.gds" \
+	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
+
+$(TOP)/final/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
+	  DEF=$(TOP)/final/mxe_top.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
+
 clean-part:
 	rm -rf $(PART)
 clean-top:
 	rm -rf $(TOP)
+
+# PARTITION: LAYOUT GATE
+# Run on the placed database: constraints that match nothing, unconstrained
+# endpoints, macro placement and supply connections.
+.PHONY: gate-part gate-part-selftest
+GATE_ENV = $(LAYOUT_ENV) DESIGN=mxe_part
+
+gate-part: $(PART)/place/mxe_part.odb
+	mkdir -p $(PART)/gate
+	env $(GATE_ENV) STAGE_DIR=$(PART)/gate PREVIOUS_DB=$< SDC=$(PART_SDC) \
+	  STAGE_LOGS="$(PART)/floorplan/floorplan.log $(PART)/place/place.log" \
+	  $(LAYOUT) flow/common/gate_checks.tcl 2>&1 | tee $(PART)/gate/gate.log
+
+# Each broken copy must fail the gate with the fault it was broken for: case,
+# kind of fault and a word of its message.
+GATE_SELFTEST      = $(PART)/gate_selftest
+GATE_LAYOUT_FAULTS = macro_off_grid:macro:manufacturing macro_off_track:macro:tracks \
+                     macro_overlap:macro:overlaps macro_outside:macro:outside macro_unplaced:macro:UNPLACED \
+                     supply_pin:supply:VDD supply_split:grid:piece
+GATE_SDC_FAULTS    = missing_pin:constraints:found open_output:setup:unconstrained
+gate_field = $(word $(2),$(subst :, ,$(1)))
+gate_run   = env $(GATE_ENV) STAGE_DIR=$(GATE_SELFTEST)/$(1) PREVIOUS_DB=$(2) SDC=$(3) $(LAYOUT) flow/common/gate_checks.tcl
+
+define gate_expect
+mkdir -p $(GATE_SELFTEST)/$(1)
+if $(call gate_run,$(1),$(2),$(3)) > $(GATE_SELFTEST)/$(1)/gate.log 2>&1 ; then echo "gate self-test: $(1) passed the gate" ; exit 1 ; fi
+grep -m1 'gate fault $(4):.*$(5)' $(GATE_SELFTEST)/$(1)/gate.log || { echo "gate self-test: $(1) failed without a $(4) fault on $(5)" ; exit 1 ; }
+
+endef
+
+define gate_layout_case
+env $(GATE_ENV) PREVIOUS_DB=$(PART)/place/mxe_part.odb FAULT=$(1) OUTPUT_DB=$(GATE_SELFTEST)/$(1).odb $(LAYOUT) tests/cases/gate_faults.tcl > $(GATE_SELFTEST)/$(1)_fault.log 2>&1
+$(call gate_expect,$(1),$(GATE_SELFTEST)/$(1).odb,$(PART_SDC),$(2),$(3))
+endef
+
+gate-part-selftest: $(PART)/place/mxe_part.odb flow/common/gate_checks.tcl tests/cases/gate_faults.tcl
+	rm -rf $(GATE_SELFTEST)
+	mkdir -p $(GATE_SELFTEST)
+	$(foreach case,$(GATE_LAYOUT_FAULTS),$(call gate_layout_case,$(call gate_field,$(case),1),$(call gate_field,$(case),2),$(call gate_field,$(case),3)))
+	$(foreach case,$(GATE_SDC_FAULTS),$(call gate_expect,$(call gate_field,$(case),1),$<,tests/cases/mxe_part_$(call gate_field,$(case),1).sdc,$(call gate_field,$(case),2),$(call gate_field,$(case),3)))
+	@echo "gate self-test: every broken copy failed the gate"
+
+include tools/equiv.mk
+
+# CHECKS AND SIGN-OFF
+
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure, on the layouts of each
+# stage. Each check fails on its bad cases in tests/cases (checks-selftest).
+PROJECT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+CI          := $(BUILD)/ci
+
+.PHONY: checks-part checks-top checks-selftest
+
+checks-part: $(PART)/place/mxe_part.odb
+	python3 scripts/check_withdrawn_macro.py $(PART)/synth/mxe_part.v $(PART)/place/mxe_part.v $(PART)/place/mxe_part.def
+	python3 scripts/check_slvt_share.py $(PART)/synth/mxe_part.v $(PART)/place/mxe_part.def
+	python3 scripts/check_floorplan.py --level mxe_part --def $(PART)/place/mxe_part.def --lef $(PROJECT_LEFS) \
+	  --flow flow/mxe_part
+
+# The top as CI builds it: synthesized with the partition as a black box of
+# its RTL ports, since CI does not route the partition that gives its views.
+$(CI)/mxe_top/synth/mxe_top.v: $(TOP_RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied
+	mkdir -p $(@D)
+	env $(call synth_env,mxe_top) SYNTH_FILES="$(TOP_RTL_FILES)" SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=mxe_part \
+	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+checks-top: $(CI)/mxe_top/synth/mxe_top.v $(PART)/synth/mxe_part.v
+	python3 scripts/check_withdrawn_macro.py $<
+	python3 scripts/check_slvt_share.py $<
+	python3 scripts/check_operand_latency.py --top $< --part $(PART)/synth/mxe_part.v
+
+checks-selftest:
+	python3 scripts/run_cases.py
+
+# SIGN-OFF COMMAND
+# Each run gets its own folder, since a run empties it.
+SIGNOFF_CORES ?= 8
+SIGNOFF        = signoff run -j $(SIGNOFF_CORES)
+
+.PHONY: function-part function-top early-part early-top ci
+
+function-part:
+	$(SIGNOFF) signoff/mxe_part.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_part
+
+function-top:
+	$(SIGNOFF) signoff/mxe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_top
+
+early-part: $(PART)/place/mxe_part.odb
+	$(SIGNOFF) signoff/mxe_part.toml --early $(PART)/place/mxe_part.def --out $(CI)/early_part
+
+early-top: $(CI)/mxe_top/synth/mxe_top.v
+	$(SIGNOFF) signoff/mxe_top.toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_top
+
+# CI: the function checks, the partition's flow through global placement
+# with its gate and equivalence proof, early sign-off of both levels and the
+# project's checks.
+ci: function-part function-top place-part gate-part equiv-part early-part early-top \
+    checks-part checks-top checks-selftest
+	@echo "ci: every step passed"

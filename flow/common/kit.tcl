@@ -20,3 +20,16 @@ proc read_kit_libs {corner} {
     read_liberty $::env(PART_${corner}_LIB)
   }
 }
+
+# Setup at SS and hold at FF in one session, once the clock tree is to be built
+proc read_kit_corners {} {
+  define_corners slow fast
+  foreach {name corner} {slow SS fast FF} {
+    foreach lib $::env(${corner}_LIBS) {
+      read_liberty -corner $name $lib
+    }
+    if {[info exists ::env(PART_${corner}_LIB)]} {
+      read_liberty -corner $name $::env(PART_${corner}_LIB)
+    }
+  }
+}

@@ -1,11 +1,14 @@
 # AREA
-# Cells, taps included, and macros against the core
+# Cells, taps included and fillers left out, and macros against the core
 proc area_figures {} {
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -19,12 +22,26 @@ proc area_figures {} {
   return [list $cells $cell_area $macro_area $core_area]
 }
 
-# TIMING AND AREA AT THE SLOW CORNER
-# parasitics is placement or global_routing.
-proc report_stage {name parasitics} {
+# CLOCK PIN SLEW
+# The worst slew at any register or macro clock pin, over the corners loaded
+proc clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# TIMING AND AREA
+# parasitics is placement or global_routing for a new estimate, or empty
+# for the parasitics in place. With both corners loaded, setup is worst at
+# SS and hold at FF.
+proc report_stage {name {parasitics ""}} {
   global stage_dir
   set prefix $stage_dir/$name
-  estimate_parasitics -$parasitics
+  if {$parasitics ne ""} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
   report_checks -path_delay max -format end -slack_max 0 -group_path_count 100000 -digits 1 > ${prefix}_failing.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > ${prefix}_hold.rpt
@@ -39,15 +56,75 @@ proc report_stage {name parasitics} {
     "worst setup slack (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]" \
     "setup TNS (ps): [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]" \
     "worst hold slack (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]" \
+    "hold TNS (ps): [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]" \
     "cells: $cells" \
     "cell area (um2): [format %.1f $cell_area]" \
     "macro area (um2): [format %.1f $macro_area]" \
     "core (um): [format %.3f [micron [$core dx]]] x [format %.3f [micron [$core dy]]]" \
     "utilization (%): [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend lines "clock pin slew (ps): [format %.1f [clock_pin_slew]]"
+  }
   set summary [open ${prefix}_summary.rpt w]
   foreach line $lines {
     puts $line
     puts $summary $line
   }
   close $summary
+}
+
+# ROUTER CHECK
+# The router's own rule check on the wires as they stand; returns the
+# number of markers, which the report file lists.
+proc router_violations {file} {
+  detailed_route -check_only -output_drc $file -verbose 0
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
+# CELLS BY KIND
+# Clock buffers are the buffers and inverters that drive a clock net; the
+# other buffers come from port buffering and repair.
+proc report_cell_kinds {file} {
+  set counts [dict create macros 0 registers 0 clock_gates 0 logic 0 buffers 0 clock_buffers 0 taps 0 fill 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[string match TAPCELL* $name]} {
+      set kind taps
+    } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+      set kind fill
+    } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+      set kind registers
+    } elseif {[string match ICG* $name]} {
+      set kind clock_gates
+    } elseif {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [sta::is_clock [get_pins [$inst getName]/Y]]} {
+        set kind clock_buffers
+      } elseif {[string match INV* $name]} {
+        set kind logic
+      } else {
+        set kind buffers
+      }
+    } else {
+      set kind logic
+    }
+    dict incr counts $kind
+  }
+  set out [open $file w]
+  dict for {kind count} $counts {
+    puts $out "$kind $count"
+    puts "cells: $kind $count"
+  }
+  close $out
 }

@@ -26,6 +26,15 @@ proc open_stage {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# The same at both corners, SS and FF
+proc open_stage_corners {} {
+  read_db $::env(PREVIOUS_DB)
+  read_kit_corners
+  read_sdc $::env(SDC)
+  source $::env(KIT_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
 proc save_stage {} {
   global design stage_dir
   write_def $stage_dir/$design.def

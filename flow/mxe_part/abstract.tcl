@@ -1,16 +1,28 @@
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 # TIMING VIEW
-# One corner a session, from constraints without a port driving cell, so
-# that the clock port's arcs hold no driver delay.
+# From the routed partition and its extracted wires, one corner a session,
+# and from constraints without a port driving cell, so that the clock
+# port's arcs hold no driver delay.
+set ::clock_tree_built 1
 read_db $::env(PREVIOUS_DB)
 read_kit_libs $corner
-read_sdc $::env(SDC)
 source $::env(KIT_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 
 set view [string tolower $corner]
 write_timing_model -library_name ${design}_$view -cell_name $design $stage_dir/${design}_$view.lib
+
+# CLOCK FIGURES
+set out [open $stage_dir/clocks_$view.rpt w]
+foreach clock {clk ring_clk} {
+  puts $out "$clock mean register arrival (ps): [format %.1f [mean_clock_arrival $clock]]"
+}
+puts $out "clock pin slew (ps): [format %.1f [clock_pin_slew]]"
+close $out
+report_clock_latency -digits 1 >> $stage_dir/clocks_$view.rpt
 
 # LAYOUT VIEW
 if {$view eq "ss"} {

@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+
+open_stage_corners
+
+# The platform's clock wire value is about 51 ohm/um; the tree runs on M5,
+# which has 19.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# CLOCK TREE
+# One tree a clock, clk and ring_clk, with the SRAMs' clock pins among the
+# registers' sinks. The sinks' slew is held under the clock pin limit of
+# 60 ps at the slow corner, so that it holds at every corner.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -max_skew 30 -max_sink_slew 60
+buffer_bare_clock_ports BUFx12_ASAP7_75t_R
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# Port delays now count from the registers' mean clock arrival, read with
+# the tree's wires in place.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+check_macro_arrivals
+
+# TIMING REPAIR
+# Setup at SS and hold at FF. Port paths must keep 6 ps of hold in hand at
+# FF for the difference between timing the levels apart and flat. Hold is
+# repaired to 8 ps, since sign-off's own extraction has read a port path
+# a few tenths of a picosecond worse than the flow's.
+set hold_margin 8
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+check_macro_arrivals
+report_clock_figures $stage_dir/clocks.rpt
+report_stage cts placement
+
+save_stage

@@ -1,4 +1,4 @@
-include = "signoff/mxe_part.limits.toml"
+include = ["signoff/mxe_part.limits.toml", "signoff/mxe_part_power.toml"]
 design = "designs/mxe_part.json"
 
 [files]

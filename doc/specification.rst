@@ -485,22 +485,20 @@ the crossings.
 Outlines
 --------
 
-The outlines below are first estimates. They are replaced by the figures of the first
-synthesis, using the same formulas.
+The partition's core is sized from the netlist with the scan flops already swapped in,
+A_core = (A_cells + A_macros) / 0.52, since sizing before the swap would overshoot 52%
+once about 4,400 flops become scan flops (R11). The first synthesis gave 22,038 cells
+(4,430 registers) and 3,196 µm² of standard cells. With the scan flops in, the cells,
+macros and taps give 52.0% of a core of 123.82 x 108.00 µm (13,373 µm²), in a die of
+125.98 x 110.16 µm (13,878 µm²). The placed partition holds 25,467 cells, 6% under the
+27,000 of the first estimate, so we keep eight lanes (ten would change the stream width,
+the bank count and the top's outline). The nine macros cover 24% of the core.
 
-The partition core area is A_core = (A_cells + A_macros) / 0.52, where A_cells is the
-standard-cell area with the scan flops already swapped in. The estimate is 27,000 cells
-of about 0.10 µm², so A_cells is about 2,700 µm². The nine macros take 3,240 µm². This
-gives about 11,400 µm², and we take an outline of 115 x 100 µm (51.7%). Sizing from the
-netlist before the scan swap would overshoot, since the swap adds at least 170 µm². The
-macros then cover 28% of the partition.
-
-The top is four partitions wide and two high. Its width is 4 x 115 µm, three channels of
-12 µm and two edge margins of 8 µm for the ring and scan wiring, 512 µm in all. The 2:1
-outline makes it 256 µm high, of which the two partition rows and their channel take
-212 µm. The remaining 44 µm are the north strip (24 µm) and the south strip (20 µm). Both
-strips are sized by the outline rather than by their logic (about 15,000 cells), which
-leaves them lightly filled.
+The top is four partitions wide and two high, with plain channels of 8.42 µm between
+columns and 8.64 µm between the rows and no rows in them. With 2.16 µm core margins, a
+21.6 µm north strip and a 13.0 µm south strip, the die is 533.52 x 267.84 µm
+(142,898 µm², 1.99:1). The strips are sized by the outline rather than by their logic
+(about 12,600 cells), which leaves them lightly filled.
 
 .. code-block:: text
 

@@ -259,14 +259,15 @@ module mxe_part_tb;
     end
   end
 
-  task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result);
-    bit [47:0] sent = {data, address, write, 7'd0};
+  task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result,
+                            input int hop = 0, int length = 6);
+    bit [47:0] sent = {data, address, write, 3'd0, 4'(hop)};
     int waited = 0;
     received.delete();
     @(posedge ring_clk);
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < length; n++) begin
       ring_in_valid <= #(ring_skew) 1'b1;
-      ring_in_data <= #(ring_skew) sent[8 * n +: 8];
+      ring_in_data <= #(ring_skew) n < 6 ? sent[8 * n +: 8] : 8'($urandom);
       @(posedge ring_clk);
     end
     ring_in_valid <= #(ring_skew) 1'b0;
@@ -274,13 +275,14 @@ module mxe_part_tb;
       @(posedge ring_clk);
       waited++;
     end
+    repeat (length - 4) @(posedge ring_clk);
     result = '0;
-    if (received.size() == 0) begin
-      fail($sformatf("ring frame to %h not returned", address));
+    if (received.size() != 1) begin
+      fail($sformatf("ring frame to %h: %0d frames returned", address, received.size()));
     end else begin
       bit [47:0] got = received.pop_front();
-      if (got[15:0] !== {address, write, 7'h0f}) fail($sformatf("ring header returned %h", got[15:0]));
-      if (write && got[47:16] !== data) fail("ring write data changed");
+      if (got[15:0] !== {address, write, 3'd0, 4'(hop - 1)}) fail($sformatf("ring header returned %h", got[15:0]));
+      if ((write || hop != 0) && got[47:16] !== data) fail("ring frame data changed");
       result = got[47:16];
     end
   endtask
@@ -340,38 +342,162 @@ module mxe_part_tb;
   endfunction
 
   // TESTS
+  // Tile blocks back to back on alternating buffers, so that every check overlaps the first
+  // K-block of the other buffer.
+  task automatic run_tiles(mxe_tile tiles[], int bubble_percent);
+    longint last_drive[] = new[tiles.size()];
+    bit driven[] = new[tiles.size()];
+    fork
+      for (int n = 0; n < tiles.size(); n++) begin
+        drive_tile(tiles[n], 1'(n), n == tiles.size() - 1 ? bubble_percent : 0, last_drive[n]);
+        driven[n] = 1'b1;
+      end
+      for (int n = 0; n < tiles.size(); n++) begin
+        while (!driven[n] || cycle <= last_drive[n]) @(posedge clk);
+        check_tile(tiles[n], 1'(n), last_drive[n]);
+      end
+    join
+  endtask
+
+  // Core reset in the middle of a drain, with a pending injection copy that the reset discards.
+  task automatic core_reset_in_drain();
+    mxe_tile tile = make_tile(1, 0);
+    longint last_drive;
+    tile.add_injection(PART, 0, 3, 40, 1'b0, $urandom | 32'h1);
+    tile.compute();
+    arm(tile);
+    drive_tile(tile, 1'b0, 0, last_drive);
+    while (cycle < last_drive + STATUS_EDGE + 8) @(posedge clk);
+    if (status_seen.size() != 1 || status_class[0] !== tile.cls[PART]) fail("status before the core reset");
+    status_seen.delete();
+    status_class.delete();
+    tile.number = next_number;
+    log_model.record(tile.cls[PART], tile.event_word(PART));
+    repeat (10) @(posedge ring_clk);
+    compare_log("before core reset");
+    begin
+      mxe_tile unused = make_tile(1, 0);
+      unused.add_injection(PART, 1, 6, 2, 1'b0, 32'h0100_0000);
+      arm(unused);
+    end
+
+    // The last request is taken with the reset, as at the top, and its answer must not appear.
+    for (int n = 0; n < 100; n++) begin
+      @(posedge clk);
+      #(core_skew);
+      drn_req = 1'b1;
+      drn_buf = 1'b0;
+      drn_row = 7'(n / 2);
+      drn_half = n % 2;
+      if (n == 99) rst_n = 1'b0;
+    end
+    @(posedge clk);
+    #(core_skew);
+    drn_req = 1'b0;
+    for (int edge_count = 2; edge_count <= 60; edge_count++) begin
+      @(posedge clk);
+      if (edge_count >= 3 && (drn_valid !== 1'b0 || sts_valid !== 1'b0)) begin
+        fail($sformatf("drn_valid %b sts_valid %b %0d edges into core reset", drn_valid, sts_valid, edge_count - 1));
+      end
+    end
+    #(core_skew);
+    rst_n = 1'b1;
+    next_number = 0;
+    repeat (8) begin
+      @(posedge clk);
+      if (drn_valid !== 1'b0 || sts_valid !== 1'b0) fail("drain or status output after core reset");
+    end
+    if (sts_class !== 2'd0) fail($sformatf("sts_class %0d after core reset", sts_class));
+
+    // the copy armed before the reset is gone, and the tile number restarts
+    begin
+      mxe_tile tiles[2];
+      tiles[0] = make_tile(1, 0);
+      tiles[1] = make_tile(1, 0);
+      tiles[1].add_injection(PART, 1, 7, 127, 1'b0, $urandom | 32'h4);
+      foreach (tiles[n]) tiles[n].compute();
+      run_tiles('{tiles[0]}, 0);
+      arm(tiles[1]);
+      begin
+        longint drive_end;
+        drive_tile(tiles[1], 1'b1, 0, drive_end);
+        check_tile(tiles[1], 1'b1, drive_end);
+      end
+      if (tiles[1].number != 1) fail("model tile number after core reset");
+    end
+    compare_log("after core reset");
+  endtask
+
   task automatic test_tile();
-    mxe_tile tiles[3];
-    longint last_drive[3];
+    mxe_tile tiles[5];
     power_up();
     tiles[0] = make_tile(1, 0);
     tiles[1] = make_tile(1, 2);
     tiles[2] = make_tile(2, 0);
+    tiles[3] = make_tile(1, 3);
+    tiles[4] = make_tile(2, 0);
     foreach (tiles[n]) tiles[n].compute();
-    // the check of buffer 0 overlaps the first K-block of buffer 1
-    fork
-      begin
-        drive_tile(tiles[0], 1'b0, 0, last_drive[0]);
-        drive_tile(tiles[1], 1'b1, 0, last_drive[1]);
-      end
-      begin
-        while (last_drive[0] == 0 || cycle <= last_drive[0]) @(posedge clk);
-        check_tile(tiles[0], 1'b0, last_drive[0]);
-      end
-    join
-    check_tile(tiles[1], 1'b1, last_drive[1]);
-    drive_tile(tiles[2], 1'b0, 20, last_drive[2]);
-    check_tile(tiles[2], 1'b0, last_drive[2]);
+    run_tiles(tiles, 20);
     compare_log("tile");
+    core_reset_in_drain();
+  endtask
+
+  // One tile block per round, with the round's injection pattern.
+  task automatic error_round(int round, int kind, int lane, int row, bit [31:0] mask, bit [31:0] other);
+    mxe_tile tile = make_tile(1, 0);
+    longint last_drive;
+    int entry = round % 2;
+    bit [1:0] wanted[7] = '{CLASS_CORRECTED, CLASS_UNCORRECTABLE, CLASS_CSUM_ONLY, CLASS_CLEAN, CLASS_CLEAN,
+                            CLASS_CSUM_ONLY, CLASS_CLEAN};
+    case (kind)
+      // single data lane error, corrected
+      0: tile.add_injection(PART, entry, lane, row, 1'b0, mask);
+      // data lane error with a checksum row error in the same column
+      1: begin
+        tile.add_injection(PART, entry, lane, row, 1'b0, mask);
+        tile.add_injection(PART, 1 - entry, lane, 0, 1'b1, other);
+      end
+      // checksum lane error, with an entry on a lane that does not exist
+      2: begin
+        tile.add_injection(PART, entry, 8, row, 1'b0, mask);
+        tile.add_injection(PART, 1 - entry, 9 + round % 7, row, round % 3 == 0, other);
+      end
+      // two entries on one element with the same mask cancel
+      3: begin
+        tile.add_injection(PART, 0, lane, row, 1'b0, mask);
+        tile.add_injection(PART, 1, lane, row, 1'b0, mask);
+      end
+      4: begin
+        tile.add_injection(PART, 0, lane, row, 1'b1, mask);
+        tile.add_injection(PART, 1, lane, (row + 5) % ROWS, 1'b1, mask);
+      end
+      // single checksum row error
+      5: tile.add_injection(PART, entry, lane, row, 1'b1, mask);
+      // disabled entries
+      default: begin
+        tile.add_injection(PART, 0, lane, row, 1'b0, mask);
+        tile.add_injection(PART, 1, lane, row, 1'b1, other);
+        tile.inj[PART][0].enable = 1'b0;
+        tile.inj[PART][1].enable = 1'b0;
+      end
+    endcase
+    tile.compute();
+    if (tile.cls[PART] != wanted[kind]) fail($sformatf("round %0d: model class %0d", round, tile.cls[PART]));
+    arm(tile);
+    drive_tile(tile, 1'(round), 0, last_drive);
+    check_tile(tile, 1'(round), last_drive);
+    compare_log($sformatf("errors round %0d", round));
   endtask
 
   task automatic test_errors();
     mxe_tile tile;
     longint last_drive;
+    int round = 0;
+    bit [31:0] mask;
     power_up();
-    for (int round = 0; round < 5; round++) begin
+    for (int n = 0; n < 5; n++) begin
       tile = make_tile(1, 0);
-      case (round)
+      case (n)
         0: tile.add_injection(PART, 0, 6, 77, 1'b0, 32'h0000_1000);
         1: tile.add_injection(PART, 1, 8, 3, 1'b0, 32'h8000_0001);
         2: tile.add_injection(PART, 0, 2, 0, 1'b1, 32'h0000_0040);
@@ -389,10 +515,81 @@ module mxe_part_tb;
       drive_tile(tile, 1'(round), 0, last_drive);
       check_tile(tile, 1'(round), last_drive);
       compare_log($sformatf("errors round %0d", round));
+      round++;
     end
+
+    // corrections on every lane in both buffers, entries alternating
+    for (int lane = 0; lane < LANES; lane++) begin
+      error_round(round, 0, lane, (53 * lane + 7) % ROWS, $urandom | 32'h1, 0);
+      round++;
+    end
+
+    // a data error and a checksum row error in the same column are uncorrectable
+    for (int lane = 0; lane <= LANES; lane++) begin
+      error_round(round, 1, lane, 127 - 13 * lane, $urandom | 32'h1, $urandom | 32'h2);
+      round++;
+    end
+
+    // checksum lane and checksum row errors from both entries
+    for (int n = 0; n < 4; n++) begin
+      error_round(round, 2, 8, 17 * n + 90, $urandom | 32'h1, $urandom);
+      round++;
+    end
+    for (int n = 0; n < 4; n++) begin
+      error_round(round, 5, (5 * n + 2) % (LANES + 1), n, $urandom | 32'h1, 0);
+      round++;
+    end
+
+    // cancelling pairs, with each mask and then its complement
+    for (int n = 0; n < 6; n++) begin
+      int lane = n < 2 ? 5 : (n < 4 ? 8 : 2 * n - 3);
+      if (n % 2 == 0) mask = $urandom | 32'h1;
+      else mask = ~mask;
+      error_round(round, 3, lane, 29 * n + 11, mask, 0);
+      round++;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (n % 2 == 0) mask = $urandom | 32'h1;
+      else mask = ~mask;
+      error_round(round, 4, n < 2 ? 4 : 8, 0, mask, 0);
+      round++;
+    end
+    error_round(round, 6, 3, 64, 32'hffff_ffff, 32'hffff_ffff);
+  endtask
+
+  // Registers are unchanged by frames whose valid stays high past the sixth byte, and every
+  // node forwards exactly six bytes of them.
+  task automatic long_frames();
+    bit [31:0] data;
+    bit [31:0] image[9] = '{32'(log_model.corrected), 32'(log_model.uncorrectable), 32'(log_model.csum_only),
+                            log_model.last, 32'h0001_0b2a, 32'hc0de_0001, 32'h0000_1855, 32'h8000_7ffe, 32'h0};
+    write_reg(REG_INJ0, image[4]);
+    write_reg(REG_INJ0_MASK, image[5]);
+    write_reg(REG_INJ1, image[6]);
+    write_reg(REG_INJ1_MASK, image[7]);
+    for (int address = 0; address < 9; address++) begin
+      ring_access(1'b0, 8'(address), $urandom, data, 0, 7 + address % 4);
+      if (data !== image[address]) fail($sformatf("long read of %h returned %h", address, data));
+      ring_access(1'b0, 8'(address), $urandom, data, 1 + address, 8);
+      ring_access(1'b1, 8'(address), $urandom, data, 9 + address % 7, 10);
+    end
+    ring_access(1'b1, 8'h0d, $urandom, data, 0, 9);
+    for (int address = 0; address < 9; address++) begin
+      expect_reg(8'(address), image[address], "after long frames");
+    end
+    expect_reg(8'h0d, 32'h0, "unknown address after a long write");
+  endtask
+
+  task automatic ring_reset();
+    @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b0;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n <= #(ring_skew) 1'b1;
+    log_model.clear();
   endtask
 
   task automatic test_ring();
+    bit [31:0] data;
     power_up();
     compare_log("after reset");
     write_reg(REG_INJ0, 32'hffff_ffff);
@@ -410,14 +607,11 @@ module mxe_part_tb;
     expect_reg(8'hff, 32'h0, "unknown address");
     write_reg(REG_INJ0, 32'h0);
     write_reg(REG_INJ_ARM, 32'h1);
-    begin
-      bit [31:0] data;
-      for (int attempt = 0; attempt < 50; attempt++) begin
-        ring_access(1'b0, REG_INJ_ARM, '0, data);
-        if (data == 0) break;
-      end
-      if (data != 0) fail("INJ_ARM never cleared");
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      ring_access(1'b0, REG_INJ_ARM, '0, data);
+      if (data == 0) break;
     end
+    if (data != 0) fail("INJ_ARM never cleared");
     begin
       mxe_tile tile = make_tile(1, 1);
       longint last_drive;
@@ -426,14 +620,33 @@ module mxe_part_tb;
       check_tile(tile, 1'b0, last_drive);
     end
     compare_log("ring");
-    @(posedge ring_clk);
-    ring_rst_n <= #(ring_skew) 1'b0;
-    repeat (8) @(posedge ring_clk);
-    ring_rst_n <= #(ring_skew) 1'b1;
-    log_model.clear();
+    long_frames();
+
+    // ARM and every register read their defaults straight after a ring reset
+    ring_reset();
     repeat (3) @(posedge ring_clk);
+    expect_reg(REG_INJ_ARM, 32'h0, "INJ_ARM right after ring reset");
     compare_log("after ring reset");
-    expect_reg(REG_INJ1_MASK, 32'h0, "INJ1_MASK after ring reset");
+    for (int address = REG_INJ0; address <= REG_INJ_ARM; address++) expect_reg(8'(address), 32'h0, "after ring reset");
+
+    // A copy that the core has taken survives a ring reset and applies to the next tile block.
+    begin
+      mxe_tile tile = make_tile(1, 0);
+      longint last_drive;
+      tile.add_injection(PART, 1, 2, 66, 1'b0, $urandom | 32'h8);
+      tile.compute();
+      arm(tile);
+      ring_reset();
+      repeat (3) @(posedge ring_clk);
+      expect_reg(REG_INJ_ARM, 32'h0, "INJ_ARM after a ring reset with a copy taken");
+      for (int address = REG_CORRECTED; address <= REG_INJ_ARM; address++) begin
+        expect_reg(8'(address), 32'h0, "after ring reset with a copy taken");
+      end
+      drive_tile(tile, 1'b1, 0, last_drive);
+      check_tile(tile, 1'b1, last_drive);
+    end
+    compare_log("copy across a ring reset");
+    long_frames();
   endtask
 
   // RUN SELECTION

@@ -224,7 +224,7 @@ module mxe_top_tb;
     ring_sent_time.push_back(ring_cycle + 1);
     for (int n = 0; n < length; n++) begin
       ring_in_valid <= #(ring_skew) 1'b1;
-      ring_in_data <= #(ring_skew) frame[8 * n +: 8];
+      ring_in_data <= #(ring_skew) n < 6 ? frame[8 * n +: 8] : 8'($urandom);
       @(posedge ring_clk);
     end
     ring_in_valid <= #(ring_skew) 1'b0;
@@ -352,6 +352,42 @@ module mxe_top_tb;
     begin
       bit [31:0] ignored;
       ring_wait(ignored);
+    end
+  endtask
+
+  // Reads registers 0 to count-1 of one node with frames sent back to back, kept valid for
+  // length to length+2 cycles. A node that does not own the frames returns the data sent.
+  task automatic read_block(int hop, int count, output bit [31:0] values[16], input int length = 6);
+    int waited = 0;
+    int index = ring_sent.size();
+    for (int address = 0; address < count; address++) begin
+      ring_send(make_frame(1'b0, hop, 8'(address), {8'(hop), 8'(address), 16'h5a3c}), length + address % 3);
+    end
+    while (ring_received.size() < ring_sent.size() && waited < 600) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    for (int address = 0; address < 16; address++) begin
+      values[address] = '0;
+      if (address < count) begin
+        values[address] = index < ring_received.size() ? ring_received[index][47:16] : 32'hdead_beef;
+        index++;
+      end
+    end
+    begin
+      bit [31:0] ignored;
+      ring_wait(ignored);
+    end
+  endtask
+
+  task automatic expect_block(int hop, bit [31:0] expected[9], string what, input int length = 6);
+    bit [31:0] values[16];
+    read_block(hop, 9, values, length);
+    for (int address = 0; address < 9; address++) begin
+      if (values[address] !== expected[address]) begin
+        fail($sformatf("%s: node %0d register %h reads %h, expected %h", what, hop, address, values[address],
+                       expected[address]));
+      end
     end
   endtask
 
@@ -576,72 +612,164 @@ module mxe_top_tb;
     end
   endtask
 
-  task automatic test_errors_single();
-    mxe_tile tile;
-    power_up(100, 12);
-    for (int round = 0; round < 2; round++) begin
-      tile = make_tile(1, 0);
-      for (int p = 0; p < PARTS; p++) begin
-        int kind = (p + 3 * round) % PARTS;
-        int row = (37 * p + 11 * round + 5) % ROWS;
-        bit [31:0] mask = $urandom | 32'h100;
-        case (kind)
-          0: tile.add_injection(p, 0, 3, row, 1'b0, mask);
-          1: tile.add_injection(p, 0, 8, row, 1'b0, mask);
-          2: tile.add_injection(p, 1, 5, 0, 1'b1, mask);
-          3: tile.add_injection(p, 0, 8, 0, 1'b1, mask);
-          4: tile.add_injection(p, 1, 7, 127, 1'b0, 32'h8000_0000);
-          5: ;
-          6: tile.add_injection(p, 0, 0, 0, 1'b0, 32'h1);
-          default: tile.add_injection(p, 1, 8, 127, 1'b0, 32'hffff_ffff);
-        endcase
-      end
-      arm(tile);
-      send(tile);
-      wait_drained("single errors");
-      for (int p = 0; p < PARTS; p++) begin
-        $display("round %0d part %0d: class %0d row %0d lane %0d", round, p, tile.cls[p], tile.loc_row[p],
-                 tile.loc_lane[p]);
-      end
-      compare_logs($sformatf("single errors, round %0d", round));
+  // Tile blocks with faults, each armed while the one before it streams. res_ready is held low
+  // often enough that a buffer still drains when the check of the next one completes.
+  task automatic run_error_tiles(mxe_tile tiles[], int first, int last, string what);
+    arm(tiles[first]);
+    send(tiles[first]);
+    for (int n = first; n < last; n++) begin
+      longint start = cycle;
+      while (tiles[n].first_accept < 0 && cycle - start < 100000) @(posedge clk);
+      arm(tiles[n + 1]);
+      send(tiles[n + 1]);
     end
+    wait_drained(what);
+    compare_logs(what);
   endtask
 
-  task automatic test_errors_double();
-    mxe_tile tile;
-    power_up(100, 12);
-    tile = make_tile(1, 0);
-    tile.add_injection(0, 0, 1, 40, 1'b0, 32'h0000_0010);
-    tile.add_injection(0, 1, 6, 40, 1'b0, 32'h0001_0000);
-    tile.add_injection(1, 0, 4, 10, 1'b0, 32'h0000_0100);
-    tile.add_injection(1, 1, 4, 90, 1'b0, 32'h0020_0000);
-    tile.add_injection(2, 0, 2, 33, 1'b0, 32'h0000_0004);
-    tile.add_injection(2, 1, 5, 0, 1'b1, 32'h0000_4000);
-    tile.add_injection(3, 0, 5, 60, 1'b0, 32'h0000_0f00);
-    tile.add_injection(3, 1, 5, 60, 1'b0, 32'h0000_0300);
-    tile.add_injection(4, 0, 1, 7, 1'b0, 32'h0000_0020);
-    tile.add_injection(4, 1, 8, 7, 1'b0, 32'h0000_0400);
-    tile.add_injection(5, 0, 0, 0, 1'b1, 32'h0000_0001);
-    tile.add_injection(5, 1, 8, 0, 1'b1, 32'h0100_0000);
-    tile.add_injection(6, 0, 3, 5, 1'b0, 32'h0000_8000);
-    tile.add_injection(6, 1, 3, 0, 1'b1, 32'h0000_0080);
-    arm(tile);
-    send(tile);
-    wait_drained("double errors");
-    for (int p = 0; p < 7; p++) begin
-      int wanted = p == 3 ? CLASS_CORRECTED : CLASS_UNCORRECTABLE;
-      if (tile.cls[p] != wanted) fail($sformatf("model class %0d for part %0d", tile.cls[p], p));
+  // Partition p takes a correction in tiles where this is 1. Corrected and other tiles alternate
+  // in pairs that span both buffers, and the class changes from every buffer 0 tile to the next.
+  function automatic bit corrected_slot(int n, int p);
+    return ((n + 1) / 2 + p) % 2 == 0;
+  endfunction
+
+  function automatic bit [31:0] random_mask();
+    bit [31:0] mask = $urandom;
+    return mask == 0 ? 32'h1 : mask;
+  endfunction
+
+  // One entry that must have no effect: disabled, or aimed at a lane that does not exist.
+  function automatic void add_idle_entry(mxe_tile tile, int p, int entry, int n);
+    if ((n + p) % 2 == 0) begin
+      tile.add_injection(p, entry, (p + n) % (LANES + 1), 11 * n, n % 3 == 0, random_mask());
+      tile.inj[p][entry].enable = 1'b0;
+    end else begin
+      tile.add_injection(p, entry, 9 + (p + n) % 7, 11 * n, n % 3 == 1, random_mask());
     end
-    compare_logs("double errors");
-    tile = make_tile(1, 0);
+  endfunction
+
+  function automatic void check_classes(mxe_tile tile, int wanted[PARTS], int n);
     for (int p = 0; p < PARTS; p++) begin
-      tile.add_injection(p, 0, 8, 2 * p, 1'b0, $urandom | 32'h1);
-      tile.add_injection(p, 1, 8, 2 * p + 1, 1'b0, $urandom | 32'h1);
+      if (tile.cls[p] != wanted[p]) fail($sformatf("tile %0d part %0d: model class %0d, expected %0d", n, p,
+                                                   tile.cls[p], wanted[p]));
     end
-    arm(tile);
-    send(tile);
-    wait_drained("two checksum-lane errors");
-    compare_logs("two checksum-lane errors");
+  endfunction
+
+  // Single faults in every partition, corrections over every lane pair of both buffers.
+  task automatic test_errors_single();
+    mxe_tile tiles[8];
+    int corrections[PARTS] = '{default: 0};
+    int others[PARTS] = '{default: 0};
+    bit [31:0] cancel[PARTS];
+    power_up(100, 12);
+    ready_percent = 35;
+    foreach (tiles[n]) begin
+      int wanted[PARTS];
+      tiles[n] = make_tile(1, 0);
+      for (int p = 0; p < PARTS; p++) begin
+        int entry = (n + p / 2) % 2;
+        int row = (37 * p + 41 * n) % ROWS;
+        if (corrected_slot(n, p)) begin
+          int pair = (p + corrections[p]) % 4;
+          if (p == 7 && corrections[p] == 3) row = ROWS - 1;
+          tiles[n].add_injection(p, entry, 2 * pair + (p + n) % 2, row, 1'b0, random_mask());
+          add_idle_entry(tiles[n], p, 1 - entry, n);
+          wanted[p] = CLASS_CORRECTED;
+          corrections[p]++;
+        end else begin
+          case (others[p])
+            0: begin
+              tiles[n].add_injection(p, entry, 8, row, 1'b0, random_mask());
+              add_idle_entry(tiles[n], p, 1 - entry, n);
+              wanted[p] = CLASS_CSUM_ONLY;
+            end
+            1: begin
+              tiles[n].add_injection(p, entry, (p + n) % (LANES + 1), row, 1'b1, random_mask());
+              add_idle_entry(tiles[n], p, 1 - entry, n);
+              wanted[p] = CLASS_CSUM_ONLY;
+            end
+            default: begin
+              // the same mask from both entries on one element cancels; the second tile uses the complement
+              cancel[p] = others[p] == 2 ? random_mask() : ~cancel[p];
+              tiles[n].add_injection(p, 0, (p + 3) % LANES, row, 1'b0, cancel[p]);
+              tiles[n].add_injection(p, 1, (p + 3) % LANES, row, 1'b0, cancel[p]);
+              wanted[p] = CLASS_CLEAN;
+            end
+          endcase
+          others[p]++;
+        end
+      end
+      tiles[n].compute();
+      check_classes(tiles[n], wanted, n);
+    end
+    run_error_tiles(tiles, 0, 3, "single errors, first half");
+    run_error_tiles(tiles, 4, 7, "single errors, second half");
+  endtask
+
+  // Two entries in every partition: pairs on one element, which correct or cancel, and
+  // uncorrectable pairs.
+  task automatic test_errors_double();
+    mxe_tile tiles[10];
+    int corrections[PARTS] = '{default: 0};
+    int others[PARTS] = '{default: 0};
+    bit [31:0] cancel[PARTS];
+    power_up(100, 12);
+    ready_percent = 35;
+    foreach (tiles[n]) begin
+      int wanted[PARTS];
+      tiles[n] = make_tile(1, 0);
+      for (int p = 0; p < PARTS; p++) begin
+        int row = (53 * p + 19 * n + 64) % ROWS;
+        if (corrected_slot(n, p)) begin
+          int pair = (p + corrections[p] + 1) % 4;
+          int lane = 2 * pair + (p + n + 1) % 2;
+          bit [31:0] mask = random_mask();
+          bit [31:0] other = random_mask();
+          if (other == mask) other = ~mask;
+          tiles[n].add_injection(p, 0, lane, row, 1'b0, mask);
+          tiles[n].add_injection(p, 1, lane, row, 1'b0, other);
+          wanted[p] = CLASS_CORRECTED;
+          corrections[p]++;
+        end else begin
+          int lane = (p + 2 * n) % (LANES + 1);
+          wanted[p] = CLASS_CLEAN;
+          case (others[p])
+            0, 2: begin
+              cancel[p] = others[p] == 0 ? random_mask() : ~cancel[p];
+              tiles[n].add_injection(p, 0, (p + 1) % (LANES + 1), 0, 1'b1, cancel[p]);
+              tiles[n].add_injection(p, 1, (p + 1) % (LANES + 1), 100, 1'b1, cancel[p]);
+            end
+            1: begin
+              wanted[p] = CLASS_UNCORRECTABLE;
+              case (p % 3)
+                0: begin
+                  tiles[n].add_injection(p, 0, lane % LANES, row, 1'b0, random_mask());
+                  tiles[n].add_injection(p, 1, lane % LANES, 0, 1'b1, random_mask());
+                end
+                1: begin
+                  tiles[n].add_injection(p, 1, lane % LANES, row, 1'b0, random_mask());
+                  tiles[n].add_injection(p, 0, (lane + 1) % LANES, (row + 1) % ROWS, 1'b0, random_mask());
+                end
+                default: begin
+                  tiles[n].add_injection(p, 0, lane % LANES, row, 1'b0, random_mask());
+                  tiles[n].add_injection(p, 1, 8, row, 1'b0, random_mask());
+                end
+              endcase
+            end
+            default: begin
+              cancel[p] = others[p] == 3 ? random_mask() : ~cancel[p];
+              tiles[n].add_injection(p, 1, 8, row, 1'b0, cancel[p]);
+              tiles[n].add_injection(p, 0, 8, row, 1'b0, cancel[p]);
+            end
+          endcase
+          others[p]++;
+        end
+      end
+      tiles[n].compute();
+      check_classes(tiles[n], wanted, n);
+    end
+    run_error_tiles(tiles, 0, 4, "double errors, first half");
+    run_error_tiles(tiles, 5, 9, "double errors, second half");
   endtask
 
   task automatic test_ring_config();
@@ -668,6 +796,20 @@ module mxe_top_tb;
       write_reg(1 + p, 8'h09, 32'hffff_ffff);
       write_reg(1 + p, 8'h45, 32'hffff_ffff);
     end
+    // frames kept valid past the sixth byte: six bytes return, and nothing changes
+    for (int hop = 0; hop < 10; hop++) begin
+      bit [31:0] image[9];
+      foreach (image[address]) image[address] = {8'(hop), 8'(address), 16'h5a3c};
+      if (hop == 0) image = '{32'h1, 32'h101, 0, 0, 0, 0, 0, 0, 0};
+      if (hop > 0 && hop <= PARTS) begin
+        image = '{0, 0, 0, 0, 32'h0001_1000 | 32'(hop - 1) << 8 | 32'(17 * (hop - 1)), 32'ha500_0000 | 32'(hop - 1),
+                  32'h0000_1000 | 32'(hop) << 8 | 32'(99 + hop), 32'h005a_0000 | 32'(hop - 1) << 4, 0};
+      end
+      expect_block(hop, image, "long read frames", 7 + hop % 3);
+      ring_send(make_frame(1'b1, hop, 8'h09, 32'hffff_ffff), 8);
+    end
+    ring_wait(data);
+
     for (int p = 0; p < PARTS; p++) begin
       expect_reg(1 + p, REG_CORRECTED, 32'h0, "CORRECTED");
       expect_reg(1 + p, REG_UNCORRECTABLE, 32'h0, "UNCORRECTABLE");
@@ -838,6 +980,21 @@ module mxe_top_tb;
     wait_drained("ring reset");
     poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h111, "STATUS keeps the applied count while enabled");
     write_reg(1, REG_INJ0_MASK, 32'h0);
+
+    // Copies that the cores have taken survive a ring reset, and every register reads its default.
+    begin
+      mxe_tile tile = make_tile(2, 0);
+      bit [31:0] defaults[9] = '{default: 0};
+      for (int p = 0; p < PARTS; p++) tile.add_injection(p, p % 2, (p + 5) % LANES, 9 * p + 3, 1'b0, $urandom | 32'h1);
+      tile.compute();
+      arm(tile);
+      ring_reset(8);
+      for (int p = 0; p < PARTS; p++) expect_block(1 + p, defaults, "after ring reset with copies taken");
+      expect_reg(0, REG_CTRL, 32'h1, "CTRL after ring reset with copies taken");
+      source_queue.push_back(tile);
+      wait_drained("copies across a ring reset");
+      compare_logs("copies across a ring reset");
+    end
   endtask
 
   task automatic test_reset_both_min();

@@ -371,7 +371,9 @@ top's output register. Each node is one register stage, so ``ring_out`` repeats
   no field uses read 0. Bits [6:4] of byte 0 are not decoded and pass unchanged.
 * A node accepts a frame only when its input valid rises (high now, low in the previous
   cycle). It forwards only bytes of frames it accepted, at most six. Further bytes while
-  valid stays high are dropped. A frame cut short is forwarded as far as it went.
+  valid stays high are dropped, and the first six bytes act as a frame of their own, so
+  an owned write held valid for more than six bytes still writes. A frame cut short is
+  forwarded as far as it went.
 * The register that holds a node's previous input valid has no reset and keeps sampling in
   reset, so the rest of a frame that was running when a reset ended is neither decoded nor
   forwarded.
@@ -678,7 +680,9 @@ the clocks.
 
 * ``op_ready`` and ``res_valid`` go low. The tile block in flight and any tile not yet
   drained are discarded, the checker and the drain are cleared and both buffers are free.
-  The source starts again with the first beat of a new tile block.
+  A partition's ``drn_valid`` and ``sts_valid`` stay 0 from its own reset edge, also for
+  a drain request taken at that edge. The source starts again with the first beat of a
+  new tile block.
 * The applied enable is 0 and the applied count one K-block until the first configuration
   copy applies (see Configuration). The copy arrives by itself.
 * An injection copy that the core has not used is discarded, and the tile number restarts
@@ -690,7 +694,8 @@ the clocks.
 
 * Every ring register returns to its reset value, and the frames in the ring are
   discarded.
-* The tile block in flight continues with its applied configuration.
+* The tile block in flight continues with its applied configuration, and an injection
+  copy that a core has already taken is core state and is still applied.
 * The CTRL defaults are then sent to the core like any other write and follow the rules of
   Configuration. If the engine runs with another count, that count stays applied until
   software clears ENABLE, and STATUS shows it.

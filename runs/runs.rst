@@ -1,0 +1,53 @@
+Runs
+====
+
+One row a run and level. Timing is at SS (setup) and at the corner named for
+hold; ``-`` means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - ``7384c85``
+     - ``mxe_part``
+     - global route
+     - +56.6
+     - 0
+     - +20.5 (SS, ideal clocks)
+     - not read
+     - -
+     - 3,879
+     - ``r1_first_placement.rst``
+   * - R1
+     - ``7384c85``
+     - ``mxe_top``
+     - global route
+     - -346.0
+     - -201.8
+     - -5.2 (SS, ideal clocks)
+     - not read
+     - -
+     - 3,843
+     - ``r1_first_placement.rst``
+   * - R2
+     - ``fa6a12e``
+     - ``mxe_part``
+     - GDS, whole sign-off run
+     - +41.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 4,091
+     - ``r2_partition_signoff.rst``

@@ -74,12 +74,16 @@ if {$scan_enable eq "free"} {
   set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-  # Scan enable and scan data change only in a scan sequence, at the shift clock's rate, so their
-  # port paths get one shift period, as in the shift mode. Hold stays at the core clock for repair.
+  # Scan enable changes only in a scan sequence, at the shift clock's rate, so its port paths get
+  # one shift period, as in the shift mode. Hold stays at the core clock for repair.
   set_max_delay $shift_period -from [get_ports scan_en]
-  # Scan data into the core chains, one shift period as above.
+}
+
+if {$scan_enable ne 1} {
+  # Scan data move only in a scan sequence at the shift clock's rate, and with scan enable held
+  # at 0 no scan input is captured, so their port paths get one shift period here too.
   set_max_delay $shift_period -from [get_ports $core_scan_in]
-  # Scan data out of the core chains, one shift period as above.
+  # Scan data out of the core chains, one shift period for the same reason.
   set_max_delay $shift_period -to [get_ports $core_scan_out]
 }
 

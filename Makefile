@@ -69,11 +69,11 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
             SYNTH_SDC_DIR=$(SDC_HELPER_DIR)
 
 .PHONY: all platform synth-part floorplan-part place-part cts-part route-part final-part views-part \
-        power-sources-part synth-top floorplan-top place-top cts-top route-top final-top part top \
+        power-sources-part synth-top floorplan-top place-top cts-top route-top final-top views-top part top \
         clean-part clean-top
 all: part top
 part: final-part views-part
-top: place-top
+top: final-top views-top
 
 platform: $(KIT_DIR)/.copied
 
@@ -182,6 +182,9 @@ $(PART)/abstract/mxe_part_%.lib: $(PART)/abstract/inputs.sha
 $(PART)/abstract/mxe_part.lef: $(PART)/abstract/mxe_part_ss.lib
 	test -s $@
 
+$(PART)/abstract/clocks_%.rpt: $(PART)/abstract/mxe_part_%.lib
+	test -s $@
+
 # PARTITION: SUPPLY FEED POINTS
 # The points where the top's M7 feed lines join the partition's M6 straps,
 # for the partition's drop analysis. The top's floorplan is read as it
@@ -207,7 +210,8 @@ $(TOP)/synth/mxe_top.v: $(TOP)/synth/inputs.sha
 
 # TOP: FLOORPLAN
 TOP_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART)/abstract/mxe_part.lef \
-                 PART_SS_LIB=$(PART)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART)/abstract/mxe_part_ff.lib
+                 PART_SS_LIB=$(PART)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART)/abstract/mxe_part_ff.lib \
+                 PART_TT_LIB=$(PART)/abstract/mxe_part_tt.lib
 TOP_FLOORPLAN_SCRIPTS = flow/mxe_top/floorplan.tcl flow/mxe_top/pins.tcl flow/mxe_top/pdn.tcl \
                         flow/common/kit.tcl flow/common/scan.tcl flow/common/stage.tcl flow/common/report.tcl
 floorplan-top: $(TOP)/floorplan/mxe_top.odb
@@ -241,7 +245,8 @@ $(TOP)/place/mxe_top.png: $(TOP)/place/mxe_top.odb flow/common/picture.tcl
 cts-top: $(TOP)/cts/mxe_top.odb
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/cts.tcl flow/common/clock.tcl \
-                       $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_ss.lib $(PART)/abstract/mxe_part_ff.lib FORCE
+                       flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_ss.lib \
+                       $(PART)/abstract/mxe_part_ff.lib $(PART)/abstract/clocks_ss.rpt $(PART)/abstract/clocks_ff.rpt FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/cts/mxe_top.odb: $(TOP)/cts/inputs.sha
@@ -251,8 +256,8 @@ $(TOP)/cts/mxe_top.odb: $(TOP)/cts/inputs.sha
 # TOP: ROUTING
 route-top: $(TOP)/route/mxe_top.odb
 
-$(TOP)/route/inputs.sha: $(TOP)/cts/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/route.tcl $(PART_TREE_SCRIPTS) \
-                         $(KIT_DIR)/rcx_patterns.rules FORCE
+$(TOP)/route/inputs.sha: $(TOP)/cts/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/route.tcl flow/mxe_top/partition_clock.tcl \
+                         $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/route/mxe_top.odb: $(TOP)/route/inputs.sha
@@ -264,7 +269,7 @@ $(TOP)/route/mxe_top.odb: $(TOP)/route/inputs.sha
 final-top: $(TOP)/final/mxe_top.odb $(TOP)/final/mxe_top.gds $(TOP)/final/mxe_top.png
 
 $(TOP)/final/inputs.sha: $(TOP)/route/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
-                         $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
+                         flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/final/mxe_top.odb: $(TOP)/final/inputs.sha
@@ -281,6 +286,25 @@ $(TOP)/final/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
 	  DEF=$(TOP)/final/mxe_top.def IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+# TOP: VIEWS FOR THE CHIP
+# As for the partition: from the final database and its extracted wires,
+# one corner a session, from constraints without a port driving cell.
+TOP_VIEWS_SDC ?= $(CONSTRAINTS_DIR)/mxe_top_views.sdc
+views-top: $(TOP)/abstract/mxe_top.lef $(TOP)/abstract/mxe_top_ss.lib $(TOP)/abstract/mxe_top_ff.lib \
+           $(TOP)/abstract/mxe_top_tt.lib
+
+$(TOP)/abstract/inputs.sha: $(TOP)/final/mxe_top.odb $(TOP_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc) \
+                            flow/mxe_top/abstract.tcl $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_tt.lib FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(TOP)/final/mxe_top.spef,$(LAYOUT_VERSION))
+
+$(TOP)/abstract/mxe_top_%.lib: $(TOP)/abstract/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/final/mxe_top.odb \
+	  SPEF=$(TOP)/final/mxe_top.spef SDC=$(TOP_VIEWS_SDC) CORNER=$* \
+	  $(LAYOUT) flow/mxe_top/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
+
+$(TOP)/abstract/mxe_top.lef: $(TOP)/abstract/mxe_top_ss.lib
+	test -s $@
 
 clean-part:
 	rm -rf $(PART)
@@ -329,6 +353,54 @@ gate-part-selftest: $(PART)/place/mxe_part.odb flow/common/gate_checks.tcl tests
 	@echo "gate self-test: every broken copy failed the gate"
 
 include tools/equiv.mk
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of each level,
+# and the top's operand-edge pin order, read from its final DEF.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff flat-timing flat-timing-selftest
+
+define handoff_level
+rm -rf $(HANDOFF)/$(1)
+mkdir -p $(HANDOFF)/$(1)
+cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/$(1).spef $(2)/final/$(1).sdc $(2)/abstract/$(1).lef \
+  $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/
+endef
+
+handoff: final-part views-part final-top views-top flow/common/operand_pins.py
+	$(call handoff_level,mxe_part,$(PART))
+	$(call handoff_level,mxe_top,$(TOP))
+	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(HANDOFF)/mxe_top/operand_pins.csv
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# FLAT TIMING
+# Both levels' final netlists and extracted wires in one session, the
+# partition's under each of its eight instances, with the top's functional
+# constraints: setup at SS and hold at FF, each corner in a session of its
+# own. Negative slack fails.
+FLAT      := $(BUILD)/flat_timing
+TOP_FUNC_SDC ?= $(CONSTRAINTS_DIR)/mxe_top_func.sdc
+FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART)/final/mxe_part.v PART_SPEF=$(PART)/final/mxe_part.spef \
+           TOP_NETLIST=$(TOP)/final/mxe_top.v TOP_SPEF=$(TOP)/final/mxe_top.spef SDC=$(TOP_FUNC_SDC) \
+           PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
+FLAT_INPUTS = $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/flat_timing.tcl flow/common/kit.tcl \
+              $(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
+
+flat-timing: $(FLAT_INPUTS)
+	mkdir -p $(FLAT)
+	env $(FLAT_ENV) STAGE_DIR=$(FLAT) CORNER=ss $(LAYOUT) flow/common/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_ss.log
+	env $(FLAT_ENV) STAGE_DIR=$(FLAT) CORNER=ff $(LAYOUT) flow/common/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_ff.log
+
+# The same run at FF with 200 ps more hold uncertainty on clk must fail on
+# hold.
+flat-timing-selftest: $(FLAT_INPUTS)
+	mkdir -p $(FLAT)/selftest
+	if env $(FLAT_ENV) STAGE_DIR=$(FLAT)/selftest CORNER=ff EXTRA_HOLD_UNCERTAINTY=200 \
+	    $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/selftest/flat_ff.log 2>&1 ; then \
+	  echo "flat timing self-test: the raised uncertainty passed" ; exit 1 ; fi
+	grep -m1 'flat timing: FAILED, hold slack' $(FLAT)/selftest/flat_ff.log
+	@echo "flat timing self-test: the raised uncertainty failed on hold"
 
 # CHECKS AND SIGN-OFF
 

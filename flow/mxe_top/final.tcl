@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 set ::clock_tree_built 1
 open_stage_corners
@@ -49,6 +50,7 @@ read_sdc $::env(SDC)
 write_sdc $stage_dir/$design.sdc
 report_stage final
 report_clock_figures $stage_dir/clocks.rpt
+report_partition_clock $stage_dir/partition_clock.rpt
 report_cell_kinds $stage_dir/cells.rpt
 report_wire_length -summary > $stage_dir/wire_length.rpt
 

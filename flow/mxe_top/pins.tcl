@@ -29,6 +29,14 @@ set_io_pin_constraint -group -order -pin_names $names
 # OTHER SIDES
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {res_*}]
 set_io_pin_constraint -region left:* -pin_names [get_ports {ring_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {scan_*}]
+
+# Scan pins face the strips, not the east column's partitions: a scan input
+# that met u_part3 or u_part7 straight at the edge left no row for the hold
+# buffers that its path into the partition needs.
+set core [$block getCoreArea]
+set north_strip "[micron [[[$block findInst u_part0] getBBox] yMax]]-[micron [$core yMax]]"
+set south_strip "[micron [$core yMin]]-[micron [[[$block findInst u_part4] getBBox] yMin]]"
+set_io_pin_constraint -region right:$north_strip -pin_names [get_ports {scan_in* scan_en}]
+set_io_pin_constraint -region right:$south_strip -pin_names [get_ports {scan_out*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 -min_distance 2 -min_distance_in_tracks

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 set ::clock_tree_built 1
 open_stage_corners
@@ -20,10 +21,14 @@ report_stage global_route
 # REPAIR ON GLOBAL ROUTES
 # Hold as at the tree, with 8 ps in hand at FF (6 ps for port paths and
 # the difference between the flow's extraction and sign-off's).
+# The delay cells are freed for hold repair, as at the tree.
 set hold_margin 8
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose
@@ -39,9 +44,9 @@ if {$antennas > 0} {
 }
 
 # DETAILED ROUTE
-# A route that has not closed within an hour is stopped, and the stage
+# A route that has not closed within 40 minutes is stopped, and the stage
 # then fails on the markers left.
-detailed_route -output_drc $stage_dir/drc_route.rpt -verbose 1 -droute_time_limit 3600
+detailed_route -output_drc $stage_dir/drc_route.rpt -verbose 1 -droute_time_limit 2400
 
 # TIMING ON EXTRACTED WIRES
 proc read_extracted {} {
@@ -54,6 +59,7 @@ proc read_extracted {} {
 }
 read_extracted
 report_stage route_first
+report_partition_clock $stage_dir/partition_clock_first.rpt
 
 # Repair on the routed wires touches only the ends that miss, rather than
 # padding every end near the margin as the repairs before routing do.
@@ -77,5 +83,7 @@ if {$faults > 0} {
 }
 check_placement -verbose
 
+set_dont_use $delay_cells
 report_stage route
+report_partition_clock $stage_dir/partition_clock.rpt
 save_stage

@@ -10,8 +10,8 @@ sim_design_files = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SIM_MODELS       = tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv
 SIM_RTL_MODELS   = tb/models/ICGx1_ASAP7_75t_R.sv $(SIM_MODELS)
 
-PART_NETLIST = $(BUILD)/mxe_part/place/mxe_part.v
-TOP_NETLIST  = $(BUILD)/mxe_top/place/mxe_top.v
+PART_NETLIST ?= $(BUILD)/mxe_part/place/mxe_part.v
+TOP_NETLIST  ?= $(BUILD)/mxe_top/place/mxe_top.v
 
 # Runs a bench, keeps its log, and passes only on exit 0 with the bench's own
 # closing line, so a run that stops early never passes.

@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
 include flow/platform.mk
+include tools/sim.mk
 
 # INPUT RECORDS
 # A stage reruns only when the content of its inputs or settings changes: its
@@ -458,3 +459,33 @@ early-top: $(CI)/mxe_top/synth/mxe_top.v
 ci: function-part function-top place-part gate-part equiv-part early-part early-top \
     checks-part checks-top checks-selftest
 	@echo "ci: every step passed"
+
+# WHOLE SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at the partition
+# and then at the top, and the project's own scripts on the final layouts.
+FINAL_NETLISTS = PART_NETLIST=$(PART)/final/mxe_part.v TOP_NETLIST=$(TOP)/final/mxe_top.v
+
+.PHONY: checks-final scripts-final signoff-part signoff-top signoff
+
+checks-final: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb
+	python3 scripts/check_withdrawn_macro.py $(PART)/final/mxe_part.v $(PART)/final/mxe_part.def \
+	  $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.def
+	python3 scripts/check_slvt_share.py $(PART)/final/mxe_part.def $(TOP)/final/mxe_top.def
+	python3 scripts/check_operand_latency.py --top $(TOP)/final/mxe_top.v --part $(PART)/final/mxe_part.v
+	python3 scripts/check_floorplan.py --level mxe_part --def $(PART)/final/mxe_part.def --lef $(PROJECT_LEFS) \
+	  --flow flow/mxe_part
+	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP)/final/mxe_top.def \
+	  --lef $(PROJECT_LEFS) $(PART)/abstract/mxe_part.lef --flow flow/mxe_top
+
+scripts-final: part top
+	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
+	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest
+
+signoff-part: part
+	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part
+
+signoff-top: top signoff-part
+	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
+
+signoff: scripts-final signoff-part signoff-top handoff
+	@echo "signoff: the sign-off command and the project's scripts ran at both levels"

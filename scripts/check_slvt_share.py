@@ -9,6 +9,8 @@ import netlist
 
 LIMIT = 0.25
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+# Fill and well taps serve no logic, so they are left out of the count.
+PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 
 
 def def_cells(path, text):
@@ -43,7 +45,8 @@ def main():
     for name in arguments.files:
         path = Path(name)
         try:
-            flavours = Counter(match[1] for cell in cells(path) if (match := STANDARD_CELL.search(cell)))
+            flavours = Counter(match[1] for cell in cells(path)
+                               if not PHYSICAL_ONLY.match(cell) and (match := STANDARD_CELL.search(cell)))
         except (OSError, UnicodeDecodeError, ValueError, netlist.NetlistError) as error:
             print(f"FAIL {name}: cannot be read ({error})")
             failed = True

@@ -431,8 +431,21 @@ module mxe_checker #(
   end
 
   // ASSERTIONS
-  a_start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !busy);
-  a_rows_from_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || (read_row == 7'd0));
-  a_rows_consecutive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !stage_valid[0] || (issued_row == 7'd127) || (read_valid && (read_row == issued_row + 7'd1)));
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  a_start_idle : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !start || !busy);
+  a_rows_from_zero : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !start || (read_row == 7'd0));
+  a_rows_consecutive : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !stage_valid[0] || (issued_row == 7'd127) || (read_valid && (read_row == issued_row + 7'd1)));
 
 endmodule

@@ -60,6 +60,19 @@ module mxe_csum_bank (
   );
 
   // ASSERTIONS
-  a_known_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ce_q || ((^{we_q, addr_q}) !== 1'bx));
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  a_known_access : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !ce_q || ((^{we_q, addr_q}) !== 1'bx));
 
 endmodule

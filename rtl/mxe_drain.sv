@@ -325,13 +325,26 @@ module mxe_drain #(
   end
 
   // ASSERTIONS
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !write || read || level < 4'(DEPTH));
 
-  request_to_checked_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_to_checked_buffer: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !issue || checked[drain_buf]);
 
-  answer_as_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  answer_as_requested: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     drn_valid == (tag_valid[4] ? 8'd1 << tag_part[4] : 8'd0));
 
 endmodule

@@ -104,13 +104,35 @@ module mxe_handshake #(
   end
 
   // ASSERTIONS
-  held_stable: assert property (@(posedge src_clk) disable iff (src_rst_n !== 1'b1)
+  // Checked only after eight cycles of each side in reset, since the state before a first
+  // reset is arbitrary, even the reset registers'. Nothing else reads these flags, so
+  // synthesis removes them.
+  logic [7:0] src_reset_history = 8'd0;
+  logic [7:0] dst_reset_history = 8'd0;
+  logic       src_checking = 1'b0;
+  logic       dst_checking = 1'b0;
+
+  always_ff @(posedge src_clk) begin
+    src_reset_history <= {src_reset_history[6:0], !src_rst_n};
+    if (&src_reset_history) begin
+      src_checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    dst_reset_history <= {dst_reset_history[6:0], !dst_rst_n};
+    if (&dst_reset_history) begin
+      dst_checking <= 1'b1;
+    end
+  end
+
+  held_stable: assert property (@(posedge src_clk) disable iff (!src_checking || src_rst_n !== 1'b1)
     !(src_start && (src_load || src_req)));
 
-  busy_covers_request: assert property (@(posedge src_clk) disable iff (src_rst_n !== 1'b1)
+  busy_covers_request: assert property (@(posedge src_clk) disable iff (!src_checking || src_rst_n !== 1'b1)
     src_busy || !(src_load || src_req));
 
-  single_take: assert property (@(posedge dst_clk) disable iff (dst_rst_n !== 1'b1)
+  single_take: assert property (@(posedge dst_clk) disable iff (!dst_checking || dst_rst_n !== 1'b1)
     !(dst_valid && dst_take));
 
 endmodule

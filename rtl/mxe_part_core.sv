@@ -303,6 +303,20 @@ module mxe_part_core #(
     .drn_data     (drn_data)
   );
 
+  // ASSERTION ENABLE
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ACCUMULATOR BANKS
   // The checker, the drain and compute never meet on one buffer's banks, so the order below
   // only settles a protocol violation, which the assertion reports.
@@ -359,7 +373,7 @@ module mxe_part_core #(
     assign bank_addr[bank]  = request_addr;
     assign bank_wdata[bank] = request_wdata;
 
-    a_single_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (4'(check_select) + 4'(correct_select) + 4'(drain_select) + 4'(compute_select)) <= 4'd1);
+    a_single_owner : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (4'(check_select) + 4'(correct_select) + 4'(drain_select) + 4'(compute_select)) <= 4'd1);
   end
 
   // Instances carry their bank index in the name, so they are written out for eight lanes.
@@ -481,6 +495,6 @@ module mxe_part_core #(
   );
 
   // ASSERTIONS
-  a_no_compute_read_in_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !check_busy || !compute_csum_read);
+  a_no_compute_read_in_check : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !check_busy || !compute_csum_read);
 
 endmodule

@@ -111,10 +111,23 @@ module mxe_ring_port (
   end
 
   // ASSERTIONS
-  frame_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  frame_length: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     byte_index <= 3'd5);
 
-  write_on_last_byte: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_on_last_byte: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !(reg_write && !out_valid));
 
 endmodule

@@ -197,22 +197,35 @@ module mxe_sequencer (
   end
 
   // ASSERTIONS
-  ready_low_at_boundary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only after eight cycles in reset, since the state before a first reset is
+  // arbitrary, even the reset register's. Nothing else reads these flags, so synthesis
+  // removes them.
+  logic [7:0] reset_history = 8'd0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  ready_low_at_boundary: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     op_ready || (beat == 5'd0 && pass == 8'd0 && kblock == 4'd0));
 
-  start_on_free_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_on_free_buffer: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !tile_start || owner[compute_buf] == FREE);
 
-  one_buffer_in_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_buffer_in_check: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !(owner[0] == CHECK && owner[1] == CHECK));
 
-  status_for_checked_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  status_for_checked_buffer: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !check_done_q || owner[0] == CHECK || owner[1] == CHECK);
 
-  ready_as_owners: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ready_as_owners: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     op_ready_next == (in_progress_next || (applied_enable_next && owner_next[compute_buf_next] == FREE)));
 
-  count_only_when_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  count_only_when_stopped: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     applied_count_next == applied_count || (!applied_enable && idle));
 
 endmodule

@@ -70,7 +70,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
             SYNTH_SDC_DIR=$(SDC_HELPER_DIR)
 
 .PHONY: all platform synth-part floorplan-part place-part cts-part route-part final-part views-part \
-        power-sources-part synth-top floorplan-top place-top cts-top route-top final-top views-top part top \
+        power-sources-part power-sources-top synth-top floorplan-top place-top cts-top route-top final-top views-top part top \
         clean-part clean-top
 all: part top
 part: final-part views-part
@@ -195,6 +195,14 @@ power-sources-part:
 	mkdir -p $(PART)/final
 	env TOP_DB=$(TOP)/floorplan/mxe_top.odb SOURCES=$(PART)/final/power_sources.toml \
 	  $(LAYOUT) flow/mxe_part/power_sources.tcl 2>&1 | tee $(PART)/final/power_sources.log
+
+# TOP: SUPPLY SOURCES
+# The chip's micro-bumps over the block, on the top's M9 straps, for the top's
+# drop analysis.
+BUMP_PITCH ?= 43.2
+power-sources-top: $(TOP)/floorplan/mxe_top.odb flow/mxe_top/power_sources.tcl
+	env TOP_DB=$(TOP)/floorplan/mxe_top.odb SOURCES=$(TOP)/floorplan/power_sources.toml BUMP_PITCH=$(BUMP_PITCH) \
+	  $(LAYOUT) flow/mxe_top/power_sources.tcl 2>&1 | tee $(TOP)/floorplan/power_sources.log
 
 # TOP: SYNTHESIS
 # The partition stays a black box, timed by its abstract.

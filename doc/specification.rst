@@ -465,15 +465,17 @@ the ring chains along the ring.
    * - 4 + 4p + c
      - core chain c of ``u_part{p}`` (p = 0 to 7, c = 0 to 3)
    * - 36
-     - the ring chain: the top's ring flops, then the ring chains of ``u_part0`` to
-       ``u_part7`` in ring order
+     - the ring chain: the ring chains of ``u_part0`` to ``u_part7`` in ring order, then
+       the top's ring flops
 
 The chains are stitched in layout, and ``scan_out`` is tied to 0 in RTL except where it
 passes a partition's chain through. In RTL, ``scan_in[4+4p+c]`` drives
 ``u_part{p}.scan_in[c]``, ``scan_out[4+4p+c]`` is ``u_part{p}.scan_out[c]``,
-``scan_in[36]`` drives ``u_part0.scan_in[4]`` (the top's own ring flops are inserted ahead
-of it in layout), ``u_part{p}.scan_out[4]`` drives ``u_part{p+1}.scan_in[4]``,
-``scan_out[36]`` is ``u_part7.scan_out[4]``, and ``scan_out[3:0]`` is 0.
+``scan_in[36]`` drives ``u_part0.scan_in[4]``, ``u_part{p}.scan_out[4]`` drives
+``u_part{p+1}.scan_in[4]``, ``scan_out[36]`` is ``u_part7.scan_out[4]``, and
+``scan_out[3:0]`` is 0. The top's own ring flops are inserted in layout between
+``u_part7.scan_out[4]`` and ``scan_out[36]``, so every partition input stays as the RTL
+connects it.
 
 Partitions and floorplan
 ========================

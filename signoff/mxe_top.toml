@@ -1,4 +1,4 @@
-include = "signoff/mxe_top.limits.toml"
+include = ["signoff/mxe_top.limits.toml", "signoff/mxe_top_power.toml"]
 design = "designs/mxe_top.json"
 
 # The partition's views come from its routed database; CI, which does not
@@ -92,3 +92,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports and joins the partition chains, and the top's own chains are stitched in layout"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_en is held at 0, so the scan inputs reach only the scan inputs of flops, which do not take them; they move only in a scan sequence in the shift mode, where they are timed against the clocks"

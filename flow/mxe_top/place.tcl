@@ -17,6 +17,11 @@ global_placement -density 0.6 -skip_io
 # SCAN STITCHING
 source $::env(FLOW_DIR)/mxe_top/scan.tcl
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, as the sign-off's electrical
+# check asks, so no port meets the logic or a partition pin directly.
+buffer_ports
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven
 

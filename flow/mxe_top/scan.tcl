@@ -1,7 +1,8 @@
 # SCAN CHAINS
 # Four chains of the top's own flops on clk, split west to east. The ring
-# chain starts at scan_in[36], runs through the top's ring flops and then
-# into u_part0's ring chain, which the partitions continue in ring order.
+# chain runs from scan_in[36] through the partitions' ring chains in ring
+# order, as the RTL joins them, and then through the top's ring flops to
+# scan_out[36], so that no partition input differs from the RTL.
 set block [ord::get_db_block]
 set core_flops {}
 set ring_flops {}
@@ -24,11 +25,10 @@ foreach group [split_by_x $core_flops 4] {
   incr index
 }
 
-set ring_in [[$block findInst u_part0] findITerm "scan_in\[4\]"]
+set ring_out [[[$block findInst u_part7] findITerm "scan_out\[4\]"] getNet]
 set ordered [order_by_location $ring_flops 5.4]
-lassign [stitch_chain $ordered [port_net $block "scan_in\[36\]"]] last_net ordered
-$ring_in disconnect
-$ring_in connect $last_net
+lassign [stitch_chain $ordered $ring_out] last_net ordered
+drive_port $block "scan_out\[36\]" $last_net
 lappend chains ring $ordered
 
 write_chain_list $stage_dir/scan_chains.txt $chains

@@ -497,3 +497,10 @@ signoff-top: top signoff-part
 
 signoff: scripts-final signoff-part signoff-top handoff
 	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
+
+# LAYOUT PICTURE
+# The small picture of the final top that the README shows.
+runs/images/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
+	  DEF=$(TOP)/final/mxe_top.def IMAGE=$@ IMAGE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl

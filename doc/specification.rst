@@ -484,6 +484,14 @@ The design has two levels. ``mxe_part`` is hardened once and placed eight times,
 R0. ``mxe_top`` holds the operand and drain pipelines, the sequencer, the top ring node and
 the crossings.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``208acdf``. Its benches reach 100% of the lines at both
+levels and 99.5% (partition) and 99.7% (top) of the branches, against a bar of 90%. Later
+RTL changes need a reason from a report, a review or a failing test, and coverage runs in
+CI.
+
 Outlines
 --------
 

@@ -51,3 +51,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 4,091
      - ``r2_partition_signoff.rst``
+   * - R3
+     - ``aa2733a``
+     - ``mxe_top``
+     - GDS, flat timing
+     - +69.9
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 4,074
+     - ``r3_top_route.rst``

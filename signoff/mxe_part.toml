@@ -77,9 +77,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with outputs tied low, and the chains are stitched in layout"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "in the functional mode scan_en is held at 0, so the scan inputs reach only the scan inputs of flops, which do not take them; they move only in a scan sequence in the shift mode, where they are timed against the clocks"

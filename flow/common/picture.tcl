@@ -3,4 +3,8 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+} else {
+  save_image -resolution 0.1 $::env(IMAGE)
+}

@@ -62,3 +62,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 4,074
      - ``r3_top_route.rst``
+   * - R4
+     - ``00f7a71``
+     - ``mxe_part``
+     - SIGNOFF PASS
+     - +41.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 4,091
+     - ``r4_partition_signoff_pass.rst``

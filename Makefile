@@ -380,7 +380,7 @@ handoff: final-part views-part final-top views-top flow/common/operand_pins.py
 	$(call handoff_level,mxe_part,$(PART))
 	$(call handoff_level,mxe_top,$(TOP))
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(HANDOFF)/mxe_top/operand_pins.csv
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: views of both levels in $(HANDOFF)"
 
 # FLAT TIMING

@@ -574,8 +574,8 @@ Partitions route signals and supply on M1 to M6. The top routes signals on M1 to
 its supply on M8 and M9. Every third M7 track is kept free for the chip's own wiring over
 the block and is blocked in the top's floorplan, so the top may use two of every three.
 
-M7 runs north to south at a 64 nm pitch, so one 115 µm column has 1,796 tracks, of which
-1,197 are usable. The south row's operands cross a north-row partition, and the north
+M7 runs north to south at a 64 nm pitch, so one 126 µm column has 1,968 tracks, of which
+1,312 are usable. The south row's operands cross a north-row partition, and the north
 row's drain crosses a south-row partition.
 
 .. list-table::
@@ -587,14 +587,14 @@ row's drain crosses a south-row partition.
      - Tracks
      - Share
    * - a north-row partition
-     - 185 operand wires of the partition below, 16 feed lines
-     - 201
-     - 17%
+     - 185 operand wires of the partition below, 18 feed lines
+     - 203
+     - 15%
    * - a south-row partition
      - 132 drain and status outputs and 10 drain request inputs of the partition above,
-       16 feed lines
-     - 158
-     - 13%
+       18 feed lines
+     - 160
+     - 12%
 
 The crossing is about 112 µm (one partition height and the channel). M7 has about
 12.5 Ω and 0.15 fF per µm, so an unbuffered crossing is about 1.4 kΩ and 17 fF, and one
@@ -606,8 +606,9 @@ Power grid and IR drop
 M6 and M8 both run east to west, so every join from the top's M8 straps to a partition's
 M6 straps needs M7. Over each partition the top lays M8 straps over the partition's M6
 straps and joins them with single-track M7 feed lines on unreserved tracks, at most 15 µm
-apart. That gives about eight positions per rail across a partition, the 16 feed lines
-counted in the M7 budget above.
+apart. The layout places them 13.44 µm apart, nine positions per rail across a partition
+and one pair in each channel, the 18 feed lines over a partition counted in the M7 budget
+above.
 
 The IR-drop limit of 3% per rail is divided as 1.5% in the partition and 1.5% at the top,
 because their drops add. The macros count 3 mW per 128x64 and 2 mW per 256x32 at full
@@ -685,9 +686,10 @@ conservative by that amount.
 Drivers and loads
 -----------------
 
-Every data input at both levels is driven by ``BUFx2_ASAP7_75t_R``, and every output
-carries 4 fF. Clock inputs get no driving cell. These values stand for the chip's
-neighbouring logic.
+Every input at both levels, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and
+every output carries 4 fF. These values stand for the chip's neighbouring logic. Only the
+constraints from which the timing views are written leave the driving cells out (see
+Clock plan).
 
 Clock plan
 ----------

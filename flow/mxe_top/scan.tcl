@@ -26,6 +26,8 @@ foreach group [split_by_x $core_flops 4] {
 }
 
 set ring_out [[[$block findInst u_part7] findITerm "scan_out\[4\]"] getNet]
+# The net still bears the port's name, which would tie the port to both ends in a written netlist.
+$ring_out rename u_part7_ring_scan_out
 set ordered [order_by_location $ring_flops 5.4]
 lassign [stitch_chain $ordered $ring_out] last_net ordered
 drive_port $block "scan_out\[36\]" $last_net

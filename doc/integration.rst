@@ -178,8 +178,8 @@ x = 0.016 µm. Every third track, counted from that first track with an index of
 3, is reserved for the chip's own wiring over the block. These are the track at
 x = 0.144 µm and every 0.192 µm after it, 2,778 tracks in all, blocked in the top's
 floorplan over the whole die, so the top's signals and supply use only the other two
-tracks of every three. Note that the abstract LEF obstructs M7, M8 and M9 over the whole
-outline and so does not yet show the reserved tracks as free.
+tracks of every three. The abstract LEF obstructs M7 everywhere but on the reserved tracks,
+each kept free with one spacing on either side, and obstructs M8 and M9 whole.
 
 M6 and M8 both run east to west, so the top joins them with single-track M7 feed lines on
 free tracks beside the reserved ones. Each partition column has nine VDD and VSS pairs and

@@ -200,8 +200,9 @@ power-sources-part:
 # The chip's micro-bumps over the block, on the top's M9 straps, for the top's
 # drop analysis.
 BUMP_PITCH ?= 43.2
+BUMP_PAD   ?= 16.2
 power-sources-top: $(TOP)/floorplan/mxe_top.odb flow/mxe_top/power_sources.tcl
-	env TOP_DB=$(TOP)/floorplan/mxe_top.odb SOURCES=$(TOP)/floorplan/power_sources.toml BUMP_PITCH=$(BUMP_PITCH) \
+	env TOP_DB=$(TOP)/floorplan/mxe_top.odb SOURCES=$(TOP)/floorplan/power_sources.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
 	  $(LAYOUT) flow/mxe_top/power_sources.tcl 2>&1 | tee $(TOP)/floorplan/power_sources.log
 
 # TOP: SYNTHESIS

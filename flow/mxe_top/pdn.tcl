@@ -32,9 +32,11 @@ set feed_offset [micron [expr {($first_free - [$core xMin]) % $feed_pitch}]]
 set feed_pitch [micron $feed_pitch]
 
 # M8 STRAPS
-# Laid over the partitions' M6 straps, each over one of its own net. Both
-# partition rows share the phase, as the floorplan keeps their step at
-# 10.8 um.
+# Laid over every M6 strap of the partitions, each over one of its own net and
+# as wide, so that every M6-to-M8 join is a via stack. With wider straps over
+# every second pair only, half the joins ran 5.4 um along a single-track M7
+# line, which gave most of the top's 6.4% drop. Both partition rows share the
+# phase, as the floorplan keeps their step at 10.8 um.
 proc strap_centres {master net} {
   set centres {}
   foreach mpin [[$master findMTerm $net] getMPins] {
@@ -51,12 +53,12 @@ set part_y [lindex [$part getLocation] 1]
 set vss_y [expr {$part_y + [lindex [strap_centres [$part getMaster] VSS] 0]}]
 foreach centre [strap_centres [$part getMaster] VDD] {
   set vdd_y [expr {$part_y + $centre}]
-  if {$vdd_y > $vss_y + [dbu 2.7]} {
+  if {$vdd_y > $vss_y} {
     break
   }
 }
-set m8_width 0.8
-set m8_pitch 10.8
+set m8_width 0.288
+set m8_pitch 5.4
 proc m8_offset {y} {
   global core m8_pitch
   return [expr {fmod([micron [expr {$y - [$core yMin]}]] + 100 * $m8_pitch, $m8_pitch)}]
@@ -72,7 +74,8 @@ add_pdn_stripe -grid core -layer M7 -width [micron $m7_width] -spacing [micron [
   -pitch $feed_pitch -offset $feed_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vss_y] -nets VSS
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vdd_y] -nets VDD
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
+# Wide M9 straps, since M9 is thin and carries the whole block from the bumps.
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

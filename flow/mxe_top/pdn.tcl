@@ -74,8 +74,9 @@ add_pdn_stripe -grid core -layer M7 -width [micron $m7_width] -spacing [micron [
   -pitch $feed_pitch -offset $feed_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vss_y] -nets VSS
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vdd_y] -nets VDD
-# Wide M9 straps, since M9 is thin and carries the whole block from the bumps.
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch 21.6 -offset 3.0
+# Dense M9 straps at the kit's widest M9 (2 um), since M9 is thin and carries the
+# whole block from the bumps.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

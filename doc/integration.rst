@@ -169,9 +169,10 @@ Supply
 ======
 
 The top carries its supply on M8 and M9, and the partitions on M1 to M6. M8 straps
-(0.8 µm) run east to west, one of each rail every 10.8 µm, laid over the partitions' M6
-straps. M9 straps (1.6 µm, 2.0 µm apart) run north to south, a VDD and VSS pair every
-21.6 µm, 25 of each rail. Both rails are pins on M9 in the LEF.
+(0.288 µm) run east to west over every M6 strap of the partitions, each over one of its
+own rail, so that every join down to M6 is a via stack. M9 straps run north to south at
+the kit's widest M9 of 2 µm, a VDD and VSS pair every 6 µm, 88 of each rail. Both rails
+are pins on M9 in the LEF.
 
 M7 tracks run north to south at a 64 nm pitch from the die's first M7 track at
 x = 0.016 µm. Every third track, counted from that first track with an index of 2 modulo
@@ -189,10 +190,11 @@ of each rail. The drop analyses assume the sources below.
 ============  =========================================================  ========  ==================
 Level         Sources assumed                                            IR share  Measured
 ============  =========================================================  ========  ==================
-``mxe_part``  the 180 M6-to-M7 via points of each rail (nine feed lines  1.5%      0.74% (5.1 mV), R2
+``mxe_part``  the 180 M6-to-M7 via points of each rail (nine feed lines  1.5%      0.74% (5.1 mV), R4
               on 20 M6 straps), at most 13.44 µm apart
-``mxe_top``   micro-bumps, one of each rail on every second M9 strap of  1.5%      not yet measured
-              that rail, 43.2 µm apart along it (78 points a rail)
+``mxe_top``   micro-bumps with 16.2 µm square pads on the M9 straps of   1.5%      4.10% VDD, 3.48%
+              their rail, VDD and VSS alternating every 21.6 µm in x,              VSS, R5 (open)
+              each rail every 43.2 µm in y (72 bumps a rail)
 ============  =========================================================  ========  ==================
 
 The IR-drop limit of 3% per rail is split between the levels because their drops add. The

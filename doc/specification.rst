@@ -604,9 +604,9 @@ Power grid and IR drop
 ----------------------
 
 M6 and M8 both run east to west, so every join from the top's M8 straps to a partition's
-M6 straps needs M7. Over each partition the top lays M8 straps over the partition's M6
-straps and joins them with single-track M7 feed lines on unreserved tracks, at most 15 µm
-apart. The layout places them 13.44 µm apart, nine positions per rail across a partition
+M6 straps needs M7. Over each partition the top lays an M8 strap, as wide as the M6
+strap, over every M6 strap of its own rail, and joins them with single-track M7 feed lines
+on unreserved tracks, at most 15 µm apart. The layout places them 13.44 µm apart, nine positions per rail across a partition
 and one pair in each channel, the 18 feed lines over a partition counted in the M7 budget
 above.
 

@@ -14,8 +14,9 @@ fault injection. The kit is ASAP7 without the withdrawn 64x256 SRAM shape.
 
 ![The routed top: eight partitions in two rows of four, the operand strip along the north edge and the drain strip along the south edge](runs/images/mxe_top.png)
 
-The design is **not signed off**: the top has not yet had a whole sign-off
-run with SIGNOFF PASS (see the open items below). The table gives each target
+The partition signs off (SIGNOFF PASS, run R4). The design as a whole is
+**not signed off**: the top's whole sign-off run passes every check but its
+static IR drop, which stays open (see below). The table gives each target
 against the latest measured figure and the run that produced it. Run records
 are in `runs/`.
 
@@ -35,16 +36,18 @@ are in `runs/`.
 | Partition utilization at start | 52% with scan flops | 52.0% at floorplan, 55.2% routed | R2 `fa6a12e` | met |
 | Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R3 `aa2733a` | met |
 | Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7, 2,778 reserved tracks blocked | R2, R3 | met |
-| Static IR drop | 1.5% per rail at each level | `mxe_part` 0.74% fed at the M7 feed points; `mxe_top` not yet measured | R2 `fa6a12e` | open at the top |
-| DRC and LVS | no class of error beyond a stock block's | `mxe_part` both pass; `mxe_top` LVS passes, DRC not yet complete | R2; R3 | open at the top |
+| Static IR drop | 1.5% per rail at each level | `mxe_part` 0.74% fed at the M7 feed points; `mxe_top` 4.39% fed at the chip's micro-bumps | R4 `00f7a71`; R5 `4c968be` | open at the top |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R4 `00f7a71`; R5 `4c968be` | met |
 | Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | R3 `aa2733a` | met |
 | Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R3 `aa2733a` | met |
 | Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R3 `aa2733a` | met |
 
 ## Open items
 
-- The top's whole sign-off run: after the fixes of R3 it has not yet been run
-  to its end. Its DRC alone took longer than the rest of the run.
+- The top's static IR drop reads 4.39% per rail against its 1.5% share, at
+  474 mW with the chip's micro-bumps modelled as 16.2 um pads 43.2 um apart.
+  Run R5 gives the cause and what was tried; it is listed in
+  `signoff/pending`, so the top's run ends SIGNOFF OPEN.
 - The locked planned sizes (`cells`) of both levels are twice the estimates
   of the requirements (54,000 and 30,000 against 27,000 and 15,000); the
   project keeps the requirements' figures as its own target and lists this in

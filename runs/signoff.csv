@@ -12,3 +12,19 @@ mxe_part,setup_slack_ns,0.041606
 mxe_part,synth_cells,22022
 mxe_part,timed_endpoints,19370
 mxe_part,wire_length_um,208905
+mxe_top,bench_check_latency_cycles,4
+mxe_top,bench_drain_cycles,2048
+mxe_top,bench_tile_cycles,4160
+mxe_top,cell_area_um2,4133.07
+mxe_top,core_area_um2,139455
+mxe_top,die_area_um2,142898
+mxe_top,excepted_endpoints,140
+mxe_top,exceptions,11
+mxe_top,hold_slack_ns,0.007947
+mxe_top,max_delays_ns,11
+mxe_top,period_ns,1
+mxe_top,power_mw,474.215
+mxe_top,setup_slack_ns,0.013781
+mxe_top,synth_cells,12591
+mxe_top,timed_endpoints,25484
+mxe_top,wire_length_um,432545

@@ -3,6 +3,11 @@ R5: the top's whole sign-off runs and its supply drop
 
 Three whole runs of ``signoff run signoff/mxe_top.toml -j 14`` followed the
 fixes of R3, each about 24 minutes, most of it DRC on 292 windows of 10 um.
+The last, at ``2a3f11f``, ends (``reports/r5_mxe_top_signoff.txt``)::
+
+  SIGNOFF OPEN mxe_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +13.8 ps at SS, hold +7.9 ps at FF and 474 mW.
 
 First run (``51eafba``): 27 checks passed, among them DRC, LVS, slack, gatesim
 (24 of 24), equiv, rtl, crossings, mutants and levels. Three failed::

@@ -73,3 +73,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 4,091
      - ``r4_partition_signoff_pass.rst``
+   * - R5
+     - ``2a3f11f``
+     - ``mxe_top``
+     - SIGNOFF OPEN (IR drop)
+     - +13.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,133
+     - ``r5_top_signoff.rst``

@@ -24,9 +24,9 @@ are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +41.6 ps (sign-off); `mxe_top` +69.9 ps (flow), flat +31.6 ps | R2 `fa6a12e`; R3 `aa2733a` | met |
-| Hold at FF (8 ps uncertainty) | no negative slack | `mxe_part` +10.0 ps (sign-off); `mxe_top` +9.7 ps (flow), flat +9.7 ps | R2 `fa6a12e`; R3 `aa2733a` | met |
-| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | partition slack check passes 36 of 36 items | R2 `fa6a12e` | met at the partition |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +41.6 ps, `mxe_top` +13.8 ps (sign-off); flat across both +31.6 ps | R4 `00f7a71`; R5 `2a3f11f`; R3 `aa2733a` | met |
+| Hold at FF (8 ps uncertainty) | no negative slack | `mxe_part` +10.0 ps, `mxe_top` +7.9 ps (sign-off); flat across both +9.7 ps | R4 `00f7a71`; R5 `2a3f11f`; R3 `aa2733a` | met |
+| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R4 `00f7a71`; R5 `2a3f11f` | met |
 | Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | top bench `workload`, `208acdf` | met |
 | Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | top bench `latency`, `208acdf` | met |
 | Operand pins to multiplier inputs | at most 4 cycles | 3 register stages | `check_operand_latency.py`, R3 `aa2733a` | met |
@@ -36,18 +36,19 @@ are in `runs/`.
 | Partition utilization at start | 52% with scan flops | 52.0% at floorplan, 55.2% routed | R2 `fa6a12e` | met |
 | Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R3 `aa2733a` | met |
 | Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7, 2,778 reserved tracks blocked | R2, R3 | met |
-| Static IR drop | 1.5% per rail at each level | `mxe_part` 0.74% fed at the M7 feed points; `mxe_top` 4.39% fed at the chip's micro-bumps | R4 `00f7a71`; R5 `4c968be` | open at the top |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R4 `00f7a71`; R5 `4c968be` | met |
+| Static IR drop | 1.5% per rail at each level | `mxe_part` 0.74% fed at the M7 feed points; `mxe_top` 4.10% (VDD) and 3.48% (VSS) fed at the chip's micro-bumps | R4 `00f7a71`; R5 `2a3f11f` | open at the top |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R4 `00f7a71`; R5 `2a3f11f` | met |
 | Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | R3 `aa2733a` | met |
 | Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R3 `aa2733a` | met |
 | Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R3 `aa2733a` | met |
 
 ## Open items
 
-- The top's static IR drop reads 4.39% per rail against its 1.5% share, at
-  474 mW with the chip's micro-bumps modelled as 16.2 um pads 43.2 um apart.
-  Run R5 gives the cause and what was tried; it is listed in
-  `signoff/pending`, so the top's run ends SIGNOFF OPEN.
+- The top's static IR drop reads 4.10% (VDD) and 3.48% (VSS) against its
+  1.5% share, at 474 mW with the chip's micro-bumps modelled as 16.2 um square
+  pads. Run R5 gives the cause and what was tried; it is listed in
+  `signoff/pending`, so the top's run ends SIGNOFF OPEN with every other check
+  passed.
 - The locked planned sizes (`cells`) of both levels are twice the estimates
   of the requirements (54,000 and 30,000 against 27,000 and 15,000); the
   project keeps the requirements' figures as its own target and lists this in

@@ -63,7 +63,9 @@ The test command is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the partition's flow through global placement with
 its layout gate, the equivalence proof of that placed netlist against the
-RTL, the early sign-off of both levels, and the project's own checks.
+RTL, the early sign-off of both levels, and the project's own checks. From a
+fresh clone with an empty HOME, `.ci/run` passed in 14 minutes at commit
+`664a239`.
 `make all` builds both levels to GDS, `make handoff` gathers the hand-off
 views, and `make signoff` rebuilds every level and runs the sign-off command
 with the project's scripts (flat timing, scan shift and four-state reset

@@ -122,9 +122,9 @@ the clock ports included.
 
 Because the views time each level apart, we also time both levels flat, with the
 partition's netlist and SPEF under each of its eight instances and the top's functional
-constraints (``make flat-timing``, part of ``make signoff``). In R3 it passed with a setup
-slack of 31.6 ps at SS and a hold slack of 9.7 ps at FF (*R3: top routed to GDS, flat
-timing and the top's first sign-off run*, section Flat timing).
+constraints (``make flat-timing``, part of ``make signoff``). On the final layouts it
+passed with a setup slack of 3.4 ps at SS and a hold slack of 8.6 ps at FF (*R6: make
+signoff from a fresh clone*).
 
 Port budgets
 ============

@@ -84,3 +84,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 4,133
      - ``r5_top_signoff.rst``
+   * - R6
+     - ``664a239``
+     - both
+     - make signoff from a fresh clone: PASS (``mxe_part``), OPEN (``mxe_top``, IR drop)
+     - flat +3.4
+     - 0
+     - flat +8.6 (FF)
+     - 0
+     - 0
+     - -
+     - ``r6_make_signoff_fresh.rst``

@@ -14,7 +14,7 @@ fault injection. The kit is ASAP7 without the withdrawn 64x256 SRAM shape.
 
 ![The routed top: eight partitions in two rows of four, the operand strip along the north edge and the drain strip along the south edge](runs/images/mxe_top.png)
 
-The partition signs off (SIGNOFF PASS, run R4). The design as a whole is
+The partition signs off (SIGNOFF PASS, runs R4 and R6). The design as a whole is
 **not signed off**: the top's whole sign-off run passes every check but its
 static IR drop, which stays open (see below). The table gives each target
 against the latest measured figure and the run that produced it. Run records
@@ -24,8 +24,8 @@ are in `runs/`.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +41.6 ps, `mxe_top` +13.8 ps (sign-off); flat across both +31.6 ps | R4 `00f7a71`; R5 `2a3f11f`; R3 `aa2733a` | met |
-| Hold at FF (8 ps uncertainty) | no negative slack | `mxe_part` +10.0 ps, `mxe_top` +7.9 ps (sign-off); flat across both +9.7 ps | R4 `00f7a71`; R5 `2a3f11f`; R3 `aa2733a` | met |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +41.6 ps, `mxe_top` +13.8 ps (sign-off); flat across both +3.4 ps | R4 `00f7a71`; R5 `2a3f11f`; R6 `664a239` | met |
+| Hold at FF (8 ps uncertainty) | no negative slack | `mxe_part` +10.0 ps, `mxe_top` +7.9 ps (sign-off); flat across both +8.6 ps | R4 `00f7a71`; R5 `2a3f11f`; R6 `664a239` | met |
 | Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R4 `00f7a71`; R5 `2a3f11f` | met |
 | Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | top bench `workload`, `208acdf` | met |
 | Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | top bench `latency`, `208acdf` | met |
@@ -65,7 +65,7 @@ checks at both levels, the partition's flow through global placement with
 its layout gate, the equivalence proof of that placed netlist against the
 RTL, the early sign-off of both levels, and the project's own checks. From a
 fresh clone with an empty HOME, `.ci/run` passed in 14 minutes at commit
-`664a239`.
+`664a239`, and `make signoff` ran there to its end in 27 minutes (run R6).
 `make all` builds both levels to GDS, `make handoff` gathers the hand-off
 views, and `make signoff` rebuilds every level and runs the sign-off command
 with the project's scripts (flat timing, scan shift and four-state reset

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 54000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 0.75
 
 [routing]
 top_layer = "M6"
@@ -30,3 +30,7 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13900

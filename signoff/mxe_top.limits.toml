@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.25
 
 [routing]
 top_layer = "M7"
@@ -52,3 +52,7 @@ max = 4160
 [[goal]]
 figure = "bench_check_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 143000

@@ -16,6 +16,7 @@ module mxe_bank (
   logic [63:0] wdata_q;
   logic        addr_clk;
   logic        wdata_clk;
+  logic        ram_clk;
 
   // REQUEST REGISTER
   always_ff @(posedge clk) begin
@@ -49,9 +50,20 @@ module mxe_bank (
     wdata_q <= req_wdata;
   end
 
+  // MACRO CLOCK
+  // The macro is clocked only in the cycle after a request: the gate passes the
+  // edge that samples ce_q, so an idle macro sees no clock edge and draws none
+  // of its clock-pin energy. Scan enable opens the gate in shift.
+  mxe_clock_gate u_ram_gate (
+    .clk       (clk),
+    .enable    (ce_q),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   // MACRO
   fakeram7_128x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -499,6 +499,15 @@ signoff-top: top signoff-part
 signoff: scripts-final signoff-part signoff-top handoff
 	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
 
+# TOP: DROP SPLIT
+# The top's static drop with the resistance of one part of the path from the
+# bumps to the partitions taken out at a time, each partition at the power of
+# its own sign-off run, for designing the grid. It judges nothing.
+drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top/drop_split.tcl
+	env $(TOP_LAYOUT_ENV) python3 flow/mxe_top/drop_split.py --def $(TOP)/final/mxe_top.def \
+	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/mxe_part/report.json \
+	  --script flow/mxe_top/drop_split.tcl --jobs 4
+
 # LAYOUT PICTURE
 # The small picture of the final top that the README shows.
 runs/images/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl

@@ -7,7 +7,8 @@ working concrete cases through it: area and pin counts against the floorplan, ti
 budgets across the boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault found is kept below with its failing case, the fix made to the plan
 and the test or run that covers it. R12 to R14 came from a second reading of the plan, and
-all three held for it. The bench runs are named as in the testbench.
+all three held for it. R15 to R17 came from reading the top's sign-off reports (run R5) and
+changed the design after the RTL freeze. The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,31 @@ all three held for it. The bench runs are named as in the testbench.
        it accepted.
      - ``ring_config``, pulsing ``ring_rst_n`` during a frame and checking that no register
        changes and the next frame is taken
+   * - R15
+     - The SRAM model charges 1.345 pJ at every clock edge whatever its chip enable, and
+       every macro's clock runs each cycle. A bank is accessed once or twice in a 32-beat
+       pass, so about 2.8 mW of each macro's power is clock edges at idle macros: 200 mW of
+       the top's 474 mW, and the top's IR drop misses its share.
+     - high
+     - Each SRAM's clock passes a clock gate enabled by the registered request, with scan
+       enable on its test input. The partition falls from 57.4 to 34.0 mW.
+     - run R7 (sign-off power and IR at both levels), both benches, scan shift and
+       four-state simulations, equivalence
+   * - R16
+     - The top's solver draws each partition's current on its M6 straps at the middle of
+       the partition, 13.4 µm from the nearest feed lines on either side. Along a 0.288 µm
+       M6 strap in parallel with an M8 strap as narrow, that run gives most of the top's
+       drop (2.4% at 286 mW).
+     - high
+     - Feed lines every 6.72 µm (twice as many, 3% of the free M7 tracks over a partition)
+       and M8 straps 0.48 µm wide, grown away from the other rail's strap.
+     - run R7, the top's IR check (1.81% against 2.25%)
+   * - R17
+     - The global-route estimate puts the gated clock branches of the top's registers
+       about 100 ps late at FF, so hold repair there pads paths that are met once
+       extracted. 3,426 delay cells went onto drain paths with 150 to 390 ps of spare
+       hold at sign-off.
+     - medium
+     - The top repairs hold before routing only at the clock tree, on placement
+       estimates, and after detailed routing on extracted wires.
+     - run R7, delay cells counted by endpoint and the top's slack check

@@ -492,6 +492,12 @@ levels and 99.5% (partition) and 99.7% (top) of the branches, against a bar of 9
 RTL changes need a reason from a report, a review or a failing test, and coverage runs in
 CI.
 
+One change followed the freeze. The top's power report of run R5 gave 474 mW, of which
+the SRAMs' own Liberty power was about 2.8 mW a macro, almost all clock edges at idle
+macros, and the top's IR drop missed its share. Each SRAM's clock now passes a clock gate
+enabled by the registered request (``ce_q``), with scan enable on its test input. The
+ports and the cycle timing are unchanged. Run R7 records the figures before and after.
+
 Outlines
 --------
 
@@ -587,14 +593,14 @@ row's drain crosses a south-row partition.
      - Tracks
      - Share
    * - a north-row partition
-     - 185 operand wires of the partition below, 18 feed lines
-     - 203
-     - 15%
+     - 185 operand wires of the partition below, 38 feed lines
+     - 223
+     - 17%
    * - a south-row partition
      - 132 drain and status outputs and 10 drain request inputs of the partition above,
-       18 feed lines
-     - 160
-     - 12%
+       38 feed lines
+     - 180
+     - 14%
 
 The crossing is about 112 µm (one partition height and the channel). M7 has about
 12.5 Ω and 0.15 fF per µm, so an unbuffered crossing is about 1.4 kΩ and 17 fF, and one
@@ -604,17 +610,28 @@ Power grid and IR drop
 ----------------------
 
 M6 and M8 both run east to west, so every join from the top's M8 straps to a partition's
-M6 straps needs M7. Over each partition the top lays an M8 strap, as wide as the M6
-strap, over every M6 strap of its own rail, and joins them with single-track M7 feed lines
-on unreserved tracks, at most 15 µm apart. The layout places them 13.44 µm apart, nine positions per rail across a partition
-and one pair in each channel, the 18 feed lines over a partition counted in the M7 budget
-above.
+M6 straps needs M7. Over each partition the top lays a 0.48 µm M8 strap over every M6
+strap of its own rail, and joins them with single-track M7 feed lines on unreserved
+tracks. The feed lines stand 6.72 µm apart, 19 positions per rail across a partition and
+one pair in each channel, the 38 feed lines over a partition counted in the M7 budget
+above. The M8 straps are grown away from the other rail's strap of the pair, since the
+pair's 0.096 µm gap allows M8 widths up to 0.5 µm only. Above them, 2 µm M9 straps at
+a 6 µm pitch (the kit's widest M9) carry the block from the chip's micro-bumps.
 
-The IR-drop limit of 3% per rail is divided as 1.5% in the partition and 1.5% at the top,
-because their drops add. The macros count 3 mW per 128x64 and 2 mW per 256x32 at full
-rate, 26 mW per partition and 208 mW for the block. The partition's IR run is fed at the
-M7 feed points, not along the whole length of its M6 pins, so that the drop along M6
-falls in the partition's share.
+The IR-drop limit of 3% per rail is divided as 0.75% in the partition and 2.25% at the
+top, because their drops add. The top takes the larger share since it carries the whole
+block's current from the bumps through M9, M8 and the feed lines, while a partition
+carries only its own over short M6 straps. The partition measured 0.74% with the SRAM
+clocks free-running (run R4). The macros count 3 mW per 128x64 and 2 mW per 256x32 at
+full rate, 26 mW per partition and 208 mW for the block, on top of their own Liberty
+power. The partition's IR run is fed at the M7 feed points, not along the whole length of
+its M6 pins, so that the drop along M6 falls in the partition's share.
+
+Each SRAM's clock passes a clock gate that opens only in the cycle after a request
+(``mxe_bank``, ``mxe_csum_bank``). The SRAM model charges its clock-pin energy on every
+edge whatever its chip enable, and a bank is accessed once or twice in a 32-beat pass, so
+with free-running SRAM clocks most of the block's SRAM power was clock edges at idle
+macros (run R7).
 
 Budgets
 =======

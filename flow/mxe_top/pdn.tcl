@@ -14,17 +14,19 @@ set core [$block getCoreArea]
 
 # M7 FEED LINES
 # Single-track lines, VSS and VDD on the two free tracks between reserved
-# ones. Ten pitches make one column step, so every partition gets nine
-# pairs and every channel one, at its middle (13.4 um apart, under the
-# 15 um limit).
+# ones. Twenty pitches make one column step, so every partition gets 19
+# pairs 6.72 um apart and every channel one, at its middle. Each pair
+# takes two of the 105 free M7 tracks in its pitch. With ten pitches
+# (13.4 um) the current that a partition draws away from its feed points ran
+# along its single 0.288 um M6 straps and gave most of the top's drop.
 set m7 [$tech findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin m7_count m7_step
 set m7_width [$m7 getWidth]
 set west [[$block findInst u_part0] getBBox]
 set east [[$block findInst u_part1] getBBox]
-set feed_pitch [expr {([$east xMin] - [$west xMin]) / 10}]
+set feed_pitch [expr {([$east xMin] - [$west xMin]) / 20}]
 if {$feed_pitch % (3 * $m7_step) != 0} {
-  error "pdn: column step is no multiple of ten feed pitches"
+  error "pdn: column step is no multiple of twenty feed pitches"
 }
 set channel_centre [expr {([$west xMax] + [$east xMin]) / 2}]
 set first_free [expr {$m7_origin + $m7_step * (3 * int(($channel_centre - $m7_origin) / (3 * $m7_step)) + ($reserved_phase + 1) % 3)}]
@@ -32,8 +34,8 @@ set feed_offset [micron [expr {($first_free - [$core xMin]) % $feed_pitch}]]
 set feed_pitch [micron $feed_pitch]
 
 # M8 STRAPS
-# Laid over every M6 strap of the partitions, each over one of its own net and
-# as wide, so that every M6-to-M8 join is a via stack. With wider straps over
+# Laid over every M6 strap of the partitions, each over one of its own net,
+# so that every M6-to-M8 join is a via stack. With wider straps over
 # every second pair only, half the joins ran 5.4 um along a single-track M7
 # line, which gave most of the top's 6.4% drop. Both partition rows share the
 # phase, as the floorplan keeps their step at 10.8 um.
@@ -57,7 +59,11 @@ foreach centre [strap_centres [$part getMaster] VDD] {
     break
   }
 }
-set m8_width 0.288
+# Each strap is 0.48 um, grown away from the other net's strap of the pair,
+# so that both stay under the 0.5 um width above which the pair's 0.096 um
+# gap breaks the M8 spacing table.
+set m8_width 0.48
+set m8_shift [expr {($m8_width - 0.288) / 2}]
 set m8_pitch 5.4
 proc m8_offset {y} {
   global core m8_pitch
@@ -72,8 +78,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [micron $m7_width] -spacing [micron [expr {$m7_step - $m7_width}]] \
   -pitch $feed_pitch -offset $feed_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vss_y] -nets VSS
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vdd_y] -nets VDD
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {[m8_offset $vss_y] - $m8_shift}] -nets VSS
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {[m8_offset $vdd_y] + $m8_shift}] -nets VDD
 # Dense M9 straps at the kit's widest M9 (2 um), since M9 is thin and carries the
 # whole block from the bumps.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0

@@ -19,16 +19,17 @@ read_sdc $::env(SDC)
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
-# Hold as at the tree, with 8 ps in hand at FF (6 ps for port paths and
-# the difference between the flow's extraction and sign-off's).
-# The delay cells are freed for hold repair, as at the tree.
+# Setup only. Hold waits for the extracted wires after detailed routing: the
+# global-route estimate put the gated clock branches of the top's registers
+# about 100 ps late at FF (394 ps at a drain register whose extracted arrival
+# is 288 ps), and hold repair on it added 3,426 delay cells that sign-off
+# then read as 150 to 390 ps of spare hold.
 set hold_margin 8
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose

@@ -175,6 +175,18 @@ build_floorplan $width $height
 set taps [tap_area]
 remove_taps
 lassign [core_for [expr {$cell_area + $macro_area + $taps}]] width height
+puts "floorplan: 52% of this netlist needs a core of $width x $height um"
+
+# FROZEN OUTLINE
+# The outline was frozen with the RTL: the core that 52% gave at the freeze.
+# A netlist that needs more fails here rather than moving the outline.
+set frozen_width 123.822
+set frozen_height 108.0
+if {$width > $frozen_width + 1e-6 || $height > $frozen_height + 1e-6} {
+  error "floorplan: the netlist needs $width x $height um at 52%, beyond the frozen core"
+}
+set width $frozen_width
+set height $frozen_height
 build_floorplan $width $height
 puts "floorplan: core $width x $height um, taps [format %.1f [tap_area]] um2"
 

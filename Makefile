@@ -172,7 +172,7 @@ views-part: $(PART)/abstract/mxe_part.lef $(PART)/abstract/mxe_part_ss.lib $(PAR
             $(PART)/abstract/mxe_part_tt.lib
 
 $(PART)/abstract/inputs.sha: $(PART)/final/mxe_part.odb $(PART_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc) \
-                             flow/mxe_part/abstract.tcl $(PART_TREE_SCRIPTS) FORCE
+                             flow/mxe_part/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^) $(PART)/final/mxe_part.spef,$(LAYOUT_VERSION))
 
 $(PART)/abstract/mxe_part_%.lib: $(PART)/abstract/inputs.sha
@@ -305,7 +305,8 @@ views-top: $(TOP)/abstract/mxe_top.lef $(TOP)/abstract/mxe_top_ss.lib $(TOP)/abs
            $(TOP)/abstract/mxe_top_tt.lib
 
 $(TOP)/abstract/inputs.sha: $(TOP)/final/mxe_top.odb $(TOP_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc) \
-                            flow/mxe_top/abstract.tcl $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_tt.lib FORCE
+                            flow/mxe_top/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) \
+                            $(PART)/abstract/mxe_part_ss.lib $(PART)/abstract/mxe_part_tt.lib $(PART)/abstract/mxe_part_ff.lib FORCE
 	$(call record_inputs,$(filter-out FORCE,$^) $(TOP)/final/mxe_top.spef,$(LAYOUT_VERSION))
 
 $(TOP)/abstract/mxe_top_%.lib: $(TOP)/abstract/inputs.sha
@@ -366,21 +367,44 @@ include tools/equiv.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of each level,
-# and the top's operand-edge pin order, read from its final DEF.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff flat-timing flat-timing-selftest
+# the constraints of the modes that the sign-off command times, with the
+# files they source, and the top's operand-edge pin order. The views are
+# held to the layouts before they are copied.
+HANDOFF      := $(BUILD)/handoff
+OPERAND_PINS := doc/operand_pins.csv
+.PHONY: handoff check-views operand-pins operand-pins-check flat-timing flat-timing-selftest
 
 define handoff_level
 rm -rf $(HANDOFF)/$(1)
 mkdir -p $(HANDOFF)/$(1)
 cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/$(1).spef $(2)/final/$(1).sdc $(2)/abstract/$(1).lef \
   $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/
+python3 flow/common/mode_constraints.py signoff/$(1).toml $(HANDOFF)/$(1)/constraints
 endef
 
-handoff: final-part views-part final-top views-top flow/common/operand_pins.py
+PART_VIEWS = $(PART)/abstract/mxe_part.lef $(foreach corner,ss tt ff,$(PART)/abstract/mxe_part_$(corner).lib)
+TOP_VIEWS  = $(TOP)/abstract/mxe_top.lef $(foreach corner,ss tt ff,$(TOP)/abstract/mxe_top_$(corner).lib)
+
+# Scan enable is held constant in each mode, so no view has an arc on it.
+check-views: $(PART_VIEWS) $(TOP_VIEWS) $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb scripts/check_views.py
+	python3 scripts/check_views.py --lef $(PART)/abstract/mxe_part.lef --def $(PART)/final/mxe_part.def \
+	  --supply-layers M6 --lib $(filter %.lib,$(PART_VIEWS)) --no-arc scan_en
+	python3 scripts/check_views.py --lef $(TOP)/abstract/mxe_top.lef --def $(TOP)/final/mxe_top.def --tech-lef $(TECH_LEF) \
+	  --supply-layers M8 M9 --reserved-m7 --lib $(filter %.lib,$(TOP_VIEWS)) --no-arc scan_en
+
+# The copy kept beside the documents, written and compared from the top's
+# final DEF
+operand-pins: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
+	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS)
+
+operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
+	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
+
+handoff: final-part views-part final-top views-top check-views operand-pins-check flow/common/mode_constraints.py
 	$(call handoff_level,mxe_part,$(PART))
 	$(call handoff_level,mxe_top,$(TOP))
-	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(HANDOFF)/mxe_top/operand_pins.csv
+	cp $(OPERAND_PINS) $(HANDOFF)/mxe_top/operand_pins.csv
+	git describe --always --dirty > $(HANDOFF)/COMMIT
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: views of both levels in $(HANDOFF)"
 
@@ -508,8 +532,14 @@ drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top
 	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/mxe_part/report.json \
 	  --script flow/mxe_top/drop_split.tcl --jobs 4
 
-# LAYOUT PICTURE
-# The small picture of the final top that the README shows.
+# LAYOUT PICTURES
+# The small picture of the final top that the README shows, and the
+# partition's beside it for the hand-off notes.
+runs/images/mxe_part.png: $(PART)/final/mxe_part.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
+	  DEF=$(PART)/final/mxe_part.def IMAGE=$@ IMAGE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl
+
 runs/images/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
 	  DEF=$(TOP)/final/mxe_top.def IMAGE=$@ IMAGE_WIDTH=900 \

@@ -25,6 +25,15 @@ CASES = [
      "FAIL macro_orientation"),
     ("missing layout", FLOORPLAN + ["--def", "tests/cases/no_such_layout.def"],
      "FAIL cannot be read"),
+    ("reserved M7 tracks obstructed", ["scripts/check_views.py", "--lef", "tests/cases/views_m7_closed.lef", "--def",
+                                       "tests/cases/views_top.def", "--tech-lef", "tests/cases/views_tech.lef", "--reserved-m7"],
+     "FAIL reserved_m7: 0 of 10 reserved M7 tracks"),
+    ("port without a timing arc", ["scripts/check_views.py", "--lef", "tests/cases/views_m7_closed.lef", "--lib",
+                                   "tests/cases/views_case_ss.lib"],
+     "FAIL views_case_ss.lib arcs"),
+    ("stale operand pin list", ["flow/common/operand_pins.py", "tests/cases/views_top.def", "tests/cases/operand_pins_stale.csv",
+                                "--check", "--edge", "south", "--expect", "dout"],
+     "FAIL tests/cases/operand_pins_stale.csv"),
 ]
 
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/views.tcl
 
 # TIMING VIEW
 # From the routed partition and its extracted wires, one corner a session,
@@ -14,6 +15,7 @@ read_sdc $::env(SDC)
 
 set view [string tolower $corner]
 write_timing_model -library_name ${design}_$view -cell_name $design $stage_dir/${design}_$view.lib
+label_liberty $stage_dir/${design}_$view.lib $corner
 
 # CLOCK FIGURES
 set out [open $stage_dir/clocks_$view.rpt w]

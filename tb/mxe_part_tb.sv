@@ -131,8 +131,10 @@ module mxe_part_tb;
   endfunction
 
   // Drives one tile block into buffer u, one beat per cycle; returns the cycle of the edge that drove
-  // the last beat.
-  task automatic drive_tile(mxe_tile tile, bit buffer, int bubble_percent, output longint last_drive);
+  // the last beat. With a beat limit it stops after that many beats and leaves the last one offered.
+  task automatic drive_tile(mxe_tile tile, bit buffer, int bubble_percent, output longint last_drive,
+                            input int beat_limit = 0);
+    int beat_count = 0;
     for (int blk = 0; blk < tile.kb; blk++) begin
       int e_val[KDIM];
       for (int k = 0; k < KDIM; k++) e_val[k] = tile.e_sum(blk, k);
@@ -171,6 +173,8 @@ module mxe_part_tb;
           opr_buf = buffer;
           opr_first = blk == 0;
           opr_last = blk == tile.kb - 1;
+          beat_count++;
+          if (beat_count == beat_limit) return;
         end
       end
     end
@@ -426,6 +430,29 @@ module mxe_part_tb;
       if (tiles[1].number != 1) fail("model tile number after core reset");
     end
     compare_log("after core reset");
+
+    // Core reset inside a tile block on buffer 0, then a clean tile block on the same buffer
+    begin
+      mxe_tile cut = make_tile(1, 0);
+      mxe_tile fresh = make_tile(1, 0);
+      longint drive_end;
+      int cut_beats = 1 + $urandom % BLOCK_BEATS;
+      fresh.compute();
+      drive_tile(cut, 1'b0, 0, drive_end, cut_beats);
+      rst_n = 1'b0;
+      @(posedge clk);
+      #(core_skew);
+      opr_valid = 1'b0;
+      repeat (60) @(posedge clk);
+      #(core_skew);
+      rst_n = 1'b1;
+      next_number = 0;
+      repeat (8) @(posedge clk);
+      if (status_seen.size() != 0) fail("sts_valid for a tile block cut by a core reset");
+      drive_tile(fresh, 1'b0, 0, drive_end);
+      check_tile(fresh, 1'b0, drive_end);
+    end
+    compare_log("after a core reset inside a tile block");
   endtask
 
   task automatic test_tile();

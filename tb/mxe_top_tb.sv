@@ -638,6 +638,21 @@ module mxe_top_tb;
     return mask == 0 ? 32'h1 : mask;
   endfunction
 
+  // Sets the bank word of one lane pair at a row to all ones or all zeros, and keeps the other lanes
+  // of the partition in that row different from it. Row r of C becomes -B[p][*] through A[r][p] = -1,
+  // and each partition uses its own k, so no two partitions' rows are alike.
+  function automatic void set_pair(mxe_tile tile, int part, int pair, int row, bit ones);
+    byte target = ones ? 8'sd1 : 8'sd0;
+    for (int blk = 0; blk < tile.kb; blk++) begin
+      for (int k = 0; k < KDIM; k++) tile.a[tile.a_index(blk, row, k)] = (blk == 0 && k == part) ? -8'sd1 : 8'sd0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int index = tile.b_index(0, part, LANES * part + lane);
+      if (lane / 2 == pair) tile.b[index] = target;
+      else if (tile.b[index] == target) tile.b[index] = 8'sd3;
+    end
+  endfunction
+
   // One entry that must have no effect: disabled, or aimed at a lane that does not exist.
   function automatic void add_idle_entry(mxe_tile tile, int p, int entry, int n);
     if ((n + p) % 2 == 0) begin
@@ -672,6 +687,7 @@ module mxe_top_tb;
         if (corrected_slot(n, p)) begin
           int pair = (p + corrections[p]) % 4;
           if (p == 7 && corrections[p] == 3) row = ROWS - 1;
+          set_pair(tiles[n], p, pair, row, 1'b1);
           tiles[n].add_injection(p, entry, 2 * pair + (p + n) % 2, row, 1'b0, random_mask());
           add_idle_entry(tiles[n], p, 1 - entry, n);
           wanted[p] = CLASS_CORRECTED;
@@ -726,6 +742,7 @@ module mxe_top_tb;
           bit [31:0] mask = random_mask();
           bit [31:0] other = random_mask();
           if (other == mask) other = ~mask;
+          set_pair(tiles[n], p, pair, row, 1'b0);
           tiles[n].add_injection(p, 0, lane, row, 1'b0, mask);
           tiles[n].add_injection(p, 1, lane, row, 1'b0, other);
           wanted[p] = CLASS_CORRECTED;
@@ -786,6 +803,18 @@ module mxe_top_tb;
     poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS after restart");
     expect_reg(0, 8'h02, 32'h0, "top unknown address");
     expect_reg(0, 8'hff, 32'h0, "top unknown address");
+
+    // A frame seven idle cycles behind an owned write leaves the written register alone. The second
+    // frame has no owner, so that nothing else may write.
+    for (int hop = 0; hop <= PARTS; hop++) begin
+      bit [7:0] address = hop == 0 ? REG_CTRL : REG_INJ1_MASK;
+      bit [31:0] value = hop == 0 ? 32'h1 : {8'(hop), 24'hc3_96a5};
+      ring_send(make_frame(1'b1, hop, address, value));
+      repeat (6) @(posedge ring_clk);
+      ring_send(make_frame(1'b0, 10, REG_CTRL, $urandom));
+      ring_wait(data);
+      expect_reg(hop, address, value, "register after a frame seven idle cycles behind its write");
+    end
 
     // every node by hop count
     for (int p = 0; p < PARTS; p++) begin

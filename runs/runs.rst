@@ -95,3 +95,25 @@ hold; ``-`` means the stage was not reached.
      - 0
      - -
      - ``r6_make_signoff_fresh.rst``
+   * - R7
+     - ``0cb59fe``
+     - ``mxe_part``
+     - GDS, whole sign-off run (record only failed)
+     - +42.4
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 4,115
+     - ``r7_closure.rst``
+   * - R7
+     - ``0cb59fe``
+     - ``mxe_top``
+     - GDS, whole sign-off run (record and levels only failed), flat timing
+     - +43.9 (flat +25.5)
+     - 0
+     - +7.5 (FF; flat +8.1)
+     - 0
+     - 0
+     - 3,856
+     - ``r7_closure.rst``

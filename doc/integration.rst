@@ -2,45 +2,97 @@
 Nonius-MXE integration
 ======================
 
-Nonius-MXE is handed to the chip as one hard block, ``mxe_top``, which contains eight
+Nonius-MXE is handed to the chip as one hard block, ``mxe_top``, which holds eight
 placements of the hardened partition ``mxe_part`` and 72 SRAM macros. It is built on ASAP7
-for ``clk`` at 1.0 GHz, with a ring clock ``ring_clk`` at 100 MHz. The ports and their
-protocols are given in *Nonius-MXE interface*. These notes give what the chip team needs
-to place, supply, clock and test the block. The figures are from the layout of commit
-``aa2733a`` unless another run is named, and the block is not yet signed off (see Open
-items).
+for ``clk`` at 1.0 GHz, with a ring clock ``ring_clk`` at 100 MHz. These notes give what a
+chip that places 128 of these blocks needs to place, supply, clock, constrain and test
+each of them, and every figure is for one block. The ports and their protocols are given
+in *Nonius-MXE interface*.
+
+The figures are from the routed layouts of run R8 (``make signoff`` from a fresh clone of
+commit ``da2ae12``), which gave SIGNOFF PASS at both levels, unless another run is named.
 
 Hand-off views
 ==============
 
-``make handoff`` brings the layouts and views of both levels up to date, copies them into
-``build/handoff/mxe_top`` and ``build/handoff/mxe_part``, and writes a SHA-256 list of the
-files to ``build/handoff/MANIFEST.sha256``. ``make signoff`` ends with the same step.
+``make handoff`` brings the layouts and views of both levels up to date, holds the views
+to the layouts (``make check-views``) and the committed operand pin list to the top's
+final DEF (``make operand-pins-check``), and copies them into ``build/handoff``, one
+folder a level. It also writes the commit in ``COMMIT`` and a SHA-256 list of every file
+in ``MANIFEST.sha256``. ``make signoff`` ends with the same step.
 
-=========  ========================================  =========================================
-View       Files of each level                       Written from
-=========  ========================================  =========================================
-GDS        ``mxe_top.gds``, ``mxe_part.gds``         the final DEF, merged with the cells' GDS
-                                                     (and, for the top, the partition's)
-LEF        ``mxe_top.lef``, ``mxe_part.lef``         an abstract of the final database, with
-                                                     its occupied layers bloated
-Liberty    ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``  the final database and its SPEF, one
-                                                     corner per session
-Netlist    ``mxe_top.v``, ``mxe_part.v``             the final database, with scan chains
-SPEF       ``mxe_top.spef``, ``mxe_part.spef``       extraction of the final routing
-SDC        ``mxe_top.sdc``, ``mxe_part.sdc``         the router, from the flow constraints
-                                                     (scan enable free)
-Pin order  ``operand_pins.csv`` (top only)           the top's final DEF
-=========  ========================================  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - View
+     - Files of each level
+     - Written from
+   * - GDS
+     - ``mxe_top.gds``, ``mxe_part.gds``
+     - the final DEF, merged with the cells' GDS (and, for the top, the partition's)
+   * - LEF
+     - ``mxe_top.lef``, ``mxe_part.lef``
+     - an abstract of the final database, rewritten as described below
+   * - Liberty
+     - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
+     - the final database and its SPEF, one corner a session, from constraints without a
+       port driving cell
+   * - Netlist
+     - ``mxe_top.v``, ``mxe_part.v``
+     - the final database, with scan chains
+   * - SPEF
+     - ``mxe_top.spef``, ``mxe_part.spef``
+     - extraction of the final routing
+   * - Mode constraints
+     - ``constraints/``: the ``func`` and ``shift`` files and the files they source
+     - the files with which the sign-off command times each mode
+   * - Flow SDC
+     - ``mxe_top.sdc``, ``mxe_part.sdc``
+     - the router, from the flow constraints (scan enable free, every reference resolved)
+   * - Pin order
+     - ``operand_pins.csv`` (top only)
+     - the top's final DEF, the same list as ``doc/operand_pins.csv``
+
+The sign-off command times the two modes from the files in ``constraints/``, so these are
+the constraints that the chip should take. Note that the common file in ``constraints/``
+has the same name as the router's SDC beside it (``mxe_top.sdc``). The mode files source
+the sign-off installation's ``sdc.tcl``, which places each port delay at the mean clock
+arrival of the layout it is read with. That helper is not part of the hand-off, so a chip
+flow without it reads the router's SDC, in which the reference registers are already
+resolved and scan enable is free.
+
+The top's LEF has the outline, every signal pin on its edge and layer, VDD and VSS as pins
+on M8 and M9 only, and obstructions over M1 to M9. The M7 obstruction leaves every
+reserved track open (see M7 reservation), and the grid below M8 is covered by the
+obstructions rather than given as pin shapes. The partition's LEF has its signal pins on
+M4 and M5, VDD and VSS on M6, and obstructions over M1 to M6. The partition's LEF and
+Liberty are the views with which the top was built and timed. They are written from the
+routed partition, one corner a session, from ``constraints/mxe_part_views.sdc``, which
+puts no driving cell on any port, and the hand-off copies these same files.
+
+Each library is named after its level and corner (``mxe_top_ss``), and its comment names
+the corner, its voltage and temperature, and the database and SPEF that it was written
+from, by the start of their SHA-256. The top's SS view written from R8's layout reads as
+follows.
+
+.. code-block:: text
+
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 570f5db12cc05164)
+   and mxe_top.spef (sha256 b3efc4121ea24761)
+
+The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
+signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
+except ``scan_en`` (1,271 of 1,272 ports at the top, 359 of 360 in the partition, at all
+three corners). The constraints hold ``scan_en`` constant in each mode, so the views have
+no arc on it (see Scan). VDD and VSS are not Liberty ports.
 
 The kit ships no layout for ``fakeram7_128x64`` and ``fakeram7_256x32``. Both stay empty
 cells of those names in the GDS, eight and one in every partition, and the chip must put
-the memory layouts into them at its own merge. The kit gives the SRAMs a typical timing
-view only, so the partition's constraints derate their cell delays by 10% instead of the
-5% used for the standard cells. The Liberty views are written from constraints without a
-port driving cell, for the reason given under Clocks. The handed-off SDC leaves scan enable
-free, as the flow does, while the sign-off runs time the two modes from their own
-constraints (``constraints/mxe_top_func.sdc`` and ``constraints/mxe_top_shift.sdc``).
+the memory layouts into them at its own merge. The kit also gives the SRAMs a typical
+timing view only, which the partition's constraints derate by 10% instead of the 5% used
+for the standard cells. So the SS and FF figures of paths through an SRAM, the power and
+the IR drops below are estimates.
 
 Outline and pins
 ================
@@ -51,101 +103,234 @@ x = 2.16, 136.56, 270.96 and 405.36 µm, at y = 133.92 µm for ``u_part0`` to ``
 and y = 15.12 µm for ``u_part4`` to ``u_part7``. The floorplan is described in
 *Nonius-MXE specification*, section Outlines.
 
-=====  ===========================================================  =====  ====================
-Edge   Pins                                                         Layer  Span (µm)
-=====  ===========================================================  =====  ====================
-north  ``op_data``, ``op_valid``, ``op_ready``, ``clk``, ``rst_n``  M5     x 54.588 to 481.404
-south  ``res_valid``, ``res_ready``, ``res_data``, ``res_last``,    M5     x 245.148 to 365.628
-       ``res_status``
-west   ``ring_in_*`` highest, then ``ring_clk``, ``ring_rst_n``,    M4     y 45.0 to 257.4
-       ``ring_out_*``
-east   ``scan_in`` and ``scan_en`` beside the north strip,          M4     y 244.1 to 265.6,
-       ``scan_out`` beside the south strip                                 y 11.6 to 15.0
-=====  ===========================================================  =====  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 10 28
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (µm)
+   * - north
+     - ``op_data``, ``op_valid``, ``op_ready``, ``clk``, ``rst_n`` (1,044)
+     - M5
+     - x 54.972 to 481.980
+   * - south
+     - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``, ``res_status`` (133)
+     - M5
+     - x 249.948 to 362.172
+   * - west
+     - ``ring_in_*`` highest, then ``ring_clk``, ``ring_rst_n``, ``ring_out_*`` (20)
+     - M4
+     - y 34.140 to 202.428
+   * - east
+     - ``scan_in`` and ``scan_en`` beside the north strip, ``scan_out`` beside the south
+       strip (75)
+     - M4
+     - y 244.092 to 265.596, y 11.580 to 15.036
+
+Operand edge
+------------
 
 The operand pins follow the partition columns, so that each partition pair's B slices run
-straight south. Above column c stand the 128 bits of ``u_part{c}`` and then the 128 bits
-of ``u_part{c+4}``, each slice in ascending bit order from west to east. The A bytes, the
-handshake, ``clk`` and ``rst_n`` sit together near the middle of the edge. Adjacent pins
-are 0.096 µm apart. The table gives the groups as placed. The full list of all 1,044
-north-edge pins with their x positions and layer is ``operand_pins.csv``, which
-``make handoff`` generates from the final DEF.
+straight south. Partition p takes ``op_data[16+128p +: 128]``, the B columns 8p to 8p+7.
+Over column c stands the slice of ``u_part{c}`` and then that of ``u_part{c+4}``, each in
+ascending bit order from west to east. Within a slice, column j gives its 16 bits
+together, ``op_data[16+16j +: 8]`` (B[2t][j]) and then ``op_data[24+16j +: 8]``
+(B[2t+1][j]), least significant bit first. Adjacent pins are 0.096 µm apart on M5.
 
-======  ================  ============================================================  ==================
-Column  Partitions (µm)   Pins, west to east                                            Pin x (µm)
-======  ================  ============================================================  ==================
-0       2.16 to 128.14    ``op_data[16]`` to ``[143]``, then ``[528]`` to ``[655]``     54.588 to 79.068
-1       136.56 to 262.54  ``op_data[144]`` to ``[271]``, then ``[656]`` to ``[783]``    188.700 to 213.180
-middle                    ``op_data[0]`` to ``[7]``, ``op_valid``, ``clk``, ``rst_n``,  257.148 to 258.972
-                          ``op_ready``, ``op_data[8]`` to ``[15]``
-2       270.96 to 396.94  ``op_data[272]`` to ``[399]``, then ``[784]`` to ``[911]``    322.620 to 347.100
-3       405.36 to 531.34  ``op_data[400]`` to ``[527]``, then ``[912]`` to ``[1039]``   456.924 to 481.404
-======  ================  ============================================================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 14 20
+
+   * - Group
+     - Pins, west to east
+     - Partition
+     - B columns
+     - Pin x (µm)
+   * - column 0
+     - ``op_data[16]`` to ``[143]``
+     - ``u_part0``
+     - 0 to 7
+     - 54.972 to 67.164
+   * -
+     - ``op_data[528]`` to ``[655]``
+     - ``u_part4``
+     - 32 to 39
+     - 67.260 to 79.452
+   * - column 1
+     - ``op_data[144]`` to ``[271]``
+     - ``u_part1``
+     - 8 to 15
+     - 189.948 to 202.140
+   * -
+     - ``op_data[656]`` to ``[783]``
+     - ``u_part5``
+     - 40 to 47
+     - 202.236 to 214.428
+   * - middle
+     - ``op_data[0]`` to ``[7]``, ``op_valid``, ``clk``, ``rst_n``, ``op_ready``,
+       ``op_data[8]`` to ``[15]``
+     - top
+     - A bytes
+     - 258.588 to 260.412
+   * - column 2
+     - ``op_data[272]`` to ``[399]``
+     - ``u_part2``
+     - 16 to 23
+     - 324.924 to 337.116
+   * -
+     - ``op_data[784]`` to ``[911]``
+     - ``u_part6``
+     - 48 to 55
+     - 337.212 to 349.404
+   * - column 3
+     - ``op_data[400]`` to ``[527]``
+     - ``u_part3``
+     - 24 to 31
+     - 457.500 to 469.692
+   * -
+     - ``op_data[912]`` to ``[1039]``
+     - ``u_part7``
+     - 56 to 63
+     - 469.788 to 481.980
+
+The full list of the 1,044 north-edge pins with their x positions and layer is
+``doc/operand_pins.csv``. It is generated from the top's final DEF by
+``flow/common/operand_pins.py`` (``make operand-pins``), and ``make operand-pins-check``
+fails when the committed copy no longer matches the DEF.
+
+M7 reservation
+==============
+
+The top routes signals on M1 to M7 and its supply on M8 and M9, and it leaves every third
+M7 track to the chip, which routes its own network wiring over the block on them.
+M7 runs north to south at a 64 nm pitch from the die's first M7 track at x = 0.016 µm.
+The reserved tracks are those with an index of 2 modulo 3, counted from that first track,
+so the track at x = 0.144 µm and every 0.192 µm after it, 2,778 tracks over the whole
+height of the die. The top's floorplan blocks them, and the top's signals and supply use
+only the other two tracks of every three.
+
+The abstract flow reads the reserved tracks back from the floorplan's M7 blockages and the
+M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
+M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
+clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
+On the views of R8's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
+open and all 5,558 other tracks obstructed over the die's height, with no M7 pin shape.
+M8 and M9 are obstructed over the whole block.
 
 Clocks
 ======
 
-``clk`` enters at the middle of the north edge (x 258.012 µm) and ``ring_clk`` on the west
-edge (y 224.796 µm). The two clocks are asynchronous, and only the handshake crossings of
-*Nonius-MXE specification*, section Crossings, join them. Inside the block the top's tree
-serves its own registers, and a separate trunk in the north strip drives the eight
-partition clock pins, balanced so that the partitions' registers meet the top's.
+``clk`` enters at the middle of the north edge (x 259.452 µm) and ``ring_clk`` on the west
+edge (y 178.428 µm). The two clocks are asynchronous, and only the handshake crossings of
+*Nonius-MXE specification*, section Crossings, join them. The top's tree serves its own
+registers and the eight partition clock pins, and balances its registers to the
+partitions' own insertion delay.
 
-The table gives the mean clock arrival at the registers, midway between early and late,
-from the clock reports written with the views (``build/mxe_top/abstract/clocks_*.rpt``
-and ``build/mxe_part/abstract/clocks_*.rpt``). The partition's figures count from its own
-clock pin.
+The table gives the mean clock arrival at the registers from the clock pin, midway between
+early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
+views in ``build/mxe_top/abstract`` and ``build/mxe_part/abstract``). The views are
+written without a driving cell, so the figures hold no driver delay.
 
-====================================  =======  =======  =======  ==============
-Registers                             SS (ps)  TT (ps)  FF (ps)  Pin slew at SS
-====================================  =======  =======  =======  ==============
-top, ``clk``                          433.8    314.2    245.5    49.3 ps
-top, ``ring_clk``                     578.6    417.7    324.5
-partition, ``clk`` from its pin       282.0    199.8    152.7    38.7 ps
-partition, ``ring_clk`` from its pin  92.6     65.3     50.0
-====================================  =======  =======  =======  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-Within the top, the partitions' registers (arrival at the partition pin plus the
-partition's own figure) are reached at 478.2 to 490.9 ps at SS against 474.0 ps for the
-top's registers, so 4.2 to 16.9 ps later. At FF they are reached at 259.6 to 270.5 ps
-against 261.2 ps, from 1.5 ps earlier to 9.3 ps later. For ``ring_clk`` they are 21.3 to
-39.0 ps earlier than the top's at SS and within 7.1 ps of them at FF. These figures are
-from the top's partition clock report (``build/mxe_top/final/partition_clock.rpt``),
-written in the final session with the flow constraints. That report has no TT figure.
+   * - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst clock pin slew at SS
+   * - top, ``clk``
+     - 487.8
+     - 351.7
+     - 272.8
+     - 49.6 ps
+   * - top, ``ring_clk``
+     - 462.0
+     - 338.9
+     - 267.7
+     -
+   * - partition, ``clk`` from its own pin
+     - 276.4
+     - 195.0
+     - 148.2
+     - 39.1 ps
+   * - partition, ``ring_clk`` from its own pin
+     - 90.6
+     - 64.3
+     - 49.6
+     -
 
-The Liberty views of both levels are written without a driving cell on any port. With a
-driving cell on the clock port the views add about 25 ps to every arc, the top balances
-to that latency, and boundary hold that passes at each level fails flat by about 22 ps at
-FF (*Nonius-MXE specification*, section Clock plan). The flow, functional and shift
-constraints, and so the handed-off SDC, put ``BUFx2_ASAP7_75t_R`` on every input port,
-the clock ports included.
+Within the top, the partitions' registers (the arrival at the partition pin plus the
+partition's own figure) are reached 24.8 to 35.0 ps later than the top's at SS and 9.0 to
+18.6 ps later at FF. For ``ring_clk`` they are reached from 37.8 ps earlier to 6.7 ps
+later at SS, and from 17.0 ps earlier to 14.0 ps later at FF. These figures are from the
+top's partition clock report (``build/mxe_top/final/partition_clock.rpt``), written in the
+final session with the flow constraints, which put a driving cell on the clock ports. That
+report has no TT figure.
+
+The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
+latency is the block's insertion delay above, as the top does with its partitions. The
+Liberty views carry the delay in their arcs. With a driving cell on the clock port the
+views would add about 25 ps to every arc, the top would balance to that latency, and
+boundary hold that passes at each level would fail flat by about 22 ps at FF
+(*Nonius-MXE specification*, section Clock plan), which is why both levels' views are
+written without one.
 
 Because the views time each level apart, we also time both levels flat, with the
 partition's netlist and SPEF under each of its eight instances and the top's functional
-constraints (``make flat-timing``, part of ``make signoff``). On the final layouts it
-passed with a setup slack of 3.4 ps at SS and a hold slack of 8.6 ps at FF (*R6: make
-signoff from a fresh clone*).
+constraints (``make flat-timing``, part of ``make signoff``). On R8's layouts it passed
+with a setup slack of 25.5 ps at SS and a hold slack of 8.1 ps at FF between registers.
+The top's own sign-off run gave +43.9 ps of setup slack at SS and +7.5 ps of hold slack at
+FF, and the partition's +42.4 ps and +8.7 ps (R8).
 
-Port budgets
-============
+Port budgets and boundary
+=========================
 
-External delays count from the clock as it reaches the block's registers (the SDC names a
-reference register near the mean arrival), so the chip's registers on the other side are
-taken to be clocked at the same time as ours. Minimum delays are 0 ps throughout, and
-every output carries 4 fF.
+External delays count from the clock as it reaches the block's registers. The constraints
+name a reference register near the mean arrival, so the chip's registers on the other
+side are taken to be clocked at the same time as the block's.
 
-=============================================================  =================  =============================
-Ports                                                          External delay     Note
-=============================================================  =================  =============================
-``op_valid``, ``op_data`` in, ``op_ready`` out                 450 ps of 1 ns     ``op_ready`` is a register
-``res_ready`` in                                               400 ps of 1 ns
-``res_valid``, ``res_data``, ``res_last``, ``res_status`` out  400 ps of 1 ns     every output is a register
-``ring_in_*`` in, ``ring_out_*`` out                           4 ns of 10 ns      on ``ring_clk``
-``scan_in``, ``scan_out``                                      40% of the period  4 ns in ``shift``
-``scan_en``                                                    constant           0 in ``func``, 1 in ``shift``
-``rst_n``, ``ring_rst_n``                                      none               one period of their own clock
-                                                                                  to the synchronizer, no hold
-=============================================================  =================  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Ports
+     - External delay
+     - Note
+   * - ``op_valid``, ``op_data`` in, ``op_ready`` out
+     - 450 ps of 1 ns
+     - ``op_ready`` is a register
+   * - ``res_ready`` in
+     - 400 ps of 1 ns
+     -
+   * - ``res_valid``, ``res_data``, ``res_last``, ``res_status`` out
+     - 400 ps of 1 ns
+     - every output is a register
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - 4 ns of 10 ns
+     - on ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 4 ns in ``shift``
+   * - ``scan_en``
+     - constant
+     - 0 in ``func``, 1 in ``shift``
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - one period of their own clock to the synchronizer, no hold
+
+The streams keep their functional budgets in ``shift``. At its boundary the block assumes
+the following, and its sign-off runs use these values.
+
+* Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``.
+* Every output carries 4 fF.
+* Minimum input and output delays are 0 ps.
+
+The chip must keep its paths to and from each block within these external delays, both
+the maximum and the minimum.
 
 The partition's own port budgets (300 ps in, 250 ps out) lie inside the block and are
 derived in *Nonius-MXE specification*, section Partition ports.
@@ -158,77 +343,209 @@ in its own domain. The minimum lengths below are derived in *Nonius-MXE specific
 section Minimum reset lengths, and what each reset does is stated in *Nonius-MXE
 interface*, section Resets.
 
-* ``rst_n`` alone is held low for at least 4 ``ring_clk`` periods plus 8 ``clk`` periods
-  (48 ns in ``func``).
-* ``ring_rst_n`` alone is held low for at least 8 ``ring_clk`` periods (80 ns).
-* When both are applied, as at power-up, ``rst_n`` must stay low until at least 5
-  ``ring_clk`` periods plus 8 ``clk`` periods (58 ns in ``func``) after ``ring_rst_n`` has
-  fallen.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns in ``func``)
+   * - ``ring_rst_n`` alone
+     - 8 ``ring_clk`` periods (80 ns)
+   * - both, as at power-up
+     - ``rst_n`` stays low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods
+       (58 ns in ``func``) after ``ring_rst_n`` has fallen
+
+After ``rst_n`` rises, ``op_ready`` stays low until the first configuration copy has been
+applied, which needs ``ring_clk`` running.
 
 Supply
 ======
 
-The top carries its supply on M8 and M9, and the partitions on M1 to M6. M8 straps
-(0.288 µm) run east to west over every M6 strap of the partitions, each over one of its
-own rail, so that every join down to M6 is a via stack. M9 straps run north to south at
-the kit's widest M9 of 2 µm, a VDD and VSS pair every 6 µm, 88 of each rail. Both rails
-are pins on M9 in the LEF.
+The block takes its supply on M8 and M9, which are its pins in the LEF.
 
-M7 tracks run north to south at a 64 nm pitch from the die's first M7 track at
-x = 0.016 µm. Every third track, counted from that first track with an index of 2 modulo
-3, is reserved for the chip's own wiring over the block. These are the track at
-x = 0.144 µm and every 0.192 µm after it, 2,778 tracks in all, blocked in the top's
-floorplan over the whole die, so the top's signals and supply use only the other two
-tracks of every three. The abstract LEF obstructs M7 everywhere but on the reserved tracks,
-each kept free with one spacing on either side, and obstructs M8 and M9 whole.
-
-M6 and M8 both run east to west, so the top joins them with single-track M7 feed lines on
-free tracks beside the reserved ones. Each partition column has nine VDD and VSS pairs and
-each channel one pair at its middle, 13.44 µm apart along the height of the core, 39 lines
-of each rail. The drop analyses assume the sources below.
-
-============  =========================================================  ========  ==================
-Level         Sources assumed                                            IR share  Measured
-============  =========================================================  ========  ==================
-``mxe_part``  the 180 M6-to-M7 via points of each rail (nine feed lines  1.5%      0.74% (5.1 mV), R4
-              on 20 M6 straps), at most 13.44 µm apart
-``mxe_top``   micro-bumps with 16.2 µm square pads on the M9 straps of   1.5%      4.10% VDD, 3.48%
-              their rail, VDD and VSS alternating every 21.6 µm in x,              VSS, R5 (open)
-              each rail every 43.2 µm in y (72 bumps a rail)
-============  =========================================================  ========  ==================
+* M9 straps run north to south at the kit's widest M9 of 2 µm, a VSS and VDD pair every
+  6 µm (the first centred at x = 5.16 µm and 8.16 µm), 88 of each rail.
+* M8 straps of 0.48 µm run east to west, 49 of each rail, among them one over every M6
+  strap of the partitions on its own rail, so that every join down to M6 is a via stack.
+  Each is grown away from the other rail's strap of its pair, whose 0.096 µm gap allows
+  M8 widths under 0.5 µm only.
+* M6 and M8 both run east to west, so the top joins them with single-track M7 feed lines
+  on free tracks beside the reserved ones, 19 pairs over each partition column and one
+  pair in each channel, 6.72 µm apart, 79 lines of each rail.
 
 The IR-drop limit of 3% per rail is split between the levels because their drops add. The
-bump plan over the block must be at least as dense as the one assumed here for the top's
-share to apply. For the SRAMs we assume 3 mW per ``fakeram7_128x64`` and 2 mW per
-``fakeram7_256x32`` at full rate, 26 mW per partition and 208 mW for the block. The
-partition's sign-off run in R2 reported 57.4 mW for the whole partition, and no power
-figure of the top has been recorded yet.
+partition's share is 0.75% and the top's 2.25%. The top takes the larger share because it
+carries the whole block's current from the bumps through M9, M8 and the M7 feed lines,
+while the partition measured 0.74% with free-running SRAM clocks (R4). The analyses
+assume the sources below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - Level
+     - Sources assumed
+     - IR share
+     - Measured
+   * - ``mxe_part``
+     - the 380 M6-to-M7 via points of each rail (19 feed lines on 20 M6 straps), 6.72 µm
+       apart
+     - 0.75%
+     - 0.31% (2.2 mV), R8, IR check alone
+   * - ``mxe_top``
+     - micro-bumps with 16.2 µm square pads on the M9 straps of their rail, VDD and VSS
+       alternating every 21.6 µm in x, each rail every 43.2 µm in y
+     - 2.25%
+     - 1.81% VDD (12.6 mV at ``u_part6``), 1.42% VSS, R8
+
+The block's 3% starts at the micro-bumps, so the chip must deliver each rail to the bumps
+over the block, with a bump plan at least as dense as the one assumed here, and keep its
+own drop up to the bumps out of the block's share. The top's sign-off run (R8) estimated
+286 mW for the block at TT on its workload: 33.9 mW for each partition, 28.1 mW of it in
+its nine SRAMs, and 14.5 mW for the top's own cells. Each SRAM counts its Liberty power
+plus 3 mW (``fakeram7_128x64``) or 2 mW (``fakeram7_256x32``) at full rate, 26 mW a
+partition and 208 mW for the block (*Nonius-MXE specification*, section Power grid and IR
+drop). Each SRAM's clock is gated by its access, so an idle SRAM draws its leakage alone
+(0.129 mW by its Liberty view).
 
 Scan
 ====
 
 The block has 37 scan chains, with one clock per chain and no lockup latches. In
-``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1. The lengths are those of
-the placed chains (``build/mxe_*/place/scan_chains.txt``). The scan shift simulation of
-the final netlists shifted all 37 chains within 6,008 edges and reports which chains
-invert the shifted data.
+``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1. Every scan flop passes
+its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
+shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
+level's placement), and the scan flops of R8's final netlists, 4,430 in the partition and
+5,426 in the top, add up to them. The scan shift simulation of R8 shifted all 37 chains.
 
-==========  =========================================================  ============  ===========================  ==========
-Index       Chain                                                      Clock         Length                       Inverts
-==========  =========================================================  ============  ===========================  ==========
-0 to 3      the top's own core chains                                  ``clk``       1,331, 1,332, 1,331, 1,332   0 and 2
-4 + 4p + c  core chain c of ``u_part{p}`` (p = 0 to 7, c = 0 to 3)     ``clk``       1,018 for c = 0, else 1,019  c = 1 to 3
-36          the ring chains of ``u_part0`` to ``u_part7`` (355 each),  ``ring_clk``  2,940                        no
-            then the top's 100 ring flops
-==========  =========================================================  ============  ===========================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 28
 
-The index map and the way the chains pass through the partitions are given in *Nonius-MXE
-specification*, section Scan.
+   * - Index
+     - Chain
+     - Clock
+     - Length
+   * - 0 to 3
+     - the top's own core chains
+     - ``clk``
+     - 1,331, 1,332, 1,331, 1,332
+   * - 4 + 4p + c
+     - core chain c of ``u_part{p}`` (p = 0 to 7, c = 0 to 3)
+     - ``clk``
+     - 1,018 for c = 0, else 1,019
+   * - 36
+     - the ring chains of ``u_part0`` to ``u_part7`` (355 each), then the top's 100 ring
+       flops
+     - ``ring_clk``
+     - 2,940
+
+So chains 0 and 2 and the partition chains with c = 1 to 3 invert, and the others do not.
+The index map and the way the chains pass through the partitions are given in
+*Nonius-MXE specification*, section Scan.
+
+``scan_en`` is the scan enable of every scan flop and the test enable of every clock gate.
+The sign-off command times it as a constant in each mode (0 in ``func``, 1 in ``shift``),
+so the Liberty views have no arc on it. It may change only within a scan sequence, with
+both clocks at the shift rate. The flow, which leaves it free, budgets its port paths at
+one shift period (10 ns) with an external delay of 4 ns, and its hold at the core clock.
+
+Register ring
+=============
+
+The ring is an 8-bit daisy chain with a frame valid on ``ring_clk``, from the ``ring_in``
+pins through the top node and ``u_part0`` to ``u_part7`` to the top's output register and
+the ``ring_out`` pins. A frame leaves 10 ``ring_clk`` cycles after it enters, with read
+data filled in. The frame rules are in *Nonius-MXE interface*, section Frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Contents
+   * - 0
+     - [7] 1 write, 0 read, [3:0] hop count H: 0 for the top node, 1 + p for ``u_part{p}``
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, least significant byte first
+
+A frame is exactly six bytes on consecutive cycles with valid high, and frames are
+separated by at least one cycle with valid low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - Node
+     - Addr
+     - Register
+     - Use
+   * - top
+     - 0x00
+     - CTRL
+     - ENABLE and KBLOCKS_M1 (K-blocks per tile block minus one)
+   * - top
+     - 0x01
+     - STATUS
+     - applied enable and count, engine idle
+   * - partition
+     - 0x00 to 0x02
+     - CORRECTED, UNCORRECTABLE, CSUM_ONLY
+     - saturating counts of class 1, 3 and 2 checks
+   * - partition
+     - 0x03
+     - LAST
+     - row, lane, class and tile number of the last counted event
+   * - partition
+     - 0x04 to 0x07
+     - INJ0, INJ0_MASK, INJ1, INJ1_MASK
+     - the two fault-injection entries
+   * - partition
+     - 0x08
+     - INJ_ARM
+     - copies both entries to the core, clears itself
+
+The bit fields are given in *Nonius-MXE interface*, sections Top node registers and
+Partition node registers.
+
+Configuration order. CTRL resets to ENABLE 1 and one K-block, and its value is copied to
+the core continuously. A new count is applied only while the engine is disabled and idle,
+so a count written while the engine runs stays pending until software clears ENABLE and
+the engine has stopped and drained. An enable of 1 is applied only once the count written
+before it has been applied, so writing the count and then ENABLE = 1 always runs the next
+tile block with the new count. STATUS reports what is applied (*Nonius-MXE interface*,
+section Configuration).
+
+Error log. Every check of class 1, 2 or 3 increments the matching counter of its
+partition's node and loads LAST. The tile number in LAST counts the checked tile blocks
+since the last core reset, and the eight partitions agree on it (*Nonius-MXE interface*,
+section Error log).
+
+Fault injection. Setting INJ_ARM copies both entries to the core, and the copy applies to
+the next tile block. Software arms while the engine is idle or at least 20 ``ring_clk``
+cycles before that tile block's first beat. One entry with a nonzero mask gives class 1
+on a data lane and class 2 on the checksum lane or row, and two on different elements give
+class 3 (*Nonius-MXE interface*, section Fault injection).
+
+Checker reports
+===============
+
+Each partition checks every tile block after its last beat and classifies it as 0 clean,
+1 corrected (one element rewritten in place), 2 checksum only (the error was in the
+checksum lane or row, the data is good) or 3 uncorrectable. The class of partition p goes
+out on ``res_status`` with every result beat that carries p's lanes, and classes 1 to 3
+are also counted in p's node as above. The result stream carries the data after
+correction. Classes 1 and 2 leave the data lanes correct for the error patterns that they
+stand for, and class 3 marks data that may be wrong. The rules of each class are given in
+*Nonius-MXE specification*, section Checker.
 
 Open items
 ==========
 
-* The top's whole sign-off run has not yet been run to its end after the fixes of R3, so
-  the block is not signed off.
-* The top's static IR drop is not yet measured, and its DRC is not yet complete. Its LVS
-  passes.
+* ``scan_en`` has no timing arc in any Liberty view, as described under Scan.
+* The mode constraints source the sign-off installation's ``sdc.tcl``, which the hand-off
+  does not carry.

@@ -117,3 +117,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 3,856
      - ``r7_closure.rst``
+   * - R8
+     - ``da2ae12``
+     - both
+     - make signoff from a fresh clone: SIGNOFF PASS at both levels
+     - +42.4, +43.9 (flat +25.5)
+     - 0
+     - +8.7, +7.5 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,115, 3,856
+     - ``r8_make_signoff_pass.rst``

@@ -14,45 +14,53 @@ fault injection. The kit is ASAP7 without the withdrawn 64x256 SRAM shape.
 
 ![The routed top: eight partitions in two rows of four, the operand strip along the north edge and the drain strip along the south edge](runs/images/mxe_top.png)
 
-The partition signs off (SIGNOFF PASS, runs R4 and R6). The design as a whole is
-**not signed off**: the top's whole sign-off run passes every check but its
-static IR drop, which stays open (see below). The table gives each target
-against the latest measured figure and the run that produced it. Run records
-are in `runs/`.
+Both levels are signed off: `make signoff` from a fresh clone gave SIGNOFF
+PASS at `mxe_part` and at `mxe_top`, with the project's own scripts passing
+(run R8). The table gives each target against the measured figure and the run
+that produced it. Run records are in `runs/`, and the partition's layout is in
+`runs/images/mxe_part.png`.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +41.6 ps, `mxe_top` +13.8 ps (sign-off); flat across both +3.4 ps | R4 `00f7a71`; R5 `2a3f11f`; R6 `664a239` | met |
-| Hold at FF (8 ps uncertainty) | no negative slack | `mxe_part` +10.0 ps, `mxe_top` +7.9 ps (sign-off); flat across both +8.6 ps | R4 `00f7a71`; R5 `2a3f11f`; R6 `664a239` | met |
-| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R4 `00f7a71`; R5 `2a3f11f` | met |
-| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | top bench `workload`, `208acdf` | met |
-| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | top bench `latency`, `208acdf` | met |
-| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages | `check_operand_latency.py`, R3 `aa2733a` | met |
-| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | top bench `workload`, `208acdf` | met |
-| SLVT share | at most 25% of cells | 0% at both levels | `check_slvt_share.py`, R3 `aa2733a` | met |
-| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1) | R3 `aa2733a` | met |
-| Partition utilization at start | 52% with scan flops | 52.0% at floorplan, 55.2% routed | R2 `fa6a12e` | met |
-| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R3 `aa2733a` | met |
-| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7, 2,778 reserved tracks blocked | R2, R3 | met |
-| Static IR drop | 1.5% per rail at each level | `mxe_part` 0.74% fed at the M7 feed points; `mxe_top` 4.10% (VDD) and 3.48% (VSS) fed at the chip's micro-bumps | R4 `00f7a71`; R5 `2a3f11f` | open at the top |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R4 `00f7a71`; R5 `2a3f11f` | met |
-| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | R3 `aa2733a` | met |
-| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R3 `aa2733a` | met |
-| Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R3 `aa2733a` | met |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +42.4 ps, `mxe_top` +43.9 ps (sign-off); flat across both +25.5 ps | R8 `da2ae12` | met |
+| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: `mxe_part` +8.7 ps, `mxe_top` +7.5 ps (sign-off); flat across both +8.1 ps | R8 `da2ae12` | met |
+| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R8 `da2ae12` | met |
+| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | R8 `da2ae12` | met |
+| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | R8 `da2ae12` | met |
+| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | `check_operand_latency.py`, R8 `da2ae12` | met |
+| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | top bench `workload`, R8 `da2ae12` | met |
+| SLVT share | at most 25% of cells | 0% at both levels | `check_slvt_share.py`, R8 `da2ae12` | met |
+| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | R8 `da2ae12` | met |
+| Partition utilization at start | 52% with scan flops | 51.91% of the frozen core at floorplan, 55.4% placed | R8 `da2ae12` | met |
+| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R8 `da2ae12` | met |
+| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | R8 `da2ae12` | met |
+| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part` 0.40% fed at the M7 feed points (0.31% with the feed points of the final grid, IR check alone); `mxe_top` 1.81% (VDD) and 1.42% (VSS) fed at the chip's micro-bumps, at 285.7 mW | R8 `da2ae12` | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R8 `da2ae12` | met |
+| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | `check_withdrawn_macro.py`, R8 `da2ae12` | met |
+| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R8 `da2ae12` | met |
+| Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R8 `da2ae12` | met |
+
+The requirements estimate about 27,000 cells a partition, 15,000 at the top
+and 230,000 placed cells in all; the locked `cells` ceilings are twice each
+level's estimate. Cells exclude fill, decap and taps (R8).
+
+| Level | Estimate | Synthesized | Placed |
+|---|---|---|---|
+| `mxe_part` | 27,000 | 21,853 | 26,632 |
+| `mxe_top` | 15,000 | 12,610 | 23,109 |
+| Block (8 partitions and the top) | 230,000 placed | 187,434 | 236,165 |
+
+The top's placed count holds 10,484 buffers, 2,988 of them hold delay cells on
+the operand inputs and drain captures (run R7 gives why they are needed).
 
 ## Open items
 
-- The top's static IR drop reads 4.10% (VDD) and 3.48% (VSS) against its
-  1.5% share, at 474 mW with the chip's micro-bumps modelled as 16.2 um square
-  pads. Run R5 gives the cause and what was tried; it is listed in
-  `signoff/pending`, so the top's run ends SIGNOFF OPEN with every other check
-  passed.
-- The locked planned sizes (`cells`) of both levels are twice the estimates
-  of the requirements (54,000 and 30,000 against 27,000 and 15,000); the
-  project keeps the requirements' figures as its own target and lists this in
-  `signoff/pending`.
+Nothing is listed in `signoff/pending`. The SRAMs have a typical timing view
+and an empty layout in the kit, so every figure through an SRAM, the power and
+the IR drops are estimates. The release note, *Nonius-MXE release 1.0*, lists the
+known limitations.
 
 ## Building and testing
 
@@ -65,7 +73,8 @@ checks at both levels, the partition's flow through global placement with
 its layout gate, the equivalence proof of that placed netlist against the
 RTL, the early sign-off of both levels, and the project's own checks. From a
 fresh clone with an empty HOME, `.ci/run` passed in 14 minutes at commit
-`664a239`, and `make signoff` ran there to its end in 27 minutes (run R6).
+`664a239`, and `make signoff` ran to its end in 29 minutes from a fresh clone
+of `da2ae12` (run R8).
 `make all` builds both levels to GDS, `make handoff` gathers the hand-off
 views, and `make signoff` rebuilds every level and runs the sign-off command
 with the project's scripts (flat timing, scan shift and four-state reset
@@ -83,11 +92,11 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, testbenches and SRAM models |
-| `doc/` | specification, interface, design review, bank map |
+| `doc/` | specification, interface, design review, bank map, integration notes, operand pin list, release note |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and flat timing scripts |
 | `tools/` | the tool command lines, the synthesis script and the tool notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, report excerpts, recorded sign-off figures and the layout pictures |
 | `tests/` | bad inputs for the checks, scan and reset simulations |

@@ -510,6 +510,11 @@ macros and taps give 52.0% of a core of 123.82 x 108.00 µm (13,373 µm²), in a
 27,000 of the first estimate, so we keep eight lanes (ten would change the stream width,
 the bank count and the top's outline). The nine macros cover 24% of the core.
 
+The outline was frozen with the RTL at this size. The flow still computes the core that
+52% of each netlist needs, fails when it exceeds the frozen core, and builds the frozen
+one. The netlist with the SRAM clock gates needs 123.66 x 108.0 µm and fills 51.9% of the
+frozen core at the floorplan (run R8).
+
 The top is four partitions wide and two high, with plain channels of 8.42 µm between
 columns and 8.64 µm between the rows and no rows in them. With 2.16 µm core margins, a
 21.6 µm north strip and a 13.0 µm south strip, the die is 533.52 x 267.84 µm

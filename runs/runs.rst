@@ -2,7 +2,9 @@ Runs
 ====
 
 One row a run and level. Timing is at SS (setup) and at the corner named for
-hold; ``-`` means the stage was not reached.
+hold; ``-`` means the stage was not reached. ``signoff.csv`` holds the figures
+that R8 recorded at ``da2ae12`` and that R9 repeated at the release commit
+``d2dd0b2``, which its record check compares against.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,14 @@ hold; ``-`` means the stage was not reached.
      - 0
      - 4,115, 3,856
      - ``r8_make_signoff_pass.rst``
+   * - R9
+     - ``d2dd0b2``
+     - both
+     - release 1.0: make signoff from a fresh clone and ``--release``, SIGNOFF PASS at both levels
+     - +42.4, +43.9 (flat +25.5)
+     - 0
+     - +8.7, +7.5 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,115, 3,856
+     - ``r9_release.rst``

@@ -14,37 +14,38 @@ fault injection. The kit is ASAP7 without the withdrawn 64x256 SRAM shape.
 
 ![The routed top: eight partitions in two rows of four, the operand strip along the north edge and the drain strip along the south edge](runs/images/mxe_top.png)
 
-Both levels are signed off: `make signoff` from a fresh clone gave SIGNOFF
-PASS at `mxe_part` and at `mxe_top`, with the project's own scripts passing
-(run R8). The table gives each target against the measured figure and the run
-that produced it. Run records are in `runs/`, and the partition's layout is in
-`runs/images/mxe_part.png`.
+Release 1.0 (commit `d2dd0b2`) is signed off at both levels: `make signoff`
+from a fresh clone of that commit gave SIGNOFF PASS at `mxe_part` and at
+`mxe_top` with the project's own scripts passing, and `signoff run --release`
+passed at both levels (run R9). The table gives each target against the
+measured figure and the run that produced it. Run records are in `runs/`, and
+the partition's layout is in `runs/images/mxe_part.png`.
 
 ## Targets and measured results
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +42.4 ps, `mxe_top` +43.9 ps (sign-off); flat across both +25.5 ps | R8 `da2ae12` | met |
-| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: `mxe_part` +8.7 ps, `mxe_top` +7.5 ps (sign-off); flat across both +8.1 ps | R8 `da2ae12` | met |
-| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R8 `da2ae12` | met |
-| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | R8 `da2ae12` | met |
-| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | R8 `da2ae12` | met |
-| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | `check_operand_latency.py`, R8 `da2ae12` | met |
-| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | top bench `workload`, R8 `da2ae12` | met |
-| SLVT share | at most 25% of cells | 0% at both levels | `check_slvt_share.py`, R8 `da2ae12` | met |
-| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | R8 `da2ae12` | met |
-| Partition utilization at start | 52% with scan flops | 51.91% of the frozen core at floorplan, 55.4% placed | R8 `da2ae12` | met |
-| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R8 `da2ae12` | met |
-| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | R8 `da2ae12` | met |
-| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part` 0.40% fed at the M7 feed points (0.31% with the feed points of the final grid, IR check alone); `mxe_top` 1.81% (VDD) and 1.42% (VSS) fed at the chip's micro-bumps, at 285.7 mW | R8 `da2ae12` | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R8 `da2ae12` | met |
-| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | `check_withdrawn_macro.py`, R8 `da2ae12` | met |
-| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R8 `da2ae12` | met |
-| Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R8 `da2ae12` | met |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part` +42.4 ps, `mxe_top` +43.9 ps (sign-off); flat across both +25.5 ps | R9 `d2dd0b2` | met |
+| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: `mxe_part` +8.7 ps, `mxe_top` +7.5 ps (sign-off); flat across both +8.1 ps | R9 `d2dd0b2` | met |
+| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | R9 `d2dd0b2` | met |
+| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | R9 `d2dd0b2` | met |
+| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | R9 `d2dd0b2` | met |
+| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | `check_operand_latency.py`, R9 `d2dd0b2` | met |
+| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | top bench `workload`, R9 `d2dd0b2` | met |
+| SLVT share | at most 25% of cells | 0% at both levels | `check_slvt_share.py`, R9 `d2dd0b2` | met |
+| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | R9 `d2dd0b2` | met |
+| Partition utilization at start | 52% with scan flops | 51.91% of the frozen core at floorplan, 55.4% placed | R9 `d2dd0b2` | met |
+| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R9 `d2dd0b2` | met |
+| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | R9 `d2dd0b2` | met |
+| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part` 0.30% (VDD) and 0.31% (VSS) fed at the top's M7 feed points, at 33.9 mW; `mxe_top` 1.81% (VDD) and 1.42% (VSS) fed at the chip's micro-bumps, at 285.7 mW | R9 `d2dd0b2` | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R9 `d2dd0b2` | met |
+| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | `check_withdrawn_macro.py`, R9 `d2dd0b2` | met |
+| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted | scan simulation, R9 `d2dd0b2` | met |
+| Control outputs after reset | none unknown | none, from unknown state and after a random scan load | four-state reset simulation, R9 `d2dd0b2` | met |
 
 The requirements estimate about 27,000 cells a partition, 15,000 at the top
 and 230,000 placed cells in all; the locked `cells` ceilings are twice each
-level's estimate. Cells exclude fill, decap and taps (R8).
+level's estimate. Cells exclude fill, decap and taps (R9).
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
@@ -72,9 +73,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the partition's flow through global placement with
 its layout gate, the equivalence proof of that placed netlist against the
 RTL, the early sign-off of both levels, and the project's own checks. From a
-fresh clone with an empty HOME, `.ci/run` passed in 14 minutes at commit
-`664a239`, and `make signoff` ran to its end in 29 minutes from a fresh clone
-of `da2ae12` (run R8).
+fresh clone with an empty HOME, `.ci/run` passed in 10 minutes at the
+release commit `d2dd0b2`, and `make signoff` ran to its end there in 30
+minutes (run R9).
 `make all` builds both levels to GDS, `make handoff` gathers the hand-off
 views, and `make signoff` rebuilds every level and runs the sign-off command
 with the project's scripts (flat timing, scan shift and four-state reset

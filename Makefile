@@ -366,20 +366,25 @@ gate-part-selftest: $(PART)/place/mxe_part.odb flow/common/gate_checks.tcl tests
 include tools/equiv.mk
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of each level,
-# the constraints of the modes that the sign-off command times, with the
-# files they source, and the top's operand-edge pin order. The views are
-# held to the layouts before they are copied.
+# GDS, LEF, Liberty for SS, TT and FF, netlist and SPEF of each level, the
+# constraints of each mode and corner that the sign-off command times,
+# resolved into literals, and the top's operand-edge pin order. The views
+# are held to the layouts before they are copied, and each resolved file to
+# its mode's own files after.
 HANDOFF      := $(BUILD)/handoff
 OPERAND_PINS := doc/operand_pins.csv
-.PHONY: handoff check-views operand-pins operand-pins-check flat-timing flat-timing-selftest
+.PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins operand-pins-check \
+        flat-timing flat-timing-selftest
 
 define handoff_level
 rm -rf $(HANDOFF)/$(1)
-mkdir -p $(HANDOFF)/$(1)
-cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/$(1).spef $(2)/final/$(1).sdc $(2)/abstract/$(1).lef \
+mkdir -p $(HANDOFF)/$(1)/constraints
+cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/abstract/$(1).lef \
   $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/
-python3 flow/common/mode_constraints.py signoff/$(1).toml $(HANDOFF)/$(1)/constraints
+cmp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/TT.spef
+cmp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef
+cp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
+cp $(call resolved_files,$(1)) $(HANDOFF)/$(1)/constraints/
 endef
 
 PART_VIEWS = $(PART)/abstract/mxe_part.lef $(foreach corner,ss tt ff,$(PART)/abstract/mxe_part_$(corner).lib)
@@ -400,13 +405,115 @@ operand-pins: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
 
-handoff: final-part views-part final-top views-top check-views operand-pins-check flow/common/mode_constraints.py
+handoff: final-part views-part final-top views-top check-views operand-pins-check
+	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-constraints
 	$(call handoff_level,mxe_part,$(PART))
 	$(call handoff_level,mxe_top,$(TOP))
+	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-equivalence
 	cp $(OPERAND_PINS) $(HANDOFF)/mxe_top/operand_pins.csv
 	git describe --always --dirty > $(HANDOFF)/COMMIT
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# HAND-OFF CONSTRAINTS
+# Each mode that a level's sign-off configuration names is read at each of
+# its corners in a session of its own, as the sign-off command reads it, and
+# written back with every figure and reference register as a literal. Each
+# reference register must be the one that the level's sign-off run recorded
+# for that mode and corner, and that run must be of the same DEF. The
+# sessions read the Liberty files and parasitics that the sign-off run read
+# (see flow/common/handoff_session.tcl).
+RESOLVE             ?= $(BUILD)/resolve
+CONSTRAINTS_JOBS    ?= 2
+CONSTRAINTS_THREADS ?= 2
+# openroad, since the router's own at_mean_arrival picks other registers than the sign-off run on the same design and parasitics
+CONSTRAINTS_TIMER    = openroad -exit -no_init -no_splash -threads $(CONSTRAINTS_THREADS)
+CONSTRAINTS_SCRIPTS  = flow/common/handoff_session.tcl flow/common/kit.tcl flow/common/handoff_constraints.py \
+                       $(SDC_HELPER_DIR)/sdc.tcl
+PART_MODES          := $(shell python3 flow/common/handoff_constraints.py modes signoff/mxe_part.toml)
+TOP_MODES           := $(shell python3 flow/common/handoff_constraints.py modes signoff/mxe_top.toml)
+level_modes          = $(if $(filter mxe_part,$(1)),$(PART_MODES),$(TOP_MODES))
+resolved_files       = $(foreach job,$(call level_modes,$(1)),$(RESOLVE)/$(1)/$(1)_$(subst /,_,$(job)).sdc)
+equivalence_files    = $(foreach job,$(call level_modes,$(1)),$(RESOLVE)/$(1)/equivalence/$(subst /,_,$(job)).txt)
+upper                = $(shell echo $(1) | tr a-z A-Z)
+signoff_run          = $(wildcard $(addprefix $(BUILD)/signoff/$(1)/timing/$(2)/$(call upper,$(3))/,sta.tcl sta.tsv))
+
+CONSTRAINTS_ENV  = FLOW_DIR=flow TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)"
+PART_RESOLVE_ENV = $(CONSTRAINTS_ENV) DESIGN=mxe_part SIGNOFF_DIR=$(BUILD)/signoff/mxe_part
+TOP_RESOLVE_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/mxe_top PART_LEF=$(PART)/abstract/mxe_part.lef
+PART_HANDOFF_ENV = $(PART_RESOLVE_ENV) SPEF=$(HANDOFF)/mxe_part/mxe_part.spef
+TOP_HANDOFF_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/mxe_top \
+                   PART_LEF=$(HANDOFF)/mxe_part/mxe_part.lef SPEF=$(HANDOFF)/mxe_top/mxe_top.spef
+
+# Level, its build folder, mode, corner, the two environments and the
+# resolved file's other inputs
+define constraints_rules
+$(RESOLVE)/$(1)/$(1)_$(3)_$(4).sdc: $(2)/final/$(1).v $(2)/final/$(1).def $(call signoff_run,$(1),$(3),$(4)) \
+    $(wildcard $(BUILD)/signoff/$(1)/report.json) signoff/$(1).toml $(wildcard $(CONSTRAINTS_DIR)/$(1)*.sdc) \
+    flow/common/resolve_constraints.tcl $(CONSTRAINTS_SCRIPTS) $(7)
+	mkdir -p $$(@D)
+	env $(5) CONFIG=signoff/$(1).toml NETLIST=$(2)/final/$(1).v DEF=$(2)/final/$(1).def MODE=$(3) CORNER=$(4) OUTPUT=$$@ \
+	  $(CONSTRAINTS_TIMER) flow/common/resolve_constraints.tcl > $$@.log 2>&1 || { grep -v WARNING $$@.log | tail -20 ; exit 1 ; }
+	grep 'resolve constraints:' $$@.log
+
+$(RESOLVE)/$(1)/equivalence/$(3)_$(4)_source.tsv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(call signoff_run,$(1),$(3),$(4)) signoff/$(1).toml \
+    $(wildcard $(CONSTRAINTS_DIR)/$(1)*.sdc) flow/common/constraints_timing.tcl $(CONSTRAINTS_SCRIPTS)
+	mkdir -p $$(@D)
+	env $(6) CONFIG=signoff/$(1).toml NETLIST=$(HANDOFF)/$(1)/$(1).v MODE=$(3) CORNER=$(4) SUMMARY=$$@ \
+	  $(CONSTRAINTS_TIMER) flow/common/constraints_timing.tcl > $$@.log 2>&1 || { grep -v WARNING $$@.log | tail -20 ; exit 1 ; }
+
+$(RESOLVE)/$(1)/equivalence/$(3)_$(4)_resolved.tsv: $(HANDOFF)/$(1)/constraints/$(1)_$(3)_$(4).sdc $(HANDOFF)/$(1)/$(1).v \
+    $(HANDOFF)/$(1)/$(1).spef \
+    $(call signoff_run,$(1),$(3),$(4)) flow/common/constraints_timing.tcl $(CONSTRAINTS_SCRIPTS)
+	mkdir -p $$(@D)
+	env $(6) NETLIST=$(HANDOFF)/$(1)/$(1).v MODE=$(3) CORNER=$(4) RESOLVED=$$< SUMMARY=$$@ \
+	  $(CONSTRAINTS_TIMER) flow/common/constraints_timing.tcl > $$@.log 2>&1 || { grep -v WARNING $$@.log | tail -20 ; exit 1 ; }
+
+$(RESOLVE)/$(1)/equivalence/$(3)_$(4).txt: $(RESOLVE)/$(1)/equivalence/$(3)_$(4)_source.tsv \
+    $(RESOLVE)/$(1)/equivalence/$(3)_$(4)_resolved.tsv flow/common/handoff_constraints.py
+	python3 flow/common/handoff_constraints.py compare $$(filter %.tsv,$$^) --label "$(1) $(3) $(call upper,$(4))" | tee $$@
+
+endef
+
+$(foreach job,$(PART_MODES),$(eval $(call constraints_rules,mxe_part,$(PART),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(PART_RESOLVE_ENV),$(PART_HANDOFF_ENV),)))
+$(foreach job,$(TOP_MODES),$(eval $(call constraints_rules,mxe_top,$(TOP),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(TOP_RESOLVE_ENV),$(TOP_HANDOFF_ENV),$(PART)/abstract/mxe_part.lef)))
+
+handoff-constraints: $(call resolved_files,mxe_part) $(call resolved_files,mxe_top)
+	test -n "$(PART_MODES)" && test -n "$(TOP_MODES)"
+
+handoff-equivalence: $(call equivalence_files,mxe_part) $(call equivalence_files,mxe_top)
+	test -n "$(PART_MODES)" && test -n "$(TOP_MODES)"
+	@echo "handoff: every resolved file times as its mode's own files, $(words $^) modes and corners"
+
+# Two bad inputs for the partition's func mode at SS. A record that names
+# another clk register must stop the resolved file, and the resolved file
+# without the input delays of the port that the second case names must fail
+# the comparison on that port.
+HANDOFF_SELFTEST  = $(RESOLVE)/selftest
+HANDOFF_REFERENCE = tests/cases/handoff_wrong_reference.tsv
+HANDOFF_DROPPED   = tests/cases/handoff_dropped_input.txt
+handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_REFERENCE) $(HANDOFF_DROPPED)
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	if env $(PART_RESOLVE_ENV) CONFIG=signoff/mxe_part.toml NETLIST=$(PART)/final/mxe_part.v DEF=$(PART)/final/mxe_part.def \
+	    MODE=func CORNER=ss SIGNOFF_RECORD=$(HANDOFF_REFERENCE) OUTPUT=$(HANDOFF_SELFTEST)/wrong_reference.sdc \
+	    $(CONSTRAINTS_TIMER) flow/common/resolve_constraints.tcl > $(HANDOFF_SELFTEST)/wrong_reference.log 2>&1 ; then \
+	  echo "handoff self-test: the wrong reference record passed" ; exit 1 ; fi
+	test ! -e $(HANDOFF_SELFTEST)/wrong_reference.sdc
+	grep -A2 'resolve constraints: FAILED, mxe_part func SS reference pins differ' $(HANDOFF_SELFTEST)/wrong_reference.log
+	grep -q '^  clk: .* here, .* in the sign-off run' $(HANDOFF_SELFTEST)/wrong_reference.log
+	python3 flow/common/handoff_constraints.py drop $(HANDOFF_DROPPED) \
+	  $(HANDOFF)/mxe_part/constraints/mxe_part_func_ss.sdc $(HANDOFF_SELFTEST)/mxe_part_func_ss.sdc
+	env $(PART_HANDOFF_ENV) NETLIST=$(HANDOFF)/mxe_part/mxe_part.v MODE=func CORNER=ss RESOLVED=$(HANDOFF_SELFTEST)/mxe_part_func_ss.sdc \
+	  SUMMARY=$(HANDOFF_SELFTEST)/func_ss_resolved.tsv \
+	  $(CONSTRAINTS_TIMER) flow/common/constraints_timing.tcl > $(HANDOFF_SELFTEST)/timing.log 2>&1
+	if python3 flow/common/handoff_constraints.py compare $< $(HANDOFF_SELFTEST)/func_ss_resolved.tsv \
+	    --label "mxe_part func SS" > $(HANDOFF_SELFTEST)/compare.log ; then \
+	  echo "handoff self-test: the file without the delay passed" ; exit 1 ; fi
+	cat $(HANDOFF_SELFTEST)/compare.log
+	grep -q 'constraints equivalence: FAILED, mxe_part func SS' $(HANDOFF_SELFTEST)/compare.log
+	grep -q "port input setup $$(cat $(HANDOFF_DROPPED)):" $(HANDOFF_SELFTEST)/compare.log
+	@echo "handoff self-test: the wrong record stopped the resolved file, and the file without the delay failed the comparison"
 
 # FLAT TIMING
 # Both levels' final netlists and extracted wires in one session, the
@@ -520,7 +627,7 @@ signoff-part: part
 signoff-top: top signoff-part
 	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
 
-signoff: scripts-final signoff-part signoff-top handoff
+signoff: scripts-final signoff-part signoff-top handoff handoff-selftest
 	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
 
 # TOP: DROP SPLIT

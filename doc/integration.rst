@@ -18,8 +18,10 @@ Hand-off views
 ``make handoff`` brings the layouts and views of both levels up to date, holds the views
 to the layouts (``make check-views``) and the committed operand pin list to the top's
 final DEF (``make operand-pins-check``), and copies them into ``build/handoff``, one
-folder a level. It also writes the commit in ``COMMIT`` and a SHA-256 list of every file
-in ``MANIFEST.sha256``. ``make signoff`` ends with the same step.
+folder a level. It writes the constraints of each mode and corner and compares each with
+the mode's own files, as described below. It also writes the commit in ``COMMIT`` and a
+SHA-256 list of every file in ``MANIFEST.sha256``. ``make signoff`` ends with the same
+step and its self-test.
 
 .. list-table::
    :header-rows: 1
@@ -36,31 +38,96 @@ in ``MANIFEST.sha256``. ``make signoff`` ends with the same step.
      - an abstract of the final database, rewritten as described below
    * - Liberty
      - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
-     - the final database and its SPEF, one corner a session, from constraints without a
-       port driving cell
+     - the final database and the router's extraction of it, one corner a session, from
+       constraints without a port driving cell
    * - Netlist
      - ``mxe_top.v``, ``mxe_part.v``
      - the final database, with scan chains
    * - SPEF
      - ``mxe_top.spef``, ``mxe_part.spef``
-     - extraction of the final routing
-   * - Mode constraints
-     - ``constraints/``: the ``func`` and ``shift`` files and the files they source
-     - the files with which the sign-off command times each mode
-   * - Flow SDC
-     - ``mxe_top.sdc``, ``mxe_part.sdc``
-     - the router, from the flow constraints (scan enable free, every reference resolved)
+     - the sign-off command's extraction of the final routing, one file for SS, TT and FF
+       (the kit has one set of RC rules)
+   * - Constraints
+     - ``constraints/``: one file for each mode and corner (``mxe_top_func_ss.sdc``)
+     - each mode's own files, read as the sign-off command reads them and written back
+       with every figure and reference register as a literal
    * - Pin order
      - ``operand_pins.csv`` (top only)
      - the top's final DEF, the same list as ``doc/operand_pins.csv``
 
-The sign-off command times the two modes from the files in ``constraints/``, so these are
-the constraints that the chip should take. Note that the common file in ``constraints/``
-has the same name as the router's SDC beside it (``mxe_top.sdc``). The mode files source
-the sign-off installation's ``sdc.tcl``, which places each port delay at the mean clock
-arrival of the layout it is read with. That helper is not part of the hand-off, so a chip
-flow without it reads the router's SDC, in which the reference registers are already
-resolved and scan enable is free.
+The chip takes the files in ``constraints/``, one for each mode that the sign-off command
+times (``func`` and ``shift``) at each of its corners (SS, TT and FF). A mode's own files
+place every port delay at the register nearest the mean clock arrival, which only a timing
+session of the layout can find, and they source a helper of the sign-off installation.
+So each hand-off file is written by ``flow/common/resolve_constraints.tcl`` in an OpenROAD
+session of its own. The session reads the level's final netlist with the Liberty files and
+parasitics that the level's sign-off run read for that mode and corner, reads the mode's
+files as the sign-off command does and writes back what the timer holds. Every figure is a
+literal in the units set on the file's third line (ps and fF), every port delay names its
+reference register (``-reference_pin``), and nothing is sourced. The first line names the
+generator, the mode file and the layout, netlist and parasitics by the start of their
+SHA-256, and the second names the reference registers.
+
+The register nearest the mean moves with the parasitics and the Liberty files. The
+sign-off command extracts its own parasitics, with other via resistances than the
+router's SPEF, and reads the kit's sequential libraries without the conditions on the
+clock gates' output arcs. With the router's SPEF another ``clk`` register of the
+partition is nearest in ``func`` at SS (``u_core.u_bank5.wdata_q[50]``, where the
+sign-off run's is 0.77 ps from that mean), and with the kit's libraries another one in
+``shift`` at SS (``u_core.u_injection.active_entry[0][88]``). The router's own version of
+the helper chose another register even with the sign-off run's parasitics, so the files
+are written in OpenROAD. The generator stops unless each clock's reference register is the
+one that the level's sign-off run recorded for that mode and corner, and unless that run
+read the same DEF. On R8's layouts every one matched, and the reference registers are the
+same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 44 36
+
+   * - Level
+     - Corner
+     - ``clk`` reference register
+     - ``ring_clk`` reference register
+   * - ``mxe_part``
+     - SS
+     - ``u_core.u_writeback.old_data[103]$_DFF_P_``
+     - ``u_node.inj0_mask[0]$_DFFE_PP_``
+   * -
+     - TT
+     - ``u_core.u_checksum_row.g_set[0].row_q[280]$_DFF_P_``
+     - ``u_inj.src_held[85]$_DFFE_PP_``
+   * -
+     - FF
+     - ``u_core.u_checker.gather_data[21]$_DFF_P_``
+     - ``u_evt.dst_data[27]$_DFFE_PP_``
+   * - ``mxe_top``
+     - SS
+     - ``u_checksum_row.pairs[106]$_DFF_P_``
+     - ``u_node.status[3]$_DFFE_PP_``
+   * -
+     - TT
+     - ``u_drain.gen_entry[7].data_q[35]$_DFF_P_``
+     - ``u_status.dst_valid$_DFF_P_``
+   * -
+     - FF
+     - ``u_checksum_row.pairs[634]$_DFF_P_``
+     - ``u_node.u_port.previous_valid$_DFF_P_``
+
+Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
+same kind, and the figures are compared with those of the session on the mode's own
+files. These are the worst and total negative setup and hold slack, the counts that
+``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
+slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
+On R8's layouts all twelve pairs gave the same figures, with the sign-off run's worst
+slacks (+43.9 ps setup at SS and +7.5 ps hold at FF in the top's ``func`` mode, +42.4 ps
+and +8.7 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
+A sign-off record that names another ``clk`` register stops the generator, and the
+partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
+comparison on that port.
+
+The router's own SDC is not part of the hand-off, since the sign-off command does not time
+it (it leaves scan enable free, as the flow does).
 
 The top's LEF has the outline, every signal pin on its edge and layer, VDD and VSS as pins
 on M8 and M9 only, and obstructions over M1 to M9. The M7 obstruction leaves every
@@ -73,8 +140,9 @@ puts no driving cell on any port, and the hand-off copies these same files.
 
 Each library is named after its level and corner (``mxe_top_ss``), and its comment names
 the corner, its voltage and temperature, and the database and SPEF that it was written
-from, by the start of their SHA-256. The top's SS view written from R8's layout reads as
-follows.
+from, by the start of their SHA-256. That SPEF is the router's extraction of the same
+routing, which differs from the hand-off SPEF in its via resistances. The top's SS view
+written from R8's layout reads as follows.
 
 .. code-block:: text
 
@@ -547,5 +615,3 @@ Open items
 ==========
 
 * ``scan_en`` has no timing arc in any Liberty view, as described under Scan.
-* The mode constraints source the sign-off installation's ``sdc.tcl``, which the hand-off
-  does not carry.

@@ -518,27 +518,29 @@ handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_R
 # FLAT TIMING
 # Both levels' final netlists and extracted wires in one session, the
 # partition's under each of its eight instances, with the top's functional
-# constraints: setup at SS and hold at FF, each corner in a session of its
-# own. Negative slack fails.
+# constraints as resolved for the hand-off, so that every port delay counts
+# from the register that the top's own sign-off chose. Each corner runs in a
+# session of its own, and negative setup or hold slack on any path fails.
 FLAT      := $(BUILD)/flat_timing
-TOP_FUNC_SDC ?= $(CONSTRAINTS_DIR)/mxe_top_func.sdc
 FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART)/final/mxe_part.v PART_SPEF=$(PART)/final/mxe_part.spef \
-           TOP_NETLIST=$(TOP)/final/mxe_top.v TOP_SPEF=$(TOP)/final/mxe_top.spef SDC=$(TOP_FUNC_SDC) \
+           TOP_NETLIST=$(TOP)/final/mxe_top.v TOP_SPEF=$(TOP)/final/mxe_top.spef \
            PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
 FLAT_INPUTS = $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/flat_timing.tcl flow/common/kit.tcl \
-              $(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
+              $(CONSTRAINTS_DIR)/mxe_part_crossings.sdc $(foreach corner,ss tt ff,$(RESOLVE)/mxe_top/mxe_top_func_$(corner).sdc)
 
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT)
-	env $(FLAT_ENV) STAGE_DIR=$(FLAT) CORNER=ss $(LAYOUT) flow/common/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_ss.log
-	env $(FLAT_ENV) STAGE_DIR=$(FLAT) CORNER=ff $(LAYOUT) flow/common/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_ff.log
+	for corner in ss tt ff ; do \
+	  env $(FLAT_ENV) SDC=$(RESOLVE)/mxe_top/mxe_top_func_$$corner.sdc STAGE_DIR=$(FLAT) CORNER=$$corner \
+	    $(LAYOUT) flow/common/flat_timing.tcl 2>&1 | tee $(FLAT)/flat_$$corner.log ; \
+	done
 
 # The same run at FF with 200 ps more hold uncertainty on clk must fail on
 # hold.
 flat-timing-selftest: $(FLAT_INPUTS)
 	mkdir -p $(FLAT)/selftest
-	if env $(FLAT_ENV) STAGE_DIR=$(FLAT)/selftest CORNER=ff EXTRA_HOLD_UNCERTAINTY=200 \
-	    $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/selftest/flat_ff.log 2>&1 ; then \
+	if env $(FLAT_ENV) SDC=$(RESOLVE)/mxe_top/mxe_top_func_ff.sdc STAGE_DIR=$(FLAT)/selftest CORNER=ff \
+	    EXTRA_HOLD_UNCERTAINTY=200 $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/selftest/flat_ff.log 2>&1 ; then \
 	  echo "flat timing self-test: the raised uncertainty passed" ; exit 1 ; fi
 	grep -m1 'flat timing: FAILED, hold slack' $(FLAT)/selftest/flat_ff.log
 	@echo "flat timing self-test: the raised uncertainty failed on hold"
@@ -602,7 +604,9 @@ ci: function-part function-top place-part gate-part equiv-part early-part early-
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at the partition
-# and then at the top, and the project's own scripts on the final layouts.
+# and then at the top, the hand-off, and the project's own scripts on the
+# final layouts. Flat timing comes last, since it reads the top's constraints
+# as resolved against the top's sign-off run.
 FINAL_NETLISTS = PART_NETLIST=$(PART)/final/mxe_part.v TOP_NETLIST=$(TOP)/final/mxe_top.v
 
 .PHONY: checks-final scripts-final signoff-part signoff-top signoff
@@ -627,7 +631,7 @@ signoff-part: part
 signoff-top: top signoff-part
 	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
 
-signoff: scripts-final signoff-part signoff-top handoff handoff-selftest
+signoff: signoff-part signoff-top handoff handoff-selftest scripts-final
 	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
 
 # TOP: DROP SPLIT

@@ -348,9 +348,37 @@ boundary hold that passes at each level would fail flat by about 22 ps at FF
 written without one.
 
 Because the views time each level apart, we also time both levels flat, with the
-partition's netlist and SPEF under each of its eight instances and the top's functional
-constraints (``make flat-timing``, part of ``make signoff``). On R8's layouts it passed
-with a setup slack of 25.5 ps at SS and a hold slack of 8.1 ps at FF between registers.
+partition's netlist and SPEF under each of its eight instances and the top's ``func``
+constraints as handed off for each corner (``make flat-timing``, part of ``make
+signoff``). The port delays then count from the same reference register as in the top's
+own sign-off run, and every path is judged, ports included, for setup and hold at SS, TT
+and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Flat worst slack (R8's layouts)
+     - SS
+     - TT
+     - FF
+   * - Setup, all paths
+     - +25.5 ps
+     - +212.3 ps
+     - +281.1 ps
+   * - Hold, all paths
+     - +14.6 ps
+     - +12.9 ps
+     - +8.1 ps
+   * - Setup from inputs, to outputs
+     - +34.5 ps, +275.0 ps
+     - +212.3 ps, +351.2 ps
+     - +281.1 ps, +416.9 ps
+   * - Hold from inputs, to outputs
+     - +24.2 ps, +46.2 ps
+     - +20.3 ps, +51.9 ps
+     - +10.0 ps, +11.1 ps
+
 The top's own sign-off run gave +43.9 ps of setup slack at SS and +7.5 ps of hold slack at
 FF, and the partition's +42.4 ps and +8.7 ps (R8).
 

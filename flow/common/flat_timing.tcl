@@ -27,11 +27,12 @@ foreach name $partitions {
 }
 
 # CONSTRAINTS
-# The top's functional constraints, with the port delays counted from the
-# registers' mean clock arrival once the clocks are propagated.
-set ::clock_tree_built 1
+# The top's functional constraints as resolved for this corner on the final
+# layout, so that every port delay counts from the register that the top's
+# own sign-off chose.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
 # PARTITION CONSTRAINTS
 # The top's constraints stop at the partitions' pins, so the partition's own
 # crossing bounds are applied again under each instance from the partition's
@@ -60,48 +61,55 @@ report_checks -path_delay max -format end -slack_max 0 -group_path_count 100000 
 report_checks -path_delay min -format end -slack_max 0 -group_path_count 100000 -digits 1 > $stage_dir/hold_failing_$view.rpt
 report_clock_latency -digits 1 > $stage_dir/clocks_$view.rpt
 
-# Paths from a register to a register or a macro pin are judged. Port paths
-# are left to each level's own sign-off, because in a flat session the mean
-# clock arrival that places the port delays counts the partitions' registers
-# too and so moves the ports' reference.
-proc worst_internal_slack {min_max} {
+proc worst_slack {min_max args} {
   set worst ""
-  foreach path_end [find_timing_paths -path_delay $min_max -from [all_registers -clock_pins] \
-                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-    if {[$path_end is_output_delay]} {
-      continue
-    }
+  foreach path_end [find_timing_paths -path_delay $min_max {*}$args -group_path_count 1 -sort_by_slack] {
     set slack [sta::time_sta_ui [$path_end slack]]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
   if {$worst eq ""} {
-    error "flat timing: no register-to-register path found"
+    error "flat timing: no path found for $min_max $args"
   }
   return $worst
 }
 
-set setup [worst_internal_slack max]
-set hold [worst_internal_slack min]
+# Port paths of the top, each side on its own
+set top_inputs [lsearch -all -inline -not [all_inputs] [get_ports {clk ring_clk}]]
+report_checks -path_delay max -from $top_inputs -group_path_count 5 -digits 1 > $stage_dir/setup_inputs_$view.rpt
+report_checks -path_delay min -from $top_inputs -group_path_count 5 -digits 1 > $stage_dir/hold_inputs_$view.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $stage_dir/setup_outputs_$view.rpt
+report_checks -path_delay min -to [all_outputs] -group_path_count 5 -digits 1 > $stage_dir/hold_outputs_$view.rpt
+
+set setup [worst_slack max]
+set hold [worst_slack min]
 set out [open $stage_dir/summary_$view.rpt w]
 foreach line [list \
   "corner: $corner" \
-  "worst setup slack, all paths (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]" \
-  "worst hold slack, all paths (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]" \
-  "worst setup slack between registers (ps): [format %.1f $setup]" \
-  "worst hold slack between registers (ps): [format %.1f $hold]"] {
+  "worst setup slack, all paths (ps): [format %.1f $setup]" \
+  "worst hold slack, all paths (ps): [format %.1f $hold]" \
+  "worst setup slack from input ports (ps): [format %.1f [worst_slack max -from $top_inputs]]" \
+  "worst hold slack from input ports (ps): [format %.1f [worst_slack min -from $top_inputs]]" \
+  "worst setup slack to output ports (ps): [format %.1f [worst_slack max -to [all_outputs]]]" \
+  "worst hold slack to output ports (ps): [format %.1f [worst_slack min -to [all_outputs]]]" \
+  "worst setup slack between registers (ps): [format %.1f [worst_slack max -from [all_registers -clock_pins] -to [all_registers -data_pins]]]" \
+  "worst hold slack between registers (ps): [format %.1f [worst_slack min -from [all_registers -clock_pins] -to [all_registers -data_pins]]]"] {
   puts "flat timing: $line"
   puts $out $line
 }
 close $out
 
 # VERDICT
-# Setup is judged at the slow corner and hold at the fast one.
-set judged [expr {$corner eq "SS" ? $setup : $hold}]
-set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
-if {$judged < 0} {
-  puts "flat timing: FAILED, $kind slack [format %.1f $judged] ps at $corner"
+# Every path, ports included, setup and hold at every corner.
+set failed 0
+foreach {kind slack} [list setup $setup hold $hold] {
+  if {$slack < 0} {
+    puts "flat timing: FAILED, $kind slack [format %.1f $slack] ps at $corner"
+    set failed 1
+  }
+}
+if {$failed} {
   exit 1
 }
-puts "flat timing: passed, $kind slack [format %.1f $judged] ps at $corner"
+puts "flat timing: passed, setup slack [format %.1f $setup] ps and hold slack [format %.1f $hold] ps at $corner"

@@ -390,12 +390,12 @@ endef
 PART_VIEWS = $(PART)/abstract/mxe_part.lef $(foreach corner,ss tt ff,$(PART)/abstract/mxe_part_$(corner).lib)
 TOP_VIEWS  = $(TOP)/abstract/mxe_top.lef $(foreach corner,ss tt ff,$(TOP)/abstract/mxe_top_$(corner).lib)
 
-# Scan enable is held constant in each mode, so no view has an arc on it.
+# Every port has an arc in every view, scan enable included.
 check-views: $(PART_VIEWS) $(TOP_VIEWS) $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb scripts/check_views.py
 	python3 scripts/check_views.py --lef $(PART)/abstract/mxe_part.lef --def $(PART)/final/mxe_part.def \
-	  --supply-layers M6 --lib $(filter %.lib,$(PART_VIEWS)) --no-arc scan_en
+	  --supply-layers M6 --lib $(filter %.lib,$(PART_VIEWS))
 	python3 scripts/check_views.py --lef $(TOP)/abstract/mxe_top.lef --def $(TOP)/final/mxe_top.def --tech-lef $(TECH_LEF) \
-	  --supply-layers M8 M9 --reserved-m7 --lib $(filter %.lib,$(TOP_VIEWS)) --no-arc scan_en
+	  --supply-layers M8 M9 --reserved-m7 --lib $(filter %.lib,$(TOP_VIEWS))
 
 # The copy kept beside the documents, written and compared from the top's
 # final DEF

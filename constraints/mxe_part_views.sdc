@@ -1,5 +1,5 @@
 set core_period 1000
-set scan_enable 0
+set scan_enable free
 set port_driver ""
 
 source [file join [file dirname [info script]] mxe_part.sdc]

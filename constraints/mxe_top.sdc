@@ -18,7 +18,8 @@ set_timing_derate -late 1.05
 
 # SCAN ENABLE
 if {$scan_enable ne "free"} {
-  # Scan enable is static in each mode: low for function, high for shifting the chains.
+  # Scan enable is held low in the functional mode. In the shift mode and the flow it is free,
+  # so that its paths to every scan flop and clock gate are timed.
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -73,13 +74,17 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[36]}]
 if {$scan_enable eq "free"} {
   set_input_delay {*}$core_outside -max [expr {0.4 * $scan_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-
-  # Scan enable changes only in a scan sequence, at the shift clock's rate, so its port paths get
-  # one shift period, as in the shift mode. Hold stays at the core clock for repair.
-  set_max_delay $shift_period -from [get_ports scan_en]
 }
 
-if {$scan_enable ne 1} {
+# SCAN PATHS AT THE CORE CLOCK
+# Only where the core clock is faster than the shift clock, as in the flow and the functional mode.
+if {$core_period < $shift_period} {
+  if {$scan_enable eq "free"} {
+    # Scan enable changes only in a scan sequence, at the shift clock's rate, so its port paths get
+    # one shift period. Hold stays at the core clock.
+    set_max_delay $shift_period -from [get_ports scan_en]
+  }
+
   # Scan data move only in a scan sequence at the shift clock's rate, and with scan enable held
   # at 0 no scan input is captured, so their port paths get one shift period here too.
   set_max_delay $shift_period -from [get_ports $core_scan_in]

@@ -151,9 +151,9 @@ written from R8's layout reads as follows.
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
-except ``scan_en`` (1,271 of 1,272 ports at the top, 359 of 360 in the partition, at all
-three corners). The constraints hold ``scan_en`` constant in each mode, so the views have
-no arc on it (see Scan). VDD and VSS are not Liberty ports.
+(1,272 ports at the top and 360 in the partition, at all three corners). The views are
+written with ``scan_en`` free, so it has setup and hold arcs to ``clk`` and ``ring_clk``
+(see Scan). VDD and VSS are not Liberty ports.
 
 The kit ships no layout for ``fakeram7_128x64`` and ``fakeram7_256x32``. Both stay empty
 cells of those names in the GDS, eight and one in every partition, and the chip must put
@@ -412,8 +412,8 @@ side are taken to be clocked at the same time as the block's.
      - 40% of the period
      - 4 ns in ``shift``
    * - ``scan_en``
-     - constant
-     - 0 in ``func``, 1 in ``shift``
+     - 40% of the period
+     - 0 in ``func``, timed in ``shift`` (see Scan)
    * - ``rst_n``, ``ring_rst_n``
      - none
      - one period of their own clock to the synchronizer, no hold
@@ -510,7 +510,7 @@ Scan
 ====
 
 The block has 37 scan chains, with one clock per chain and no lockup latches. In
-``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1. Every scan flop passes
+``shift`` both clocks run at 100 MHz and ``scan_en`` is timed. Every scan flop passes
 its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
 shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
 level's placement), and the scan flops of R8's final netlists, 4,430 in the partition and
@@ -543,10 +543,45 @@ The index map and the way the chains pass through the partitions are given in
 *Nonius-MXE specification*, section Scan.
 
 ``scan_en`` is the scan enable of every scan flop and the test enable of every clock gate.
-The sign-off command times it as a constant in each mode (0 in ``func``, 1 in ``shift``),
-so the Liberty views have no arc on it. It may change only within a scan sequence, with
-both clocks at the shift rate. The flow, which leaves it free, budgets its port paths at
-one shift period (10 ns) with an external delay of 4 ns, and its hold at the core clock.
+It may change only within a scan sequence, with both clocks at the shift rate. The
+``func`` mode holds it at 0. The ``shift`` mode leaves it free, so its paths into every
+scan flop and clock gate are timed at the shift period with an external delay of 4 ns and
+a minimum of 0 ns, at all three corners, and the Liberty views of both levels carry its
+arcs. The partition's arcs time its ``scan_en`` pins at the top. At the block's pin the
+top's views give the budget below, counted from the clock edge at the block's own clock
+pin and taken as the worst entry of each table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Against
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``clk``
+     - 1,745 ps
+     - 1,173 ps
+     - 857 ps
+     - 391 ps
+     - 283 ps
+     - 217 ps
+   * - ``ring_clk``
+     - 1,460 ps
+     - 980 ps
+     - 709 ps
+     - 223 ps
+     - 174 ps
+     - 145 ps
+
+So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 391 ps after
+one ``clk`` edge and 1,745 ps before the next. The setup figure is long because the enable
+fans out through the top's buffer tree and each partition's own to all 40,866 scan flops
+and every clock gate of the block, and the hold figure follows the clock latency inside
+the block.
 
 Register ring
 =============
@@ -642,4 +677,5 @@ stand for, and class 3 marks data that may be wrong. The rules of each class are
 Open items
 ==========
 
-* ``scan_en`` has no timing arc in any Liberty view, as described under Scan.
+None. The scan enable's arcs and the standalone mode constraints, listed here in release
+1.0, are described under Scan and Hand-off views.

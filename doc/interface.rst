@@ -103,7 +103,7 @@ Top ports
      - in
      - 1
      -
-     - 0 in ``func``, 1 in ``shift``, also the clock gates' test enable
+     - 0 in ``func``, changes only within a scan sequence, also the clock gates' test enable
    * - ``scan_in``
      - in
      - 37

@@ -221,7 +221,7 @@ def main():
                     "requirements; exits 1 on any FAIL.",
         epilog="usage example: scripts/check_views.py --lef build/mxe_top/abstract/mxe_top.lef "
                "--def build/mxe_top/final/mxe_top.def --tech-lef build/platform/asap7/lef/asap7_tech_1x_201209.lef "
-               "--supply-layers M8 M9 --reserved-m7 --lib build/mxe_top/abstract/mxe_top_*.lib --no-arc scan_en")
+               "--supply-layers M8 M9 --reserved-m7 --lib build/mxe_top/abstract/mxe_top_*.lib")
     parser.add_argument("--lef", required=True, help="the level's abstract")
     parser.add_argument("--def", dest="layout", help="the final layout, for the outline, pins and M7 tracks")
     parser.add_argument("--tech-lef", help="the technology LEF, for M7's width and spacing")

@@ -8,7 +8,9 @@ budgets across the boundaries and corners, the clock and power plans, and the de
 hazards. Each fault found is kept below with its failing case, the fix made to the plan
 and the test or run that covers it. R12 to R14 came from a second reading of the plan, and
 all three held for it. R15 to R17 came from reading the top's sign-off reports (run R5) and
-changed the design after the RTL freeze. The bench runs are named as in the testbench.
+changed the design after the RTL freeze. R18 to R20 came from reading release 1.0's
+hand-off as chip integration reads it, and changed the views and the top's layout, not
+the RTL. The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,31 @@ changed the design after the RTL freeze. The bench runs are named as in the test
      - The top repairs hold before routing only at the clock tree, on placement
        estimates, and after detailed routing on extracted wires.
      - run R7, delay cells counted by endpoint and the top's slack check
+   * - R18
+     - The mode constraints place each port delay with the sign-off installation's helper,
+       which a chip flow does not have, and the router's SDC beside them leaves scan enable
+       free, so neither is what was signed off in a mode.
+     - medium
+     - The hand-off carries each mode's constraints resolved on the final layout for each
+       corner, with every figure and reference register as a literal, and each file is
+       compared with the mode's own files in a new session.
+     - ``make handoff`` (comparison of worst, total and per-port slack) and ``make
+       handoff-selftest``
+   * - R19
+     - In a flat session of both levels the mean clock arrival counts the partitions'
+       registers too, so the top's port delays move and its port paths read -0.4 ps of
+       setup at SS and -11.6 ps of hold at FF, while flat timing judged registers only.
+     - medium
+     - Flat timing reads the top's resolved ``func`` constraints for each corner and judges
+       every path, ports included, at SS, TT and FF.
+     - ``make flat-timing`` and its self-test
+   * - R20
+     - Scan enable is held constant in both signed-off modes, so its change between shift
+       and capture is timed only in the flow, and no view has an arc for it. The chip has
+       to time its scan enable tree into every block.
+     - medium
+     - The ``shift`` mode leaves scan enable free, timed at the shift period, and the views
+       of both levels are written with it free, so they carry its setup and hold arcs. The
+       top is rebuilt from the stage that reads the partition's views.
+     - the sign-off command's slack check in ``shift`` at both levels, ``make check-views``
+       requiring an arc on every port

@@ -135,3 +135,29 @@ xreset-selftest:
 	$(call sim_must_fail,$(SIM_DIR)/xreset_selftest/rtl.log,control outputs unknown,\
 	  --no-assert +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) \
 	  $(patsubst rtl/mxe_drain.sv,$(XRESET_MUTANT),$(call sim_design_files,mxe_top)) $(RESET_BENCH) --seed 1)
+
+# ACCESS SCHEDULE
+# The partition bench must fail on a checksum queue that never reads empty, on
+# one that waits two cycles after every read, and on a checksum bank that writes
+# during a compute read, each made from the RTL by a script in tests/cases.
+# Assertions are dropped so that only the bench's own access checks can fail.
+SCHEDULE_SELFTEST = $(SIM_DIR)/schedule_selftest
+SCHEDULE_BENCH    = tb/mxe_model_pkg.sv tb/mxe_part_tb.sv
+
+# $(1) RTL file, $(2) script, $(3) message
+define schedule_case
+@mkdir -p $(SCHEDULE_SELFTEST)
+sed -f $(2) $(1) > $(SCHEDULE_SELFTEST)/$(notdir $(1))
+@if cmp -s $(1) $(SCHEDULE_SELFTEST)/$(notdir $(1)) ; then echo "FAILED: $(2) changes nothing" ; exit 1 ; fi
+$(call sim_must_fail,$(SCHEDULE_SELFTEST)/$(basename $(notdir $(2))).log,$(3),\
+  --no-assert --top mxe_part_tb $(SIM_RTL_MODELS) \
+  $(patsubst $(1),$(SCHEDULE_SELFTEST)/$(notdir $(1)),$(call sim_design_files,mxe_part)) $(SCHEDULE_BENCH) \
+  --seed 1 +test=tile)
+endef
+
+.PHONY: schedule-selftest
+schedule-selftest: SIM_COMMAND = $(SIM)
+schedule-selftest:
+	$(call schedule_case,rtl/mxe_csum_queue.sv,tests/cases/csum_queue_never_empty.sed,checksum-lane writes for)
+	$(call schedule_case,rtl/mxe_csum_queue.sv,tests/cases/csum_queue_slow_drain.sed,still queued 4 cycles after)
+	$(call schedule_case,rtl/mxe_part_core.sv,tests/cases/csum_write_on_read.sed,K-block 1: 0 reads and 256 writes)

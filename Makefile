@@ -597,9 +597,9 @@ early-top: $(CI)/mxe_top/synth/mxe_top.v
 
 # CI: the function checks, the partition's flow through global placement
 # with its gate and equivalence proof, early sign-off of both levels and the
-# project's checks.
+# project's checks, with the access-schedule self-test of the bench.
 ci: function-part function-top place-part gate-part equiv-part early-part early-top \
-    checks-part checks-top checks-selftest
+    checks-part checks-top checks-selftest schedule-selftest
 	@echo "ci: every step passed"
 
 # WHOLE SIGN-OFF
@@ -623,7 +623,7 @@ checks-final: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb
 
 scripts-final: part top
 	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
-	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest
+	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
 
 signoff-part: part
 	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part

@@ -117,6 +117,60 @@ the 256x32 begin only in a second K-block, more than 4,000 cycles later. The RTL
 both facts, a row read in each of 128 consecutive cycles of a check and no compute read of
 the 256x32 while a check runs.
 
+Access schedule
+---------------
+
+Every macro access is a read or a write of one word. The table gives the accesses that
+each macro of a partition takes in one tile block of KB K-blocks on buffer u. For the
+256x32 only the words {u, row} are counted, since the other half belongs to the other
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Phase
+     - Bank 4u+g (``fakeram7_128x64``), reads and writes
+     - 256x32 words {u, row} (``fakeram7_256x32``), reads and writes
+   * - first K-block
+     - 0 and 128
+     - 0 and 128
+   * - each later K-block
+     - 128 and 128
+     - 128 and 128
+   * - passes 128 and 129 of any K-block
+     - none
+     - none
+   * - check of buffer u
+     - 128 and 0
+     - 128 and 0
+   * - correction, class 1 only
+     - 0 and 1 in bank 4u + j/2, none in the other three banks
+     - none
+   * - drain of buffer u
+     - 128 and 0
+     - none
+   * - whole tile block
+     - 128 (KB + 1) and 128 KB, plus the correction
+     - 128 KB and 128 KB
+
+In every K-block, pass i < 128 writes row i once in the four banks and the 256x32. In a
+later K-block the pass first reads the old row i from the same five macros in one cycle,
+when beat 2 of the pass is in the partition's input register. A first K-block reads
+nothing. Passes 128 and 129 add into R, which is held in registers, so they access no
+macro.
+
+The four banks' address registers load the row write one edge after the lane accumulators
+hold the pass sum, and the checksum-lane word enters the queue at that same edge. The queue
+can load the 256x32's address register one edge later at the earliest, so a word that
+waits for no read reaches the macro one cycle after the banks' write. The queue's
+occupancy is therefore the number of row writes that the banks have taken less the number
+of compute writes that the 256x32 has taken.
+
+A drain request reads only the two banks of its half, so each bank of the buffer is read
+once for each row. Neither the drain nor the correction accesses the 256x32. Outside these
+phases a buffer is idle, and its banks and its words of the 256x32 take no access.
+
 Checker
 -------
 
@@ -449,7 +503,8 @@ Scan
 ----
 
 Both domains are fully scanned, with one clock per chain and no lockup latches. In
-``shift`` both clocks run at 100 MHz with ``scan_en`` held at 1. Each partition has four
+``shift`` both clocks run at 100 MHz and ``scan_en`` is free, so that its own paths are
+timed. Each partition has four
 core chains and one ring chain (``scan_in[3:0]`` and ``scan_in[4]``). The top has four
 chains of its own, brings every partition core chain out to its own pins, and concatenates
 the ring chains along the ring.
@@ -674,8 +729,8 @@ Top ports
      - 4 ns of 10 ns
      - ``shift`` only
    * - ``scan_en``
-     - not timed
-     - constant in each mode
+     - 4 ns of 10 ns
+     - ``shift`` only, held at 0 in ``func``
 
 The S1 input paths keep about 500 ps after the external delay and uncertainty. Every top
 output is a register.

@@ -80,6 +80,7 @@ package mxe_model_pkg;
     int loc_row[PARTS];
     int loc_lane[PARTS];
     bit [31:0] row_syndrome_first[PARTS];
+    int buffer;                          // tile buffer, where the bench follows it
     longint first_accept;                // bench timestamps in core cycles
     longint last_accept;
     longint first_result;
@@ -88,6 +89,7 @@ package mxe_model_pkg;
     function new(int kb_in);
       kb = kb_in;
       number = -1;
+      buffer = -1;
       first_accept = -1;
       last_accept = -1;
       first_result = -1;
@@ -369,6 +371,314 @@ package mxe_model_pkg;
       if (shadow_enable == 1'b0) applied_enable = 1'b0;
       if (!applied_enable && idle) applied_kb_m1 = shadow_kb_m1;
       if (shadow_enable && shadow_kb_m1 == applied_kb_m1) applied_enable = 1'b1;
+    endfunction
+  endclass
+
+  // MACRO ACCESS SCHEDULE
+  // Phases of one tile buffer, as the specification's access schedule lists them.
+  typedef enum int {
+    PHASE_IDLE,
+    PHASE_FIRST,
+    PHASE_LATER,
+    PHASE_CHECK,
+    PHASE_DRAIN
+  } phase_t;
+
+  localparam int BUFFER_BANKS = 4;
+  localparam int CSUM_MACRO = BUFFER_BANKS;  // macro index after the four data banks of a buffer
+  localparam int QUEUE_LIMIT = 4;
+  localparam int QUEUE_EMPTY_CYCLES = 4;
+
+  // Reads and writes that one macro of buffer u takes in one phase.
+  function automatic void scheduled_accesses(phase_t phase, int macro, int correction_bank, output int reads,
+                                             output int writes);
+    bit csum = macro == CSUM_MACRO;
+    reads = 0;
+    writes = 0;
+    case (phase)
+      PHASE_FIRST: writes = ROWS;
+      PHASE_LATER: begin
+        reads = ROWS;
+        writes = ROWS;
+      end
+      PHASE_CHECK: begin
+        reads = ROWS;
+        writes = macro == correction_bank ? 1 : 0;
+      end
+      PHASE_DRAIN: reads = csum ? 0 : ROWS;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic string phase_name(phase_t phase, int kblock);
+    case (phase)
+      PHASE_FIRST: return "first K-block";
+      PHASE_LATER: return $sformatf("K-block %0d", kblock);
+      PHASE_CHECK: return "check and correction";
+      PHASE_DRAIN: return "drain";
+      default: return "idle";
+    endcase
+  endfunction
+
+  // Number written after key in text, or -1.
+  function automatic int number_after(string text, string key);
+    for (int start = 0; start + key.len() < text.len(); start++) begin
+      if (text.substr(start, start + key.len() - 1) == key) begin
+        int value = 0;
+        int digits = 0;
+        for (int n = start + key.len(); n < text.len() && text[n] >= "0" && text[n] <= "9"; n++) begin
+          value = 10 * value + int'(text[n] - "0");
+          digits++;
+        end
+        if (digits > 0) return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  // MACRO ACCESS MONITOR
+  // Counts every macro access against the schedule of its buffer's phase. The queue's
+  // occupancy is seen from the macros alone: a checksum-lane word enters the queue at the
+  // edge that issues the data banks' row write, and leaves it at the edge that issues its
+  // own write. Sampled once per cycle after the macros' edge.
+  class mxe_access_monitor;
+    int parts;
+    string errors[$];
+    int reported;
+
+    int bank_part[$];                  // per model slot
+    int bank_index[$];
+    int csum_part[$];
+    int unsigned bank_reads_before[$];
+    int unsigned bank_writes_before[$];
+    int unsigned csum_reads_before[$];
+    int unsigned csum_writes_before[$];
+    int unsigned bank_accesses_before;
+    int unsigned csum_accesses_before;
+
+    phase_t phase[PARTS][2];
+    int kblock[PARTS][2];
+    int correction_bank[PARTS][2];
+    int reads[PARTS][2][BUFFER_BANKS + 1];
+    int writes[PARTS][2][BUFFER_BANKS + 1];
+    int next_check_row[PARTS][2];
+    longint last_check_read[PARTS][2];
+
+    longint row_writes[PARTS];
+    longint csum_writes[PARTS];
+    longint empty_due[PARTS];
+    longint pushed_by_last_read[PARTS];
+    bit queue_reported[PARTS];
+    int phases_checked;
+
+    function new(int parts_in);
+      parts = parts_in;
+      reported = 0;
+      phases_checked = 0;
+      foreach (queue_reported[p]) queue_reported[p] = 1'b0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int u = 0; u < 2; u++) begin
+          phase[p][u] = PHASE_IDLE;
+          kblock[p][u] = 0;
+          correction_bank[p][u] = -1;
+          next_check_row[p][u] = 0;
+          last_check_read[p][u] = -1;
+          foreach (reads[p][u][m]) begin
+            reads[p][u][m] = 0;
+            writes[p][u][m] = 0;
+          end
+        end
+        row_writes[p] = 0;
+        csum_writes[p] = 0;
+        empty_due[p] = -1;
+        pushed_by_last_read[p] = 0;
+      end
+    endfunction
+
+    // Finds every macro of the design in the models' lists by its instance name.
+    function void bind_models();
+      int seen[PARTS][2 * BUFFER_BANKS + 1];
+      foreach (seen[p, m]) seen[p][m] = 0;
+      bank_part.delete();
+      bank_index.delete();
+      csum_part.delete();
+      foreach (fakeram7_128x64_access::name[slot]) begin
+        string name = fakeram7_128x64_access::name[slot];
+        int part = parts == 1 ? 0 : number_after(name, "u_part");
+        int bank = number_after(name, "u_bank");
+        if (part < 0 || part >= parts || bank < 0 || bank >= 2 * BUFFER_BANKS) begin
+          report($sformatf("128x64 instance %s is no bank of the design", name));
+          part = 0;
+          bank = 0;
+        end
+        seen[part][bank]++;
+        bank_part.push_back(part);
+        bank_index.push_back(bank);
+      end
+      foreach (fakeram7_256x32_access::name[slot]) begin
+        string name = fakeram7_256x32_access::name[slot];
+        int part = parts == 1 ? 0 : number_after(name, "u_part");
+        if (part < 0 || part >= parts) begin
+          report($sformatf("256x32 instance %s is in no partition", name));
+          part = 0;
+        end
+        seen[part][2 * BUFFER_BANKS]++;
+        csum_part.push_back(part);
+      end
+      for (int p = 0; p < parts; p++) begin
+        for (int m = 0; m <= 2 * BUFFER_BANKS; m++) begin
+          if (seen[p][m] != 1) begin
+            report($sformatf("part %0d %s: %0d model instances found, expected 1", p,
+                             m < 2 * BUFFER_BANKS ? $sformatf("bank %0d", m) : "256x32", seen[p][m]));
+          end
+        end
+      end
+      bank_reads_before = fakeram7_128x64_access::reads;
+      bank_writes_before = fakeram7_128x64_access::writes;
+      csum_reads_before = fakeram7_256x32_access::reads;
+      csum_writes_before = fakeram7_256x32_access::writes;
+      bank_accesses_before = fakeram7_128x64_access::accesses;
+      csum_accesses_before = fakeram7_256x32_access::accesses;
+    endfunction
+
+    // Closes the buffer's current phase against the schedule and opens the next one.
+    function void enter(int part, bit buffer, phase_t next, int next_kblock = 0, int next_correction = -1);
+      if (phase[part][buffer] != PHASE_IDLE) phases_checked++;
+      for (int m = 0; m <= BUFFER_BANKS; m++) begin
+        int want_reads;
+        int want_writes;
+        scheduled_accesses(phase[part][buffer], m, correction_bank[part][buffer], want_reads, want_writes);
+        if (reads[part][buffer][m] != want_reads || writes[part][buffer][m] != want_writes) begin
+          report($sformatf("part %0d %s, %s: %0d reads and %0d writes, expected %0d and %0d", part,
+                           macro_name(buffer, m), phase_name(phase[part][buffer], kblock[part][buffer]),
+                           reads[part][buffer][m], writes[part][buffer][m], want_reads, want_writes));
+        end
+        reads[part][buffer][m] = 0;
+        writes[part][buffer][m] = 0;
+      end
+      if (phase[part][buffer] == PHASE_CHECK && next_check_row[part][buffer] != ROWS) begin
+        report($sformatf("part %0d buffer %0d: the check read rows up to %0d, expected 0 to %0d in order",
+                         part, buffer, next_check_row[part][buffer] - 1, ROWS - 1));
+      end
+      phase[part][buffer] = next;
+      kblock[part][buffer] = next_kblock;
+      correction_bank[part][buffer] = next_correction;
+      next_check_row[part][buffer] = 0;
+    endfunction
+
+    function string macro_name(bit buffer, int macro);
+      if (macro == CSUM_MACRO) return $sformatf("256x32 words of buffer %0d", buffer);
+      return $sformatf("bank %0d", BUFFER_BANKS * buffer + macro);
+    endfunction
+
+    function void count(int part, bit buffer, int macro, bit write, int address, longint cycle);
+      if (phase[part][buffer] == PHASE_IDLE) begin
+        report($sformatf("part %0d %s took a %s of word %0d while buffer %0d is idle", part,
+                         macro_name(buffer, macro), write ? "write" : "read", address, buffer));
+      end
+      if (write) writes[part][buffer][macro]++;
+      else reads[part][buffer][macro]++;
+
+      // row writes of compute, each of which queues one checksum-lane word
+      if (write && macro == 0 && (phase[part][buffer] == PHASE_FIRST || phase[part][buffer] == PHASE_LATER)) begin
+        row_writes[part]++;
+      end
+      if (macro != CSUM_MACRO) return;
+      if (write) csum_writes[part]++;
+
+      // check reads: rows 0 to 127 of the buffer on consecutive cycles
+      if (!write && phase[part][buffer] == PHASE_CHECK) begin
+        int row = address % ROWS;
+        if (row != next_check_row[part][buffer]) begin
+          report($sformatf("part %0d: check of buffer %0d read row %0d, expected row %0d", part, buffer, row,
+                           next_check_row[part][buffer]));
+        end else if (row > 0 && cycle != last_check_read[part][buffer] + 1) begin
+          report($sformatf("part %0d: check of buffer %0d read row %0d %0d cycles after row %0d, expected 1",
+                           part, buffer, row, cycle - last_check_read[part][buffer], row - 1));
+        end
+        next_check_row[part][buffer] = row + 1;
+        last_check_read[part][buffer] = cycle;
+        if (row == ROWS - 1) begin
+          empty_due[part] = cycle + QUEUE_EMPTY_CYCLES;
+          pushed_by_last_read[part] = row_writes[part];
+        end
+      end
+    endfunction
+
+    // One sample after the macros' edge of this cycle. In a core reset every access is
+    // ignored and the buffers start again from idle.
+    function void sample(longint cycle, bit in_reset);
+      bit quiet = fakeram7_128x64_access::accesses == bank_accesses_before &&
+                  fakeram7_256x32_access::accesses == csum_accesses_before;
+      bank_accesses_before = fakeram7_128x64_access::accesses;
+      csum_accesses_before = fakeram7_256x32_access::accesses;
+      if (in_reset) clear();
+      if (!quiet) sweep(cycle, in_reset);
+      if (in_reset) return;
+
+      // queue occupancy, and the queue empty again after a check's last read
+      for (int p = 0; p < parts; p++) begin
+        longint held = row_writes[p] - csum_writes[p];
+        if ((held < 0 || held > QUEUE_LIMIT) && !queue_reported[p]) begin
+          queue_reported[p] = 1'b1;
+          report($sformatf("part %0d: the 256x32 has taken %0d checksum-lane writes for %0d row writes",
+                           p, csum_writes[p], row_writes[p]),
+                 $sformatf("which leaves %0d words queued, expected 0 to %0d", held, QUEUE_LIMIT));
+        end
+        if (cycle == empty_due[p] && csum_writes[p] < pushed_by_last_read[p]) begin
+          report($sformatf("part %0d: %0d checksum-lane words still queued %0d cycles after the check's last read",
+                           p, pushed_by_last_read[p] - csum_writes[p], QUEUE_EMPTY_CYCLES), "expected 0");
+        end
+      end
+    endfunction
+
+    // Counts the accesses of every macro whose counts moved since the last sample.
+    function void sweep(longint cycle, bit in_reset);
+      foreach (bank_part[slot]) begin
+        int unsigned now_reads = fakeram7_128x64_access::reads[slot];
+        int unsigned now_writes = fakeram7_128x64_access::writes[slot];
+        int bank = bank_index[slot];
+        bit buffer = 1'(bank / BUFFER_BANKS);
+        if (!in_reset && now_reads != bank_reads_before[slot]) begin
+          count(bank_part[slot], buffer, bank % BUFFER_BANKS, 1'b0, fakeram7_128x64_access::address[slot], cycle);
+        end
+        if (!in_reset && now_writes != bank_writes_before[slot]) begin
+          count(bank_part[slot], buffer, bank % BUFFER_BANKS, 1'b1, fakeram7_128x64_access::address[slot], cycle);
+        end
+        bank_reads_before[slot] = now_reads;
+        bank_writes_before[slot] = now_writes;
+      end
+      foreach (csum_part[slot]) begin
+        int unsigned now_reads = fakeram7_256x32_access::reads[slot];
+        int unsigned now_writes = fakeram7_256x32_access::writes[slot];
+        int address = fakeram7_256x32_access::address[slot];
+        if (!in_reset && now_reads != csum_reads_before[slot]) begin
+          count(csum_part[slot], 1'(address / ROWS), CSUM_MACRO, 1'b0, address, cycle);
+        end
+        if (!in_reset && now_writes != csum_writes_before[slot]) begin
+          count(csum_part[slot], 1'(address / ROWS), CSUM_MACRO, 1'b1, address, cycle);
+        end
+        csum_reads_before[slot] = now_reads;
+        csum_writes_before[slot] = now_writes;
+      end
+    endfunction
+
+    // The first few messages are kept, which is enough to show a fault.
+    function void report(string message, string detail = "");
+      if (reported < 40) errors.push_back(detail == "" ? message : {message, ", ", detail});
+      reported++;
+    endfunction
+
+    // Closes every buffer's phase at the end of a test.
+    function void finish();
+      for (int p = 0; p < parts; p++) begin
+        for (int u = 0; u < 2; u++) enter(p, 1'(u), PHASE_IDLE);
+      end
+      if (phases_checked == 0) report("no phase of a tile block was checked against the access schedule");
     endfunction
   endclass
 

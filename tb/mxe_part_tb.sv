@@ -95,6 +95,8 @@ module mxe_part_tb;
   bit monitor_on = 1'b0;
   mxe_error_log log_model = new();
   int next_number = 0;
+  mxe_access_monitor access = new(1);
+  bit access_on = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -122,6 +124,14 @@ module mxe_part_tb;
         status_seen.push_back(cycle);
         status_class.push_back(sts_class);
       end
+    end
+  end
+
+  // MACRO ACCESSES
+  always @(negedge clk) begin
+    if (access_on) begin
+      access.sample(cycle, rst_n !== 1'b1);
+      while (access.errors.size() > 0) fail(access.errors.pop_front());
     end
   end
 
@@ -173,6 +183,7 @@ module mxe_part_tb;
           opr_buf = buffer;
           opr_first = blk == 0;
           opr_last = blk == tile.kb - 1;
+          if (pass == 0 && t == 0) access.enter(0, buffer, blk == 0 ? PHASE_FIRST : PHASE_LATER, blk);
           beat_count++;
           if (beat_count == beat_limit) return;
         end
@@ -182,6 +193,7 @@ module mxe_part_tb;
     #(core_skew);
     opr_valid = 1'b0;
     opr_a = 18'($urandom);
+    access.enter(0, buffer, PHASE_CHECK, 0, tile.cls[PART] == CLASS_CORRECTED ? tile.loc_lane[PART] / 2 : -1);
   endtask
 
   // Status at the stated edge, then the whole buffer drained and compared.
@@ -204,7 +216,9 @@ module mxe_part_tb;
     tile.number = next_number;
     next_number++;
     log_model.record(tile.cls[PART], tile.event_word(PART));
+    access.enter(0, buffer, PHASE_DRAIN);
     drain(tile, buffer);
+    access.enter(0, buffer, PHASE_IDLE);
   endtask
 
   task automatic drain(mxe_tile tile, bit buffer);
@@ -337,6 +351,8 @@ module mxe_part_tb;
     join
     repeat (3) @(posedge ring_clk);
     monitor_on = 1'b1;
+    access.bind_models();
+    access_on = 1'b1;
   endtask
 
   function automatic mxe_tile make_tile(int kb, int mode);
@@ -386,6 +402,7 @@ module mxe_part_tb;
     end
 
     // The last request is taken with the reset, as at the top, and its answer must not appear.
+    access.enter(0, 1'b0, PHASE_DRAIN);
     for (int n = 0; n < 100; n++) begin
       @(posedge clk);
       #(core_skew);
@@ -688,6 +705,9 @@ module mxe_part_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
+    access.finish();
+    while (access.errors.size() > 0) fail(access.errors.pop_front());
+    $display("macro accesses: %0d phases checked against the schedule", access.phases_checked);
     $display("test %s: %0d core cycles", test_name, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

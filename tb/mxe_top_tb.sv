@@ -112,6 +112,15 @@ module mxe_top_tb;
   int tiles_accepted = 0;
   int tiles_drained = 0;
 
+  // Tile buffers as the top assigns them: buffer 0 first after a core reset, then alternating.
+  // The drain phase starts between the correction, which reaches its bank at E0 + 141, and the
+  // first drain read at E0 + 146, with E0 the edge at which S1 takes the last beat.
+  localparam int DRAIN_READ_EDGE = 143;
+  mxe_access_monitor access = new(PARTS);
+  bit access_on = 1'b0;
+  bit next_buffer = 1'b0;
+  longint drain_from[2] = '{-1, -1};
+
   initial begin
     foreach (logs[p]) logs[p] = new();
   end
@@ -130,10 +139,24 @@ module mxe_top_tb;
     ready_previous = op_ready === 1'b1;
     if (transfer && source_queue.size() > 0) begin
       current = source_queue[0];
-      if (source_index == 0) current.first_accept = cycle;
+      if (source_index == 0) begin
+        current.first_accept = cycle;
+        current.buffer = next_buffer;
+        next_buffer = !next_buffer;
+      end
+      if (source_index % BLOCK_BEATS == 0) begin
+        int blk;
+        blk = source_index / BLOCK_BEATS;
+        for (int p = 0; p < PARTS; p++) access.enter(p, 1'(current.buffer), blk == 0 ? PHASE_FIRST : PHASE_LATER, blk);
+      end
       source_index++;
       if (source_index == current.total_beats()) begin
         current.last_accept = cycle;
+        for (int p = 0; p < PARTS; p++) begin
+          access.enter(p, 1'(current.buffer), PHASE_CHECK, 0,
+                       current.cls[p] == CLASS_CORRECTED ? current.loc_lane[p] / 2 : -1);
+        end
+        drain_from[current.buffer] = cycle + 1 + DRAIN_READ_EDGE;
         current.number = next_number;
         next_number = (next_number + 1) % 65536;
         if (log_auto) begin
@@ -153,6 +176,24 @@ module mxe_top_tb;
     end else begin
       op_valid <= #(core_skew) 1'b0;
       op_data <= #(core_skew) {($bits(op_data) / 32 + 1){$urandom}};
+    end
+  end
+
+  // MACRO ACCESSES
+  always @(negedge clk) begin
+    if (access_on) begin
+      if (rst_n !== 1'b1) begin
+        next_buffer = 1'b0;
+        drain_from = '{-1, -1};
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (drain_from[u] >= 0 && cycle >= drain_from[u]) begin
+          for (int p = 0; p < PARTS; p++) access.enter(p, 1'(u), PHASE_DRAIN);
+          drain_from[u] = -1;
+        end
+      end
+      access.sample(cycle, rst_n !== 1'b1);
+      while (access.errors.size() > 0) fail(access.errors.pop_front());
     end
   end
 
@@ -181,6 +222,9 @@ module mxe_top_tb;
         result_index++;
         if (result_index == DRAIN_BEATS) begin
           current.last_result = cycle;
+          if (current.buffer >= 0 && access.phase[0][current.buffer] == PHASE_DRAIN) begin
+            for (int p = 0; p < PARTS; p++) access.enter(p, 1'(current.buffer), PHASE_IDLE);
+          end
           void'(expect_queue.pop_front());
           result_index = 0;
           tiles_drained++;
@@ -525,6 +569,8 @@ module mxe_top_tb;
     join
     repeat (5) @(posedge ring_clk);
     monitor_on = 1'b1;
+    access.bind_models();
+    access_on = 1'b1;
     ring_clear();
   endtask
 
@@ -1178,6 +1224,9 @@ module mxe_top_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
+    access.finish();
+    while (access.errors.size() > 0) fail(access.errors.pop_front());
+    $display("macro accesses: %0d phases checked against the schedule", access.phases_checked);
     $display("test %s: %0d tile blocks accepted, %0d drained, %0d core cycles", test_name, tiles_accepted,
              tiles_drained, cycle);
     if (errors == 0) begin

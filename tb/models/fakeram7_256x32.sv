@@ -1,4 +1,15 @@
 // Simulation model of the 256x32 single-port SRAM macro.
+package fakeram7_256x32_access;
+  // ACCESS COUNTS
+  // One entry for each instance, in the order of elaboration. The testbench reads them
+  // through this package, since the macros sit under names that synthesis may flatten.
+  string       name[$];
+  int unsigned reads[$];
+  int unsigned writes[$];
+  int unsigned address[$];
+  int unsigned accesses;           // all instances together
+endpackage
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -19,6 +30,29 @@ module fakeram7_256x32 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // ACCESS COUNTS
+  int slot;
+
+  initial begin
+    slot = fakeram7_256x32_access::name.size();
+    fakeram7_256x32_access::name.push_back($sformatf("%m"));
+    fakeram7_256x32_access::reads.push_back(0);
+    fakeram7_256x32_access::writes.push_back(0);
+    fakeram7_256x32_access::address.push_back(0);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        fakeram7_256x32_access::writes[slot] += 1;
+      end else begin
+        fakeram7_256x32_access::reads[slot] += 1;
+      end
+      fakeram7_256x32_access::address[slot] = int'(addr_in);
+      fakeram7_256x32_access::accesses += 1;
     end
   end
 

@@ -1,0 +1,1 @@
+s/^  assign head_valid = (count != '0);/  logic [1:0] ready_history;\n\n  always_ff @(posedge clk) ready_history <= {ready_history[0], pop_ready};\n\n  assign head_valid = (count != '0) \& (\&ready_history);/

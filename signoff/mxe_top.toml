@@ -63,7 +63,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both reset pins are asynchronous and each enters a two-flop synchronizer (u_core_reset.u_sync, u_ring_reset.u_sync) whose second stage feeds only registers of the pin's own domain"
 
 [[crossing]]

@@ -511,9 +511,12 @@ module mxe_top_tb;
   task automatic core_reset(int low_cycles);
     @(posedge clk);
     rst_n <= #(core_skew) 1'b0;
+    // The source counts a beat taken at this edge first, whatever order the simulator runs the
+    // processes in, and its next offer is overridden.
+    #(core_skew);
+    op_valid <= 1'b0;
     source_queue.delete();
     source_index = 0;
-    op_valid <= #(core_skew) 1'b0;
     for (int edge_count = 1; edge_count <= low_cycles; edge_count++) begin
       @(posedge clk);
       if (edge_count == 4) begin

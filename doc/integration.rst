@@ -9,8 +9,9 @@ chip that places 128 of these blocks needs to place, supply, clock, constrain an
 each of them, and every figure is for one block. The ports and their protocols are given
 in *Nonius-MXE interface*.
 
-The figures are from the routed layouts of run R8 (``make signoff`` from a fresh clone of
-commit ``da2ae12``), which gave SIGNOFF PASS at both levels, unless another run is named.
+The figures are from the routed layouts of run R10 (``make signoff`` at commit
+``774ce18``), which gave SIGNOFF PASS at both levels, unless another run is named. The
+partition's layout is the same as in release 1.0 (runs R8 and R9).
 
 Hand-off views
 ==============
@@ -78,7 +79,7 @@ sign-off run's is 0.77 ps from that mean), and with the kit's libraries another 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R8's layouts every one matched, and the reference registers are the
+read the same DEF. On R10's layouts every one matched, and the reference registers are the
 same in both modes.
 
 .. list-table::
@@ -103,24 +104,24 @@ same in both modes.
      - ``u_evt.dst_data[27]$_DFFE_PP_``
    * - ``mxe_top``
      - SS
-     - ``u_checksum_row.pairs[106]$_DFF_P_``
+     - ``u_column1.south_b[74]$_DFF_P_``
      - ``u_node.status[3]$_DFFE_PP_``
    * -
      - TT
-     - ``u_drain.gen_entry[7].data_q[35]$_DFF_P_``
-     - ``u_status.dst_valid$_DFF_P_``
+     - ``u_drain.gen_entry[7].data_q[3]$_DFF_P_``
+     - ``u_cfg.src_held[1]$_DFFE_PP_``
    * -
      - FF
-     - ``u_checksum_row.pairs[634]$_DFF_P_``
-     - ``u_node.u_port.previous_valid$_DFF_P_``
+     - ``u_column2.north_b[29]$_DFF_P_``
+     - ``u_status.dst_data[5]$_DFFE_PP_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
 same kind, and the figures are compared with those of the session on the mode's own
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R8's layouts all twelve pairs gave the same figures, with the sign-off run's worst
-slacks (+43.9 ps setup at SS and +7.5 ps hold at FF in the top's ``func`` mode, +42.4 ps
+On R10's layouts all twelve pairs gave the same figures, with the sign-off run's worst
+slacks (+33.0 ps setup at SS and +7.5 ps hold at FF in the top's ``func`` mode, +42.4 ps
 and +8.7 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
 A sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
@@ -142,12 +143,12 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS view
-written from R8's layout reads as follows.
+written from R10's layout reads as follows.
 
 .. code-block:: text
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 570f5db12cc05164)
-   and mxe_top.spef (sha256 b3efc4121ea24761)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 785f4e78d08fd8d7)
+   and mxe_top.spef (sha256 87031eee585eda8a)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -283,7 +284,7 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R8's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
+On the views of R10's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
 open and all 5,558 other tracks obstructed over the die's height, with no M7 pin shape.
 M8 and M9 are obstructed over the whole block.
 
@@ -358,29 +359,31 @@ and FF.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Flat worst slack (R8's layouts)
+   * - Flat worst slack (R10's layouts)
      - SS
      - TT
      - FF
    * - Setup, all paths
-     - +25.5 ps
-     - +212.3 ps
-     - +281.1 ps
+     - +9.6 ps
+     - +212.5 ps
+     - +291.5 ps
    * - Hold, all paths
-     - +14.6 ps
-     - +12.9 ps
+     - +22.8 ps
+     - +11.7 ps
      - +8.1 ps
    * - Setup from inputs, to outputs
-     - +34.5 ps, +275.0 ps
-     - +212.3 ps, +351.2 ps
-     - +281.1 ps, +416.9 ps
+     - +27.6 ps, +222.9 ps
+     - +212.5 ps, +308.4 ps
+     - +291.5 ps, +390.3 ps
    * - Hold from inputs, to outputs
-     - +24.2 ps, +46.2 ps
-     - +20.3 ps, +51.9 ps
-     - +10.0 ps, +11.1 ps
+     - +22.8 ps, +29.5 ps
+     - +11.7 ps, +47.7 ps
+     - +9.2 ps, +10.5 ps
 
-The top's own sign-off run gave +43.9 ps of setup slack at SS and +7.5 ps of hold slack at
-FF, and the partition's +42.4 ps and +8.7 ps (R8).
+The top's own sign-off run gave +33.0 ps of setup slack at SS and +7.5 ps of hold slack at
+FF, and the partition's +42.4 ps and +8.7 ps (R10). The worst flat path at SS leaves
+``u_part3`` on ``sts_valid`` for the drain strip, and flat timing traces it through the
+partition's netlist rather than its view (run R10).
 
 Port budgets and boundary
 =========================
@@ -489,18 +492,18 @@ assume the sources below.
      - the 380 M6-to-M7 via points of each rail (19 feed lines on 20 M6 straps), 6.72 µm
        apart
      - 0.75%
-     - 0.31% (2.2 mV), R8, IR check alone
+     - 0.31% (2.2 mV), R10
    * - ``mxe_top``
      - micro-bumps with 16.2 µm square pads on the M9 straps of their rail, VDD and VSS
        alternating every 21.6 µm in x, each rail every 43.2 µm in y
      - 2.25%
-     - 1.81% VDD (12.6 mV at ``u_part6``), 1.42% VSS, R8
+     - 1.81% VDD (12.6 mV at ``u_part6``), 1.42% VSS, R10
 
 The block's 3% starts at the micro-bumps, so the chip must deliver each rail to the bumps
 over the block, with a bump plan at least as dense as the one assumed here, and keep its
-own drop up to the bumps out of the block's share. The top's sign-off run (R8) estimated
+own drop up to the bumps out of the block's share. The top's sign-off run (R10) estimated
 286 mW for the block at TT on its workload: 33.9 mW for each partition, 28.1 mW of it in
-its nine SRAMs, and 14.5 mW for the top's own cells. Each SRAM counts its Liberty power
+its nine SRAMs, and 14.6 mW for the top's own cells. Each SRAM counts its Liberty power
 plus 3 mW (``fakeram7_128x64``) or 2 mW (``fakeram7_256x32``) at full rate, 26 mW a
 partition and 208 mW for the block (*Nonius-MXE specification*, section Power grid and IR
 drop). Each SRAM's clock is gated by its access, so an idle SRAM draws its leakage alone
@@ -513,8 +516,8 @@ The block has 37 scan chains, with one clock per chain and no lockup latches. In
 ``shift`` both clocks run at 100 MHz and ``scan_en`` is timed. Every scan flop passes
 its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
 shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
-level's placement), and the scan flops of R8's final netlists, 4,430 in the partition and
-5,426 in the top, add up to them. The scan shift simulation of R8 shifted all 37 chains.
+level's placement), and the scan flops of R10's final netlists, 4,430 in the partition and
+5,426 in the top, add up to them. The scan shift simulation of R10 shifted all 37 chains.
 
 .. list-table::
    :header-rows: 1

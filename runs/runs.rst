@@ -3,8 +3,8 @@ Runs
 
 One row a run and level. Timing is at SS (setup) and at the corner named for
 hold; ``-`` means the stage was not reached. ``signoff.csv`` holds the figures
-that R8 recorded at ``da2ae12`` and that R9 repeated at the release commit
-``d2dd0b2``, which its record check compares against.
+that R10 recorded at ``774ce18`` (R8 at ``da2ae12`` for release 1.0), which the
+record check compares against.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,14 @@ that R8 recorded at ``da2ae12`` and that R9 repeated at the release commit
      - 0
      - 4,115, 3,856
      - ``r9_release.rst``
+   * - R10
+     - ``774ce18``
+     - both
+     - make signoff with ``--record``, SIGNOFF PASS at both levels; scan enable timed in ``shift``, top rebuilt
+     - +42.4, +33.0 (flat, every path, +9.6)
+     - 0
+     - +8.7, +7.5 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,115, 3,849
+     - ``r10_record.rst``

@@ -10,21 +10,21 @@ mxe_part,period_ns,1
 mxe_part,power_mw,33.9015
 mxe_part,setup_slack_ns,0.042373
 mxe_part,synth_cells,21853
-mxe_part,timed_endpoints,19388
+mxe_part,timed_endpoints,23882
 mxe_part,wire_length_um,209077
 mxe_top,bench_check_latency_cycles,4
 mxe_top,bench_drain_cycles,2048
 mxe_top,bench_tile_cycles,4160
-mxe_top,cell_area_um2,3856.45
+mxe_top,cell_area_um2,3848.76
 mxe_top,core_area_um2,139455
 mxe_top,die_area_um2,142898
 mxe_top,excepted_endpoints,140
 mxe_top,exceptions,11
-mxe_top,hold_slack_ns,0.00748
+mxe_top,hold_slack_ns,0.007544
 mxe_top,max_delays_ns,11
 mxe_top,period_ns,1
-mxe_top,power_mw,285.676
-mxe_top,setup_slack_ns,0.04386
+mxe_top,power_mw,285.83
+mxe_top,setup_slack_ns,0.033034
 mxe_top,synth_cells,12610
-mxe_top,timed_endpoints,25484
-mxe_top,wire_length_um,429581
+mxe_top,timed_endpoints,30941
+mxe_top,wire_length_um,426195

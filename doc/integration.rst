@@ -74,8 +74,9 @@ sign-off command extracts its own parasitics, with other via resistances than th
 router's SPEF, and reads the kit's sequential libraries without the conditions on the
 clock gates' output arcs. With the router's SPEF another ``clk`` register of the
 partition is nearest in ``func`` at SS (``u_core.u_bank5.wdata_q[50]``, where the
-sign-off run's is 0.77 ps from that mean), and with the kit's libraries another one in
-``shift`` at SS (``u_core.u_injection.active_entry[0][88]``). The router's own version of
+sign-off run's is 0.77 ps from that mean). With the kit's libraries another one was
+nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 1.0
+(``u_core.u_injection.active_entry[0][88]``). The router's own version of
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run

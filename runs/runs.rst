@@ -3,8 +3,9 @@ Runs
 
 One row a run and level. Timing is at SS (setup) and at the corner named for
 hold; ``-`` means the stage was not reached. ``signoff.csv`` holds the figures
-that R10 recorded at ``774ce18`` (R8 at ``da2ae12`` for release 1.0), which the
-record check compares against.
+that R10 recorded at ``774ce18`` and that R11 repeated at the release commit
+``dae272f`` (R8 at ``da2ae12`` for release 1.0), which the record check
+compares against.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,14 @@ record check compares against.
      - 0
      - 4,115, 3,849
      - ``r10_record.rst``
+   * - R11
+     - ``dae272f``
+     - both
+     - release 1.1: make signoff from a fresh clone and ``--release``, SIGNOFF PASS at both levels
+     - +42.4, +33.0 (flat, every path, +9.6)
+     - 0
+     - +8.7, +7.5 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,115, 3,849
+     - ``r11_release.rst``

@@ -101,8 +101,8 @@ $(PART)/floorplan/mxe_part.odb: $(PART)/floorplan/inputs.sha
 	  $(LAYOUT) flow/mxe_part/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # PARTITION: PLACEMENT
-PART_PLACE_SCRIPTS = flow/mxe_part/place.tcl flow/mxe_part/scan.tcl flow/common/kit.tcl \
-                     flow/common/scan.tcl flow/common/stage.tcl flow/common/report.tcl
+PART_PLACE_SCRIPTS = flow/mxe_part/place.tcl flow/mxe_part/scan.tcl flow/mxe_part/spares.tcl flow/common/kit.tcl \
+                     flow/common/scan.tcl flow/common/spares.tcl flow/common/stage.tcl flow/common/report.tcl
 place-part: $(PART)/place/mxe_part.odb $(PART)/place/mxe_part.png
 
 $(PART)/place/inputs.sha: $(PART)/floorplan/mxe_part.odb $(PART_SDC_FILES) $(PART_PLACE_SCRIPTS) FORCE
@@ -120,7 +120,8 @@ $(PART)/place/mxe_part.png: $(PART)/place/mxe_part.odb flow/common/picture.tcl
 # Stages after the tree time SS and FF together and read the constraints
 # through the sign-off helper, which places the port delays at the mean
 # clock arrival.
-PART_TREE_SCRIPTS = flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl $(SDC_HELPER_DIR)/sdc.tcl
+PART_TREE_SCRIPTS = flow/common/kit.tcl flow/common/stage.tcl flow/common/report.tcl flow/common/spares.tcl \
+                    $(SDC_HELPER_DIR)/sdc.tcl
 cts-part: $(PART)/cts/mxe_part.odb
 
 $(PART)/cts/inputs.sha: $(PART)/place/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/cts.tcl flow/common/clock.tcl \
@@ -235,8 +236,8 @@ $(TOP)/floorplan/mxe_top.odb: $(TOP)/floorplan/inputs.sha
 	  $(LAYOUT) flow/mxe_top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # TOP: PLACEMENT
-TOP_PLACE_SCRIPTS = flow/mxe_top/place.tcl flow/mxe_top/scan.tcl flow/common/kit.tcl \
-                    flow/common/scan.tcl flow/common/stage.tcl flow/common/report.tcl
+TOP_PLACE_SCRIPTS = flow/mxe_top/place.tcl flow/mxe_top/scan.tcl flow/mxe_top/spares.tcl flow/common/kit.tcl \
+                    flow/common/scan.tcl flow/common/spares.tcl flow/common/stage.tcl flow/common/report.tcl
 place-top: $(TOP)/place/mxe_top.odb $(TOP)/place/mxe_top.png
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/mxe_top.odb $(TOP_SDC_FILES) $(TOP_PLACE_SCRIPTS) FORCE
@@ -324,9 +325,10 @@ clean-top:
 
 # PARTITION: LAYOUT GATE
 # Run on the placed database: constraints that match nothing, unconstrained
-# endpoints, macro placement and supply connections.
+# endpoints (the spare flops' tied clocks excepted), macro placement, supply
+# connections and the spare cells against the place stage's map.
 .PHONY: gate-part gate-part-selftest
-GATE_ENV = $(LAYOUT_ENV) DESIGN=mxe_part
+GATE_ENV = $(LAYOUT_ENV) DESIGN=mxe_part SPARE_MAP=$(PART)/place/spares.csv
 
 gate-part: $(PART)/place/mxe_part.odb
 	mkdir -p $(PART)/gate
@@ -339,7 +341,8 @@ gate-part: $(PART)/place/mxe_part.odb
 GATE_SELFTEST      = $(PART)/gate_selftest
 GATE_LAYOUT_FAULTS = macro_off_grid:macro:manufacturing macro_off_track:macro:tracks \
                      macro_overlap:macro:overlaps macro_outside:macro:outside macro_unplaced:macro:UNPLACED \
-                     supply_pin:supply:VDD supply_split:grid:piece
+                     supply_pin:supply:VDD supply_split:grid:piece clock_open:setup:unclocked \
+                     clock_tied:setup:unclocked spare_resized:spares:NAND2x2
 GATE_SDC_FAULTS    = missing_pin:constraints:found open_output:setup:unconstrained
 gate_field = $(word $(2),$(subst :, ,$(1)))
 gate_run   = env $(GATE_ENV) STAGE_DIR=$(GATE_SELFTEST)/$(1) PREVIOUS_DB=$(2) SDC=$(3) $(LAYOUT) flow/common/gate_checks.tcl
@@ -356,7 +359,7 @@ env $(GATE_ENV) PREVIOUS_DB=$(PART)/place/mxe_part.odb FAULT=$(1) OUTPUT_DB=$(GA
 $(call gate_expect,$(1),$(GATE_SELFTEST)/$(1).odb,$(PART_SDC),$(2),$(3))
 endef
 
-gate-part-selftest: $(PART)/place/mxe_part.odb flow/common/gate_checks.tcl tests/cases/gate_faults.tcl
+gate-part-selftest: $(PART)/place/mxe_part.odb flow/common/gate_checks.tcl flow/common/spares.tcl tests/cases/gate_faults.tcl
 	rm -rf $(GATE_SELFTEST)
 	mkdir -p $(GATE_SELFTEST)
 	$(foreach case,$(GATE_LAYOUT_FAULTS),$(call gate_layout_case,$(call gate_field,$(case),1),$(call gate_field,$(case),2),$(call gate_field,$(case),3)))

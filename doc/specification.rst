@@ -633,6 +633,78 @@ the drain leaving south. The lane array must keep its channels open along the ma
 edges, where the 288-bit row gather is collected. The placement is detailed in the note
 *Bank map*, section Placement.
 
+Both levels carry spare cells, so that a later release can make a small functional change
+on metal only. The spares come in clusters of 14 RVT cells, each cluster with its own
+``TIELOx1`` that holds every spare input low. Outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``INVx2``
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - AO22, OA22
+     - ``AO22x1``, ``OA22x2``
+     - 1 each
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - flop
+     - ``DFFHQNx1``
+     - 2
+
+The clusters are placed and fixed right after a level's first global placement, before
+the final cell count is known, so each level takes a share of the cells (taps left out)
+placed at that point that comes to about 1% of its final placed cells. Port buffers,
+repair, the tree and hold buffers took the partition from 21,853 cells at the first
+placement to 26,632 placed and the top from 12,592 to 23,338 in release 1.1. The
+partition therefore takes 1.2% and the top 1.85%, rounded up to whole clusters of 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 32 26
+
+   * - Level
+     - Cells at first placement
+     - Clusters
+     - Position
+     - Spares and tie cells
+   * - ``mxe_part``
+     - 21,853
+     - 19
+     - 2 at the centroid of the ring node's registers (``u_node.*``), 17 in a grid over the
+       lane array between the bank columns
+     - 266 and 19
+   * - ``mxe_top``
+     - 12,592
+     - 17
+     - 2 at the top ring node's registers (``u_node``), 10 in the north strip and 5 in the
+       south strip
+     - 238 and 17
+
+Each cluster stands in two abutting rows at the free window nearest its target, clear of the
+taps, of the other clusters and of the macros' 2.16 µm keep-out (the checksum macro's
+included). The top's strips share their clusters by row area, and the channels hold none.
+The spares are named ``spare_cNN_<kind>_<i>`` (the tie cell ``spare_cNN_tielo``), and the
+place stage lists them with their cluster and position in ``spares.csv``. They are
+``dont_touch`` together with their tie nets, so they are never resized, buffered or moved.
+The spare flops have D and CLK tied low, which keeps them off the scan chains and the clock
+tree. The layout gate accepts their clock pins, and only theirs, as unclocked, and the
+floorplan check counts the spares apart from the utilization.
+
 Routing layers and the M7 budget
 --------------------------------
 

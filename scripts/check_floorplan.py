@@ -7,6 +7,7 @@ from pathlib import Path
 
 STARTING_UTILIZATION = 0.52
 PLACED_UTILIZATION = (0.50, 0.58)  # scan flops are in from the floorplan on; repair adds a few points
+SPARE_PREFIX = "spare_"  # spare cells are counted apart from the utilization that the target holds
 WIDEST_CHANNEL_UM = 12.0
 RESERVED_TRACK_STEP = 3
 RESERVED_TRACK_PHASE = 2  # reserved M7 tracks: index % 3 == 2, counted from the die's first track
@@ -283,11 +284,17 @@ def check_part(report, layout, sizes, settings, macros):
     if layout.core is None:
         report.item("utilization", False, "the layout has no rows")
     else:
-        area = sum(sizes[cell][0] * sizes[cell][1] for cell, *_ in layout.components.values() if not cell.startswith(("FILLER", "DECAP")))
+        placed = {name: cell for name, (cell, *_) in layout.components.items() if not cell.startswith(("FILLER", "DECAP"))}
+        area = sum(sizes[cell][0] * sizes[cell][1] for name, cell in placed.items() if not name.startswith(SPARE_PREFIX))
+        spares = [cell for name, cell in placed.items() if name.startswith(SPARE_PREFIX)]
+        spare_area = sum(sizes[cell][0] * sizes[cell][1] for cell in spares)
         cx0, cy0, cx1, cy1 = layout.core
         share = area / ((cx1 - cx0) * (cy1 - cy0))
+        spare_share = spare_area / ((cx1 - cx0) * (cy1 - cy0))
         low, high = PLACED_UTILIZATION
-        report.item("utilization", low <= share <= high, f"{100 * share:.1f}% of the core (from {100 * low:.0f} to {100 * high:.0f}%)")
+        report.item("utilization", low <= share <= high,
+                    f"{100 * share:.1f}% of the core without the {len(spares)} spare cells (from {100 * low:.0f} to {100 * high:.0f}%), "
+                    f"which take {100 * spare_share:.2f}% more")
 
     # KEEP-OUTS
     halo = settings["halo"] or 0.0

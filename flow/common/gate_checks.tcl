@@ -37,13 +37,76 @@ foreach log $stage_logs {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# Every warning is a fault, except that the spare flops' clock pins are
+# tied low on purpose. An unclocked pin passes only if it is the CLK of a
+# spare_* instance of a DFFHQN master; any other pin under that warning,
+# or a count that does not match the pins listed, still fails.
+proc spare_flop_clock {pin} {
+  global block
+  if {![regexp {^(.*)/CLK$} $pin -> name] || ![string match spare_* $name]} {
+    return 0
+  }
+  set inst [$block findInst $name]
+  return [expr {$inst ne "NULL" && [string match DFFHQN* [[$inst getMaster] getName]]}]
+}
+
+proc judge_setup_warning {warning pins} {
+  if {$warning eq ""} {
+    foreach pin $pins {
+      puts "gate:   $pin"
+    }
+    return
+  }
+  if {![string match *unclocked* $warning]} {
+    fault setup $warning
+    foreach pin $pins {
+      puts "gate:   $pin"
+    }
+    return
+  }
+  set spares 0
+  set others {}
+  foreach pin $pins {
+    if {[spare_flop_clock $pin]} {
+      incr spares
+    } else {
+      lappend others $pin
+    }
+  }
+  if {![regexp {There (?:is|are) ([0-9]+) } $warning -> count] || $count != [llength $pins]} {
+    fault setup "$warning, but [llength $pins] unclocked pins listed"
+  }
+  if {[llength $others]} {
+    fault setup "[llength $others] unclocked pins outside the spare flops, first [lindex $others 0]"
+  }
+  puts "gate: $spares unclocked pins are spare flops' tied clocks"
+}
+
 tee -variable setup_messages {check_setup -verbose}
+set warning ""
+set pins {}
 foreach line [split $setup_messages \n] {
   if {[string match Warning:* $line]} {
-    fault setup [string trim [string range $line 8 end]]
+    judge_setup_warning $warning $pins
+    set warning [string trim [string range $line 8 end]]
+    set pins {}
   } elseif {[string trim $line] ne ""} {
-    puts "gate:   [string trim $line]"
+    lappend pins [string trim $line]
   }
+}
+judge_setup_warning $warning $pins
+
+# SPARE CELLS
+# As placed, tied and with open outputs, against the place stage's map
+source $::env(FLOW_DIR)/common/spares.tcl
+if {![info exists ::env(SPARE_MAP)]} {
+  fault spares "no spare map given"
+} else {
+  lassign [spare_problems $::env(SPARE_MAP)] count problems
+  foreach problem $problems {
+    fault spares $problem
+  }
+  puts "gate: $count spare cells in the map"
 }
 
 # MACROS

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 open_stage_corners
 
@@ -38,6 +39,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+check_spares [file dirname $::env(PREVIOUS_DB)]/spares.csv
 
 check_macro_arrivals
 report_clock_figures $stage_dir/clocks.rpt

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 
 set ::clock_tree_built 1
@@ -30,6 +31,8 @@ puts "final: $antennas antenna violations"
 if {$antennas > 0} {
   error "final: $antennas antenna violations"
 }
+
+check_spares [file dirname $::env(PREVIOUS_DB)]/spares.csv
 
 # The database goes out before extraction, which may drop the router's
 # patches.

@@ -1,12 +1,18 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 open_stage
 
 # FIRST PLACEMENT
-# Only to find where the flops lie, for the chain order.
+# Only to find where the flops lie, for the chain order and the spare
+# clusters at the ring node.
 global_placement -density 0.6 -skip_io
+
+# SPARE CELLS
+# Fixed before the real placement, which then works around them
+source $::env(FLOW_DIR)/mxe_part/spares.tcl
 
 # SCAN STITCHING
 source $::env(FLOW_DIR)/mxe_part/scan.tcl
@@ -26,6 +32,7 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+check_spares $stage_dir/spares.csv
 report_stage place placement
 
 # GLOBAL ROUTE ESTIMATE
@@ -38,6 +45,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
 global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+check_spares $stage_dir/spares.csv
 report_stage place_groute global_routing
 
 save_stage

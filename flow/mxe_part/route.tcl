@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 set ::clock_tree_built 1
 open_stage_corners
@@ -80,6 +81,7 @@ if {$faults > 0} {
   error "route: $faults wiring faults"
 }
 check_placement -verbose
+check_spares [file dirname $::env(PREVIOUS_DB)]/spares.csv
 
 report_stage route
 save_stage

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 open_stage_corners
@@ -165,6 +166,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
+check_spares [file dirname $::env(PREVIOUS_DB)]/spares.csv
 
 report_clock_figures $stage_dir/clocks.rpt
 report_partition_clock $stage_dir/partition_clock.rpt

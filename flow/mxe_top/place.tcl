@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 open_stage
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -11,8 +12,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_opt_config -area_per_period 20 -effort high
 
 # FIRST PLACEMENT
-# Only to find where the flops lie, for the chain order.
+# Only to find where the flops lie, for the chain order and the spare
+# clusters at the ring node.
 global_placement -density 0.6 -skip_io
+
+# SPARE CELLS
+# Fixed before the real placement, which then works around them
+source $::env(FLOW_DIR)/mxe_top/spares.tcl
 
 # SCAN STITCHING
 source $::env(FLOW_DIR)/mxe_top/scan.tcl
@@ -32,6 +38,7 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+check_spares $stage_dir/spares.csv
 report_stage place placement
 
 # GLOBAL ROUTE ESTIMATE
@@ -44,6 +51,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
 global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+check_spares $stage_dir/spares.csv
 report_stage place_groute global_routing
 
 save_stage

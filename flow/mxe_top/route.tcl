@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 set ::clock_tree_built 1
@@ -83,6 +84,7 @@ if {$faults > 0} {
   error "route: $faults wiring faults"
 }
 check_placement -verbose
+check_spares [file dirname $::env(PREVIOUS_DB)]/spares.csv
 
 set_dont_use $delay_cells
 report_stage route

@@ -78,6 +78,36 @@ switch -- $fault {
     }
     puts "fault: $removed vias removed from the VDD rail at [ord::dbu_to_microns $low] um"
   }
+  clock_open -
+  clock_tied {
+    # The first scan flop loses its clock, left open or tied low like a
+    # spare flop's
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        break
+      }
+    }
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    if {$fault eq "clock_tied"} {
+      set tie_net [$block findNet spare_c00_tie_lo]
+      if {$tie_net eq "NULL"} {
+        error "no spare tie net to tie a clock to"
+      }
+      # The tie net is dont_touch, which refuses a new pin.
+      $tie_net setDoNotTouch 0
+      $clock connect $tie_net
+      $tie_net setDoNotTouch 1
+    }
+    puts "fault: [$inst getName]/CLK [expr {$fault eq "clock_tied" ? "tied low" : "disconnected"}]"
+  }
+  spare_resized {
+    set inst [$block findInst spare_c00_nand2_0]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_R]
+    $inst setDoNotTouch 1
+    puts "fault: [$inst getName] resized"
+  }
   default {
     error "unknown fault $fault"
   }

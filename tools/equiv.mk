@@ -18,13 +18,14 @@ $(EQUIV_REF)/ref.v: $(RTL_FILES) $(KIT_DIR)/.copied tools/equiv.mk
 	gatesyn ref --top mxe_part $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(SRAMS)) \
 	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(RTL_FILES) 2>&1 | tee $(@D)/ref.log
 
-# Inputs of one check in $(1)/in, with options $(2) for the netlist copy
+# Inputs of one check in $(1)/in, with options $(2) for the netlist copy,
+# the reference's folder $(3) and the netlist $(4)
 define equiv_inputs
 rm -rf $(1)
 mkdir -p $(1)/in
-cp $(EQUIV_REF)/ref.v $(EQUIV_REF)/ref.v.boxes $(1)/in/
+cp $(3)/ref.v $(3)/ref.v.boxes $(1)/in/
 cp -r $(PART)/synth/stages $(1)/in/stages
-python3 scripts/netlist_copy.py --remove-output scan_out $(2) $(PART)/place/mxe_part.v $(1)/in/mxe_part.v
+python3 scripts/netlist_copy.py --remove-output scan_out $(2) $(4) $(1)/in/mxe_part.v
 sed -e "s|@LIBERTY@|$$(realpath $(EQUIV_LIBS) | sed "s/.*/'&'/" | paste -sd, -)|" -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
   -e 's|@THREADS@|$(THREADS)|' tools/equiv_job.yaml.in > $(1)/in/job.yaml
 endef
@@ -34,7 +35,7 @@ EQUIV_INPUTS = $(EQUIV_REF)/ref.v $(PART)/place/mxe_part.odb $(PART)/synth/mxe_p
 
 # Exit 0 is a proof. 1 is a difference and 2 no answer, and both fail.
 equiv-part: $(EQUIV_INPUTS)
-	$(call equiv_inputs,$(EQUIV_DIR),)
+	$(call equiv_inputs,$(EQUIV_DIR),,$(EQUIV_REF),$(PART)/place/mxe_part.v)
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config in/job.yaml 2>&1 | tee equiv.log ; } \
 	  || { echo "equivalence: mxe_part placed netlist not proved equal to its RTL (eqcheck exit $$?), see $(EQUIV_DIR)" ; exit 1 ; }
 	@echo "equivalence: mxe_part placed netlist proved equal to its RTL"
@@ -42,8 +43,30 @@ equiv-part: $(EQUIV_INPUTS)
 # The buffer before drn_valid becomes an inverter, a difference that the
 # check must find and show.
 equiv-part-selftest: $(EQUIV_INPUTS)
-	$(call equiv_inputs,$(EQUIV_SELFTEST),--swap-driver drn_valid=INVx2_ASAP7_75t_R)
+	$(call equiv_inputs,$(EQUIV_SELFTEST),--swap-driver drn_valid=INVx2_ASAP7_75t_R,$(EQUIV_REF),$(PART)/place/mxe_part.v)
 	cd $$(realpath $(EQUIV_SELFTEST)) && status=0 && { eqcheck --config in/job.yaml > equiv.log 2>&1 || status=$$? ; } \
 	  && tail -5 equiv.log && test $$status -eq 1 \
 	  || { echo "equivalence self-test: the altered netlist did not end in a difference (eqcheck exit $$status)" ; exit 1 ; }
 	@echo "equivalence self-test: the altered netlist was found different"
+
+# ECO
+# The edited netlist, before routing, against the changed RTL. The hints are
+# the base's synthesis, which the edited netlist comes from.
+EQUIV_ECO_REF = $(PART_ECO)/equiv_ref
+EQUIV_ECO_DIR = $(PART_ECO)/equiv
+.PHONY: equiv-part-eco
+
+$(EQUIV_ECO_REF)/ref.v: $(ECO_SOURCE)/patched $(KIT_DIR)/.copied tools/equiv.mk
+	mkdir -p $(@D)
+	gatesyn ref --top mxe_part $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(SRAMS)) \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(PART_ECO_RTL) 2>&1 | tee $(@D)/ref.log
+
+equiv-part-eco: $(EQUIV_ECO_DIR)/proved
+
+$(EQUIV_ECO_DIR)/proved: $(EQUIV_ECO_REF)/ref.v $(PART_ECO)/edit/mxe_part.odb $(PART)/synth/mxe_part.v \
+                         tools/equiv_job.yaml.in scripts/netlist_copy.py
+	$(call equiv_inputs,$(EQUIV_ECO_DIR),,$(EQUIV_ECO_REF),$(PART_ECO)/edit/mxe_part.v)
+	cd $$(realpath $(EQUIV_ECO_DIR)) && { eqcheck --config in/job.yaml 2>&1 | tee equiv.log ; } \
+	  || { echo "equivalence: mxe_part ECO netlist not proved equal to the changed RTL (eqcheck exit $$?), see $(EQUIV_ECO_DIR)" ; exit 1 ; }
+	sha256sum $(PART_ECO)/edit/mxe_part.v $(EQUIV_ECO_REF)/ref.v > $@
+	@echo "equivalence: mxe_part ECO netlist proved equal to the changed RTL"

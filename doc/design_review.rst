@@ -10,7 +10,8 @@ and the test or run that covers it. R12 to R14 came from a second reading of the
 all three held for it. R15 to R17 came from reading the top's sign-off reports (run R5) and
 changed the design after the RTL freeze. R18 to R20 came from reading release 1.0's
 hand-off as chip integration reads it, and changed the views and the top's layout, not
-the RTL. The bench runs are named as in the testbench.
+the RTL. E1 to E5 came from the review of the plan for release 1.2 (spare cells and a
+metal-only change). The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,55 @@ the RTL. The bench runs are named as in the testbench.
        top is rebuilt from the stage that reads the partition's views.
      - the sign-off command's slack check in ``shift`` at both levels, ``make check-views``
        requiring an arc on every port
+   * - E1
+     - The benches still expect the old LAST. The partition bench's error run has a class 3
+       round followed by a class 1 round and compares LAST with a model that loads it on
+       every event, so the changed RTL fails it, and the top bench makes the same
+       comparison. The interface still calls LAST the last counted event.
+     - high
+     - The specification, the interface, the reference model and both benches change with
+       the RTL. Directed runs cover class 3 then classes 1 and 2, class 3 after class 3, a
+       clear then class 1, an event at the edge of a clearing write and of a LAST read, and
+       an event across a ring reset, and each fails on the base RTL first.
+     - the partition's ``last_log`` run and the top's ``errors_double`` run, and the ECO
+       configurations' fault that builds the ECO sources without the node's patch
+   * - E2
+     - In the base netlist LAST's next state is 29 AO32 cells that share one hold term, the
+       AND of the inverted event valid and the ring reset, and the true event valid reaches
+       only the two class bits. An AND with the event valid put on the hold term loads
+       LAST on every idle cycle, and put on the event valid's loads it changes two bits.
+     - medium
+     - The edit is derived by function from the rebuilt base netlist, and checked by
+       function on every register, then proved equal to the changed RTL before routing.
+     - the function check of ``flow/mxe_part/eco_edit.py``, ``make equiv-part-eco`` before
+       routing, and the sign-off command's ``equiv`` and ``rtl`` checks on the ECO
+   * - E3
+     - The node's RTL is an input of both levels' synthesis, so editing it resynthesizes
+       both bases and the base no longer matches its record. Writing the ECO's views over
+       the partition's own reruns the whole top, not rerunning the top leaves its GDS on the
+       base partition, and a frozen start equal to the final file is refused.
+     - high
+     - ``rtl/`` keeps the base RTL, and the change is a patch in ``eco/`` that the build
+       applies to a copy. The partition and top ECO stages have build folders of their own,
+       the top's database is kept and its GDS merged again, its own configuration names the
+       changed RTL and the ECO partition's views, and each frozen check starts from a copy
+       of the base.
+     - ``make signoff`` from a clean checkout, which stops unless the rebuilt base has the
+       recorded hashes, and the sign-off command's ``frozen`` check at both levels
+   * - E4
+     - The project's placement gate turns every ``check_setup`` warning into a fault. The
+       spare flops, whose clock pins are tied, give unclocked register pins, so ``make ci``
+       fails while the sign-off command skips constant clock pins.
+     - medium
+     - The gate names the spare flops explicitly, and a self-test case shows that any
+       other unclocked register still fails it.
+     - ``make gate-part-selftest``
+   * - E5
+     - Once an uncorrectable tile is logged, a later corrected tile in that partition never
+       shows in LAST. The only release is the ring reset pin, which clears all eight
+       partitions' logs and returns CTRL to its defaults.
+     - medium
+     - An owned ring write to LAST clears it (read, write-to-clear). The ECO carries the
+       address decode and the clear on the spares beside the ring node.
+     - the clear cases of the partition's ``last_log`` run and the top's ``errors_double``
+       run

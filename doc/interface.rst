@@ -434,9 +434,10 @@ Partition node registers
      - 0
    * - 0x03
      - LAST
-     - ro
-     - [6:0] row, [11:8] lane, [13:12] class, [31:16] tile number, of the last counted
-       event
+     - r, wc
+     - [6:0] row, [11:8] lane, [13:12] class, [31:16] tile number, of the latest event
+       since the last clear, except that a class 1 or 2 event does not replace a class 3
+       one (see Error log)
      - 0
    * - 0x04
      - INJ0
@@ -464,7 +465,8 @@ Partition node registers
      - [0] ARM, cleared by the node when the core has taken the copy
      - 0
 
-The counters stop at 0xFFFF.
+The counters stop at 0xFFFF. LAST is read and write-to-clear (r, wc), so an owned write of
+any data sets it to 0.
 
 Configuration
 =============
@@ -494,8 +496,8 @@ Error log
 
 Every check is classified as described in *Nonius-MXE specification*, section Checker.
 The class goes to ``sts_class`` and ``res_status``. Each check of class 1, 2 or 3 sends one
-event to the partition's node, which increments the matching counter and loads LAST. A
-class 0 check sends none.
+event to the partition's node, which increments the matching counter and, under the rule
+below, loads LAST. A class 0 check sends none.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +523,65 @@ The tile number is a 16-bit count, in the partition's core domain, of tile block
 since the last core reset. The first checked tile block is number 0, every check counts
 whatever its class, and the count wraps. The eight partitions check every tile block, so
 their numbers agree.
+
+LAST update
+-----------
+
+An owned write to LAST is a clearing write, whatever its data. Like every register write
+it takes effect at the ``ring_clk`` edge after the one at which the owner samples byte 5.
+An event takes effect at the edge at which the node counts it. At each ``ring_clk`` edge
+outside a ring reset LAST is updated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Event at the edge
+     - LAST class before
+     - Clearing write at the edge
+     - LAST after the edge
+   * - none
+     - any
+     - no
+     - unchanged
+   * - none
+     - any
+     - yes
+     - 0
+   * - class 3
+     - any
+     - either
+     - the event
+   * - class 1 or 2
+     - 0, 1 or 2
+     - either
+     - the event
+   * - class 1 or 2
+     - 3
+     - no
+     - unchanged
+   * - class 1 or 2
+     - 3
+     - yes
+     - the event
+
+Every event increments its counter, whatever happens to LAST. Where a clearing write and
+an event meet at one edge, the write clears first and the event then loads LAST, so the
+event is not lost from LAST. An event counted after a read of LAST and before the edge of
+a later clearing write is cleared with it and shows only in its counter.
+
+A read of LAST returns the value captured at the edge at which the owner samples byte 1 of
+the read frame, which is LAST before that edge. An event counted at that same edge is not
+in the value read and shows in a later read.
+
+A ring reset sets LAST and the counters to 0, and the hold of a class 3 event starts again
+from LAST = 0. The event crossing's ring side resets its previous-request register to 1
+(PREV_RESET), so a request whose synchronized copy is already high at the first edge at
+which the partition's ring logic runs again (edge 5 counted from the pin rising, see
+Resets) is not taken. It is acknowledged, the core's side of the crossing completes, and
+the event is neither counted nor loaded into LAST. An event pending across the reset is
+therefore lost, as is one that the node would count at a reset edge. A request whose
+synchronized copy first rises after that edge is taken and counted as usual.
 
 Fault injection
 ===============

@@ -368,9 +368,24 @@ Error events and fault injection
 --------------------------------
 
 Each check of class 1, 2 or 3 sends one event (class, row, lane, tile number) to the
-partition's node, which counts it in saturating counters and keeps the last location. The
-event data register is loaded when the request rises, holds still while it is high and
+partition's node, which counts it in saturating counters and keeps its location in LAST.
+The event data register is loaded when the request rises, holds still while it is high and
 has no reset. The ring side counts on the rising edge of the synchronized request.
+
+We keep an uncorrectable location in LAST until software clears it, so that later
+corrected or checksum-only events cannot overwrite it.
+
+* While LAST holds class 3, events of class 1 and 2 are counted but leave LAST unchanged.
+  A class 3 event always loads LAST.
+* An owned ring write to LAST clears it, whatever its data, and the next event of any
+  class loads it.
+* When a clearing write and an event take effect at the same ring edge, the write clears
+  first and the event then loads LAST, whatever its class, so the event that meets a clear
+  is not lost from LAST.
+* A ring reset clears LAST with the counters, and the hold starts again from 0.
+
+Every event is counted, whatever happens to LAST. The exact edges are given in
+*Nonius-MXE interface*, section Error log.
 
 Fault injection uses two entries under one arm, so that a single tile can receive an
 uncorrectable pattern. Once the arm has been copied to the core, both enabled entries XOR

@@ -1,0 +1,2 @@
+mxe_part_node.patch
+benches.patch

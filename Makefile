@@ -318,6 +318,186 @@ $(TOP)/abstract/mxe_top_%.lib: $(TOP)/abstract/inputs.sha
 $(TOP)/abstract/mxe_top.lef: $(TOP)/abstract/mxe_top_ss.lib
 	test -s $@
 
+# BASE RECORD
+# The ECO starts from the base layouts of release 1.2, rebuilt above from
+# rtl/ and the flow as they stand. Each level's final database and DEF must
+# have the hashes recorded for that base, or nothing after it runs.
+BASE_HASHES ?= eco/base.sha256
+.PHONY: base-check base-record
+base-check: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb $(BASE_HASHES)
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(BASE_HASHES) \
+	  || { echo "base check: the rebuilt base differs from $(BASE_HASHES)" ; exit 1 ; }
+
+base-record: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb
+	cd $(BUILD) && sha256sum mxe_part/final/mxe_part.odb mxe_part/final/mxe_part.def \
+	  mxe_top/final/mxe_top.odb mxe_top/final/mxe_top.def > $(CURDIR)/$(BASE_HASHES)
+
+# ECO SOURCES
+# The changed RTL and benches are rtl/ and tb/ with the patches that
+# eco/series lists applied in order, in a copy, so that the base keeps
+# building from rtl/.
+ECO_PATCHES ?= $(addprefix eco/,$(shell cat eco/series))
+ECO_SOURCE  := $(BUILD)/eco_source
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/inputs.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) eco/series $(ECO_PATCHES) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(ECO_PATCHES))
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES) ; do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch ; done
+	touch $@
+
+eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+PART_ECO_RTL = $(call eco_files,mxe_part_eco)
+
+# PARTITION ECO: RESYNTHESIS
+# The changed RTL synthesized as the base was, as the reference that the
+# edited netlist is held to.
+PART_ECO := $(BUILD)/mxe_part_eco
+synth-part-eco: $(PART_ECO)/synth/mxe_part.v
+
+$(PART_ECO)/synth/inputs.sha: $(ECO_SOURCE)/patched $(PART_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(PART_ECO_RTL),$(DONT_USE) $(THRESHOLDS) $(SYNTH_VERSION))
+
+$(PART_ECO)/synth/mxe_part.v: $(PART_ECO)/synth/inputs.sha
+	env $(call synth_env,mxe_part) SYNTH_FILES="$(PART_ECO_RTL)" SYNTH_SDC=$(PART_SDC) \
+	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+# PARTITION ECO: EDIT
+# The edit is derived from the base's routed netlist by function and wired
+# on spare cells of the base (see flow/mxe_part/eco_edit.py), then applied to
+# a copy of the base's final database.
+PART_ECO_LIBS = $(call cell_libs,SS) $(SRAM_LIBS)
+.PHONY: eco-part eco-top synth-part-eco
+eco-part: $(PART_ECO)/final/mxe_part.odb $(PART_ECO)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.png \
+          $(PART_ECO)/base/mxe_part.def views-part-eco
+
+$(PART_ECO)/edit/inputs.sha: $(PART)/final/mxe_part.odb $(BASE_HASHES) flow/mxe_part/eco_edit.py \
+                             flow/common/netlist_function.py flow/mxe_part/eco.tcl $(PART_TREE_SCRIPTS) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(PART_ECO)/edit/mxe_part.odb: $(PART_ECO)/edit/inputs.sha
+	$(MAKE) base-check
+	mkdir -p $(@D)
+	python3 flow/mxe_part/eco_edit.py --netlist $(PART)/final/mxe_part.v --def $(PART)/final/mxe_part.def \
+	  --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --tcl $(@D)/edit.tcl --report $(@D)/edit.txt 2>&1 \
+	  | tee $(@D)/edit.log
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/final/mxe_part.odb SDC=$(PART_SDC) \
+	  EDIT=$(@D)/edit.tcl $(LAYOUT) flow/mxe_part/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# The frozen check's start, a copy of the base's final layout
+$(PART_ECO)/base/mxe_part.def: $(PART)/final/mxe_part.odb
+	mkdir -p $(@D)
+	cp $(PART)/final/mxe_part.def $(PART)/final/mxe_part.odb $(@D)/
+
+# PARTITION ECO: ROUTE
+# Only after the edited netlist is proved equal to the changed RTL
+$(PART_ECO)/final/inputs.sha: $(PART_ECO)/edit/mxe_part.odb $(PART_ECO)/equiv/proved flow/mxe_part/eco_route.tcl \
+                              flow/common/clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(PART_ECO)/final/mxe_part.odb: $(PART_ECO)/final/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ECO)/edit/mxe_part.odb SDC=$(PART_SDC) \
+	  TOUCHED=$(PART_ECO)/edit/touched_nets.txt $(LAYOUT) flow/mxe_part/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log
+
+$(PART_ECO)/final/mxe_part.gds: $(PART_ECO)/final/mxe_part.odb flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(PART_ECO)/final/mxe_part.def -rd top=mxe_part \
+	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
+
+$(PART_ECO)/final/mxe_part.png: $(PART_ECO)/final/mxe_part.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" DEF=$(PART_ECO)/final/mxe_part.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+# PARTITION ECO: VIEWS
+.PHONY: views-part-eco
+views-part-eco: $(PART_ECO)/abstract/mxe_part.lef $(PART_ECO)/abstract/mxe_part_ss.lib $(PART_ECO)/abstract/mxe_part_ff.lib \
+                $(PART_ECO)/abstract/mxe_part_tt.lib
+
+$(PART_ECO)/abstract/inputs.sha: $(PART_ECO)/final/mxe_part.odb $(PART_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc) \
+                                 flow/mxe_part/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(PART_ECO)/final/mxe_part.spef,$(LAYOUT_VERSION))
+
+$(PART_ECO)/abstract/mxe_part_%.lib: $(PART_ECO)/abstract/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ECO)/final/mxe_part.odb \
+	  SPEF=$(PART_ECO)/final/mxe_part.spef SDC=$(PART_VIEWS_SDC) CORNER=$* \
+	  $(LAYOUT) flow/mxe_part/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
+
+$(PART_ECO)/abstract/mxe_part.lef: $(PART_ECO)/abstract/mxe_part_ss.lib
+	test -s $@
+
+$(PART_ECO)/abstract/clocks_%.rpt: $(PART_ECO)/abstract/mxe_part_%.lib
+	test -s $@
+
+# TOP ECO
+# The top's database is the base's, unchanged. Its GDS is merged again with
+# the ECO partition's, and its views are written again from the ECO
+# partition's views.
+TOP_ECO := $(BUILD)/mxe_top_eco
+TOP_ECO_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART_ECO)/abstract/mxe_part.lef \
+                     PART_SS_LIB=$(PART_ECO)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART_ECO)/abstract/mxe_part_ff.lib \
+                     PART_TT_LIB=$(PART_ECO)/abstract/mxe_part_tt.lib
+eco-top: $(TOP_ECO)/final/mxe_top.gds $(TOP_ECO)/base/mxe_top.def views-top-eco
+
+$(TOP_ECO)/final/mxe_top.odb: $(TOP)/final/mxe_top.odb
+	$(MAKE) base-check
+	mkdir -p $(@D)
+	cp $(TOP)/final/mxe_top.def $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.spef $(TOP)/final/mxe_top.sdc $(@D)/
+	cp $(TOP)/final/mxe_top.odb $@
+
+$(TOP_ECO)/base/mxe_top.def: $(TOP)/final/mxe_top.odb
+	mkdir -p $(@D)
+	cp $(TOP)/final/mxe_top.def $@
+
+$(TOP_ECO)/final/mxe_top.gds: $(TOP_ECO)/final/mxe_top.odb $(PART_ECO)/final/mxe_part.gds $(PART_ECO)/abstract/mxe_part.lef \
+                              flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(TOP_ECO)/final/mxe_top.def -rd top=mxe_top \
+	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(PART_ECO)/abstract/mxe_part.lef" \
+	  -rd gds="$(CELL_GDS) $(PART_ECO)/final/mxe_part.gds" \
+	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
+
+.PHONY: views-top-eco
+views-top-eco: $(TOP_ECO)/abstract/mxe_top.lef $(TOP_ECO)/abstract/mxe_top_ss.lib $(TOP_ECO)/abstract/mxe_top_ff.lib \
+               $(TOP_ECO)/abstract/mxe_top_tt.lib
+
+$(TOP_ECO)/abstract/inputs.sha: $(TOP_ECO)/final/mxe_top.odb $(TOP_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc) \
+                                flow/mxe_top/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) \
+                                $(PART_ECO)/abstract/mxe_part_ss.lib $(PART_ECO)/abstract/mxe_part_tt.lib \
+                                $(PART_ECO)/abstract/mxe_part_ff.lib FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(TOP_ECO)/final/mxe_top.spef,$(LAYOUT_VERSION))
+
+$(TOP_ECO)/abstract/mxe_top_%.lib: $(TOP_ECO)/abstract/inputs.sha
+	env $(TOP_ECO_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP_ECO)/final/mxe_top.odb \
+	  SPEF=$(TOP_ECO)/final/mxe_top.spef SDC=$(TOP_VIEWS_SDC) CORNER=$* \
+	  $(LAYOUT) flow/mxe_top/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
+
+$(TOP_ECO)/abstract/mxe_top.lef: $(TOP_ECO)/abstract/mxe_top_ss.lib
+	test -s $@
+
+# THE DESIGN OF RECORD
+# The hand-off, flat timing and the final scripts take the ECO design: the
+# ECO partition and the base top on it, with their sign-off runs.
+PART_CONFIG ?= mxe_part_eco
+TOP_CONFIG  ?= mxe_top_eco
+PART_FINAL  ?= $(PART_ECO)
+TOP_FINAL   ?= $(TOP_ECO)
+config_of    = $(if $(filter mxe_part,$(1)),$(PART_CONFIG),$(TOP_CONFIG))
+
+# MASK LIST
+# The masks that the ECO changes, from the base and ECO GDS of the partition
+.PHONY: mask-list mask-list-selftest
+mask-list: $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds scripts/mask_list.py
+	python3 scripts/mask_list.py $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds mxe_part \
+	  $(KIT_DIR)/KLayout/asap7.lyt $(PART_ECO)/final/mask_list.txt --threads 4
+
+# Small layouts with a front-end, instance or cell change must fail, and
+# metal-only ones pass with their layers listed.
+mask-list-selftest: scripts/mask_list.py tests/cases/mask_cases.py
+	python3 tests/cases/mask_cases.py --check $(BUILD)/mask_cases
+
 clean-part:
 	rm -rf $(PART)
 clean-top:
@@ -384,20 +564,20 @@ rm -rf $(HANDOFF)/$(1)
 mkdir -p $(HANDOFF)/$(1)/constraints
 cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/abstract/$(1).lef \
   $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/
-cmp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/TT.spef
-cmp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef
-cp $(BUILD)/signoff/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
+cmp $(BUILD)/signoff/$(call config_of,$(1))/parasitics/SS.spef $(BUILD)/signoff/$(call config_of,$(1))/parasitics/TT.spef
+cmp $(BUILD)/signoff/$(call config_of,$(1))/parasitics/SS.spef $(BUILD)/signoff/$(call config_of,$(1))/parasitics/FF.spef
+cp $(BUILD)/signoff/$(call config_of,$(1))/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
 cp $(call resolved_files,$(1)) $(HANDOFF)/$(1)/constraints/
 endef
 
-PART_VIEWS = $(PART)/abstract/mxe_part.lef $(foreach corner,ss tt ff,$(PART)/abstract/mxe_part_$(corner).lib)
-TOP_VIEWS  = $(TOP)/abstract/mxe_top.lef $(foreach corner,ss tt ff,$(TOP)/abstract/mxe_top_$(corner).lib)
+PART_VIEWS = $(PART_FINAL)/abstract/mxe_part.lef $(foreach corner,ss tt ff,$(PART_FINAL)/abstract/mxe_part_$(corner).lib)
+TOP_VIEWS  = $(TOP_FINAL)/abstract/mxe_top.lef $(foreach corner,ss tt ff,$(TOP_FINAL)/abstract/mxe_top_$(corner).lib)
 
 # Every port has an arc in every view, scan enable included.
-check-views: $(PART_VIEWS) $(TOP_VIEWS) $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb scripts/check_views.py
-	python3 scripts/check_views.py --lef $(PART)/abstract/mxe_part.lef --def $(PART)/final/mxe_part.def \
+check-views: $(PART_VIEWS) $(TOP_VIEWS) $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb scripts/check_views.py
+	python3 scripts/check_views.py --lef $(PART_FINAL)/abstract/mxe_part.lef --def $(PART_FINAL)/final/mxe_part.def \
 	  --supply-layers M6 --lib $(filter %.lib,$(PART_VIEWS))
-	python3 scripts/check_views.py --lef $(TOP)/abstract/mxe_top.lef --def $(TOP)/final/mxe_top.def --tech-lef $(TECH_LEF) \
+	python3 scripts/check_views.py --lef $(TOP_FINAL)/abstract/mxe_top.lef --def $(TOP_FINAL)/final/mxe_top.def --tech-lef $(TECH_LEF) \
 	  --supply-layers M8 M9 --reserved-m7 --lib $(filter %.lib,$(TOP_VIEWS))
 
 # The copy kept beside the documents, written and compared from the top's
@@ -408,10 +588,10 @@ operand-pins: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
 
-handoff: final-part views-part final-top views-top check-views operand-pins-check
+handoff: eco-part eco-top check-views operand-pins-check
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-constraints
-	$(call handoff_level,mxe_part,$(PART))
-	$(call handoff_level,mxe_top,$(TOP))
+	$(call handoff_level,mxe_part,$(PART_FINAL))
+	$(call handoff_level,mxe_top,$(TOP_FINAL))
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-equivalence
 	cp $(OPERAND_PINS) $(HANDOFF)/mxe_top/operand_pins.csv
 	git describe --always --dirty > $(HANDOFF)/COMMIT
@@ -433,36 +613,36 @@ CONSTRAINTS_THREADS ?= 2
 CONSTRAINTS_TIMER    = openroad -exit -no_init -no_splash -threads $(CONSTRAINTS_THREADS)
 CONSTRAINTS_SCRIPTS  = flow/common/handoff_session.tcl flow/common/kit.tcl flow/common/handoff_constraints.py \
                        $(SDC_HELPER_DIR)/sdc.tcl
-PART_MODES          := $(shell python3 flow/common/handoff_constraints.py modes signoff/mxe_part.toml)
-TOP_MODES           := $(shell python3 flow/common/handoff_constraints.py modes signoff/mxe_top.toml)
+PART_MODES          := $(shell python3 flow/common/handoff_constraints.py modes signoff/$(PART_CONFIG).toml)
+TOP_MODES           := $(shell python3 flow/common/handoff_constraints.py modes signoff/$(TOP_CONFIG).toml)
 level_modes          = $(if $(filter mxe_part,$(1)),$(PART_MODES),$(TOP_MODES))
 resolved_files       = $(foreach job,$(call level_modes,$(1)),$(RESOLVE)/$(1)/$(1)_$(subst /,_,$(job)).sdc)
 equivalence_files    = $(foreach job,$(call level_modes,$(1)),$(RESOLVE)/$(1)/equivalence/$(subst /,_,$(job)).txt)
 upper                = $(shell echo $(1) | tr a-z A-Z)
-signoff_run          = $(wildcard $(addprefix $(BUILD)/signoff/$(1)/timing/$(2)/$(call upper,$(3))/,sta.tcl sta.tsv))
+signoff_run          = $(wildcard $(addprefix $(BUILD)/signoff/$(call config_of,$(1))/timing/$(2)/$(call upper,$(3))/,sta.tcl sta.tsv))
 
 CONSTRAINTS_ENV  = FLOW_DIR=flow TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)"
-PART_RESOLVE_ENV = $(CONSTRAINTS_ENV) DESIGN=mxe_part SIGNOFF_DIR=$(BUILD)/signoff/mxe_part
-TOP_RESOLVE_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/mxe_top PART_LEF=$(PART)/abstract/mxe_part.lef
+PART_RESOLVE_ENV = $(CONSTRAINTS_ENV) DESIGN=mxe_part SIGNOFF_DIR=$(BUILD)/signoff/$(PART_CONFIG)
+TOP_RESOLVE_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/$(TOP_CONFIG) PART_LEF=$(PART_FINAL)/abstract/mxe_part.lef
 PART_HANDOFF_ENV = $(PART_RESOLVE_ENV) SPEF=$(HANDOFF)/mxe_part/mxe_part.spef
-TOP_HANDOFF_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/mxe_top \
+TOP_HANDOFF_ENV  = $(CONSTRAINTS_ENV) DESIGN=mxe_top SIGNOFF_DIR=$(BUILD)/signoff/$(TOP_CONFIG) \
                    PART_LEF=$(HANDOFF)/mxe_part/mxe_part.lef SPEF=$(HANDOFF)/mxe_top/mxe_top.spef
 
 # Level, its build folder, mode, corner, the two environments and the
 # resolved file's other inputs
 define constraints_rules
 $(RESOLVE)/$(1)/$(1)_$(3)_$(4).sdc: $(2)/final/$(1).v $(2)/final/$(1).def $(call signoff_run,$(1),$(3),$(4)) \
-    $(wildcard $(BUILD)/signoff/$(1)/report.json) signoff/$(1).toml $(wildcard $(CONSTRAINTS_DIR)/$(1)*.sdc) \
+    $(wildcard $(BUILD)/signoff/$(call config_of,$(1))/report.json) signoff/$(call config_of,$(1)).toml $(wildcard $(CONSTRAINTS_DIR)/$(1)*.sdc) \
     flow/common/resolve_constraints.tcl $(CONSTRAINTS_SCRIPTS) $(7)
 	mkdir -p $$(@D)
-	env $(5) CONFIG=signoff/$(1).toml NETLIST=$(2)/final/$(1).v DEF=$(2)/final/$(1).def MODE=$(3) CORNER=$(4) OUTPUT=$$@ \
+	env $(5) CONFIG=signoff/$(call config_of,$(1)).toml NETLIST=$(2)/final/$(1).v DEF=$(2)/final/$(1).def MODE=$(3) CORNER=$(4) OUTPUT=$$@ \
 	  $(CONSTRAINTS_TIMER) flow/common/resolve_constraints.tcl > $$@.log 2>&1 || { grep -v WARNING $$@.log | tail -20 ; exit 1 ; }
 	grep 'resolve constraints:' $$@.log
 
-$(RESOLVE)/$(1)/equivalence/$(3)_$(4)_source.tsv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(call signoff_run,$(1),$(3),$(4)) signoff/$(1).toml \
+$(RESOLVE)/$(1)/equivalence/$(3)_$(4)_source.tsv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(call signoff_run,$(1),$(3),$(4)) signoff/$(call config_of,$(1)).toml \
     $(wildcard $(CONSTRAINTS_DIR)/$(1)*.sdc) flow/common/constraints_timing.tcl $(CONSTRAINTS_SCRIPTS)
 	mkdir -p $$(@D)
-	env $(6) CONFIG=signoff/$(1).toml NETLIST=$(HANDOFF)/$(1)/$(1).v MODE=$(3) CORNER=$(4) SUMMARY=$$@ \
+	env $(6) CONFIG=signoff/$(call config_of,$(1)).toml NETLIST=$(HANDOFF)/$(1)/$(1).v MODE=$(3) CORNER=$(4) SUMMARY=$$@ \
 	  $(CONSTRAINTS_TIMER) flow/common/constraints_timing.tcl > $$@.log 2>&1 || { grep -v WARNING $$@.log | tail -20 ; exit 1 ; }
 
 $(RESOLVE)/$(1)/equivalence/$(3)_$(4)_resolved.tsv: $(HANDOFF)/$(1)/constraints/$(1)_$(3)_$(4).sdc $(HANDOFF)/$(1)/$(1).v \
@@ -478,8 +658,8 @@ $(RESOLVE)/$(1)/equivalence/$(3)_$(4).txt: $(RESOLVE)/$(1)/equivalence/$(3)_$(4)
 
 endef
 
-$(foreach job,$(PART_MODES),$(eval $(call constraints_rules,mxe_part,$(PART),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(PART_RESOLVE_ENV),$(PART_HANDOFF_ENV),)))
-$(foreach job,$(TOP_MODES),$(eval $(call constraints_rules,mxe_top,$(TOP),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(TOP_RESOLVE_ENV),$(TOP_HANDOFF_ENV),$(PART)/abstract/mxe_part.lef)))
+$(foreach job,$(PART_MODES),$(eval $(call constraints_rules,mxe_part,$(PART_FINAL),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(PART_RESOLVE_ENV),$(PART_HANDOFF_ENV),)))
+$(foreach job,$(TOP_MODES),$(eval $(call constraints_rules,mxe_top,$(TOP_FINAL),$(word 1,$(subst /, ,$(job))),$(word 2,$(subst /, ,$(job))),$(TOP_RESOLVE_ENV),$(TOP_HANDOFF_ENV),$(PART_FINAL)/abstract/mxe_part.lef)))
 
 handoff-constraints: $(call resolved_files,mxe_part) $(call resolved_files,mxe_top)
 	test -n "$(PART_MODES)" && test -n "$(TOP_MODES)"
@@ -498,7 +678,7 @@ HANDOFF_DROPPED   = tests/cases/handoff_dropped_input.txt
 handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_REFERENCE) $(HANDOFF_DROPPED)
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
-	if env $(PART_RESOLVE_ENV) CONFIG=signoff/mxe_part.toml NETLIST=$(PART)/final/mxe_part.v DEF=$(PART)/final/mxe_part.def \
+	if env $(PART_RESOLVE_ENV) CONFIG=signoff/$(PART_CONFIG).toml NETLIST=$(PART_FINAL)/final/mxe_part.v DEF=$(PART_FINAL)/final/mxe_part.def \
 	    MODE=func CORNER=ss SIGNOFF_RECORD=$(HANDOFF_REFERENCE) OUTPUT=$(HANDOFF_SELFTEST)/wrong_reference.sdc \
 	    $(CONSTRAINTS_TIMER) flow/common/resolve_constraints.tcl > $(HANDOFF_SELFTEST)/wrong_reference.log 2>&1 ; then \
 	  echo "handoff self-test: the wrong reference record passed" ; exit 1 ; fi
@@ -525,10 +705,10 @@ handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_R
 # from the register that the top's own sign-off chose. Each corner runs in a
 # session of its own, and negative setup or hold slack on any path fails.
 FLAT      := $(BUILD)/flat_timing
-FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART)/final/mxe_part.v PART_SPEF=$(PART)/final/mxe_part.spef \
-           TOP_NETLIST=$(TOP)/final/mxe_top.v TOP_SPEF=$(TOP)/final/mxe_top.spef \
+FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART_FINAL)/final/mxe_part.v PART_SPEF=$(PART_FINAL)/final/mxe_part.spef \
+           TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v TOP_SPEF=$(TOP_FINAL)/final/mxe_top.spef \
            PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
-FLAT_INPUTS = $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/flat_timing.tcl flow/common/kit.tcl \
+FLAT_INPUTS = $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb flow/common/flat_timing.tcl flow/common/kit.tcl \
               $(CONSTRAINTS_DIR)/mxe_part_crossings.sdc $(foreach corner,ss tt ff,$(RESOLVE)/mxe_top/mxe_top_func_$(corner).sdc)
 
 flat-timing: $(FLAT_INPUTS)
@@ -584,7 +764,7 @@ checks-selftest:
 SIGNOFF_CORES ?= 8
 SIGNOFF        = signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: function-part function-top early-part early-top ci
+.PHONY: function-part function-top function-part-eco function-top-eco early-part early-top ci
 
 function-part:
 	$(SIGNOFF) signoff/mxe_part.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_part
@@ -592,17 +772,25 @@ function-part:
 function-top:
 	$(SIGNOFF) signoff/mxe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_top
 
+# The ECO's changed RTL and benches
+function-part-eco: eco-source
+	$(SIGNOFF) signoff/mxe_part_eco.toml --only lock,design,bench --out $(CI)/function_part_eco
+
+function-top-eco: eco-source
+	$(SIGNOFF) signoff/mxe_top_eco.toml --only lock,design,bench -D part_views=$(CI)/no_views --out $(CI)/function_top_eco
+
 early-part: $(PART)/place/mxe_part.odb
 	$(SIGNOFF) signoff/mxe_part.toml --early $(PART)/place/mxe_part.def --out $(CI)/early_part
 
 early-top: $(CI)/mxe_top/synth/mxe_top.v
 	$(SIGNOFF) signoff/mxe_top.toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_top
 
-# CI: the function checks, the partition's flow through global placement
-# with its gate and equivalence proof, early sign-off of both levels and the
-# project's checks, with the access-schedule self-test of the bench.
-ci: function-part function-top place-part gate-part equiv-part early-part early-top \
-    checks-part checks-top checks-selftest schedule-selftest
+# CI: the function checks of the base and the ECO, the partition's flow
+# through global placement with its gate and equivalence proof, early
+# sign-off of both levels and the project's checks, with the self-tests of
+# the bench's access schedule and of the mask list.
+ci: function-part function-top function-part-eco function-top-eco place-part gate-part equiv-part early-part early-top \
+    checks-part checks-top checks-selftest schedule-selftest mask-list-selftest
 	@echo "ci: every step passed"
 
 # WHOLE SIGN-OFF
@@ -610,32 +798,42 @@ ci: function-part function-top place-part gate-part equiv-part early-part early-
 # and then at the top, the hand-off, and the project's own scripts on the
 # final layouts. Flat timing comes last, since it reads the top's constraints
 # as resolved against the top's sign-off run.
-FINAL_NETLISTS = PART_NETLIST=$(PART)/final/mxe_part.v TOP_NETLIST=$(TOP)/final/mxe_top.v
+FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v
 
-.PHONY: checks-final scripts-final signoff-part signoff-top signoff
+.PHONY: checks-final scripts-final signoff-part signoff-top signoff-base signoff-part-eco signoff-top-eco signoff
 
-checks-final: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb
-	python3 scripts/check_withdrawn_macro.py $(PART)/final/mxe_part.v $(PART)/final/mxe_part.def \
-	  $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.def
-	python3 scripts/check_slvt_share.py $(PART)/final/mxe_part.def $(TOP)/final/mxe_top.def
-	python3 scripts/check_operand_latency.py --top $(TOP)/final/mxe_top.v --part $(PART)/final/mxe_part.v
-	python3 scripts/check_floorplan.py --level mxe_part --def $(PART)/final/mxe_part.def --lef $(PROJECT_LEFS) \
+checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
+	python3 scripts/check_withdrawn_macro.py $(PART_FINAL)/final/mxe_part.v $(PART_FINAL)/final/mxe_part.def \
+	  $(TOP_FINAL)/final/mxe_top.v $(TOP_FINAL)/final/mxe_top.def
+	python3 scripts/check_slvt_share.py $(PART_FINAL)/final/mxe_part.def $(TOP_FINAL)/final/mxe_top.def
+	python3 scripts/check_operand_latency.py --top $(TOP_FINAL)/final/mxe_top.v --part $(PART_FINAL)/final/mxe_part.v
+	python3 scripts/check_floorplan.py --level mxe_part --def $(PART_FINAL)/final/mxe_part.def --lef $(PROJECT_LEFS) \
 	  --flow flow/mxe_part
-	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP)/final/mxe_top.def \
-	  --lef $(PROJECT_LEFS) $(PART)/abstract/mxe_part.lef --flow flow/mxe_top
+	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP_FINAL)/final/mxe_top.def \
+	  --lef $(PROJECT_LEFS) $(PART_FINAL)/abstract/mxe_part.lef --flow flow/mxe_top
 
-scripts-final: part top
-	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
+scripts-final: eco-part eco-top
+	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest mask-list mask-list-selftest
 	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
 
+# The base, as recorded for release 1.2
 signoff-part: part
 	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part
 
 signoff-top: top signoff-part
 	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
 
-signoff: signoff-part signoff-top handoff handoff-selftest scripts-final
-	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
+signoff-base: signoff-part signoff-top
+
+# The ECO design on the rebuilt base, whose hashes must be the recorded ones
+signoff-part-eco: eco-part
+	$(SIGNOFF) signoff/mxe_part_eco.toml --out $(BUILD)/signoff/mxe_part_eco
+
+signoff-top-eco: eco-top signoff-part-eco
+	$(SIGNOFF) signoff/mxe_top_eco.toml --out $(BUILD)/signoff/mxe_top_eco
+
+signoff: base-check signoff-part-eco signoff-top-eco handoff handoff-selftest scripts-final
+	@echo "signoff: the base reproduced, and the sign-off command and the project's scripts ran on the ECO design at both levels"
 
 # TOP: DROP SPLIT
 # The top's static drop with the resistance of one part of the path from the

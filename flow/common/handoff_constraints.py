@@ -13,11 +13,21 @@ def fail(message):
     sys.exit(1)
 
 
-def signoff_modes(config):
+# A configuration's modes, with those of the files it includes
+def read_modes(config):
     try:
-        modes = tomllib.loads(Path(config).read_text()).get("mode", [])
+        settings = tomllib.loads(Path(config).read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
         sys.exit(f"hand-off constraints: {config} cannot be read: {error}")
+    modes = list(settings.get("mode", []))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        modes += read_modes(name)
+    return modes
+
+
+def signoff_modes(config):
+    modes = read_modes(config)
     if not modes or not all(mode.get("name") and mode.get("sdc") for mode in modes):
         sys.exit(f"hand-off constraints: {config} names no constraints for a mode")
     return modes

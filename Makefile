@@ -383,10 +383,31 @@ $(PART_ECO)/edit/mxe_part.odb: $(PART_ECO)/edit/inputs.sha
 	$(MAKE) base-check
 	mkdir -p $(@D)
 	python3 flow/mxe_part/eco_edit.py --netlist $(PART)/final/mxe_part.v --def $(PART)/final/mxe_part.def \
-	  --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --tcl $(@D)/edit.tcl --report $(@D)/edit.txt 2>&1 \
-	  | tee $(@D)/edit.log
+	  --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --spares-out $(@D)/spares.csv \
+	  --tcl $(@D)/edit.tcl --report $(@D)/edit.txt 2>&1 | tee $(@D)/edit.log
 	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/final/mxe_part.odb SDC=$(PART_SDC) \
 	  EDIT=$(@D)/edit.tcl $(LAYOUT) flow/mxe_part/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# The edit must refuse a netlist that already holds the new rule, and a
+# spare map without the base's spares.
+.PHONY: eco-edit-selftest
+eco-edit-selftest: $(PART_ECO)/edit/mxe_part.odb
+	rm -rf $(PART_ECO)/edit_selftest
+	mkdir -p $(PART_ECO)/edit_selftest
+	if python3 flow/mxe_part/eco_edit.py --netlist $(PART_ECO)/edit/mxe_part.v --def $(PART_ECO)/edit/mxe_part.def \
+	    --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --spares-out $(PART_ECO)/edit_selftest/edited.csv \
+	    --tcl $(PART_ECO)/edit_selftest/edited.tcl --report $(PART_ECO)/edit_selftest/edited.txt \
+	    > $(PART_ECO)/edit_selftest/edited.log 2>&1 ; then \
+	  echo "eco edit self-test: the edited netlist passed as a base" ; exit 1 ; fi
+	grep 'eco edit: FAILED, .* does not load the base rule' $(PART_ECO)/edit_selftest/edited.log
+	head -1 $(PART)/final/spares.csv > $(PART_ECO)/edit_selftest/no_spares.csv
+	if python3 flow/mxe_part/eco_edit.py --netlist $(PART)/final/mxe_part.v --def $(PART)/final/mxe_part.def \
+	    --lib $(PART_ECO_LIBS) --spares $(PART_ECO)/edit_selftest/no_spares.csv \
+	    --spares-out $(PART_ECO)/edit_selftest/no_spares_out.csv --tcl $(PART_ECO)/edit_selftest/no_spares.tcl \
+	    --report $(PART_ECO)/edit_selftest/no_spares.txt > $(PART_ECO)/edit_selftest/no_spares.log 2>&1 ; then \
+	  echo "eco edit self-test: the edit passed without a spare map" ; exit 1 ; fi
+	grep 'eco edit: FAILED, spare .* not in the spare map' $(PART_ECO)/edit_selftest/no_spares.log
+	@echo "eco edit self-test: the edited netlist and the empty spare map both failed"
 
 # The frozen check's start, a copy of the base's final layout
 $(PART_ECO)/base/mxe_part.def: $(PART)/final/mxe_part.odb
@@ -402,6 +423,7 @@ $(PART_ECO)/final/inputs.sha: $(PART_ECO)/edit/mxe_part.odb $(PART_ECO)/equiv/pr
 $(PART_ECO)/final/mxe_part.odb: $(PART_ECO)/final/inputs.sha
 	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ECO)/edit/mxe_part.odb SDC=$(PART_SDC) \
 	  TOUCHED=$(PART_ECO)/edit/touched_nets.txt $(LAYOUT) flow/mxe_part/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log
+	cp $(PART_ECO)/edit/spares.csv $(@D)/spares.csv
 
 $(PART_ECO)/final/mxe_part.gds: $(PART_ECO)/final/mxe_part.odb flow/common/merge_gds.py
 	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(PART_ECO)/final/mxe_part.def -rd top=mxe_part \
@@ -445,7 +467,8 @@ eco-top: $(TOP_ECO)/final/mxe_top.gds $(TOP_ECO)/base/mxe_top.def views-top-eco
 $(TOP_ECO)/final/mxe_top.odb: $(TOP)/final/mxe_top.odb
 	$(MAKE) base-check
 	mkdir -p $(@D)
-	cp $(TOP)/final/mxe_top.def $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.spef $(TOP)/final/mxe_top.sdc $(@D)/
+	cp $(TOP)/final/mxe_top.def $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.spef $(TOP)/final/mxe_top.sdc \
+	  $(TOP)/final/spares.csv $(@D)/
 	cp $(TOP)/final/mxe_top.odb $@
 
 $(TOP_ECO)/base/mxe_top.def: $(TOP)/final/mxe_top.odb
@@ -489,9 +512,14 @@ config_of    = $(if $(filter mxe_part,$(1)),$(PART_CONFIG),$(TOP_CONFIG))
 # MASK LIST
 # The masks that the ECO changes, from the base and ECO GDS of the partition
 .PHONY: mask-list mask-list-selftest
-mask-list: $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds scripts/mask_list.py
+# The top's own layers and its placements of the partition are compared with
+# the partition's content left out, since the partition has its own list.
+mask-list: $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds $(TOP)/final/mxe_top.gds \
+           $(TOP_ECO)/final/mxe_top.gds scripts/mask_list.py
 	python3 scripts/mask_list.py $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds mxe_part \
 	  $(KIT_DIR)/KLayout/asap7.lyt $(PART_ECO)/final/mask_list.txt --threads 4
+	python3 scripts/mask_list.py $(TOP)/final/mxe_top.gds $(TOP_ECO)/final/mxe_top.gds mxe_top \
+	  $(KIT_DIR)/KLayout/asap7.lyt $(TOP_ECO)/final/mask_list.txt --threads 4 --hardened mxe_part
 
 # Small layouts with a front-end, instance or cell change must fail, and
 # metal-only ones pass with their layers listed.
@@ -562,7 +590,7 @@ OPERAND_PINS := doc/operand_pins.csv
 define handoff_level
 rm -rf $(HANDOFF)/$(1)
 mkdir -p $(HANDOFF)/$(1)/constraints
-cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/abstract/$(1).lef \
+cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/spares.csv $(2)/abstract/$(1).lef \
   $(2)/abstract/$(1)_ss.lib $(2)/abstract/$(1)_tt.lib $(2)/abstract/$(1)_ff.lib $(HANDOFF)/$(1)/
 cmp $(BUILD)/signoff/$(call config_of,$(1))/parasitics/SS.spef $(BUILD)/signoff/$(call config_of,$(1))/parasitics/TT.spef
 cmp $(BUILD)/signoff/$(call config_of,$(1))/parasitics/SS.spef $(BUILD)/signoff/$(call config_of,$(1))/parasitics/FF.spef
@@ -813,7 +841,7 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	  --lef $(PROJECT_LEFS) $(PART_FINAL)/abstract/mxe_part.lef --flow flow/mxe_top
 
 scripts-final: eco-part eco-top
-	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest mask-list mask-list-selftest
+	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest mask-list mask-list-selftest eco-edit-selftest
 	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
 
 # The base, as recorded for release 1.2

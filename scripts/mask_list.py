@@ -218,6 +218,9 @@ def main():
     parser.add_argument("layer_map", help="layer map, .lyp or .lyt (a .lyt also reads the .lyp it names)")
     parser.add_argument("output")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--hardened", nargs="*", default=[],
+                        help="cells whose content is left out (a block with a mask list of its own); "
+                             "their instances are still compared")
     args = parser.parse_args()
     start = time.time()
     output = Path(args.output)
@@ -233,6 +236,16 @@ def main():
         print(verdict)
         output.write_text(verdict + "\n")
         return 1
+    # A hardened block's content is judged by its own mask list, so both copies are emptied
+    # and only its placements are compared here.
+    for name in args.hardened:
+        if base.cell(name) is None or eco.cell(name) is None:
+            verdict = f"mask list: FAILED, hardened cell {name} not found in both layouts"
+            print(verdict)
+            output.write_text(verdict + "\n")
+            return 1
+        base.cell(name).clear()
+        eco.cell(name).clear()
     if abs(base.dbu - eco.dbu) > 1e-12:
         problems.append(f"database units differ ({base.dbu} against {eco.dbu})")
     base_layers = layer_numbers(base)
@@ -276,7 +289,8 @@ def main():
         key = (id(layout), name)
         if key not in metal_masters:
             layers = content_layers(layout, layout.cell(name), numbers)
-            metal_masters[key] = all(layer_class(names.get(number)) == "metal" for number in layers)
+            metal_masters[key] = (name not in args.hardened and bool(layers)
+                                  and all(layer_class(names.get(number)) == "metal" for number in layers))
         return metal_masters[key]
 
     where = {}
@@ -368,7 +382,8 @@ def main():
     table = [("layer", "gds", "class", "status", "xor shapes", "texts", "xor area um2")]
     table += [(*row[:6], f"{row[6]:.6f}") for row in rows]
     widths = [max(len(str(value)) for value in column) for column in zip(*table)]
-    lines = [f"base {args.base}", f"eco  {args.eco}", f"top  {args.top}", ""]
+    lines = [f"base {args.base}", f"eco  {args.eco}", f"top  {args.top}"]
+    lines += [f"hardened {name} (placements compared, content left out)" for name in args.hardened] + [""]
     for row in table:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     lines += ["", verdict, f"run time {time.time() - start:.1f} s"]

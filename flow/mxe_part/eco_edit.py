@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--spares", required=True)
+    parser.add_argument("--spares-out", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -307,6 +308,16 @@ def main():
             tcl.write("\n")
         for instance, pin, old, new in edit.moves:
             tcl.write(f"eco_move {{{instance}}} {pin} {{{old}}} {{{new}}}\n")
+
+    # The spare map with the net that each used spare now drives
+    used = {spare: net for spare, _, _, _, net in edit.gates}
+    with open(args.spares) as handle, open(args.spares_out, "w", newline="") as out:
+        reader = csv.DictReader(handle)
+        writer = csv.DictWriter(out, fieldnames=reader.fieldnames + ["eco_net"])
+        writer.writeheader()
+        for row in reader:
+            row["eco_net"] = used.get(row["instance"], "")
+            writer.writerow(row)
 
     with open(args.report, "w") as report:
         report.write(f"address 0x03 decode: {decode[0]} and {decode[1]}\n")

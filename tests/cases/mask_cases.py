@@ -130,7 +130,8 @@ VARIANTS = {
     "layer_added": layer_added,
 }
 
-# Case, ECO file, top cell, exit status and the verdict line (PASSED lines must match whole)
+# Case, ECO file, top cell, exit status, the verdict line (PASSED lines must match whole) and
+# any further options
 CASES = [
     ("metal_only", "metal_only.gds", TOP, 0,
      "mask list: PASSED, 2 changed layers: M2 drawing 20/0, V2 drawing 25/0"),
@@ -156,6 +157,12 @@ CASES = [
      "mask list: FAILED, {folder}/truncated.gds cannot be read"),
     ("top_missing", "metal_only.gds", "NO_SUCH_TOP", 1,
      "mask list: FAILED, top cell NO_SUCH_TOP not found"),
+    ("hardened_content", "master_changed.gds", TOP, 0,
+     "mask list: PASSED, 0 changed layers", ["--hardened", "MASK_NAND"]),
+    ("hardened_moved", "instance_moved.gds", TOP, 1,
+     f"mask list: FAILED, cell instances of {TOP} differ: 1 removed, 1 added", ["--hardened", "MASK_NAND"]),
+    ("hardened_missing", "metal_only.gds", TOP, 1,
+     "mask list: FAILED, hardened cell NO_SUCH_CELL not found", ["--hardened", "NO_SUCH_CELL"]),
 ]
 
 
@@ -174,10 +181,10 @@ def generate(folder):
 
 def check(folder):
     missed = 0
-    for name, eco, top, status, expected in CASES:
+    for name, eco, top, status, expected, *options in CASES:
         expected = expected.format(folder=folder)
         command = [sys.executable, str(ROOT / "scripts/mask_list.py"), str(folder / "base.gds"), str(folder / eco),
-                   top, str(LAYER_MAP), str(folder / f"{name}.txt")]
+                   top, str(LAYER_MAP), str(folder / f"{name}.txt")] + (options[0] if options else [])
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=300)
         except subprocess.TimeoutExpired:

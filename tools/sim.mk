@@ -93,10 +93,15 @@ RESET_BENCH = tests/reset/reset_x_tb.sv
 xreset-part: xreset-part-rtl xreset-part-netlist
 xreset-top: xreset-top-rtl xreset-top-netlist
 
+# The RTL runs take the design of record: XRESET_PART_DESIGN and
+# XRESET_TOP_DESIGN name its design files (designs/NAME.json).
+XRESET_PART_DESIGN ?= mxe_part
+XRESET_TOP_DESIGN  ?= mxe_top
+
 xreset-part-rtl: SIM_COMMAND = $(SIM)
 xreset-part-rtl:
 	$(call sim_run,$(SIM_DIR)/xreset_part/rtl.log,every control output known,\
-	  --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_part) $(RESET_BENCH) --seed 1)
+	  --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,$(XRESET_PART_DESIGN)) $(RESET_BENCH) --seed 1)
 
 xreset-part-netlist: SIM_COMMAND = $(SIM_NETLIST)
 xreset-part-netlist: $(SIM_DIR)/cells.v $(PART_NETLIST)
@@ -109,9 +114,9 @@ xreset-part-netlist: $(SIM_DIR)/cells.v $(PART_NETLIST)
 xreset-top-rtl: SIM_COMMAND = $(SIM)
 xreset-top-rtl:
 	$(call sim_run,$(SIM_DIR)/xreset_top/rtl.log,every control output known,\
-	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_top) $(RESET_BENCH) --seed 1)
+	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,$(XRESET_TOP_DESIGN)) $(RESET_BENCH) --seed 1)
 	$(call sim_run,$(SIM_DIR)/xreset_top/rtl_ring_late.log,every control output known,\
-	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,mxe_top) $(RESET_BENCH) --seed 1 \
+	  +define+MXE_TOP --top reset_x_tb $(SIM_RTL_MODELS) $(call sim_design_files,$(XRESET_TOP_DESIGN)) $(RESET_BENCH) --seed 1 \
 	  +ring_delay_ns=10)
 
 xreset-top-netlist: SIM_COMMAND = $(SIM_NETLIST)

@@ -372,8 +372,8 @@ $(PART_ECO)/synth/mxe_part.v: $(PART_ECO)/synth/inputs.sha
 # a copy of the base's final database.
 PART_ECO_LIBS = $(call cell_libs,SS) $(SRAM_LIBS)
 .PHONY: eco-part eco-top synth-part-eco
-eco-part: $(PART_ECO)/final/mxe_part.odb $(PART_ECO)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.png \
-          $(PART_ECO)/base/mxe_part.def views-part-eco
+eco-part: $(PART_ECO)/synth/mxe_part.v $(PART_ECO)/final/mxe_part.odb $(PART_ECO)/final/mxe_part.gds \
+          $(PART_ECO)/final/mxe_part.png $(PART_ECO)/base/mxe_part.def views-part-eco
 
 $(PART_ECO)/edit/inputs.sha: $(PART)/final/mxe_part.odb $(BASE_HASHES) flow/mxe_part/eco_edit.py \
                              flow/common/netlist_function.py flow/mxe_part/eco.tcl $(PART_TREE_SCRIPTS) FORCE
@@ -462,7 +462,7 @@ TOP_ECO := $(BUILD)/mxe_top_eco
 TOP_ECO_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART_ECO)/abstract/mxe_part.lef \
                      PART_SS_LIB=$(PART_ECO)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART_ECO)/abstract/mxe_part_ff.lib \
                      PART_TT_LIB=$(PART_ECO)/abstract/mxe_part_tt.lib
-eco-top: $(TOP_ECO)/final/mxe_top.gds $(TOP_ECO)/base/mxe_top.def views-top-eco
+eco-top: $(TOP_ECO)/final/mxe_top.gds eco-top-check views-top-eco
 
 $(TOP_ECO)/final/mxe_top.odb: $(TOP)/final/mxe_top.odb
 	$(MAKE) base-check
@@ -471,9 +471,10 @@ $(TOP_ECO)/final/mxe_top.odb: $(TOP)/final/mxe_top.odb
 	  $(TOP)/final/spares.csv $(@D)/
 	cp $(TOP)/final/mxe_top.odb $@
 
-$(TOP_ECO)/base/mxe_top.def: $(TOP)/final/mxe_top.odb
-	mkdir -p $(@D)
-	cp $(TOP)/final/mxe_top.def $@
+# The top's database and DEF must still have the base's recorded hashes.
+.PHONY: eco-top-check
+eco-top-check: $(TOP_ECO)/final/mxe_top.odb $(BASE_HASHES)
+	sed -n 's|  mxe_top/final/|  $(TOP_ECO)/final/|p' $(BASE_HASHES) | sha256sum --strict -c
 
 $(TOP_ECO)/final/mxe_top.gds: $(TOP_ECO)/final/mxe_top.odb $(PART_ECO)/final/mxe_part.gds $(PART_ECO)/abstract/mxe_part.lef \
                               flow/common/merge_gds.py
@@ -826,7 +827,8 @@ ci: function-part function-top function-part-eco function-top-eco place-part gat
 # and then at the top, the hand-off, and the project's own scripts on the
 # final layouts. Flat timing comes last, since it reads the top's constraints
 # as resolved against the top's sign-off run.
-FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v
+FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v \
+                 XRESET_PART_DESIGN=$(PART_CONFIG) XRESET_TOP_DESIGN=$(TOP_CONFIG)
 
 .PHONY: checks-final scripts-final signoff-part signoff-top signoff-base signoff-part-eco signoff-top-eco signoff
 
@@ -875,12 +877,12 @@ drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top
 # LAYOUT PICTURES
 # The small picture of the final top that the README shows, and the
 # partition's beside it for the hand-off notes.
-runs/images/mxe_part.png: $(PART)/final/mxe_part.odb flow/common/picture.tcl
+runs/images/mxe_part.png: $(PART_FINAL)/final/mxe_part.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
-	  DEF=$(PART)/final/mxe_part.def IMAGE=$@ IMAGE_WIDTH=700 \
+	  DEF=$(PART_FINAL)/final/mxe_part.def IMAGE=$@ IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl
 
-runs/images/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
-	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART)/abstract/mxe_part.lef" \
-	  DEF=$(TOP)/final/mxe_top.def IMAGE=$@ IMAGE_WIDTH=900 \
+runs/images/mxe_top.png: $(TOP_FINAL)/final/mxe_top.odb flow/common/picture.tcl
+	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART_FINAL)/abstract/mxe_part.lef" \
+	  DEF=$(TOP_FINAL)/final/mxe_top.def IMAGE=$@ IMAGE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl

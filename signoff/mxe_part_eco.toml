@@ -8,10 +8,11 @@ synth = "build/mxe_part_eco/synth/mxe_part.v"
 def = "build/mxe_part_eco/final/mxe_part.def"
 gds = "build/mxe_part_eco/final/mxe_part.gds"
 
+# Against a copy of the base's final layout, every metal and via layer free
 [frozen]
 start = "build/mxe_part_eco/base/mxe_part.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = []
 
 # The benches must fail on the base's LAST rule, which the ECO sources get
 # without the node's patch.

@@ -11,10 +11,10 @@ synth = "build/mxe_top/synth/mxe_top.v"
 def = "build/mxe_top_eco/final/mxe_top.def"
 gds = "build/mxe_top_eco/final/mxe_top.gds"
 
-[frozen]
-start = "build/mxe_top_eco/base/mxe_top.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
+# The top's database and DEF are the base's, byte for byte, which make checks
+# by the base's recorded hashes (eco-top-check). The sign-off command refuses
+# a frozen start whose content is the final layout itself, so there is no
+# [frozen] table here.
 
 # PARTITION
 [[macro]]

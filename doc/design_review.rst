@@ -236,10 +236,12 @@ metal-only change). The bench runs are named as in the testbench.
      - ``rtl/`` keeps the base RTL, and the change is a patch in ``eco/`` that the build
        applies to a copy. The partition and top ECO stages have build folders of their own,
        the top's database is kept and its GDS merged again, its own configuration names the
-       changed RTL and the ECO partition's views, and each frozen check starts from a copy
-       of the base.
+       changed RTL and the ECO partition's views, and the partition's frozen check starts
+       from a copy of the base.
      - ``make signoff`` from a clean checkout, which stops unless the rebuilt base has the
-       recorded hashes, and the sign-off command's ``frozen`` check at both levels
+       recorded hashes, the sign-off command's ``frozen`` check at the partition, and at the
+       top ``make eco-top-check`` (the command refuses a frozen start equal to the final
+       layout, which the unchanged top's is)
    * - E4
      - The project's placement gate turns every ``check_setup`` warning into a fault. The
        spare flops, whose clock pins are tied, give unclocked register pins, so ``make ci``

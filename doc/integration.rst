@@ -9,9 +9,10 @@ chip that places 128 of these blocks needs to place, supply, clock, constrain an
 each of them, and every figure is for one block. The ports and their protocols are given
 in *Nonius-MXE interface*.
 
-The figures are from the routed layouts of run R10 (``make signoff`` at commit
-``774ce18``), which gave SIGNOFF PASS at both levels, unless another run is named. The
-partition's layout is the same as in release 1.0 (runs R8 and R9).
+The figures are from the ECO design of release 1.2, run R13 (the sign-off of the ECO
+partition on the base top), which gave SIGNOFF PASS at both levels, unless another run is
+named. For the spare cells of release 1.2 the partition and the top were placed and routed
+anew (the base, run R12), and the ECO then changed the partition's metal only.
 
 Hand-off views
 ==============
@@ -72,15 +73,15 @@ SHA-256, and the second names the reference registers.
 The register nearest the mean moves with the parasitics and the Liberty files. The
 sign-off command extracts its own parasitics, with other via resistances than the
 router's SPEF, and reads the kit's sequential libraries without the conditions on the
-clock gates' output arcs. With the router's SPEF another ``clk`` register of the
-partition is nearest in ``func`` at SS (``u_core.u_bank5.wdata_q[50]``, where the
-sign-off run's is 0.77 ps from that mean). With the kit's libraries another one was
+clock gates' output arcs. On R10's layout, with the router's SPEF another ``clk`` register
+of the partition was nearest in ``func`` at SS (``u_core.u_bank5.wdata_q[50]``, where the
+sign-off run's was 0.77 ps from that mean). With the kit's libraries another one was
 nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 1.0
 (``u_core.u_injection.active_entry[0][88]``). The router's own version of
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R10's layouts every one matched, and the reference registers are the
+read the same DEF. On R13's layouts every one matched, and the reference registers are the
 same in both modes.
 
 .. list-table::
@@ -93,37 +94,37 @@ same in both modes.
      - ``ring_clk`` reference register
    * - ``mxe_part``
      - SS
-     - ``u_core.u_writeback.old_data[103]$_DFF_P_``
-     - ``u_node.inj0_mask[0]$_DFFE_PP_``
+     - ``u_core.u_bank7.wdata_q[37]$_DFF_P_``
+     - ``u_node.corrected_count[11]$_DFFE_PP_``
    * -
      - TT
-     - ``u_core.u_checksum_row.g_set[0].row_q[280]$_DFF_P_``
-     - ``u_inj.src_held[85]$_DFFE_PP_``
+     - ``u_core.u_checksum_row.g_set[1].row_q[112]$_DFF_P_``
+     - ``u_node.last_tile[6]$_DFFE_PP_``
    * -
      - FF
-     - ``u_core.u_checker.gather_data[21]$_DFF_P_``
-     - ``u_evt.dst_data[27]$_DFFE_PP_``
+     - ``u_core.g_lane[2].u_lane.acc[10]$_DFF_P_``
+     - ``u_node.inj1_lane[1]$_DFFE_PP_``
    * - ``mxe_top``
      - SS
-     - ``u_column1.south_b[74]$_DFF_P_``
-     - ``u_node.status[3]$_DFFE_PP_``
+     - ``u_checksum_row.pairs[507]$_DFF_P_``
+     - ``u_cfg.src_held[4]$_DFFE_PP_``
    * -
      - TT
-     - ``u_drain.gen_entry[7].data_q[3]$_DFF_P_``
-     - ``u_cfg.src_held[1]$_DFFE_PP_``
+     - ``u_input.gen_column[1].north_q[68]$_DFF_P_``
+     - ``u_cfg.src_held[4]$_DFFE_PP_``
    * -
      - FF
-     - ``u_column2.north_b[29]$_DFF_P_``
-     - ``u_status.dst_data[5]$_DFFE_PP_``
+     - ``u_drain.column_south[2]$_DFF_P_``
+     - ``u_node.u_port.out_data[2]$_SDFF_PP0_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
 same kind, and the figures are compared with those of the session on the mode's own
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R10's layouts all twelve pairs gave the same figures, with the sign-off run's worst
-slacks (+33.0 ps setup at SS and +7.5 ps hold at FF in the top's ``func`` mode, +42.4 ps
-and +8.7 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
+On R13's layouts all twelve pairs gave the same figures, with the sign-off run's worst
+slacks (+86.4 ps setup at SS and +6.9 ps hold at FF in the top's ``func`` mode, +27.5 ps
+and +8.5 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
 A sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
@@ -144,12 +145,12 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS view
-written from R10's layout reads as follows.
+written from R13's layout reads as follows.
 
 .. code-block:: text
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 785f4e78d08fd8d7)
-   and mxe_top.spef (sha256 87031eee585eda8a)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 9ff8a899ee2b03dd)
+   and mxe_top.spef (sha256 f77ffcca9fd76477)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -184,20 +185,20 @@ and y = 15.12 µm for ``u_part4`` to ``u_part7``. The floorplan is described in
    * - north
      - ``op_data``, ``op_valid``, ``op_ready``, ``clk``, ``rst_n`` (1,044)
      - M5
-     - x 54.972 to 481.980
+     - x 56.220 to 482.172
    * - south
      - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``, ``res_status`` (133)
      - M5
-     - x 249.948 to 362.172
+     - x 249.372 to 364.668
    * - west
      - ``ring_in_*`` highest, then ``ring_clk``, ``ring_rst_n``, ``ring_out_*`` (20)
      - M4
-     - y 34.140 to 202.428
+     - y 34.236 to 211.068
    * - east
      - ``scan_in`` and ``scan_en`` beside the north strip, ``scan_out`` beside the south
        strip (75)
      - M4
-     - y 244.092 to 265.596, y 11.580 to 15.036
+     - y 244.092 to 265.596, y 11.388 to 15.036
 
 Operand edge
 ------------
@@ -222,28 +223,28 @@ together, ``op_data[16+16j +: 8]`` (B[2t][j]) and then ``op_data[24+16j +: 8]``
      - ``op_data[16]`` to ``[143]``
      - ``u_part0``
      - 0 to 7
-     - 54.972 to 67.164
+     - 56.220 to 68.412
    * -
      - ``op_data[528]`` to ``[655]``
      - ``u_part4``
      - 32 to 39
-     - 67.260 to 79.452
+     - 68.508 to 80.700
    * - column 1
      - ``op_data[144]`` to ``[271]``
      - ``u_part1``
      - 8 to 15
-     - 189.948 to 202.140
+     - 189.372 to 201.564
    * -
      - ``op_data[656]`` to ``[783]``
      - ``u_part5``
      - 40 to 47
-     - 202.236 to 214.428
+     - 201.660 to 213.852
    * - middle
      - ``op_data[0]`` to ``[7]``, ``op_valid``, ``clk``, ``rst_n``, ``op_ready``,
        ``op_data[8]`` to ``[15]``
      - top
      - A bytes
-     - 258.588 to 260.412
+     - 257.148 to 258.972
    * - column 2
      - ``op_data[272]`` to ``[399]``
      - ``u_part2``
@@ -258,12 +259,12 @@ together, ``op_data[16+16j +: 8]`` (B[2t][j]) and then ``op_data[24+16j +: 8]``
      - ``op_data[400]`` to ``[527]``
      - ``u_part3``
      - 24 to 31
-     - 457.500 to 469.692
+     - 457.692 to 469.884
    * -
      - ``op_data[912]`` to ``[1039]``
      - ``u_part7``
      - 56 to 63
-     - 469.788 to 481.980
+     - 469.980 to 482.172
 
 The full list of the 1,044 north-edge pins with their x positions and layer is
 ``doc/operand_pins.csv``. It is generated from the top's final DEF by
@@ -285,22 +286,22 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R10's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
+On the views of R13's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
 open and all 5,558 other tracks obstructed over the die's height, with no M7 pin shape.
 M8 and M9 are obstructed over the whole block.
 
 Clocks
 ======
 
-``clk`` enters at the middle of the north edge (x 259.452 µm) and ``ring_clk`` on the west
-edge (y 178.428 µm). The two clocks are asynchronous, and only the handshake crossings of
+``clk`` enters at the middle of the north edge (x 258.012 µm) and ``ring_clk`` on the west
+edge (y 195.516 µm). The two clocks are asynchronous, and only the handshake crossings of
 *Nonius-MXE specification*, section Crossings, join them. The top's tree serves its own
 registers and the eight partition clock pins, and balances its registers to the
 partitions' own insertion delay.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in ``build/mxe_top/abstract`` and ``build/mxe_part/abstract``). The views are
+views in ``build/mxe_top_eco/abstract`` and ``build/mxe_part_eco/abstract``). The views are
 written without a driving cell, so the figures hold no driver delay.
 
 .. list-table::
@@ -313,30 +314,30 @@ written without a driving cell, so the figures hold no driver delay.
      - FF (ps)
      - Worst clock pin slew at SS
    * - top, ``clk``
-     - 487.8
-     - 351.7
-     - 272.8
-     - 49.6 ps
+     - 457.7
+     - 331.0
+     - 257.8
+     - 49.0 ps
    * - top, ``ring_clk``
-     - 462.0
-     - 338.9
-     - 267.7
+     - 586.8
+     - 421.8
+     - 326.9
      -
    * - partition, ``clk`` from its own pin
-     - 276.4
-     - 195.0
-     - 148.2
-     - 39.1 ps
+     - 310.1
+     - 218.4
+     - 166.2
+     - 38.7 ps
    * - partition, ``ring_clk`` from its own pin
-     - 90.6
-     - 64.3
-     - 49.6
+     - 93.3
+     - 65.9
+     - 50.6
      -
 
 Within the top, the partitions' registers (the arrival at the partition pin plus the
-partition's own figure) are reached 24.8 to 35.0 ps later than the top's at SS and 9.0 to
-18.6 ps later at FF. For ``ring_clk`` they are reached from 37.8 ps earlier to 6.7 ps
-later at SS, and from 17.0 ps earlier to 14.0 ps later at FF. These figures are from the
+partition's own figure) are reached 12.3 to 22.6 ps later than the top's at SS and 1.6 to
+11.1 ps later at FF. For ``ring_clk`` they are reached 23.8 to 40.2 ps earlier at SS, and
+from 10.4 ps earlier to 6.8 ps later at FF. These figures are from the
 top's partition clock report (``build/mxe_top/final/partition_clock.rpt``), written in the
 final session with the flow constraints, which put a driving cell on the clock ports. That
 report has no TT figure.
@@ -360,31 +361,32 @@ and FF.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Flat worst slack (R10's layouts)
+   * - Flat worst slack (R13's layouts)
      - SS
      - TT
      - FF
    * - Setup, all paths
-     - +9.6 ps
-     - +212.5 ps
-     - +291.5 ps
+     - +22.9 ps
+     - +223.4 ps
+     - +290.6 ps
    * - Hold, all paths
-     - +22.8 ps
-     - +11.7 ps
+     - +23.0 ps
+     - +14.5 ps
      - +8.1 ps
    * - Setup from inputs, to outputs
-     - +27.6 ps, +222.9 ps
-     - +212.5 ps, +308.4 ps
-     - +291.5 ps, +390.3 ps
+     - +74.8 ps, +270.6 ps
+     - +223.4 ps, +373.6 ps
+     - +290.6 ps, +408.2 ps
    * - Hold from inputs, to outputs
-     - +22.8 ps, +29.5 ps
-     - +11.7 ps, +47.7 ps
-     - +9.2 ps, +10.5 ps
+     - +30.8 ps, +45.6 ps
+     - +22.8 ps, +32.1 ps
+     - +13.0 ps, +32.7 ps
 
-The top's own sign-off run gave +33.0 ps of setup slack at SS and +7.5 ps of hold slack at
-FF, and the partition's +42.4 ps and +8.7 ps (R10). The worst flat path at SS leaves
-``u_part3`` on ``sts_valid`` for the drain strip, and flat timing traces it through the
-partition's netlist rather than its view (run R10).
+The top's own sign-off run gave +86.4 ps of setup slack at SS and +6.9 ps of hold slack at
+FF, and the partition's +27.5 ps and +8.5 ps (R13). The worst flat path at SS lies
+inside the partitions, from ``u_core.u_writeback.product_load`` to
+``u_core.g_lane[5].u_lane.acc[22]`` in each of the eight, which is also the worst path of
+the partition's own run.
 
 Port budgets and boundary
 =========================
@@ -493,18 +495,18 @@ assume the sources below.
      - the 380 M6-to-M7 via points of each rail (19 feed lines on 20 M6 straps), 6.72 µm
        apart
      - 0.75%
-     - 0.31% (2.2 mV), R10
+     - 0.30% (2.1 mV), R13
    * - ``mxe_top``
      - micro-bumps with 16.2 µm square pads on the M9 straps of their rail, VDD and VSS
        alternating every 21.6 µm in x, each rail every 43.2 µm in y
      - 2.25%
-     - 1.81% VDD (12.6 mV at ``u_part6``), 1.42% VSS, R10
+     - 1.81% VDD (12.7 mV at ``u_part6``), 1.42% VSS, R13
 
 The block's 3% starts at the micro-bumps, so the chip must deliver each rail to the bumps
 over the block, with a bump plan at least as dense as the one assumed here, and keep its
-own drop up to the bumps out of the block's share. The top's sign-off run (R10) estimated
-286 mW for the block at TT on its workload: 33.9 mW for each partition, 28.1 mW of it in
-its nine SRAMs, and 14.6 mW for the top's own cells. Each SRAM counts its Liberty power
+own drop up to the bumps out of the block's share. The top's sign-off run (R13) estimated
+287 mW for the block at TT on its workload: 34.0 mW for each partition, 28.1 mW of it in
+its nine SRAMs, and 14.9 mW for the top's own cells. Each SRAM counts its Liberty power
 plus 3 mW (``fakeram7_128x64``) or 2 mW (``fakeram7_256x32``) at full rate, 26 mW a
 partition and 208 mW for the block (*Nonius-MXE specification*, section Power grid and IR
 drop). Each SRAM's clock is gated by its access, so an idle SRAM draws its leakage alone
@@ -517,8 +519,8 @@ The block has 37 scan chains, with one clock per chain and no lockup latches. In
 ``shift`` both clocks run at 100 MHz and ``scan_en`` is timed. Every scan flop passes
 its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
 shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
-level's placement), and the scan flops of R10's final netlists, 4,430 in the partition and
-5,426 in the top, add up to them. The scan shift simulation of R10 shifted all 37 chains.
+level's placement), and the scan flops of R13's final netlists, 4,430 in the partition and
+5,426 in the top, add up to them. The scan shift simulation of R13 shifted all 37 chains.
 
 .. list-table::
    :header-rows: 1
@@ -567,22 +569,22 @@ pin and taken as the worst entry of each table.
      - Hold TT
      - Hold FF
    * - ``clk``
-     - 1,745 ps
-     - 1,173 ps
-     - 857 ps
-     - 391 ps
-     - 283 ps
-     - 217 ps
+     - 2,833 ps
+     - 1,876 ps
+     - 1,358 ps
+     - 349 ps
+     - 255 ps
+     - 196 ps
    * - ``ring_clk``
-     - 1,460 ps
-     - 980 ps
-     - 709 ps
-     - 223 ps
-     - 174 ps
-     - 145 ps
+     - 1,969 ps
+     - 1,299 ps
+     - 951 ps
+     - 334 ps
+     - 241 ps
+     - 182 ps
 
-So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 391 ps after
-one ``clk`` edge and 1,745 ps before the next. The setup figure is long because the enable
+So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 349 ps after
+one ``clk`` edge and 2,833 ps before the next. The setup figure is long because the enable
 fans out through the top's buffer tree and each partition's own to all 40,866 scan flops
 and every clock gate of the block, and the hold figure follows the clock latency inside
 the block.
@@ -634,7 +636,8 @@ separated by at least one cycle with valid low.
    * - partition
      - 0x03
      - LAST
-     - row, lane, class and tile number of the last counted event
+     - row, lane, class and tile number of the latest event, kept while it is
+       uncorrectable, cleared by any write
    * - partition
      - 0x04 to 0x07
      - INJ0, INJ0_MASK, INJ1, INJ1_MASK
@@ -656,9 +659,12 @@ tile block with the new count. STATUS reports what is applied (*Nonius-MXE inter
 section Configuration).
 
 Error log. Every check of class 1, 2 or 3 increments the matching counter of its
-partition's node and loads LAST. The tile number in LAST counts the checked tile blocks
-since the last core reset, and the eight partitions agree on it (*Nonius-MXE interface*,
-section Error log).
+partition's node and loads LAST, except that a class 1 or 2 event leaves a class 3 event
+in LAST. Software reads LAST and then writes it (any data) to clear it, so that the next
+event of any class is kept. An event at the edge of the clearing write is kept, and one
+counted between the read and that edge is cleared with it and shows only in its counter.
+The tile number in LAST counts the checked tile blocks since the last core reset, and the
+eight partitions agree on it (*Nonius-MXE interface*, section Error log).
 
 Fault injection. Setting INJ_ARM copies both entries to the core, and the copy applies to
 the next tile block. Software arms while the engine is idle or at least 20 ``ring_clk``
@@ -677,6 +683,85 @@ are also counted in p's node as above. The result stream carries the data after
 correction. Classes 1 and 2 leave the data lanes correct for the error patterns that they
 stand for, and class 3 marks data that may be wrong. The rules of each class are given in
 *Nonius-MXE specification*, section Checker.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a small functional change can
+be made on metal only. Each cluster holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``,
+one each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``XOR2x1`` and ``BUFx2``, and two
+``DFFHQNx1``, all RVT, with a ``TIELOx1`` of its own that holds every spare input low. The
+outputs are open, and the spare flops have D and CLK tied low, so they are on no scan chain
+and no clock tree. The spares are named ``spare_cNN_<kind>_<i>`` and their tie nets
+``spare_cNN_tie_lo``. Each level's hand-off folder has the full map in ``spares.csv``
+(instance, master, cluster, position and role, and in the partition's map the net that a
+used spare drives).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Level
+     - Clusters
+     - Spares and ties
+     - Lower-left corners of the clusters (µm)
+   * - ``mxe_part``
+     - 19
+     - 266 and 19
+     - ring node: (29.106, 20.52) and (29.106, 21.06); grid: x 28.998, 50.490, 72.036 and
+       94.392 (94.932 in the upper two rows) at y 11.61, 33.21, 54.81 and 76.41, and
+       (61.290, 98.01)
+   * - ``mxe_top``
+     - 17
+     - 238 and 17
+     - top node: (35.640, 245.16) and (39.042, 245.16); north strip: y 255.15 from x 27.216
+       to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712 (5 clusters)
+
+Release 1.2's ECO uses 8 of the partition's spares, all in the two ring node clusters
+(``spare_c00_and2_0`` and seven of ``spare_c01``). The rest are free.
+
+Metal-only ECO
+==============
+
+Release 1.2 changes LAST's rule (*Nonius-MXE interface*, section Error log) on metal only,
+against the base layers that it signs off with the spares in. The procedure is the
+project's own and reruns with ``make signoff``.
+
+#. The base is built from ``rtl/`` and the flow as they stand, and the build stops unless
+   each level's final database and DEF have the SHA-256 in ``eco/base.sha256``.
+#. The changed RTL and benches are ``rtl/`` and ``tb/`` with the patches that
+   ``eco/series`` lists, applied to a copy in ``build/eco_source``. They are resynthesized
+   as the base was, as the reference for the sign-off's ``equiv`` check.
+#. ``flow/mxe_part/eco_edit.py`` reads the base partition's routed netlist and finds every
+   net that the edit reads or moves by its function on random register states: the hold
+   term of LAST's 29 registers, the read multiplexer's two products that decode address
+   0x03, and each place where LAST's own logic reads the event valid. It wires eight
+   spares (NOR2, XOR2, two AND2, NAND2, OR2, AO22 and an inverter), moves five pins of
+   existing cells onto them and then checks that the 29 registers load the new rule and
+   the other 4,439 registers load what they loaded before.
+#. ``flow/mxe_part/eco.tcl`` applies the edit to the base's final database. No cell is
+   added, removed, moved or resized. The edited netlist must be proved equal to the
+   changed RTL (``make equiv-part-eco``) before it is routed.
+#. ``flow/mxe_part/eco_route.tcl`` destroys the wires of the 20 touched nets only, routes
+   them by incremental global and detailed routing, checks routing and antennas, and
+   extracts. Views and GDS are written as for the base, in ``build/mxe_part_eco``.
+#. The top's database is the base's, unchanged. Its GDS is merged again with the ECO
+   partition's and its views are written again from the ECO partition's, in
+   ``build/mxe_top_eco``.
+#. The sign-off configurations ``mxe_part_eco`` and ``mxe_top_eco`` judge the result with
+   the levels' locked limits. The partition is frozen against a copy of the base's final
+   layout, with its ports, base layers, placement, pins, outline and clock tree kept and
+   only metal and via layers free. The top's database and DEF must still have the base's
+   recorded hashes (``make eco-top-check``). The sign-off command refuses a frozen start
+   whose content is the final layout itself, so the top's configuration has no frozen
+   table.
+
+``make mask-list`` compares the base and ECO GDS of the partition layer by layer and fails
+on any change to a front-end layer, a cell instance or a cell definition. For release 1.2
+it lists eight changed masks: M2, M3, M4 and M5, and V1, V2, V3 and V4. M1, V5, M6 and every
+layer below M1 (V0 included) are unchanged. The same script compares the top's GDS with
+the partition's content left out, and finds the top's own layers and its eight placements
+of the partition unchanged.
 
 Open items
 ==========

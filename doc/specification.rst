@@ -387,6 +387,10 @@ corrected or checksum-only events cannot overwrite it.
 Every event is counted, whatever happens to LAST. The exact edges are given in
 *Nonius-MXE interface*, section Error log.
 
+This rule is release 1.2's, made on metal only. The base layers, and ``rtl/`` from which
+they are built, carry release 1.1's rule, in which every event loads LAST and LAST is
+read-only. The change is the node's patch in ``eco/``.
+
 Fault injection uses two entries under one arm, so that a single tile can receive an
 uncorrectable pattern. Once the arm has been copied to the core, both enabled entries XOR
 their masks into the final write of their elements in the next tile block. The register

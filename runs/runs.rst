@@ -3,9 +3,10 @@ Runs
 
 One row a run and level. Timing is at SS (setup) and at the corner named for
 hold; ``-`` means the stage was not reached. ``signoff.csv`` holds the figures
-that R10 recorded at ``774ce18`` and that R11 repeated at the release commit
-``dae272f`` (R8 at ``da2ae12`` for release 1.0), which the record check
-compares against.
+that the record check compares against: for ``mxe_part`` and ``mxe_top`` those
+of the base of release 1.2 (R12), and for ``mxe_part_eco`` and ``mxe_top_eco``
+those of its ECO (R13). Release 1.1's figures (R10, repeated by R11 at
+``dae272f``) are in that file at ``dae272f``.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,25 @@ compares against.
      - 0
      - 4,115, 3,849
      - ``r11_release.rst``
+   * - R12
+     - ``a37f2ed``
+     - both
+     - base of release 1.2 with spare cells, sign-off with ``--record``, SIGNOFF PASS at both levels
+     - +27.5, +86.4
+     - 0
+     - +8.5, +6.9 (FF)
+     - 0
+     - 0
+     - 4,138, 3,906
+     - ``r12_base.rst``
+   * - R13
+     - ``0a36945``
+     - both
+     - ECO of release 1.2 on the R12 base, sign-off with ``--record``, SIGNOFF PASS at ``mxe_part_eco`` and ``mxe_top_eco``, hand-off and scripts
+     - +27.5, +86.4 (flat, every path, +22.9)
+     - 0
+     - +8.5, +6.9 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,138, 3,906
+     - ``r13_eco.rst``

@@ -49,7 +49,10 @@ Sign-off state
 ==============
 
 The base was signed off at both levels in run R12, and the ECO design in run R13, each
-with the figures recorded. The release run at the release commit is recorded in ``runs/``.
+with the figures recorded. At the release commit ``5225296``, ``make signoff`` from a fresh
+clone rebuilt the base with its recorded hashes, made the ECO and gave SIGNOFF PASS at
+``mxe_part_eco`` (31 checks) and ``mxe_top_eco`` (31 checks) with ``--release``, and the
+project's scripts passed (run R14, which repeated R13's figures).
 
 .. list-table::
    :header-rows: 1

@@ -187,3 +187,14 @@ those of its ECO (R13). Release 1.1's figures (R10, repeated by R11 at
      - 0
      - 4,138, 3,906
      - ``r13_eco.rst``
+   * - R14
+     - ``5225296``
+     - both
+     - release 1.2: make signoff with ``--release`` from a fresh clone, base hashes reproduced, SIGNOFF PASS at ``mxe_part_eco`` and ``mxe_top_eco``
+     - +27.5, +86.4 (flat, every path, +22.9)
+     - 0
+     - +8.5, +6.9 (FF; flat +8.1)
+     - 0
+     - 0
+     - 4,138, 3,906
+     - ``r14_release.rst``

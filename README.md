@@ -19,9 +19,11 @@ LAST's rule on metal only against that base: LAST keeps an uncorrectable
 event, and any ring write clears it (*Nonius-MXE release 1.2*). The base is
 the flow of commit `c6c90ca` on the RTL of release 1.1, signed off at both
 levels in run R12 and recorded by the hashes in `eco/base.sha256`. The ECO
-design, which is release 1.2, was signed off at both levels in run R13
-(SIGNOFF PASS at `mxe_part_eco` and `mxe_top_eco`, figures recorded at
-`0a36945`); the release run is recorded in `runs/`. `rtl/` and `tb/` hold
+design is release 1.2 (commit `5225296`) and is signed off at both levels:
+`make signoff` from a fresh clone of that commit rebuilt the base with its
+recorded hashes, ran the ECO stages and gave SIGNOFF PASS at `mxe_part_eco`
+and `mxe_top_eco` with `--release`, and the project's own scripts passed
+(run R14, which repeated the figures that R13 recorded at `0a36945`). `rtl/` and `tb/` hold
 the base's RTL and benches, and the change is the patches of `eco/`, which
 the build applies to a copy. Releases 1.1 (`dae272f`, run R11) and 1.0
 (`d2dd0b2`, run R9) stay buildable from their commits. The table gives each
@@ -33,24 +35,24 @@ produced it. Run records are in `runs/`, and the partition's layout is in
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part_eco` +27.5 ps, `mxe_top_eco` +86.4 ps (sign-off); flat across both, every path, +22.9 ps | R13 `0a36945` | met |
-| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: `mxe_part_eco` +8.5 ps, `mxe_top_eco` +6.9 ps (sign-off); flat across both, every path, +8.1 ps | R13 `0a36945` | met |
-| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level, scan enable timed in `shift` | R13 `0a36945` | met |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack | `mxe_part_eco` +27.5 ps, `mxe_top_eco` +86.4 ps (sign-off); flat across both, every path, +22.9 ps | R13 `0a36945`, R14 `5225296` | met |
+| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: `mxe_part_eco` +8.5 ps, `mxe_top_eco` +6.9 ps (sign-off); flat across both, every path, +8.1 ps | R13 `0a36945`, R14 `5225296` | met |
+| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level, scan enable timed in `shift` | R13 `0a36945`, R14 `5225296` | met |
 | Hand-off constraints | standalone, as signed off | 12 resolved files, each timing exactly as its mode's own files | `make handoff`, R13 `0a36945` | met |
-| Metal-only ECO | base layers, placement, pins, outline and clock tree of the base | partition: 0 cells added, removed, resized or moved, 22 nets rerouted, frozen check passes; 8 masks changed (M2 to M5, V1 to V4); top: database and DEF with the base's hashes | R13 `0a36945` | met |
-| ECO function | equal to the changed RTL | edited netlist proved equal before routing; sign-off `equiv` and `rtl` pass | R13 `0a36945` | met |
+| Metal-only ECO | base layers, placement, pins, outline and clock tree of the base | partition: 0 cells added, removed, resized or moved, 22 nets rerouted, frozen check passes; 8 masks changed (M2 to M5, V1 to V4); top: database and DEF with the base's hashes | R13 `0a36945`, R14 `5225296` | met |
+| ECO function | equal to the changed RTL | edited netlist proved equal before routing; sign-off `equiv` and `rtl` pass | R13 `0a36945`, R14 `5225296` | met |
 | Spare cells | about 1% of placed cells, both levels | `mxe_part` 266 spares and 19 ties in 19 clusters (1.0% of 26,699 placed); `mxe_top` 238 and 17 in 17 clusters (1.0% of 23,080) | R12 `a37f2ed` | met |
-| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | R13 `0a36945` | met |
-| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | R13 `0a36945` | met |
+| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | R13 `0a36945`, R14 `5225296` | met |
+| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | R13 `0a36945`, R14 `5225296` | met |
 | Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | `check_operand_latency.py`, R13 `0a36945` | met |
 | Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | top bench `workload`, R13 `0a36945` | met |
 | SLVT share | at most 25% of cells | 0% at both levels | `check_slvt_share.py`, R13 `0a36945` | met |
-| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | R13 `0a36945` | met |
+| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | R13 `0a36945`, R14 `5225296` | met |
 | Partition utilization at start | 52% with scan flops | 51.91% of the frozen core at floorplan | R12 `a37f2ed` | met |
 | Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | `check_floorplan.py`, R13 `0a36945` | met |
-| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | R13 `0a36945` | met |
-| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part_eco` 0.30% (worst rail) fed at the top's M7 feed points, at 34.0 mW; `mxe_top_eco` 1.81% (VDD) and 1.42% (VSS) fed at the chip's micro-bumps, at 286.7 mW | R13 `0a36945` | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R13 `0a36945` | met |
+| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | R13 `0a36945`, R14 `5225296` | met |
+| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part_eco` 0.30% (worst rail) fed at the top's M7 feed points, at 34.0 mW; `mxe_top_eco` 1.81% (VDD) and 1.42% (VSS) fed at the chip's micro-bumps, at 286.7 mW | R13 `0a36945`, R14 `5225296` | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | R13 `0a36945`, R14 `5225296` | met |
 | Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | `check_withdrawn_macro.py`, R13 `0a36945` | met |
 | Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted; spare flops on no chain | scan simulation, R13 `0a36945` | met |
 | Control outputs after reset | none unknown | none, from unknown state and after a random scan load, on the ECO's RTL and netlists | four-state reset simulation, R13 `0a36945` | met |
@@ -88,7 +90,9 @@ checks at both levels and its lock, design and bench checks on the ECO's
 sources, the partition's flow through global placement with its layout gate,
 the equivalence proof of that placed netlist against the RTL, the early
 sign-off of both levels, the project's own checks and the self-tests of the
-bench's access schedule and of the mask list. `make all` builds the base of
+bench's access schedule and of the mask list. From a fresh clone with an
+empty HOME, `.ci/run` passed in 14 minutes at the release commit `5225296`
+(run R14). `make all` builds the base of
 both levels to GDS. `make signoff` rebuilds the base, stops unless it has
 the hashes in `eco/base.sha256`, makes the ECO sources, the partition ECO
 (edit on the spares, proof before routing, incremental route, views) and the
@@ -98,7 +102,8 @@ list, the ECO edit's self-test, scan shift and four-state reset simulations,
 and the floorplan, SLVT, operand-latency and withdrawn-shape checks).
 `make signoff-base` signs the base off alone. `make handoff` gathers the
 views, spare maps and resolved constraints of the ECO design, and needs its
-sign-off runs.
+sign-off runs. From a fresh clone of `5225296`, `make signoff` ran to its end
+in 57 minutes (run R14).
 
 The project needs the sign-off command `signoff`, which is installed on the
 machine and configured in `signoff/`; only its verdict SIGNOFF PASS counts as

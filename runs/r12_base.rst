@@ -26,9 +26,9 @@ partition.
 Base record
 -----------
 
-Tools: the router laypnr 0.25.0 (``a6fef608b6be``), synthesis gatesyn 0.19.0
-(``058d8684d804``), the sign-off command 1.6d. Every layout stage ran at
-eight threads. The hashes, which ``eco/base.sha256`` holds and ``make``
+Tools: the router 0.25.0 (source ``a6fef608b6be``) and synthesis 0.19.0
+(source ``058d8684d804``), as ``tools/README.rst`` lists them with the rest,
+and the sign-off command 1.6d. Every layout stage ran at eight threads. The hashes, which ``eco/base.sha256`` holds and ``make``
 checks before any ECO stage:
 
 .. list-table::

@@ -119,6 +119,10 @@ Known limitations
 - The partition bench can see a LAST read or clearing write only some edges after it, so
   it fixes the exact edge of the same-edge cases from earlier tiles. The top bench, which
   reads several partitions at chosen edges, checks both directions in the same tile.
+- Under 1.1's rule a LAST read at an event's edge, and an event pending across a ring
+  reset, give the same result as under the new rule. On the base RTL the runs that hold
+  these cases therefore fail through their other cases (class 3 then 1 and 2, and the
+  clear), not through these.
 - The ECO's edit script is written for this change. It finds its nets by function and
   checks its result on every register, but a different change needs its own rule and
   gates.

@@ -318,214 +318,14 @@ $(TOP)/abstract/mxe_top_%.lib: $(TOP)/abstract/inputs.sha
 $(TOP)/abstract/mxe_top.lef: $(TOP)/abstract/mxe_top_ss.lib
 	test -s $@
 
-# BASE RECORD
-# The ECO starts from the base layouts of release 1.2, rebuilt above from
-# rtl/ and the flow as they stand. Each level's final database and DEF must
-# have the hashes recorded for that base, or nothing after it runs.
-BASE_HASHES ?= eco/base.sha256
-.PHONY: base-check base-record
-base-check: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb $(BASE_HASHES)
-	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(BASE_HASHES) \
-	  || { echo "base check: the rebuilt base differs from $(BASE_HASHES)" ; exit 1 ; }
-
-base-record: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb
-	cd $(BUILD) && sha256sum mxe_part/final/mxe_part.odb mxe_part/final/mxe_part.def \
-	  mxe_top/final/mxe_top.odb mxe_top/final/mxe_top.def > $(CURDIR)/$(BASE_HASHES)
-
-# ECO SOURCES
-# The changed RTL and benches are rtl/ and tb/ with the patches that
-# eco/series lists applied in order, in a copy, so that the base keeps
-# building from rtl/.
-ECO_PATCHES ?= $(addprefix eco/,$(shell cat eco/series))
-ECO_SOURCE  := $(BUILD)/eco_source
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/patched
-
-$(ECO_SOURCE)/inputs.sha: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) eco/series $(ECO_PATCHES) FORCE
-	$(call record_inputs,$(filter-out FORCE,$^),$(ECO_PATCHES))
-
-$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES) ; do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch ; done
-	touch $@
-
-eco_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-PART_ECO_RTL = $(call eco_files,mxe_part_eco)
-
-# PARTITION ECO: RESYNTHESIS
-# The changed RTL synthesized as the base was, as the reference that the
-# edited netlist is held to.
-PART_ECO := $(BUILD)/mxe_part_eco
-synth-part-eco: $(PART_ECO)/synth/mxe_part.v
-
-$(PART_ECO)/synth/inputs.sha: $(ECO_SOURCE)/patched $(PART_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied FORCE
-	$(call record_inputs,$(filter-out FORCE,$^) $(PART_ECO_RTL),$(DONT_USE) $(THRESHOLDS) $(SYNTH_VERSION))
-
-$(PART_ECO)/synth/mxe_part.v: $(PART_ECO)/synth/inputs.sha
-	env $(call synth_env,mxe_part) SYNTH_FILES="$(PART_ECO_RTL)" SYNTH_SDC=$(PART_SDC) \
-	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
-
-# PARTITION ECO: EDIT
-# The edit is derived from the base's routed netlist by function and wired
-# on spare cells of the base (see flow/mxe_part/eco_edit.py), then applied to
-# a copy of the base's final database.
-PART_ECO_LIBS = $(call cell_libs,SS) $(SRAM_LIBS)
-.PHONY: eco-part eco-top synth-part-eco
-eco-part: $(PART_ECO)/synth/mxe_part.v $(PART_ECO)/final/mxe_part.odb $(PART_ECO)/final/mxe_part.gds \
-          $(PART_ECO)/final/mxe_part.png $(PART_ECO)/base/mxe_part.def views-part-eco
-
-$(PART_ECO)/edit/inputs.sha: $(PART)/final/mxe_part.odb $(BASE_HASHES) flow/mxe_part/eco_edit.py \
-                             flow/common/netlist_function.py flow/mxe_part/eco.tcl $(PART_TREE_SCRIPTS) FORCE
-	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-$(PART_ECO)/edit/mxe_part.odb: $(PART_ECO)/edit/inputs.sha
-	$(MAKE) base-check
-	mkdir -p $(@D)
-	python3 flow/mxe_part/eco_edit.py --netlist $(PART)/final/mxe_part.v --def $(PART)/final/mxe_part.def \
-	  --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --spares-out $(@D)/spares.csv \
-	  --tcl $(@D)/edit.tcl --report $(@D)/edit.txt 2>&1 | tee $(@D)/edit.log
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/final/mxe_part.odb SDC=$(PART_SDC) \
-	  EDIT=$(@D)/edit.tcl $(LAYOUT) flow/mxe_part/eco.tcl 2>&1 | tee $(@D)/eco.log
-
-# The edit must refuse a netlist that already holds the new rule, and a
-# spare map without the base's spares.
-.PHONY: eco-edit-selftest
-eco-edit-selftest: $(PART_ECO)/edit/mxe_part.odb
-	rm -rf $(PART_ECO)/edit_selftest
-	mkdir -p $(PART_ECO)/edit_selftest
-	if python3 flow/mxe_part/eco_edit.py --netlist $(PART_ECO)/edit/mxe_part.v --def $(PART_ECO)/edit/mxe_part.def \
-	    --lib $(PART_ECO_LIBS) --spares $(PART)/final/spares.csv --spares-out $(PART_ECO)/edit_selftest/edited.csv \
-	    --tcl $(PART_ECO)/edit_selftest/edited.tcl --report $(PART_ECO)/edit_selftest/edited.txt \
-	    > $(PART_ECO)/edit_selftest/edited.log 2>&1 ; then \
-	  echo "eco edit self-test: the edited netlist passed as a base" ; exit 1 ; fi
-	grep 'eco edit: FAILED, .* does not load the base rule' $(PART_ECO)/edit_selftest/edited.log
-	head -1 $(PART)/final/spares.csv > $(PART_ECO)/edit_selftest/no_spares.csv
-	if python3 flow/mxe_part/eco_edit.py --netlist $(PART)/final/mxe_part.v --def $(PART)/final/mxe_part.def \
-	    --lib $(PART_ECO_LIBS) --spares $(PART_ECO)/edit_selftest/no_spares.csv \
-	    --spares-out $(PART_ECO)/edit_selftest/no_spares_out.csv --tcl $(PART_ECO)/edit_selftest/no_spares.tcl \
-	    --report $(PART_ECO)/edit_selftest/no_spares.txt > $(PART_ECO)/edit_selftest/no_spares.log 2>&1 ; then \
-	  echo "eco edit self-test: the edit passed without a spare map" ; exit 1 ; fi
-	grep 'eco edit: FAILED, spare .* not in the spare map' $(PART_ECO)/edit_selftest/no_spares.log
-	@echo "eco edit self-test: the edited netlist and the empty spare map both failed"
-
-# The frozen check's start, a copy of the base's final layout
-$(PART_ECO)/base/mxe_part.def: $(PART)/final/mxe_part.odb
-	mkdir -p $(@D)
-	cp $(PART)/final/mxe_part.def $(PART)/final/mxe_part.odb $(@D)/
-
-# PARTITION ECO: ROUTE
-# Only after the edited netlist is proved equal to the changed RTL
-$(PART_ECO)/final/inputs.sha: $(PART_ECO)/edit/mxe_part.odb $(PART_ECO)/equiv/proved flow/mxe_part/eco_route.tcl \
-                              flow/common/clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
-	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-$(PART_ECO)/final/mxe_part.odb: $(PART_ECO)/final/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ECO)/edit/mxe_part.odb SDC=$(PART_SDC) \
-	  TOUCHED=$(PART_ECO)/edit/touched_nets.txt $(LAYOUT) flow/mxe_part/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log
-	cp $(PART_ECO)/edit/spares.csv $(@D)/spares.csv
-
-$(PART_ECO)/final/mxe_part.gds: $(PART_ECO)/final/mxe_part.odb flow/common/merge_gds.py
-	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(PART_ECO)/final/mxe_part.def -rd top=mxe_part \
-	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" \
-	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
-
-$(PART_ECO)/final/mxe_part.png: $(PART_ECO)/final/mxe_part.odb flow/common/picture.tcl
-	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" DEF=$(PART_ECO)/final/mxe_part.def IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl 2>&1 | tee $(@D)/picture.log
-
-# PARTITION ECO: VIEWS
-.PHONY: views-part-eco
-views-part-eco: $(PART_ECO)/abstract/mxe_part.lef $(PART_ECO)/abstract/mxe_part_ss.lib $(PART_ECO)/abstract/mxe_part_ff.lib \
-                $(PART_ECO)/abstract/mxe_part_tt.lib
-
-$(PART_ECO)/abstract/inputs.sha: $(PART_ECO)/final/mxe_part.odb $(PART_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc) \
-                                 flow/mxe_part/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) FORCE
-	$(call record_inputs,$(filter-out FORCE,$^) $(PART_ECO)/final/mxe_part.spef,$(LAYOUT_VERSION))
-
-$(PART_ECO)/abstract/mxe_part_%.lib: $(PART_ECO)/abstract/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ECO)/final/mxe_part.odb \
-	  SPEF=$(PART_ECO)/final/mxe_part.spef SDC=$(PART_VIEWS_SDC) CORNER=$* \
-	  $(LAYOUT) flow/mxe_part/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
-
-$(PART_ECO)/abstract/mxe_part.lef: $(PART_ECO)/abstract/mxe_part_ss.lib
-	test -s $@
-
-$(PART_ECO)/abstract/clocks_%.rpt: $(PART_ECO)/abstract/mxe_part_%.lib
-	test -s $@
-
-# TOP ECO
-# The top's database is the base's, unchanged. Its GDS is merged again with
-# the ECO partition's, and its views are written again from the ECO
-# partition's views.
-TOP_ECO := $(BUILD)/mxe_top_eco
-TOP_ECO_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART_ECO)/abstract/mxe_part.lef \
-                     PART_SS_LIB=$(PART_ECO)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART_ECO)/abstract/mxe_part_ff.lib \
-                     PART_TT_LIB=$(PART_ECO)/abstract/mxe_part_tt.lib
-eco-top: $(TOP_ECO)/final/mxe_top.gds eco-top-check views-top-eco
-
-$(TOP_ECO)/final/mxe_top.odb: $(TOP)/final/mxe_top.odb
-	$(MAKE) base-check
-	mkdir -p $(@D)
-	cp $(TOP)/final/mxe_top.def $(TOP)/final/mxe_top.v $(TOP)/final/mxe_top.spef $(TOP)/final/mxe_top.sdc \
-	  $(TOP)/final/spares.csv $(@D)/
-	cp $(TOP)/final/mxe_top.odb $@
-
-# The top's database and DEF must still have the base's recorded hashes.
-.PHONY: eco-top-check
-eco-top-check: $(TOP_ECO)/final/mxe_top.odb $(BASE_HASHES)
-	sed -n 's|  mxe_top/final/|  $(TOP_ECO)/final/|p' $(BASE_HASHES) | sha256sum --strict -c
-
-$(TOP_ECO)/final/mxe_top.gds: $(TOP_ECO)/final/mxe_top.odb $(PART_ECO)/final/mxe_part.gds $(PART_ECO)/abstract/mxe_part.lef \
-                              flow/common/merge_gds.py
-	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(TOP_ECO)/final/mxe_top.def -rd top=mxe_top \
-	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(PART_ECO)/abstract/mxe_part.lef" \
-	  -rd gds="$(CELL_GDS) $(PART_ECO)/final/mxe_part.gds" \
-	  -rd black_boxes='fakeram7_.*' -rd withdrawn=$(KIT_WITHDRAWN) -rd out=$@ 2>&1 | tee $(@D)/merge.log
-
-.PHONY: views-top-eco
-views-top-eco: $(TOP_ECO)/abstract/mxe_top.lef $(TOP_ECO)/abstract/mxe_top_ss.lib $(TOP_ECO)/abstract/mxe_top_ff.lib \
-               $(TOP_ECO)/abstract/mxe_top_tt.lib
-
-$(TOP_ECO)/abstract/inputs.sha: $(TOP_ECO)/final/mxe_top.odb $(TOP_VIEWS_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc) \
-                                flow/mxe_top/abstract.tcl flow/common/views.tcl $(PART_TREE_SCRIPTS) \
-                                $(PART_ECO)/abstract/mxe_part_ss.lib $(PART_ECO)/abstract/mxe_part_tt.lib \
-                                $(PART_ECO)/abstract/mxe_part_ff.lib FORCE
-	$(call record_inputs,$(filter-out FORCE,$^) $(TOP_ECO)/final/mxe_top.spef,$(LAYOUT_VERSION))
-
-$(TOP_ECO)/abstract/mxe_top_%.lib: $(TOP_ECO)/abstract/inputs.sha
-	env $(TOP_ECO_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP_ECO)/final/mxe_top.odb \
-	  SPEF=$(TOP_ECO)/final/mxe_top.spef SDC=$(TOP_VIEWS_SDC) CORNER=$* \
-	  $(LAYOUT) flow/mxe_top/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
-
-$(TOP_ECO)/abstract/mxe_top.lef: $(TOP_ECO)/abstract/mxe_top_ss.lib
-	test -s $@
-
 # THE DESIGN OF RECORD
-# The hand-off, flat timing and the final scripts take the ECO design: the
-# ECO partition and the base top on it, with their sign-off runs.
-PART_CONFIG ?= mxe_part_eco
-TOP_CONFIG  ?= mxe_top_eco
-PART_FINAL  ?= $(PART_ECO)
-TOP_FINAL   ?= $(TOP_ECO)
+# The hand-off, flat timing and the final scripts take these sign-off runs and
+# build folders.
+PART_CONFIG ?= mxe_part
+TOP_CONFIG  ?= mxe_top
+PART_FINAL  ?= $(PART)
+TOP_FINAL   ?= $(TOP)
 config_of    = $(if $(filter mxe_part,$(1)),$(PART_CONFIG),$(TOP_CONFIG))
-
-# MASK LIST
-# The masks that the ECO changes, from the base and ECO GDS of the partition
-.PHONY: mask-list mask-list-selftest
-# The top's own layers and its placements of the partition are compared with
-# the partition's content left out, since the partition has its own list.
-mask-list: $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds $(TOP)/final/mxe_top.gds \
-           $(TOP_ECO)/final/mxe_top.gds scripts/mask_list.py
-	python3 scripts/mask_list.py $(PART)/final/mxe_part.gds $(PART_ECO)/final/mxe_part.gds mxe_part \
-	  $(KIT_DIR)/KLayout/asap7.lyt $(PART_ECO)/final/mask_list.txt --threads 4
-	python3 scripts/mask_list.py $(TOP)/final/mxe_top.gds $(TOP_ECO)/final/mxe_top.gds mxe_top \
-	  $(KIT_DIR)/KLayout/asap7.lyt $(TOP_ECO)/final/mask_list.txt --threads 4 --hardened mxe_part
-
-# Small layouts with a front-end, instance or cell change must fail, and
-# metal-only ones pass with their layers listed.
-mask-list-selftest: scripts/mask_list.py tests/cases/mask_cases.py
-	python3 tests/cases/mask_cases.py --check $(BUILD)/mask_cases
 
 clean-part:
 	rm -rf $(PART)
@@ -617,7 +417,7 @@ operand-pins: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
 
-handoff: eco-part eco-top check-views operand-pins-check
+handoff: part top check-views operand-pins-check
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-constraints
 	$(call handoff_level,mxe_part,$(PART_FINAL))
 	$(call handoff_level,mxe_top,$(TOP_FINAL))
@@ -793,7 +593,7 @@ checks-selftest:
 SIGNOFF_CORES ?= 8
 SIGNOFF        = signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: function-part function-top function-part-eco function-top-eco early-part early-top ci
+.PHONY: function-part function-top early-part early-top ci
 
 function-part:
 	$(SIGNOFF) signoff/mxe_part.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_part
@@ -801,25 +601,18 @@ function-part:
 function-top:
 	$(SIGNOFF) signoff/mxe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_top
 
-# The ECO's changed RTL and benches
-function-part-eco: eco-source
-	$(SIGNOFF) signoff/mxe_part_eco.toml --only lock,design,bench --out $(CI)/function_part_eco
-
-function-top-eco: eco-source
-	$(SIGNOFF) signoff/mxe_top_eco.toml --only lock,design,bench -D part_views=$(CI)/no_views --out $(CI)/function_top_eco
-
 early-part: $(PART)/place/mxe_part.odb
 	$(SIGNOFF) signoff/mxe_part.toml --early $(PART)/place/mxe_part.def --out $(CI)/early_part
 
 early-top: $(CI)/mxe_top/synth/mxe_top.v
 	$(SIGNOFF) signoff/mxe_top.toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_top
 
-# CI: the function checks of the base and the ECO, the partition's flow
-# through global placement with its gate and equivalence proof, early
-# sign-off of both levels and the project's checks, with the self-tests of
-# the bench's access schedule and of the mask list.
-ci: function-part function-top function-part-eco function-top-eco place-part gate-part equiv-part early-part early-top \
-    checks-part checks-top checks-selftest schedule-selftest mask-list-selftest
+# CI: the function checks of both levels, the partition's flow through global
+# placement with its gate and equivalence proof, early sign-off of both
+# levels and the project's checks, with the self-test of the bench's access
+# schedule.
+ci: function-part function-top place-part gate-part equiv-part early-part early-top \
+    checks-part checks-top checks-selftest schedule-selftest
 	@echo "ci: every step passed"
 
 # WHOLE SIGN-OFF
@@ -830,7 +623,7 @@ ci: function-part function-top function-part-eco function-top-eco place-part gat
 FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v \
                  XRESET_PART_DESIGN=$(PART_CONFIG) XRESET_TOP_DESIGN=$(TOP_CONFIG)
 
-.PHONY: checks-final scripts-final signoff-part signoff-top signoff-base signoff-part-eco signoff-top-eco signoff
+.PHONY: checks-final scripts-final signoff-part signoff-top signoff
 
 checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	python3 scripts/check_withdrawn_macro.py $(PART_FINAL)/final/mxe_part.v $(PART_FINAL)/final/mxe_part.def \
@@ -842,28 +635,18 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP_FINAL)/final/mxe_top.def \
 	  --lef $(PROJECT_LEFS) $(PART_FINAL)/abstract/mxe_part.lef --flow flow/mxe_top
 
-scripts-final: eco-part eco-top
-	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest mask-list mask-list-selftest eco-edit-selftest
+scripts-final: part top
+	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
 	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
 
-# The base, as recorded for release 1.2
 signoff-part: part
 	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part
 
 signoff-top: top signoff-part
 	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
 
-signoff-base: signoff-part signoff-top
-
-# The ECO design on the rebuilt base, whose hashes must be the recorded ones
-signoff-part-eco: eco-part
-	$(SIGNOFF) signoff/mxe_part_eco.toml --out $(BUILD)/signoff/mxe_part_eco
-
-signoff-top-eco: eco-top signoff-part-eco
-	$(SIGNOFF) signoff/mxe_top_eco.toml --out $(BUILD)/signoff/mxe_top_eco
-
-signoff: base-check signoff-part-eco signoff-top-eco handoff handoff-selftest scripts-final
-	@echo "signoff: the base reproduced, and the sign-off command and the project's scripts ran on the ECO design at both levels"
+signoff: signoff-part signoff-top handoff handoff-selftest scripts-final
+	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
 
 # TOP: DROP SPLIT
 # The top's static drop with the resistance of one part of the path from the

@@ -56,7 +56,8 @@
     "plusargs": [
       "+test=tile",
       "+test=errors",
-      "+test=ring"
+      "+test=ring",
+      "+test=last_log"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,3 +17,4 @@ name = "mxe_part"
 lef = "$part_views/mxe_part.lef"
 gds = "build/mxe_part/final/mxe_part.gds"
 lib = { slow = "$part_views/mxe_part_ss.lib", typical = "$part_views/mxe_part_tt.lib", fast = "$part_views/mxe_part_ff.lib" }
+report = "build/signoff/mxe_part/report.json"

@@ -311,6 +311,9 @@ package mxe_model_pkg;
   endclass
 
   // ERROR LOG OF ONE PARTITION NODE
+  // LAST keeps a class 3 event against later class 1 and 2 events until a clearing write
+  // (an owned write to LAST). A clearing write at the event's own edge clears first, and
+  // the event then loads LAST whatever its class.
   class mxe_error_log;
     int corrected;
     int uncorrectable;
@@ -321,6 +324,7 @@ package mxe_model_pkg;
       clear();
     endfunction
 
+    // ring reset
     function void clear();
       corrected = 0;
       uncorrectable = 0;
@@ -328,14 +332,22 @@ package mxe_model_pkg;
       last = '0;
     endfunction
 
-    function void record(bit [1:0] cls, bit [31:0] word);
+    // One node edge: an event of class cls (0 for none), with or without a clearing write.
+    function void record(bit [1:0] cls, bit [31:0] word, bit clearing = 1'b0);
+      bit keep = last[13:12] == CLASS_UNCORRECTABLE && cls != CLASS_UNCORRECTABLE && !clearing;
+      if (clearing) last = '0;
       case (cls)
         CLASS_CORRECTED: if (corrected < 65535) corrected++;
         CLASS_UNCORRECTABLE: if (uncorrectable < 65535) uncorrectable++;
         CLASS_CSUM_ONLY: if (csum_only < 65535) csum_only++;
         default: return;
       endcase
-      last = word;
+      if (!keep) last = word;
+    endfunction
+
+    // clearing write with no event at its edge
+    function void clear_last();
+      record(CLASS_CLEAN, '0, 1'b1);
     endfunction
 
     function int count(bit [1:0] cls);
@@ -345,6 +357,38 @@ package mxe_model_pkg;
         CLASS_CSUM_ONLY: return csum_only;
         default: return 0;
       endcase
+    endfunction
+  endclass
+
+  // EVENT EDGE SEARCH
+  // Bounds of the ring edge, counted from a tile's start edge, at which the node counts the
+  // tile's event. A counter read captured at edge c shows the event only if it was counted
+  // before c.
+  class mxe_edge_search;
+    int low;
+    int high;
+
+    function new();
+      low = 0;
+      high = 1 << 30;
+    endfunction
+
+    function void read_at(int capture, bit counted);
+      if (counted && capture - 1 < high) high = capture - 1;
+      if (!counted && capture > low) low = capture;
+    endfunction
+
+    function bit bounded();
+      return high < (1 << 30);
+    endfunction
+
+    function bit found();
+      return low == high;
+    endfunction
+
+    // capture edge that halves the bounds
+    function int middle();
+      return low + (high - low) / 2 + 1;
     endfunction
   endclass
 

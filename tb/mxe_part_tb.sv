@@ -94,6 +94,7 @@ module mxe_part_tb;
   longint cycle = 0;
   bit monitor_on = 1'b0;
   mxe_error_log log_model = new();
+  bit log_auto = 1'b1;
   int next_number = 0;
   mxe_access_monitor access = new(1);
   bit access_on = 1'b0;
@@ -215,7 +216,7 @@ module mxe_part_tb;
     end
     tile.number = next_number;
     next_number++;
-    log_model.record(tile.cls[PART], tile.event_word(PART));
+    if (log_auto) log_model.record(tile.cls[PART], tile.event_word(PART));
     access.enter(0, buffer, PHASE_DRAIN);
     drain(tile, buffer);
     access.enter(0, buffer, PHASE_IDLE);
@@ -265,6 +266,9 @@ module mxe_part_tb;
   bit [47:0] received[$];
   bit [47:0] frame = '0;
   int length = 0;
+  longint ring_cycle = 0;
+
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   always @(posedge ring_clk) begin
     if (monitor_on && ring_out_valid === 1'b1) begin
@@ -693,6 +697,234 @@ module mxe_part_tb;
     long_frames();
   endtask
 
+  // LAST LOG
+  // Each tile of this test starts at a ring edge, so that the node counts its event the same
+  // number of ring edges after that start. The first tiles find that number from counter
+  // reads at chosen edges, and the later ones put a read, a clearing write or a ring reset
+  // at it.
+  typedef enum int {
+    FIND_EDGE,
+    READ_AT_EVENT,
+    CLEAR_AT_EVENT,
+    RESET_AT_EVENT
+  } last_plan_t;
+
+  mxe_edge_search search = new();
+  longint drive_edges = -1;            // ring edges from a tile's start edge to the end of its beats
+  bit [47:0] timed_sent[$];
+  int last_round = 0;
+
+  // A frame whose byte 0 the node samples at edge start: a read is captured at start + 1 and
+  // a write takes effect at start + 6.
+  task automatic frame_at(longint start, bit write, bit [7:0] address, bit [31:0] data);
+    bit [47:0] sent = {data, address, write, 3'd0, 4'd0};
+    do @(posedge ring_clk); while (ring_cycle < start - 1);
+    if (ring_cycle != start - 1) fail($sformatf("ring frame for edge %0d sent at edge %0d", start, ring_cycle + 1));
+    timed_sent.push_back(sent);
+    for (int n = 0; n < 6; n++) begin
+      ring_in_valid <= #(ring_skew) 1'b1;
+      ring_in_data <= #(ring_skew) sent[8 * n +: 8];
+      @(posedge ring_clk);
+    end
+    ring_in_valid <= #(ring_skew) 1'b0;
+  endtask
+
+  // Data fields of the frames sent by frame_at, as they return.
+  task automatic timed_results(output bit [31:0] data[$]);
+    int waited = 0;
+    while (received.size() < timed_sent.size() && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (received.size() != timed_sent.size()) begin
+      fail($sformatf("%0d timed ring frames sent, %0d returned", timed_sent.size(), received.size()));
+    end
+    data.delete();
+    while (timed_sent.size() > 0) begin
+      bit [47:0] sent = timed_sent.pop_front();
+      bit [47:0] got = received.size() > 0 ? received.pop_front() : '0;
+      if (got[15:0] !== {sent[15:4], 4'hf}) fail($sformatf("timed ring frame header returned %h", got[15:0]));
+      if (sent[7] && got[47:16] !== sent[47:16]) fail("timed ring write data changed");
+      data.push_back(got[47:16]);
+    end
+  endtask
+
+  function automatic mxe_tile event_tile(bit [1:0] cls, int n);
+    mxe_tile tile = make_tile(1, 0);
+    int lane = (3 * n + 1) % LANES;
+    int row = (37 * n + 5) % ROWS;
+    case (cls)
+      CLASS_CORRECTED: tile.add_injection(PART, n % 2, lane, row, 1'b0, $urandom | 32'h1);
+      CLASS_CSUM_ONLY: tile.add_injection(PART, n % 2, 8, row, 1'b0, $urandom | 32'h1);
+      default: begin
+        tile.add_injection(PART, 0, lane, row, 1'b0, $urandom | 32'h1);
+        tile.add_injection(PART, 1, lane, 0, 1'b1, $urandom | 32'h2);
+      end
+    endcase
+    tile.compute();
+    if (tile.cls[PART] != cls) fail($sformatf("LAST tile %0d: model class %0d, expected %0d", n, tile.cls[PART], cls));
+    return tile;
+  endfunction
+
+  // One tile with its ring plan. FIND_EDGE reads the counter of the tile's class; the other
+  // plans need the edge found and return the data of their frames.
+  task automatic last_tile(mxe_tile tile, last_plan_t plan, output bit [31:0] data[$],
+                           output longint event_edge);
+    longint start;
+    longint last_drive;
+    bit driven = 1'b0;
+    bit buffer = 1'(last_round);
+    bit [7:0] counter = tile.cls[PART] == CLASS_CORRECTED ? REG_CORRECTED :
+                        (tile.cls[PART] == CLASS_CSUM_ONLY ? REG_CSUM_ONLY : REG_UNCORRECTABLE);
+    int count_before = log_model.count(tile.cls[PART]);
+    longint captures[$];
+    last_round++;
+    arm(tile);
+    if (plan != FIND_EDGE && !search.found()) fail("LAST test: event edge not found before the same-edge tiles");
+    received.delete();
+    timed_sent.delete();
+    @(posedge ring_clk);
+    start = ring_cycle;
+    event_edge = start + search.low;
+    fork
+      begin
+        drive_tile(tile, buffer, 0, last_drive);
+        driven = 1'b1;
+        check_tile(tile, buffer, last_drive);
+      end
+      begin
+        while (!driven) @(posedge ring_clk);
+        if (drive_edges < 0) drive_edges = ring_cycle - start;
+        if (ring_cycle - start != drive_edges) begin
+          fail($sformatf("tile beats ended %0d ring edges after the start, expected %0d", ring_cycle - start,
+                         drive_edges));
+        end
+      end
+      begin
+        case (plan)
+          FIND_EDGE: begin
+            if (!search.bounded()) begin
+              while (!driven) @(posedge ring_clk);
+              for (int n = 0; n < 12; n++) captures.push_back(ring_cycle + 3 + 7 * n);
+            end else if (!search.found()) begin
+              captures.push_back(start + search.middle());
+            end else begin
+              // edge found: alternate reads at the edge and one later, which must still agree
+              captures.push_back(start + search.low + last_round % 2);
+            end
+            foreach (captures[n]) frame_at(captures[n] - 1, 1'b0, counter, $urandom);
+            timed_results(data);
+            foreach (captures[n]) begin
+              if (data[n] !== 32'(count_before) && data[n] !== 32'(count_before + 1)) begin
+                fail($sformatf("counter %h reads %h during the edge search, expected %0d or %0d", counter, data[n],
+                               count_before, count_before + 1));
+              end
+              search.read_at(int'(captures[n] - start), data[n] == 32'(count_before + 1));
+            end
+          end
+          READ_AT_EVENT: begin
+            frame_at(event_edge - 1, 1'b0, REG_LAST, $urandom);
+            frame_at(event_edge + 6, 1'b0, REG_LAST, $urandom);
+            timed_results(data);
+            $display("last_log: LAST read captured at ring edge %0d, the event's edge", event_edge);
+          end
+          CLEAR_AT_EVENT: begin
+            frame_at(event_edge - 6, 1'b1, REG_LAST, $urandom | 32'h1);
+            frame_at(event_edge + 1, 1'b0, REG_LAST, $urandom);
+            timed_results(data);
+            $display("last_log: clearing write takes effect at ring edge %0d, the event's edge", event_edge);
+          end
+          default: begin
+            // the node is in reset from edge E - 3 to E + 4
+            while (ring_cycle < event_edge - 6) @(posedge ring_clk);
+            ring_reset();
+            $display("last_log: ring reset over ring edges %0d to %0d, event due at %0d", event_edge - 3,
+                     event_edge + 4, event_edge);
+          end
+        endcase
+      end
+    join
+    if (plan == FIND_EDGE) begin
+      if (!search.bounded()) begin
+        fail("no event counted within 80 ring edges of the last beat");
+      end else if (search.low > search.high) begin
+        fail($sformatf("counter reads disagree on the event edge (%0d, %0d)", search.low, search.high));
+      end
+      $display("last_log: event counted %0d to %0d ring edges after the start edge %0d", search.low, search.high,
+               start);
+    end
+  endtask
+
+  task automatic test_last_log();
+    bit [31:0] data[$];
+    bit [31:0] last_before;
+    longint event_edge;
+    mxe_tile tile;
+    power_up();
+    log_auto = 1'b0;
+
+    // class 3, then class 1 and class 2, which only count, then a second class 3
+    begin
+      bit [1:0] order[4] = '{CLASS_UNCORRECTABLE, CLASS_CORRECTED, CLASS_CSUM_ONLY, CLASS_UNCORRECTABLE};
+      foreach (order[n]) begin
+        tile = event_tile(order[n], n);
+        last_tile(tile, FIND_EDGE, data, event_edge);
+        log_model.record(tile.cls[PART], tile.event_word(PART));
+        compare_log($sformatf("last_log a, b: class %0d event %0d", order[n], n));
+      end
+    end
+    if (!search.found()) fail($sformatf("event edge not found, between %0d and %0d", search.low, search.high));
+
+    // a clearing write, whatever its data, then a class 1 event
+    write_reg(REG_LAST, $urandom | 32'h8000_0000);
+    log_model.clear_last();
+    compare_log("last_log c: after a clearing write");
+    tile = event_tile(CLASS_CORRECTED, 4);
+    last_tile(tile, FIND_EDGE, data, event_edge);
+    log_model.record(tile.cls[PART], tile.event_word(PART));
+    compare_log("last_log c: class 1 event after a clearing write");
+
+    // a read captured at the event's edge returns LAST before the event
+    last_before = log_model.last;
+    tile = event_tile(CLASS_UNCORRECTABLE, 5);
+    last_tile(tile, READ_AT_EVENT, data, event_edge);
+    log_model.record(tile.cls[PART], tile.event_word(PART));
+    if (data[0] !== last_before) begin
+      fail($sformatf("last_log d: LAST read at the event's edge %h, expected %h", data[0], last_before));
+    end
+    if (data[1] !== log_model.last) begin
+      fail($sformatf("last_log d: LAST read 7 edges after the event %h, expected %h", data[1], log_model.last));
+    end
+    compare_log("last_log d: after a read at the event's edge");
+
+    // A clearing write at the edge of a class 1 event, with LAST holding class 3: the event
+    // loads. The read two edges later would show 0 had the node counted the event after the write.
+    tile = event_tile(CLASS_CORRECTED, 6);
+    last_tile(tile, CLEAR_AT_EVENT, data, event_edge);
+    log_model.record(tile.cls[PART], tile.event_word(PART), 1'b1);
+    if (data[1] !== log_model.last) begin
+      fail($sformatf("last_log d: LAST read 2 edges after a clear at the event's edge %h, expected %h", data[1],
+                     log_model.last));
+    end
+    compare_log("last_log d: clearing write at the event's edge");
+
+    // A class 1 event pending across a ring reset is lost, with LAST holding class 3 before the
+    // reset. The next event, of class 2, loads LAST.
+    tile = event_tile(CLASS_UNCORRECTABLE, 7);
+    last_tile(tile, FIND_EDGE, data, event_edge);
+    log_model.record(tile.cls[PART], tile.event_word(PART));
+    compare_log("last_log e: class 3 before the ring reset");
+    tile = event_tile(CLASS_CORRECTED, 8);
+    last_tile(tile, RESET_AT_EVENT, data, event_edge);
+    repeat (3) @(posedge ring_clk);
+    compare_log("last_log e: after a ring reset over a pending event");
+    tile = event_tile(CLASS_CSUM_ONLY, 9);
+    last_tile(tile, FIND_EDGE, data, event_edge);
+    log_model.record(tile.cls[PART], tile.event_word(PART));
+    compare_log("last_log e: class 2 event after the ring reset");
+    log_auto = 1'b1;
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -702,6 +934,7 @@ module mxe_part_tb;
       "tile": test_tile();
       "errors": test_errors();
       "ring": test_ring();
+      "last_log": test_last_log();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

@@ -48,25 +48,3 @@ equiv-part-selftest: $(EQUIV_INPUTS)
 	  && tail -5 equiv.log && test $$status -eq 1 \
 	  || { echo "equivalence self-test: the altered netlist did not end in a difference (eqcheck exit $$status)" ; exit 1 ; }
 	@echo "equivalence self-test: the altered netlist was found different"
-
-# ECO
-# The edited netlist, before routing, against the changed RTL. The hints are
-# the base's synthesis, which the edited netlist comes from.
-EQUIV_ECO_REF = $(PART_ECO)/equiv_ref
-EQUIV_ECO_DIR = $(PART_ECO)/equiv
-.PHONY: equiv-part-eco
-
-$(EQUIV_ECO_REF)/ref.v: $(ECO_SOURCE)/patched $(KIT_DIR)/.copied tools/equiv.mk
-	mkdir -p $(@D)
-	gatesyn ref --top mxe_part $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(SRAMS)) \
-	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(PART_ECO_RTL) 2>&1 | tee $(@D)/ref.log
-
-equiv-part-eco: $(EQUIV_ECO_DIR)/proved
-
-$(EQUIV_ECO_DIR)/proved: $(EQUIV_ECO_REF)/ref.v $(PART_ECO)/edit/mxe_part.odb $(PART)/synth/mxe_part.v \
-                         tools/equiv_job.yaml.in scripts/netlist_copy.py
-	$(call equiv_inputs,$(EQUIV_ECO_DIR),,$(EQUIV_ECO_REF),$(PART_ECO)/edit/mxe_part.v)
-	cd $$(realpath $(EQUIV_ECO_DIR)) && { eqcheck --config in/job.yaml 2>&1 | tee equiv.log ; } \
-	  || { echo "equivalence: mxe_part ECO netlist not proved equal to the changed RTL (eqcheck exit $$?), see $(EQUIV_ECO_DIR)" ; exit 1 ; }
-	sha256sum $(PART_ECO)/edit/mxe_part.v $(EQUIV_ECO_REF)/ref.v > $@
-	@echo "equivalence: mxe_part ECO netlist proved equal to the changed RTL"

@@ -1,2 +1,0 @@
-mxe_part_node.patch
-benches.patch

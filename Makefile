@@ -34,6 +34,8 @@ PART_VIEWS_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part_views.sdc
 TOP_SDC         ?= $(CONSTRAINTS_DIR)/mxe_top_flow.sdc
 # Each mode's file sources the level's common constraints.
 PART_SDC_FILES   = $(PART_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc)
+PART_LAYOUT_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part_layout.sdc
+PART_LAYOUT_SDC_FILES = $(PART_LAYOUT_SDC) $(PART_SDC_FILES)
 TOP_SDC_FILES    = $(TOP_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc)
 SDC_HELPER_DIR  ?= /opt/signoff
 
@@ -55,6 +57,14 @@ DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DL
                 ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 PART := $(BUILD)/mxe_part
+
+# PIN LISTS
+# Release 1.2's operand edge, which the top's pin script reads, and the
+# committed lists of every signal pin of each level, which the layouts are
+# held to
+OPERAND_PINS := doc/operand_pins.csv
+PART_PINS    := doc/mxe_part_pins.csv
+TOP_PINS     := doc/mxe_top_pins.csv
 TOP  := $(BUILD)/mxe_top
 
 # Shared by every layout run
@@ -89,15 +99,15 @@ $(PART)/synth/mxe_part.v: $(PART)/synth/inputs.sha
 	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
 
 # PARTITION: FLOORPLAN
-PART_FLOORPLAN_SCRIPTS = flow/mxe_part/floorplan.tcl flow/mxe_part/pins.tcl flow/mxe_part/pdn.tcl \
+PART_FLOORPLAN_SCRIPTS = flow/mxe_part/floorplan.tcl flow/mxe_part/pins.tcl flow/common/pins.tcl flow/mxe_part/pdn.tcl \
                          flow/common/kit.tcl flow/common/scan.tcl flow/common/stage.tcl flow/common/report.tcl
 floorplan-part: $(PART)/floorplan/mxe_part.odb
 
-$(PART)/floorplan/inputs.sha: $(PART)/synth/mxe_part.v $(PART_SDC_FILES) $(PART_FLOORPLAN_SCRIPTS) FORCE
+$(PART)/floorplan/inputs.sha: $(PART)/synth/mxe_part.v $(PART_LAYOUT_SDC_FILES) $(PART_FLOORPLAN_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/floorplan/mxe_part.odb: $(PART)/floorplan/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) NETLIST=$(PART)/synth/mxe_part.v SDC=$(PART_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) NETLIST=$(PART)/synth/mxe_part.v SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # PARTITION: PLACEMENT
@@ -105,11 +115,11 @@ PART_PLACE_SCRIPTS = flow/mxe_part/place.tcl flow/mxe_part/scan.tcl flow/mxe_par
                      flow/common/scan.tcl flow/common/spares.tcl flow/common/stage.tcl flow/common/report.tcl
 place-part: $(PART)/place/mxe_part.odb $(PART)/place/mxe_part.png
 
-$(PART)/place/inputs.sha: $(PART)/floorplan/mxe_part.odb $(PART_SDC_FILES) $(PART_PLACE_SCRIPTS) FORCE
+$(PART)/place/inputs.sha: $(PART)/floorplan/mxe_part.odb $(PART_LAYOUT_SDC_FILES) $(PART_PLACE_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/place/mxe_part.odb: $(PART)/place/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/floorplan/mxe_part.odb SDC=$(PART_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/floorplan/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/place.tcl 2>&1 | tee $(@D)/place.log
 
 $(PART)/place/mxe_part.png: $(PART)/place/mxe_part.odb flow/common/picture.tcl
@@ -124,35 +134,35 @@ PART_TREE_SCRIPTS = flow/common/kit.tcl flow/common/stage.tcl flow/common/report
                     $(SDC_HELPER_DIR)/sdc.tcl
 cts-part: $(PART)/cts/mxe_part.odb
 
-$(PART)/cts/inputs.sha: $(PART)/place/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/cts.tcl flow/common/clock.tcl \
+$(PART)/cts/inputs.sha: $(PART)/place/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/mxe_part/cts.tcl flow/common/clock.tcl \
                         $(PART_TREE_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/cts/mxe_part.odb: $(PART)/cts/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/place/mxe_part.odb SDC=$(PART_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/place/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # PARTITION: ROUTING
 route-part: $(PART)/route/mxe_part.odb
 
-$(PART)/route/inputs.sha: $(PART)/cts/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/route.tcl $(PART_TREE_SCRIPTS) \
+$(PART)/route/inputs.sha: $(PART)/cts/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/mxe_part/route.tcl $(PART_TREE_SCRIPTS) \
                           $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/route/mxe_part.odb: $(PART)/route/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/cts/mxe_part.odb SDC=$(PART_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/cts/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/route.tcl 2>&1 | tee $(@D)/route.log
 
 # PARTITION: FILL, CHECKS AND GDS
 # The SRAMs have no layout in the kit and stay black boxes in the GDS.
 final-part: $(PART)/final/mxe_part.odb $(PART)/final/mxe_part.gds $(PART)/final/mxe_part.png
 
-$(PART)/final/inputs.sha: $(PART)/route/mxe_part.odb $(PART_SDC_FILES) flow/mxe_part/final.tcl flow/common/clock.tcl \
+$(PART)/final/inputs.sha: $(PART)/route/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/mxe_part/final.tcl flow/common/clock.tcl \
                           $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/final/mxe_part.odb: $(PART)/final/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/route/mxe_part.odb SDC=$(PART_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/route/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/final.tcl 2>&1 | tee $(@D)/final.log
 
 CELL_GDS = $(foreach vt,$(THRESHOLDS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
@@ -223,7 +233,7 @@ $(TOP)/synth/mxe_top.v: $(TOP)/synth/inputs.sha
 TOP_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART)/abstract/mxe_part.lef \
                  PART_SS_LIB=$(PART)/abstract/mxe_part_ss.lib PART_FF_LIB=$(PART)/abstract/mxe_part_ff.lib \
                  PART_TT_LIB=$(PART)/abstract/mxe_part_tt.lib
-TOP_FLOORPLAN_SCRIPTS = flow/mxe_top/floorplan.tcl flow/mxe_top/pins.tcl flow/mxe_top/pdn.tcl \
+TOP_FLOORPLAN_SCRIPTS = flow/mxe_top/floorplan.tcl flow/mxe_top/pins.tcl flow/common/pins.tcl $(OPERAND_PINS) flow/mxe_top/pdn.tcl \
                         flow/common/kit.tcl flow/common/scan.tcl flow/common/stage.tcl flow/common/report.tcl
 floorplan-top: $(TOP)/floorplan/mxe_top.odb
 
@@ -232,7 +242,7 @@ $(TOP)/floorplan/inputs.sha: $(TOP)/synth/mxe_top.v $(TOP_SDC_FILES) $(TOP_FLOOR
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/floorplan/mxe_top.odb: $(TOP)/floorplan/inputs.sha
-	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/mxe_top.v SDC=$(TOP_SDC) \
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/mxe_top.v SDC=$(TOP_SDC) OPERAND_PINS=$(OPERAND_PINS) \
 	  $(LAYOUT) flow/mxe_top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # TOP: PLACEMENT
@@ -341,7 +351,7 @@ GATE_ENV = $(LAYOUT_ENV) DESIGN=mxe_part SPARE_MAP=$(PART)/place/spares.csv
 
 gate-part: $(PART)/place/mxe_part.odb
 	mkdir -p $(PART)/gate
-	env $(GATE_ENV) STAGE_DIR=$(PART)/gate PREVIOUS_DB=$< SDC=$(PART_SDC) \
+	env $(GATE_ENV) STAGE_DIR=$(PART)/gate PREVIOUS_DB=$< SDC=$(PART_LAYOUT_SDC) \
 	  STAGE_LOGS="$(PART)/floorplan/floorplan.log $(PART)/place/place.log" \
 	  $(LAYOUT) flow/common/gate_checks.tcl 2>&1 | tee $(PART)/gate/gate.log
 
@@ -384,8 +394,7 @@ include tools/equiv.mk
 # are held to the layouts before they are copied, and each resolved file to
 # its mode's own files after.
 HANDOFF      := $(BUILD)/handoff
-OPERAND_PINS := doc/operand_pins.csv
-.PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins operand-pins-check \
+.PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins-check pin-check pin-check-placed pin-lists \
         flat-timing flat-timing-selftest
 
 define handoff_level
@@ -411,18 +420,31 @@ check-views: $(PART_VIEWS) $(TOP_VIEWS) $(PART_FINAL)/final/mxe_part.odb $(TOP_F
 
 # The copy kept beside the documents, written and compared from the top's
 # final DEF
-operand-pins: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
-	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS)
+# Every signal pin of each level against its committed list. pin-lists
+# writes the lists again from the final layouts, for a deliberate change.
+pin-check: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/pin_list.py
+	python3 flow/common/pin_list.py $(PART)/final/mxe_part.def $(PART_PINS) --check
+	python3 flow/common/pin_list.py $(TOP)/final/mxe_top.def $(TOP_PINS) --check
+
+# The partition's pins are fixed at the floorplan, so CI holds its placed
+# layout to the list.
+pin-check-placed: $(PART)/place/mxe_part.odb flow/common/pin_list.py
+	python3 flow/common/pin_list.py $(PART)/place/mxe_part.def $(PART_PINS) --check
+
+pin-lists: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/pin_list.py
+	python3 flow/common/pin_list.py $(PART)/final/mxe_part.def $(PART_PINS)
+	python3 flow/common/pin_list.py $(TOP)/final/mxe_top.def $(TOP_PINS)
 
 operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
 
-handoff: part top check-views operand-pins-check
+handoff: part top check-views operand-pins-check pin-check
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-constraints
 	$(call handoff_level,mxe_part,$(PART_FINAL))
 	$(call handoff_level,mxe_top,$(TOP_FINAL))
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-equivalence
 	cp $(OPERAND_PINS) $(HANDOFF)/mxe_top/operand_pins.csv
+	cp $(TOP_PINS) $(HANDOFF)/mxe_top/mxe_top_pins.csv
 	git describe --always --dirty > $(HANDOFF)/COMMIT
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: views of both levels in $(HANDOFF)"
@@ -608,10 +630,10 @@ early-top: $(CI)/mxe_top/synth/mxe_top.v
 	$(SIGNOFF) signoff/mxe_top.toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_top
 
 # CI: the function checks of both levels, the partition's flow through global
-# placement with its gate and equivalence proof, early sign-off of both
+# placement with its gate, pin list and equivalence proof, early sign-off of both
 # levels and the project's checks, with the self-test of the bench's access
 # schedule.
-ci: function-part function-top place-part gate-part equiv-part early-part early-top \
+ci: function-part function-top place-part gate-part pin-check-placed equiv-part early-part early-top \
     checks-part checks-top checks-selftest schedule-selftest
 	@echo "ci: every step passed"
 
@@ -634,6 +656,8 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	  --flow flow/mxe_part
 	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP_FINAL)/final/mxe_top.def \
 	  --lef $(PROJECT_LEFS) $(PART_FINAL)/abstract/mxe_part.lef --flow flow/mxe_top
+	python3 flow/common/pin_list.py $(PART_FINAL)/final/mxe_part.def $(PART_PINS) --check
+	python3 flow/common/pin_list.py $(TOP_FINAL)/final/mxe_top.def $(TOP_PINS) --check
 
 scripts-final: part top
 	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest

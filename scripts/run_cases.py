@@ -34,6 +34,10 @@ CASES = [
     ("stale operand pin list", ["flow/common/operand_pins.py", "tests/cases/views_top.def", "tests/cases/operand_pins_stale.csv",
                                 "--check", "--edge", "south", "--expect", "dout"],
      "FAIL tests/cases/operand_pins_stale.csv"),
+    ("pin off its listed place", ["flow/common/pin_list.py", "tests/cases/views_top.def", "tests/cases/pins_moved.csv", "--check"],
+     "FAIL tests/cases/pins_moved.csv: 1 pins differ"),
+    ("missing pin list", ["flow/common/pin_list.py", "tests/cases/views_top.def", "tests/cases/no_such_list.csv", "--check"],
+     "FAIL tests/cases/no_such_list.csv: cannot be read"),
 ]
 
 

@@ -64,6 +64,35 @@ proc buffer_bare_clock_ports {buffer} {
   }
 }
 
+# BUFFERS AT CLOCK PINS
+# A buffer just inside each listed clock pin, so that the pin's load is one
+# buffer's input wherever the tree's root lands, and not the wire to it.
+proc buffer_clock_pins {ports buffer inset} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock: no clock port $port to buffer"
+    }
+    set box [$bterm getBBox]
+    set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set gaps [dict create north [expr {[micron [$die yMax]] - $y}] south [expr {$y - [micron [$die yMin]]}] \
+                          west [expr {$x - [micron [$die xMin]]}] east [expr {[micron [$die xMax]] - $x}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    switch -- $edge {
+      north { set y [expr {[micron [$die yMax]] - $inset}] }
+      south { set y [expr {[micron [$die yMin]] + $inset}] }
+      west  { set x [expr {[micron [$die xMin]] + $inset}] }
+      east  { set x [expr {[micron [$die xMax]] - $inset}] }
+    }
+    insert_buffer -buffer_cell $buffer -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name ${port}_pin -net_name ${port}_pin
+    puts "clock: buffer at clock pin $port, ($x, $y) um"
+  }
+}
+
 # LATENCY AND SKEW
 # Mean arrival at the registers for each clock and corner, with the tool's
 # latency and skew reports and the arrival at each macro clock pin.

@@ -18,6 +18,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 30 -max_sink_slew 60
 buffer_bare_clock_ports BUFx12_ASAP7_75t_R
+buffer_clock_pins {clk ring_clk} BUFx12_ASAP7_75t_R 1.5
 detailed_placement
 
 # CONSTRAINTS ON THE TREE

@@ -640,7 +640,7 @@ ci: function-part function-top place-part gate-part pin-check-placed equiv-part 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at the partition
 # and then at the top, the hand-off, and the project's own scripts on the
-# final layouts. Flat timing comes last, since it reads the top's constraints
+# final layouts, with every bench run at 1.0 and 0.833 ns. Flat timing comes last, since it reads the top's constraints
 # as resolved against the top's sign-off run.
 FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v \
                  XRESET_PART_DESIGN=$(PART_CONFIG) XRESET_TOP_DESIGN=$(TOP_CONFIG)
@@ -662,6 +662,8 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 scripts-final: part top
 	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
 	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
+	$(MAKE) -j3 bench-period BENCH_PERIOD=1.0
+	$(MAKE) -j3 bench-period BENCH_PERIOD=0.833
 
 signoff-part: part
 	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part

@@ -2,11 +2,10 @@ Runs
 ====
 
 One row a run and level. Timing is at SS (setup) and at the corner named for
-hold; ``-`` means the stage was not reached. ``signoff.csv`` holds the figures
-that the record check compares against: for ``mxe_part`` and ``mxe_top`` those
-of the base of release 1.2 (R12), and for ``mxe_part_eco`` and ``mxe_top_eco``
-those of its ECO (R13). Release 1.1's figures (R10, repeated by R11 at
-``dae272f``) are in that file at ``dae272f``.
+hold; ``-`` means the stage was not reached or the run made no layout.
+``signoff.csv`` holds the figures that the record check compares against.
+Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
+``5225296``, and release 1.1's (R10, repeated by R11) at ``dae272f``.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +197,14 @@ those of its ECO (R13). Release 1.1's figures (R10, repeated by R11 at
      - 0
      - 4,138, 3,906
      - ``r14_release.rst``
+   * - R15
+     - ``e3b9466`` and its benches
+     - both
+     - every bench run on the RTL at 1.0 and 0.833 ns; the directed LAST runs on 1.1's rule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r15_bench_periods.rst``

@@ -12,19 +12,6 @@ mxe_part,setup_slack_ns,0.027542
 mxe_part,synth_cells,21853
 mxe_part,timed_endpoints,23882
 mxe_part,wire_length_um,208924
-mxe_part_eco,cell_area_um2,4138.45
-mxe_part_eco,core_area_um2,13372.8
-mxe_part_eco,die_area_um2,13878.2
-mxe_part_eco,excepted_endpoints,500
-mxe_part_eco,exceptions,7
-mxe_part_eco,hold_slack_ns,0.008509
-mxe_part_eco,max_delays_ns,11
-mxe_part_eco,period_ns,1
-mxe_part_eco,power_mw,33.978
-mxe_part_eco,setup_slack_ns,0.027542
-mxe_part_eco,synth_cells,21939
-mxe_part_eco,timed_endpoints,23882
-mxe_part_eco,wire_length_um,209030
 mxe_top,bench_check_latency_cycles,4
 mxe_top,bench_drain_cycles,2048
 mxe_top,bench_tile_cycles,4160
@@ -41,19 +28,3 @@ mxe_top,setup_slack_ns,0.086372
 mxe_top,synth_cells,12587
 mxe_top,timed_endpoints,30941
 mxe_top,wire_length_um,421126
-mxe_top_eco,bench_check_latency_cycles,4
-mxe_top_eco,bench_drain_cycles,2048
-mxe_top_eco,bench_tile_cycles,4160
-mxe_top_eco,cell_area_um2,3906.39
-mxe_top_eco,core_area_um2,139455
-mxe_top_eco,die_area_um2,142898
-mxe_top_eco,excepted_endpoints,140
-mxe_top_eco,exceptions,11
-mxe_top_eco,hold_slack_ns,0.006894
-mxe_top_eco,max_delays_ns,11
-mxe_top_eco,period_ns,1
-mxe_top_eco,power_mw,286.699
-mxe_top_eco,setup_slack_ns,0.086372
-mxe_top_eco,synth_cells,12587
-mxe_top_eco,timed_endpoints,30941
-mxe_top_eco,wire_length_um,421126

@@ -361,9 +361,9 @@ package mxe_model_pkg;
   endclass
 
   // EVENT EDGE SEARCH
-  // Bounds of the ring edge, counted from a tile's start edge, at which the node counts the
-  // tile's event. A counter read captured at edge c shows the event only if it was counted
-  // before c.
+  // Bounds of the ring edge, counted from a reference edge of each tile, at which the node
+  // counts the tile's event. A counter read captured at edge c shows the event only if it was
+  // counted before c.
   class mxe_edge_search;
     int low;
     int high;

@@ -6,27 +6,64 @@ module mxe_part_tb;
   localparam int PART = 0;             // the columns this partition serves in the model
 
   // CLOCKS
+  // Both clocks are built from whole picoseconds, so that the bench knows the time of every
+  // edge. The core period is period_ns rounded to an even number of picoseconds.
   real period_ns = 1.0;
   real core_skew = 0.25;
   real ring_skew = 2.5;
+  longint core_half_ps = 500;
+  localparam real PERIOD_MIN_NS = 0.5;
+  localparam real PERIOD_MAX_NS = 2.0;
+  localparam longint RING_FIRST_PS = 2370;   // off every core edge at 1.0 ns
+  localparam longint RING_PERIOD_PS = 10000;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_half_ps = longint'(period_ns * 500.0);
     core_skew = period_ns / 4.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    if (period_ns < PERIOD_MIN_NS || period_ns > PERIOD_MAX_NS) begin
+      $display("BENCH FAIL period_ns %0.3f is outside the %0.1f to %0.1f ns that the bench supports", period_ns,
+               PERIOD_MIN_NS, PERIOD_MAX_NS);
+      $fatal(1, "period_ns");
+    end
+    forever #(real'(core_half_ps) / 1000.0) clk = ~clk;
   end
 
   initial begin
-    #2.37;
+    #(real'(RING_FIRST_PS) / 1000.0);
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(real'(RING_PERIOD_PS) / 2000.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(real'(RING_PERIOD_PS) / 2000.0);
     end
   end
+
+  // Times in picoseconds of core edge k and ring edge e, each counted from 0 as the bench's
+  // cycle counters number them.
+  function automatic longint core_edge_ps(longint k);
+    return core_half_ps * (2 * k + 1);
+  endfunction
+
+  function automatic longint ring_edge_ps(longint e);
+    return RING_FIRST_PS + RING_PERIOD_PS * e;
+  endfunction
+
+  // The first ring edge after time t. A ring edge at t itself samples what was there before,
+  // since the registers of both domains update only after every edge of that instant.
+  function automatic longint ring_edge_after(longint t);
+    if (t < RING_FIRST_PS) return 0;
+    return (t - RING_FIRST_PS) / RING_PERIOD_PS + 1;
+  endfunction
+
+  // The time passes through a real variable, since a cast of an expression with $realtime
+  // gives an integer time in Verilator.
+  function automatic longint now_ps();
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
 
   // DESIGN
   logic rst_n = 1'b0;
@@ -106,9 +143,11 @@ module mxe_part_tb;
     if (errors <= 30) $display("BENCH FAIL [cycle %0d] %s", cycle, message);
   endfunction
 
+  // Watchdog in core cycles. Below 1.0 ns it keeps the time of 1.0 ns, because the ring traffic
+  // takes as long at any core period.
   initial begin
     #1;
-    #(period_ns * 300000.0);
+    #((period_ns > 1.0 ? period_ns : 1.0) * 300000.0);
     $display("BENCH FAIL watchdog expired in test %s", test_name);
     $fatal(1, "watchdog");
   end
@@ -270,6 +309,23 @@ module mxe_part_tb;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // every edge where the ring plans expect it
+  bit clock_reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (now_ps() != core_edge_ps(cycle) && !clock_reported) begin
+      clock_reported = 1'b1;
+      fail($sformatf("core edge %0d at %0d ps, expected at %0d ps", cycle, now_ps(), core_edge_ps(cycle)));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (now_ps() != ring_edge_ps(ring_cycle) && !clock_reported) begin
+      clock_reported = 1'b1;
+      fail($sformatf("ring edge %0d at %0d ps, expected at %0d ps", ring_cycle, now_ps(), ring_edge_ps(ring_cycle)));
+    end
+  end
+
   always @(posedge ring_clk) begin
     if (monitor_on && ring_out_valid === 1'b1) begin
       if (length < 6) frame[8 * length +: 8] = ring_out_data;
@@ -342,10 +398,13 @@ module mxe_part_tb;
   endtask
 
   // RESET
+  // Both pins are low from time 0. The core leaves reset no earlier than 5 ring_clk periods plus
+  // 8 clk periods after that, so that no crossing hands it a request from before the ring reset.
   task automatic power_up();
     fork
       begin
         repeat (20) @(posedge clk);
+        while (now_ps() < 5 * RING_PERIOD_PS + 16 * core_half_ps) @(posedge clk);
         rst_n <= #(core_skew) 1'b1;
       end
       begin
@@ -698,10 +757,11 @@ module mxe_part_tb;
   endtask
 
   // LAST LOG
-  // Each tile of this test starts at a ring edge, so that the node counts its event the same
-  // number of ring edges after that start. The first tiles find that number from counter
-  // reads at chosen edges, and the later ones put a read, a clearing write or a ring reset
-  // at it.
+  // The event of a tile is placed in ring edges from the clock times. Its request rises at a
+  // known core edge, the first ring edge after that edge samples it, and the node counts it a
+  // fixed number of ring edges later. The clocks' ratio and phase change only which ring edge
+  // samples the request. The first tiles find the fixed count from counter reads at chosen
+  // edges, and the later ones put a read, a clearing write or a ring reset at the event's edge.
   typedef enum int {
     FIND_EDGE,
     READ_AT_EVENT,
@@ -709,10 +769,42 @@ module mxe_part_tb;
     RESET_AT_EVENT
   } last_plan_t;
 
-  mxe_edge_search search = new();
-  longint drive_edges = -1;            // ring edges from a tile's start edge to the end of its beats
+  // The status register loads two edges before the monitor's STATUS_EDGE - 1, and the event
+  // request rises two edges after it, so at STATUS_EDGE from the edge that samples the last beat.
+  localparam int REQUEST_EDGE = STATUS_EDGE;
+
+  mxe_edge_search search = new();      // ring edges from the request's first ring edge to the count
   bit [47:0] timed_sent[$];
   int last_round = 0;
+
+  // How long before its sampling ring edge a tile's request rises. The search and the same-edge
+  // tiles keep to the middle of the ring period, where an error of the ring plan shorter than
+  // half a period moves no edge. Once the count is found, a counter read at the event's edge
+  // puts the request just after a ring edge and a read one edge later just before one, so that
+  // a plan off by a core cycle fails that read.
+  localparam longint LATE_EDGE_PS = 100;
+
+  function automatic longint late_target(last_plan_t plan);
+    if (plan != FIND_EDGE || !search.found()) return RING_PERIOD_PS / 2;
+    return last_round % 2 == 1 ? LATE_EDGE_PS : RING_PERIOD_PS - LATE_EDGE_PS;
+  endfunction
+
+  // Core cycles to wait, less than a ring period, that bring the request nearest that target when
+  // it rises at core edge request_base plus the wait.
+  function automatic int phase_wait(longint request_base, longint target_ps);
+    int best = 0;
+    longint best_error = -1;
+    for (int wait_cycles = 0; 2 * core_half_ps * wait_cycles < RING_PERIOD_PS; wait_cycles++) begin
+      longint request_ps = core_edge_ps(request_base + wait_cycles);
+      longint late = ring_edge_ps(ring_edge_after(request_ps)) - request_ps;
+      longint error = late > target_ps ? late - target_ps : target_ps - late;
+      if (best_error < 0 || error < best_error) begin
+        best = wait_cycles;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
 
   // A frame whose byte 0 the node samples at edge start: a read is captured at start + 1 and
   // a write takes effect at start + 6.
@@ -767,10 +859,11 @@ module mxe_part_tb;
   endfunction
 
   // One tile with its ring plan. FIND_EDGE reads the counter of the tile's class; the other
-  // plans need the edge found and return the data of their frames.
+  // plans need the count found and return the data of their frames.
   task automatic last_tile(mxe_tile tile, last_plan_t plan, output bit [31:0] data[$],
                            output longint event_edge);
-    longint start;
+    longint final_drive;                 // core edge that drives the last beat
+    longint sample_edge;                 // first ring edge after the event request rises
     longint last_drive;
     bit driven = 1'b0;
     bit buffer = 1'(last_round);
@@ -784,8 +877,14 @@ module mxe_part_tb;
     received.delete();
     timed_sent.delete();
     @(posedge ring_clk);
-    start = ring_cycle;
-    event_edge = start + search.low;
+
+    // The beats are driven from the core edge after the wait on, one per cycle.
+    @(posedge clk);
+    repeat (phase_wait(cycle + tile.total_beats() + 1 + REQUEST_EDGE, late_target(plan)))
+      @(posedge clk);
+    final_drive = cycle + tile.total_beats();
+    sample_edge = ring_edge_after(core_edge_ps(final_drive + 1 + REQUEST_EDGE));
+    event_edge = sample_edge + search.low;
     fork
       begin
         drive_tile(tile, buffer, 0, last_drive);
@@ -793,11 +892,9 @@ module mxe_part_tb;
         check_tile(tile, buffer, last_drive);
       end
       begin
-        while (!driven) @(posedge ring_clk);
-        if (drive_edges < 0) drive_edges = ring_cycle - start;
-        if (ring_cycle - start != drive_edges) begin
-          fail($sformatf("tile beats ended %0d ring edges after the start, expected %0d", ring_cycle - start,
-                         drive_edges));
+        while (!driven) @(posedge clk);
+        if (last_drive != final_drive) begin
+          fail($sformatf("tile beats ended at core edge %0d, the ring plan expects %0d", last_drive, final_drive));
         end
       end
       begin
@@ -807,10 +904,10 @@ module mxe_part_tb;
               while (!driven) @(posedge ring_clk);
               for (int n = 0; n < 12; n++) captures.push_back(ring_cycle + 3 + 7 * n);
             end else if (!search.found()) begin
-              captures.push_back(start + search.middle());
+              captures.push_back(sample_edge + search.middle());
             end else begin
-              // edge found: alternate reads at the edge and one later, which must still agree
-              captures.push_back(start + search.low + last_round % 2);
+              // count found: alternate reads at the event's edge and one later, which must still agree
+              captures.push_back(sample_edge + search.low + last_round % 2);
             end
             foreach (captures[n]) frame_at(captures[n] - 1, 1'b0, counter, $urandom);
             timed_results(data);
@@ -819,7 +916,7 @@ module mxe_part_tb;
                 fail($sformatf("counter %h reads %h during the edge search, expected %0d or %0d", counter, data[n],
                                count_before, count_before + 1));
               end
-              search.read_at(int'(captures[n] - start), data[n] == 32'(count_before + 1));
+              search.read_at(int'(captures[n] - sample_edge), data[n] == 32'(count_before + 1));
             end
           end
           READ_AT_EVENT: begin
@@ -850,8 +947,12 @@ module mxe_part_tb;
       end else if (search.low > search.high) begin
         fail($sformatf("counter reads disagree on the event edge (%0d, %0d)", search.low, search.high));
       end
-      $display("last_log: event counted %0d to %0d ring edges after the start edge %0d", search.low, search.high,
-               start);
+      $display("last_log: event counted %0d to %0d ring edges after edge %0d, which samples its request %0d ps late",
+               search.low, search.high, sample_edge,
+               ring_edge_ps(sample_edge) - core_edge_ps(final_drive + 1 + REQUEST_EDGE));
+    end else begin
+      $display("last_log: ring edge %0d samples the request %0d ps late", sample_edge,
+               ring_edge_ps(sample_edge) - core_edge_ps(final_drive + 1 + REQUEST_EDGE));
     end
   endtask
 

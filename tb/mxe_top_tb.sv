@@ -4,8 +4,14 @@ module mxe_top_tb;
   import mxe_model_pkg::*;
 
   // CLOCKS
+  // Both clocks are built from whole picoseconds, so that the bench knows the time of every
+  // edge. The core period is period_ns rounded to an even number of picoseconds.
   real period_ns = 1.0;
-  real ring_period_ns = 10.0;
+  longint core_half_ps = 500;
+  localparam real PERIOD_MIN_NS = 0.5;
+  localparam real PERIOD_MAX_NS = 2.0;
+  localparam longint RING_FIRST_PS = 2370;
+  localparam longint RING_PERIOD_PS = 10000;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
@@ -16,20 +22,50 @@ module mxe_top_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_half_ps = longint'(period_ns * 500.0);
     core_skew = period_ns / 4.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    if (period_ns < PERIOD_MIN_NS || period_ns > PERIOD_MAX_NS) begin
+      $display("BENCH FAIL period_ns %0.3f is outside the %0.1f to %0.1f ns that the bench supports", period_ns,
+               PERIOD_MIN_NS, PERIOD_MAX_NS);
+      $fatal(1, "period_ns");
+    end
+    forever #(real'(core_half_ps) / 1000.0) clk = ~clk;
   end
 
   // The ring clock starts off any core edge so that aligned pin changes never meet both clocks.
   initial begin
-    #2.37;
+    #(real'(RING_FIRST_PS) / 1000.0);
     forever begin
       ring_clk = 1'b1;
-      #(ring_period_ns / 2.0);
+      #(real'(RING_PERIOD_PS) / 2000.0);
       ring_clk = 1'b0;
-      #(ring_period_ns / 2.0);
+      #(real'(RING_PERIOD_PS) / 2000.0);
     end
   end
+
+  // Times in picoseconds of core edge k and ring edge e, each counted from 0 as the bench's
+  // cycle counters number them.
+  function automatic longint core_edge_ps(longint k);
+    return core_half_ps * (2 * k + 1);
+  endfunction
+
+  function automatic longint ring_edge_ps(longint e);
+    return RING_FIRST_PS + RING_PERIOD_PS * e;
+  endfunction
+
+  // The first ring edge after time t. A ring edge at t itself samples what was there before,
+  // since the registers of both domains update only after every edge of that instant.
+  function automatic longint ring_edge_after(longint t);
+    if (t < RING_FIRST_PS) return 0;
+    return (t - RING_FIRST_PS) / RING_PERIOD_PS + 1;
+  endfunction
+
+  // The time passes through a real variable, since a cast of an expression with $realtime
+  // gives an integer time in Verilator.
+  function automatic longint now_ps();
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
 
   // DESIGN
   logic rst_n = 1'b0;
@@ -90,10 +126,28 @@ module mxe_top_tb;
     if (errors <= 30) $display("BENCH FAIL [cycle %0d] %s", cycle, message);
   endfunction
 
-  // Watchdog in core cycles, checked in time so that a stopped clock is caught too.
+  // every edge where the ring plans expect it
+  bit clock_reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (now_ps() != core_edge_ps(cycle) && !clock_reported) begin
+      clock_reported = 1'b1;
+      fail($sformatf("core edge %0d at %0d ps, expected at %0d ps", cycle, now_ps(), core_edge_ps(cycle)));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (now_ps() != ring_edge_ps(ring_cycle) && !clock_reported) begin
+      clock_reported = 1'b1;
+      fail($sformatf("ring edge %0d at %0d ps, expected at %0d ps", ring_cycle, now_ps(), ring_edge_ps(ring_cycle)));
+    end
+  end
+
+  // Watchdog in core cycles, checked in time so that a stopped clock is caught too. Below 1.0 ns
+  // it keeps the time of 1.0 ns, because the ring traffic takes as long at any core period.
   initial begin
     #1;
-    #(period_ns * 700000.0);
+    #((period_ns > 1.0 ? period_ns : 1.0) * 700000.0);
     $display("BENCH FAIL watchdog expired in test %s", test_name);
     $fatal(1, "watchdog");
   end
@@ -498,13 +552,14 @@ module mxe_top_tb;
   int close_edge = 4;                  // first sample after the pin falls at which ports must be closed
 
   // rst_n alone: 4 ring_clk periods plus 8 clk periods. With ring_rst_n: until 5 ring_clk periods
-  // plus 8 clk periods after ring_rst_n has fallen.
+  // plus 8 clk periods after ring_rst_n has fallen. Both count the generated core period, which
+  // can differ from period_ns by a picosecond.
   function automatic int core_reset_minimum();
-    return int'($ceil(4.0 * ring_period_ns / period_ns)) + 8;
+    return int'((4 * RING_PERIOD_PS + 2 * core_half_ps - 1) / (2 * core_half_ps)) + 8;
   endfunction
 
   function automatic int core_reset_together_minimum();
-    return int'($ceil(5.0 * ring_period_ns / period_ns)) + 8;
+    return int'((5 * RING_PERIOD_PS + 2 * core_half_ps - 1) / (2 * core_half_ps)) + 8;
   endfunction
 
   // Core reset aligned to a core edge; the ports must be closed from the fourth edge after the pin
@@ -1142,6 +1197,7 @@ module mxe_top_tb;
     log_auto = 1'b0;
     begin
       mxe_tile tiles[6];
+      int accepted_before = tiles_accepted;
       foreach (tiles[n]) begin
         tiles[n] = make_tile(1, 3);
         tiles[n].add_injection(0, 0, n % 8, 3 + 7 * n, 1'b0, 32'h10 << n);
@@ -1152,10 +1208,10 @@ module mxe_top_tb;
       wait_beats(50);
       arm(tiles[1]);
       send(tiles[1]);
+      // Each tile block is sent only once its copy has been taken, since at a short core period
+      // the ring traffic of one round can outlast the tile block that streams meanwhile.
       for (int n = 0; n < 5; n++) begin
-        int previous = tiles_accepted;
-        if (n + 2 < 6) send(tiles[n + 2]);
-        wait_accepted(previous + 1);
+        wait_accepted(accepted_before + n + 1);
         while (cycle < tiles[n].last_accept + 95 + 22 * n) @(posedge clk);
         ring_reset(8);
         repeat (20) @(posedge ring_clk);
@@ -1168,7 +1224,10 @@ module mxe_top_tb;
           end
           if (counted == 0 && values[p][3] !== 0) fail($sformatf("LAST %h with no count", values[p][3]));
         end
-        if (n + 2 < 6) arm(tiles[n + 2]);
+        if (n + 2 < 6) begin
+          arm(tiles[n + 2]);
+          send(tiles[n + 2]);
+        end
       end
       wait_drained("ring resets across events");
     end
@@ -1209,12 +1268,14 @@ module mxe_top_tb;
   endtask
 
   // LAST LOG
-  // Each tile here starts at a ring edge once the engine is idle, so that every partition
-  // counts its event the same number of ring edges after that start. The first tiles find
-  // that number from counter reads of u_part0 and u_part7 at chosen edges, and the later ones
-  // put reads, clearing writes and a ring reset at it. A frame whose byte 0 the top node
-  // samples at edge s is captured by u_part{p} at s + p + 2, and its write takes effect there
-  // at s + p + 7.
+  // Each tile here is sent once the engine is idle, and its events are placed in ring edges
+  // from the clock times. Every partition raises its event request at a known core edge after
+  // the tile's last beat, the first ring edge after that edge samples it, and the node counts
+  // it a fixed number of ring edges later. The clocks' ratio and phase change only which ring
+  // edge samples the request. The first tiles find the fixed count from counter reads of
+  // u_part0 and u_part7 at chosen edges, and the later ones put reads, clearing writes and a
+  // ring reset at the event's edge. A frame whose byte 0 the top node samples at edge s is
+  // captured by u_part{p} at s + p + 2, and its write takes effect there at s + p + 7.
   typedef enum int {
     FIND_EDGE,
     READ_AT_EVENT,
@@ -1224,9 +1285,47 @@ module mxe_top_tb;
 
   localparam bit [PARTS-1:0] LAST_PARTS = 8'b1001_0011;  // partitions with events, to keep the run short
 
-  mxe_edge_search search = new();
-  longint drive_edges = -1;            // ring edges from a tile's start edge to its last beat
+  // The partitions' status registers load at STATUS_EDGE after the last beat, and the event
+  // requests rise two edges later.
+  localparam int REQUEST_EDGE = STATUS_EDGE + 2;
+
+  mxe_edge_search search = new();      // ring edges from the request's first ring edge to the count
   int last_round = 0;
+
+  // How long before its sampling ring edge a tile's request rises. The search and the ring reset
+  // keep to the middle of the ring period, where an error of the ring plan shorter than half a
+  // period moves no edge. The read and clear tiles, whose partitions show the event's edge
+  // exactly, and the counter reads once the count is found put the request just before or just
+  // after a ring edge, so that a plan off by a core cycle fails them. A read one edge after the
+  // event's edge takes the request just before a ring edge, a read at it just after one.
+  localparam longint LATE_EDGE_PS = 100;
+
+  function automatic longint late_target(last_plan_t plan);
+    case (plan)
+      READ_AT_EVENT: return LATE_EDGE_PS;
+      CLEAR_AT_EVENT: return RING_PERIOD_PS - LATE_EDGE_PS;
+      FIND_EDGE: if (search.found()) return last_round % 2 == 1 ? LATE_EDGE_PS : RING_PERIOD_PS - LATE_EDGE_PS;
+      default: ;
+    endcase
+    return RING_PERIOD_PS / 2;
+  endfunction
+
+  // Core cycles to wait, less than a ring period, that bring the request nearest that target when
+  // it rises at core edge request_base plus the wait.
+  function automatic int phase_wait(longint request_base, longint target_ps);
+    int best = 0;
+    longint best_error = -1;
+    for (int wait_cycles = 0; 2 * core_half_ps * wait_cycles < RING_PERIOD_PS; wait_cycles++) begin
+      longint request_ps = core_edge_ps(request_base + wait_cycles);
+      longint late = ring_edge_ps(ring_edge_after(request_ps)) - request_ps;
+      longint error = late > target_ps ? late - target_ps : target_ps - late;
+      if (best_error < 0 || error < best_error) begin
+        best = wait_cycles;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
 
   task automatic ring_send_at(longint start, bit [47:0] frame);
     do @(posedge ring_clk); while (ring_cycle < start - 1);
@@ -1292,10 +1391,11 @@ module mxe_top_tb;
   endfunction
 
   // One tile with its ring plan. FIND_EDGE reads the counter of the tile's class in u_part7
-  // and u_part0 at the same edge; the other plans need the edge found and return the data of
+  // and u_part0 at the same edge; the other plans need the count found and return the data of
   // their frames.
   task automatic last_tile(mxe_tile tile, last_plan_t plan, output bit [31:0] data[$], output longint event_edge);
-    longint start;
+    longint final_accept;                // core edge that takes the last beat
+    longint sample_edge;                 // first ring edge after the event requests rise
     bit [7:0] counter = tile.cls[0] == CLASS_CORRECTED ? REG_CORRECTED :
                         (tile.cls[0] == CLASS_CSUM_ONLY ? REG_CSUM_ONLY : REG_UNCORRECTABLE);
     int count_before = logs[0].count(tile.cls[0]);
@@ -1303,27 +1403,44 @@ module mxe_top_tb;
     arm(tile);
     wait_ready("LAST tile");
     if (plan != FIND_EDGE && !search.found()) fail("LAST test: event edge not found before the same-edge tiles");
+    // The source offers the first beat at the core edge after the push, and it is taken one edge
+    // later.
     @(posedge ring_clk);
-    start = ring_cycle;
-    event_edge = start + search.low;
+    @(posedge clk);
+    repeat (phase_wait(cycle + 1 + tile.total_beats() + REQUEST_EDGE, late_target(plan)))
+      @(posedge clk);
+    #(core_skew);
     source_queue.push_back(tile);
+
+    // The stream has no bubbles here, so the first beat fixes the edge of the last one.
+    while (tile.first_accept < 0) @(posedge clk);
+    final_accept = tile.first_accept + tile.total_beats() - 1;
+    sample_edge = ring_edge_after(core_edge_ps(final_accept + REQUEST_EDGE));
+    event_edge = sample_edge + search.low;
     fork
       begin
-        while (tile.last_accept < 0) @(posedge ring_clk);
-        if (drive_edges < 0) drive_edges = ring_cycle - start;
-        if (ring_cycle - start != drive_edges) begin
-          fail($sformatf("tile beats ended %0d ring edges after the start, expected %0d", ring_cycle - start,
-                         drive_edges));
+        while (tile.last_accept < 0) @(posedge clk);
+        if (tile.last_accept != final_accept) begin
+          fail($sformatf("tile beats ended at core edge %0d, the ring plan expects %0d", tile.last_accept,
+                         final_accept));
         end
       end
-      last_plan(tile, plan, start, counter, count_before, data);
+      last_plan(tile, plan, sample_edge, counter, count_before, data);
     join
+    if (plan == FIND_EDGE) begin
+      $display("last_log: event counted %0d to %0d ring edges after edge %0d, which samples its request %0d ps late",
+               search.low, search.high, sample_edge,
+               ring_edge_ps(sample_edge) - core_edge_ps(final_accept + REQUEST_EDGE));
+    end else begin
+      $display("last_log: ring edge %0d samples the requests %0d ps late", sample_edge,
+               ring_edge_ps(sample_edge) - core_edge_ps(final_accept + REQUEST_EDGE));
+    end
     wait_drained("LAST tile");
   endtask
 
-  task automatic last_plan(mxe_tile tile, last_plan_t plan, longint start, bit [7:0] counter, int count_before,
+  task automatic last_plan(mxe_tile tile, last_plan_t plan, longint sample_edge, bit [7:0] counter, int count_before,
                            output bit [31:0] data[$]);
-    longint event_edge = start + search.low;
+    longint event_edge = sample_edge + search.low;
     longint captures[$];
     case (plan)
       FIND_EDGE: begin
@@ -1331,10 +1448,10 @@ module mxe_top_tb;
           while (tile.last_accept < 0) @(posedge ring_clk);
           for (int n = 1; n <= 6; n++) captures.push_back(ring_cycle + 14 * n);
         end else if (!search.found()) begin
-          captures.push_back(start + search.middle());
+          captures.push_back(sample_edge + search.middle());
         end else begin
-          // edge found: alternate reads at the edge and one later, which must still agree
-          captures.push_back(start + search.low + last_round % 2);
+          // count found: alternate reads at the event's edge and one later, which must still agree
+          captures.push_back(sample_edge + search.low + last_round % 2);
         end
         foreach (captures[n]) begin
           read_at(7, captures[n], counter);
@@ -1348,15 +1465,13 @@ module mxe_top_tb;
             fail($sformatf("counter %h of u_part7 and u_part0 reads %h and %h at edge %0d, expected both %0d or %0d",
                            counter, late, early, captures[n], count_before, count_before + 1));
           end
-          search.read_at(int'(captures[n] - start), early == 32'(count_before + 1));
+          search.read_at(int'(captures[n] - sample_edge), early == 32'(count_before + 1));
         end
         if (!search.bounded()) begin
           fail("no event counted within 84 ring edges of the last beat");
         end else if (search.low > search.high) begin
           fail($sformatf("counter reads disagree on the event edge (%0d, %0d)", search.low, search.high));
         end
-        $display("last_log: event counted %0d to %0d ring edges after the start edge %0d", search.low, search.high,
-                 start);
       end
       READ_AT_EVENT: begin
         read_at(7, event_edge, REG_LAST);

@@ -166,3 +166,30 @@ schedule-selftest:
 	$(call schedule_case,rtl/mxe_csum_queue.sv,tests/cases/csum_queue_never_empty.sed,checksum-lane writes for)
 	$(call schedule_case,rtl/mxe_csum_queue.sv,tests/cases/csum_queue_slow_drain.sed,still queued 4 cycles after)
 	$(call schedule_case,rtl/mxe_part_core.sv,tests/cases/csum_write_on_read.sed,K-block 1: 0 reads and 256 writes)
+
+# BENCHES AT A GIVEN CORE PERIOD
+# Every run of both benches on the RTL at BENCH_PERIOD ns, with seed 1. The
+# sign-off command runs them at the design files' 1.0 ns; the benches take
+# any period from 0.5 to 2.0 ns. Three at a time:
+#   make -j3 bench-period BENCH_PERIOD=0.833
+BENCH_PERIOD ?= 0.833
+BENCH_DIR     = $(SIM_DIR)/bench_$(BENCH_PERIOD)
+bench_runs    = $(shell python3 -c 'import json; print(" ".join(a[6:] for a in json.load(open("designs/$(1).json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+bench_files   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["bench"]["files"]))')
+PART_BENCH_RUNS := $(call bench_runs,mxe_part)
+TOP_BENCH_RUNS  := $(call bench_runs,mxe_top)
+
+.PHONY: bench-period
+bench-period: $(addprefix bench-period-part-,$(PART_BENCH_RUNS)) $(addprefix bench-period-top-,$(TOP_BENCH_RUNS))
+	@test -n "$(PART_BENCH_RUNS)" && test -n "$(TOP_BENCH_RUNS)"
+	@echo "bench period: all $(words $^) runs of both benches passed at $(BENCH_PERIOD) ns"
+
+bench-period-part-%: SIM_COMMAND = $(SIM)
+bench-period-part-%:
+	$(call sim_run,$(BENCH_DIR)/part_$*.log,BENCH PASS,--top mxe_part_tb $(SIM_RTL_MODELS) \
+	  $(call sim_design_files,mxe_part) $(call bench_files,mxe_part) --seed 1 +test=$* +seed=1 +period_ns=$(BENCH_PERIOD))
+
+bench-period-top-%: SIM_COMMAND = $(SIM)
+bench-period-top-%:
+	$(call sim_run,$(BENCH_DIR)/top_$*.log,BENCH PASS,--top mxe_top_tb $(SIM_RTL_MODELS) \
+	  $(call sim_design_files,mxe_top) $(call bench_files,mxe_top) --seed 1 +test=$* +seed=1 +period_ns=$(BENCH_PERIOD))

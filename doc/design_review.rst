@@ -11,7 +11,12 @@ all three held for it. R15 to R17 came from reading the top's sign-off reports (
 changed the design after the RTL freeze. R18 to R20 came from reading release 1.0's
 hand-off as chip integration reads it, and changed the views and the top's layout, not
 the RTL. E1 to E5 came from the review of the plan for release 1.2 (spare cells and a
-metal-only change). The bench runs are named as in the testbench.
+metal-only change); from release 1.3 that change is in ``rtl/`` and ``tb/``, and E2 and
+E3 describe release 1.2's metal-only path, which stays buildable from release 1.2's
+commit. F1 to F5 came from the review of the plan for the 1.2 GHz grade (release 1.4);
+release 1.3 makes the benches hold at that grade's period (F4), and the other rows apply
+to that grade's build, which is not made yet. The bench runs are named as in the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +220,10 @@ metal-only change). The bench runs are named as in the testbench.
        the RTL. Directed runs cover class 3 then classes 1 and 2, class 3 after class 3, a
        clear then class 1, an event at the edge of a clearing write and of a LAST read, and
        an event across a ring reset, and each fails on the base RTL first.
-     - the partition's ``last_log`` run and the top's ``errors_double`` run, and the ECO
-       configurations' fault that builds the ECO sources without the node's patch
+     - the partition's ``last_log`` run and the top's ``errors_double`` run; in release
+       1.2 the ECO configurations' fault that built the ECO sources without the node's
+       patch, and in release 1.3 both runs on a copy of the RTL with 1.1's rule, at 1.0 and
+       0.833 ns (run R15)
    * - E2
      - In the base netlist LAST's next state is 29 AO32 cells that share one hold term, the
        AND of the inverted event valid and the ring reset, and the true event valid reaches
@@ -259,3 +266,52 @@ metal-only change). The bench runs are named as in the testbench.
        address decode and the clear on the spares beside the ring node.
      - the clear cases of the partition's ``last_log`` run and the top's ``errors_double``
        run
+   * - F1
+     - The plan let the 1.2 GHz grade take the spare operand stage. The bench measures the
+       check latency as the interval from the last operand beat to the first result beat
+       less the specification's stage counts, so a new operand stage, a register on
+       ``sts_valid`` or an extra write-back or check stage reads as a latency of 5 against
+       at most 4.
+     - high
+     - The grade adds no cycle anywhere; paths are made faster within their present stages.
+     - both benches on both grades' RTL and netlists, with ``bench_check_latency_cycles``
+       and ``bench_tile_cycles`` in the goals of both tops (release 1.4, not yet run)
+   * - F2
+     - Scaled by 1.2, release 1.2's drops give 0.36% in the partition and 2.17% at the top;
+       the top's remaining 0.08% of its share is about 11 mW, less than LVT throughout and
+       SLVT at its bound add.
+     - high
+     - Before any 1.2 GHz placement, both levels' IR drop is run on the floorplan with the
+       grade's power, and the shared grid is strengthened until each level meets its share
+       with margin; both grades use that grid.
+     - the floorplan-stage IR runs and ``ir`` in the sign-off of all four levels (release
+       1.4, not yet run)
+   * - F3
+     - Levels renamed ``mxe_part_1g2`` and ``mxe_top_1g2`` as modules would need a second
+       top source or a rename in synthesis; the benches could not elaborate the netlists,
+       equivalence would compare unlike names and the chip could not swap grades by views.
+     - medium
+     - Modules, cells, LEF and GDS keep ``mxe_part`` and ``mxe_top`` in both grades;
+       ``_1g2`` names only configurations, design files and build folders, and each top
+       reads its own grade's partition views and report by path. In release 1.3 the top's
+       configuration already names its partition's sign-off report by path.
+     - ``bench``, ``gatesim``, ``equiv`` and ``levels`` in the sign-off of both 1.2 GHz levels
+       (release 1.4, not yet run)
+   * - F4
+     - With no period given, the benches clock the core at 1 ns, so a 1.2 GHz build's
+       crossing and reset runs would see ten core cycles per ring cycle instead of twelve.
+       Release 1.2's benches on the folded RTL failed the same-edge LAST runs at 0.833 ns
+       ("tile beats ended 348 ring edges after the start, expected 347").
+     - medium
+     - The same-edge runs place their events from the two clocks' edge times, and every run
+       of both benches passes at 1.0 and 0.833 ns on the RTL before the benches are frozen;
+       the 1.2 GHz grade's design files pass 0.833.
+     - run R15, and ``make bench-period`` at 1.0 and 0.833 ns in ``make signoff``; the
+       grade's design files in release 1.4
+   * - F5
+     - The plan froze every file of ``tb/`` and also listed misses in ``tb/pending``.
+     - low
+     - The sign-off command keeps one list of open items; with a locked ``tb/`` it is
+       ``tb/pending``, which replaces ``signoff/pending`` and is the one file of ``tb/``
+       that may change. Release 1.3 keeps ``signoff/pending``.
+     - the sign-off command's ``lock`` check in CI (release 1.4)

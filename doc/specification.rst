@@ -387,9 +387,9 @@ corrected or checksum-only events cannot overwrite it.
 Every event is counted, whatever happens to LAST. The exact edges are given in
 *Nonius-MXE interface*, section Error log.
 
-This rule is release 1.2's, made on metal only. The base layers, and ``rtl/`` from which
-they are built, carry release 1.1's rule, in which every event loads LAST and LAST is
-read-only. The change is the node's patch in ``eco/``.
+This rule came in with release 1.2, where it was made on metal only over a base with
+release 1.1's rule (every event loads LAST, and LAST is read-only). From release 1.3 it is
+the RTL's own rule.
 
 Fault injection uses two entries under one arm, so that a single tile can receive an
 uncorrectable pattern. Once the arm has been copied to the core, both enabled entries XOR

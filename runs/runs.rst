@@ -208,3 +208,14 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
      - -
      - -
      - ``r15_bench_periods.rst``
+   * - R16
+     - ``cc88df7``
+     - both
+     - release 1.3 re-spin with pins by script, make signoff with ``--record``, SIGNOFF PASS at both levels, hand-off and scripts
+     - +41.5, +32.2 (flat, every path, +26.2)
+     - 0
+     - +7.1, +7.4 (FF; flat +8.0)
+     - 0
+     - 0
+     - 4,187, 3,770
+     - ``r16_respin.rst``

@@ -1,30 +1,30 @@
 name,figure,value
-mxe_part,cell_area_um2,4138.45
+mxe_part,cell_area_um2,4187.35
 mxe_part,core_area_um2,13372.8
 mxe_part,die_area_um2,13878.2
 mxe_part,excepted_endpoints,500
 mxe_part,exceptions,7
-mxe_part,hold_slack_ns,0.008476
+mxe_part,hold_slack_ns,0.007099
 mxe_part,max_delays_ns,11
 mxe_part,period_ns,1
-mxe_part,power_mw,33.978
-mxe_part,setup_slack_ns,0.027542
-mxe_part,synth_cells,21853
+mxe_part,power_mw,33.7447
+mxe_part,setup_slack_ns,0.0415
+mxe_part,synth_cells,21939
 mxe_part,timed_endpoints,23882
-mxe_part,wire_length_um,208924
+mxe_part,wire_length_um,208793
 mxe_top,bench_check_latency_cycles,4
 mxe_top,bench_drain_cycles,2048
 mxe_top,bench_tile_cycles,4160
-mxe_top,cell_area_um2,3906.39
+mxe_top,cell_area_um2,3770.48
 mxe_top,core_area_um2,139455
 mxe_top,die_area_um2,142898
 mxe_top,excepted_endpoints,140
 mxe_top,exceptions,11
-mxe_top,hold_slack_ns,0.006894
+mxe_top,hold_slack_ns,0.007366
 mxe_top,max_delays_ns,11
 mxe_top,period_ns,1
-mxe_top,power_mw,286.699
-mxe_top,setup_slack_ns,0.086372
-mxe_top,synth_cells,12587
+mxe_top,power_mw,284.267
+mxe_top,setup_slack_ns,0.032172
+mxe_top,synth_cells,12589
 mxe_top,timed_endpoints,30941
-mxe_top,wire_length_um,421126
+mxe_top,wire_length_um,412834

@@ -9,21 +9,23 @@ chip that places 128 of these blocks needs to place, supply, clock, constrain an
 each of them, and every figure is for one block. The ports and their protocols are given
 in *Nonius-MXE interface*.
 
-The figures are from the ECO design of release 1.2, run R13 (the sign-off of the ECO
-partition on the base top), which gave SIGNOFF PASS at both levels, unless another run is
-named. For the spare cells of release 1.2 the partition and the top were placed and routed
-anew (the base, run R12), and the ECO then changed the partition's metal only.
+The figures are from release 1.3, run R16, unless another run is named. Release 1.3
+carries release 1.2's change to LAST in its RTL, and both levels were placed and routed
+anew from it with every signal pin placed by script. R16 ran ``make signoff`` with the
+sign-off configurations ``mxe_part`` and ``mxe_top`` and gave SIGNOFF PASS at both levels,
+and the hand-off and every project script passed. It ran at commit ``cc88df7`` with
+uncommitted edits to the documents, so the hand-off's ``COMMIT`` reads ``cc88df7-dirty``.
 
 Hand-off views
 ==============
 
 ``make handoff`` brings the layouts and views of both levels up to date, holds the views
-to the layouts (``make check-views``) and the committed operand pin list to the top's
-final DEF (``make operand-pins-check``), and copies them into ``build/handoff``, one
-folder a level. It writes the constraints of each mode and corner and compares each with
-the mode's own files, as described below. It also writes the commit in ``COMMIT`` and a
-SHA-256 list of every file in ``MANIFEST.sha256``. ``make signoff`` ends with the same
-step and its self-test.
+to the layouts (``make check-views``) and the committed pin lists to the final DEFs
+(``make pin-check`` and ``make operand-pins-check``), and copies them into
+``build/handoff``, one folder a level. It writes the constraints of each mode and corner
+and compares each with the mode's own files, as described below. It also writes the
+commit in ``COMMIT`` and a SHA-256 list of every file in ``MANIFEST.sha256``. ``make
+signoff`` ends with the same step and its self-test.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +55,10 @@ step and its self-test.
      - ``constraints/``: one file for each mode and corner (``mxe_top_func_ss.sdc``)
      - each mode's own files, read as the sign-off command reads them and written back
        with every figure and reference register as a literal
-   * - Pin order
-     - ``operand_pins.csv`` (top only)
-     - the top's final DEF, the same list as ``doc/operand_pins.csv``
+   * - Pin lists
+     - ``mxe_top_pins.csv`` and ``operand_pins.csv`` (top only)
+     - copies of ``doc/mxe_top_pins.csv`` and ``doc/operand_pins.csv``, which the hand-off
+       first holds to the top's final DEF
 
 The chip takes the files in ``constraints/``, one for each mode that the sign-off command
 times (``func`` and ``shift``) at each of its corners (SS, TT and FF). A mode's own files
@@ -81,7 +84,7 @@ nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R13's layouts every one matched, and the reference registers are the
+read the same DEF. On R16's layouts every one matched, and the reference registers are the
 same in both modes.
 
 .. list-table::
@@ -94,37 +97,37 @@ same in both modes.
      - ``ring_clk`` reference register
    * - ``mxe_part``
      - SS
-     - ``u_core.u_bank7.wdata_q[37]$_DFF_P_``
-     - ``u_node.corrected_count[11]$_DFFE_PP_``
+     - ``u_core.u_writeback.old_data[230]$_DFF_P_``
+     - ``u_inj.src_held[53]$_DFFE_PP_``
    * -
      - TT
-     - ``u_core.u_checksum_row.g_set[1].row_q[112]$_DFF_P_``
-     - ``u_node.last_tile[6]$_DFFE_PP_``
+     - ``u_core.g_lane[5].u_lane.product_even[3]$_DFF_P_``
+     - ``u_node.corrected_count[5]$_DFFE_PP_``
    * -
      - FF
-     - ``u_core.g_lane[2].u_lane.acc[10]$_DFF_P_``
-     - ``u_node.inj1_lane[1]$_DFFE_PP_``
+     - ``u_inj.dst_data[76]$_DFFE_PP_``
+     - ``u_node.last_class[1]$_DFFE_PP_``
    * - ``mxe_top``
      - SS
-     - ``u_checksum_row.pairs[507]$_DFF_P_``
-     - ``u_cfg.src_held[4]$_DFFE_PP_``
+     - ``u_column0.opr_a[6]$_DFF_P_``
+     - ``u_node.ctrl_kblocks_m1[1]$_DFFE_PP_``
    * -
      - TT
-     - ``u_input.gen_column[1].north_q[68]$_DFF_P_``
-     - ``u_cfg.src_held[4]$_DFFE_PP_``
+     - ``u_drain.gen_column[0].capture_q[7]$_DFF_P_``
+     - ``u_node.u_port.frame_data[4]$_DFFE_PP_``
    * -
      - FF
-     - ``u_drain.column_south[2]$_DFF_P_``
-     - ``u_node.u_port.out_data[2]$_SDFF_PP0_``
+     - ``u_input.gen_column[3].north_q[59]$_DFF_P_``
+     - ``u_status.dst_valid$_DFF_P_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
 same kind, and the figures are compared with those of the session on the mode's own
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R13's layouts all twelve pairs gave the same figures, with the sign-off run's worst
-slacks (+86.4 ps setup at SS and +6.9 ps hold at FF in the top's ``func`` mode, +27.5 ps
-and +8.5 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
+On R16's layouts all twelve pairs gave the same figures, with the sign-off run's worst
+slacks (+32.2 ps setup at SS and +7.4 ps hold at FF in the top's ``func`` mode, +41.5 ps
+and +7.1 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
 A sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
@@ -145,12 +148,12 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS view
-written from R13's layout reads as follows.
+written from R16's layout reads as follows.
 
 .. code-block:: text
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 9ff8a899ee2b03dd)
-   and mxe_top.spef (sha256 f77ffcca9fd76477)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 bac15cf6968dcece)
+   and mxe_top.spef (sha256 c479f85eb4ad1f82)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -174,6 +177,14 @@ x = 2.16, 136.56, 270.96 and 405.36 µm, at y = 133.92 µm for ``u_part0`` to ``
 and y = 15.12 µm for ``u_part4`` to ``u_part7``. The floorplan is described in
 *Nonius-MXE specification*, section Outlines.
 
+Every signal pin of both levels is placed by the pin scripts (``flow/common/pins.tcl``
+with ``flow/mxe_part/pins.tcl`` and ``flow/mxe_top/pins.tcl``) on a track of its layer, in
+a fixed order, and fixed; the placer chooses none. The top's north edge is read from
+``doc/operand_pins.csv`` (release 1.2's list) and every other pin of both levels is
+computed from its order, its edge, a pitch in tracks and an anchor taken from the
+floorplan. The places depend on the floorplan alone, so a grade or re-spin on the same
+floorplan puts every pin in the same place.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 52 10 28
@@ -183,22 +194,83 @@ and y = 15.12 µm for ``u_part4`` to ``u_part7``. The floorplan is described in
      - Layer
      - Span (µm)
    * - north
-     - ``op_data``, ``op_valid``, ``op_ready``, ``clk``, ``rst_n`` (1,044)
+     - ``op_data``, ``op_valid``, ``op_ready``, ``clk``, ``rst_n`` (1,044), at release 1.2's
+       places
      - M5
      - x 56.220 to 482.172
    * - south
-     - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``, ``res_status`` (133)
+     - ``res_ready``, ``res_valid``, ``res_last``, ``res_status[0:1]``, ``res_data[0:127]``,
+       west to east, every sixth track, centred on the die (133)
      - M5
-     - x 249.372 to 364.668
+     - x 247.740 to 285.756
    * - west
-     - ``ring_in_*`` highest, then ``ring_clk``, ``ring_rst_n``, ``ring_out_*`` (20)
+     - ``ring_out_valid``, ``ring_out_data[0:7]``, ``ring_rst_n``, ``ring_clk``,
+       ``ring_in_valid``, ``ring_in_data[0:7]``, south to north, every fifth track, centred
+       on the channel between the rows (20)
      - M4
-     - y 34.236 to 211.068
+     - y 127.356 to 131.916
    * - east
-     - ``scan_in`` and ``scan_en`` beside the north strip, ``scan_out`` beside the south
-       strip (75)
+     - ``scan_en`` and ``scan_in[0:36]`` centred beside the north strip, ``scan_out[0:36]``
+       beside the south strip, south to north, every third track (75)
      - M4
-     - y 244.092 to 265.596, y 11.388 to 15.036
+     - y 252.252 to 257.580, y 6.060 to 11.244
+
+Pin lists
+---------
+
+``doc/mxe_top_pins.csv`` lists every signal pin of the top (1,272) and
+``doc/mxe_part_pins.csv`` every signal pin of the partition (360): name, edge, layer,
+centre and size in µm. They are the pin contract. ``make pin-check`` holds both final
+layouts to them and fails on any difference, the final checks and the hand-off run it, and
+CI holds the placed partition to its list. ``flow/common/pin_list.py`` writes the lists
+(``make pin-lists``, for a deliberate change only) and, with ``--against``, reports the
+pins of a layout that lie elsewhere than in an earlier list. Each pin is 0.024 µm wide and
+0.084 µm deep, against the die edge.
+
+Pins moved against release 1.2
+------------------------------
+
+Release 1.2's top pins were chosen by the placer within their edges. Compared with release
+1.2's final layout (``flow/common/pin_list.py --against``, run R16), none of the 1,044
+north-edge pins moved, ``clk`` and ``rst_n`` among them, and no pin changed edge, layer or
+size. 227 of the other 228 pins moved along their edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 16 44
+
+   * - Pins
+     - Edge
+     - Moved
+     - By (µm)
+   * - ``res_ready``, ``res_valid``, ``res_last``, ``res_status``
+     - south
+     - 5
+     - -9.98 to -1.54 in x
+   * - ``res_data``
+     - south
+     - 127 of 128
+     - -111.36 to +25.06 in x
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_clk``
+     - west
+     - 10
+     - -79.39 to -65.76 in y
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_rst_n``
+     - west
+     - 10
+     - +17.81 to +94.85 in y
+   * - ``scan_en``, ``scan_in``
+     - east
+     - 38
+     - -12.82 to +10.99 in y
+   * - ``scan_out``
+     - east
+     - 37
+     - -7.54 to -1.30 in y
+
+The partition's pins are inside the block and meet only the top's own wiring; all but two
+of its 360 moved against release 1.2, by up to 53 µm along their edges (the
+``scan_in`` pins), none across an edge.
 
 Operand edge
 ------------
@@ -266,10 +338,11 @@ together, ``op_data[16+16j +: 8]`` (B[2t][j]) and then ``op_data[24+16j +: 8]``
      - 56 to 63
      - 469.980 to 482.172
 
-The full list of the 1,044 north-edge pins with their x positions and layer is
-``doc/operand_pins.csv``. It is generated from the top's final DEF by
-``flow/common/operand_pins.py`` (``make operand-pins``), and ``make operand-pins-check``
-fails when the committed copy no longer matches the DEF.
+The list of the 1,044 north-edge pins with their x positions and layer is
+``doc/operand_pins.csv``, release 1.2's list, kept unchanged: it was generated from
+release 1.2's final top by ``flow/common/operand_pins.py``, and the top's pin script now
+reads it. ``make operand-pins-check`` fails when the built top's north edge differs from
+it.
 
 M7 reservation
 ==============
@@ -286,7 +359,7 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R13's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
+On the views of R16's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
 open and all 5,558 other tracks obstructed over the die's height, with no M7 pin shape.
 M8 and M9 are obstructed over the whole block.
 
@@ -294,14 +367,14 @@ Clocks
 ======
 
 ``clk`` enters at the middle of the north edge (x 258.012 µm) and ``ring_clk`` on the west
-edge (y 195.516 µm). The two clocks are asynchronous, and only the handshake crossings of
+edge (y 129.756 µm). The two clocks are asynchronous, and only the handshake crossings of
 *Nonius-MXE specification*, section Crossings, join them. The top's tree serves its own
 registers and the eight partition clock pins, and balances its registers to the
 partitions' own insertion delay.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in ``build/mxe_top_eco/abstract`` and ``build/mxe_part_eco/abstract``). The views are
+views in ``build/mxe_top/abstract`` and ``build/mxe_part/abstract``). The views are
 written without a driving cell, so the figures hold no driver delay.
 
 .. list-table::
@@ -314,33 +387,43 @@ written without a driving cell, so the figures hold no driver delay.
      - FF (ps)
      - Worst clock pin slew at SS
    * - top, ``clk``
-     - 457.7
-     - 331.0
-     - 257.8
-     - 49.0 ps
+     - 425.8
+     - 306.8
+     - 237.9
+     - 49.7 ps
    * - top, ``ring_clk``
-     - 586.8
-     - 421.8
-     - 326.9
+     - 589.2
+     - 436.5
+     - 346.1
      -
    * - partition, ``clk`` from its own pin
-     - 310.1
-     - 218.4
-     - 166.2
-     - 38.7 ps
+     - 276.8
+     - 194.7
+     - 147.5
+     - 39.7 ps
    * - partition, ``ring_clk`` from its own pin
-     - 93.3
-     - 65.9
-     - 50.6
+     - 126.4
+     - 89.8
+     - 69.1
      -
 
 Within the top, the partitions' registers (the arrival at the partition pin plus the
-partition's own figure) are reached 12.3 to 22.6 ps later than the top's at SS and 1.6 to
-11.1 ps later at FF. For ``ring_clk`` they are reached 23.8 to 40.2 ps earlier at SS, and
-from 10.4 ps earlier to 6.8 ps later at FF. These figures are from the
-top's partition clock report (``build/mxe_top/final/partition_clock.rpt``), written in the
-final session with the flow constraints, which put a driving cell on the clock ports. That
-report has no TT figure.
+partition's own figure) are reached 9.8 to 20.4 ps later than the top's at SS and 2.4 to
+12.0 ps later at FF. For ``ring_clk`` they are reached 22.5 to 36.2 ps earlier at SS and
+2.9 to 11.2 ps earlier at FF. These figures are from the top's partition clock report
+(``build/mxe_top/final/partition_clock.rpt``), written in the final session with the flow
+constraints, which put a driving cell on the clock ports. That report has no TT figure.
+
+Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
+inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
+own tree. The top's tree therefore sees one buffer input at each partition clock pin,
+wherever the partition's tree root lands. In the partition's SS view the pin load is
+1.2 fF on ``clk`` and 2.2 fF on ``ring_clk``. The ``ring_clk`` buffer was moved by the
+placer to about 12 µm south of its pin, so about 1.1 fF of that load is wire. Without the
+buffer, the first builds of release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``,
+whose pin now stands at the middle of the partition's north edge, and 67.9 ps of clock
+slew at the south-row partition ``clk`` pins, over the flow's limit of 60 ps. In R16 the
+worst clock pin slew at the top is 49.7 ps at SS.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, as the top does with its partitions. The
@@ -361,32 +444,34 @@ and FF.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Flat worst slack (R13's layouts)
+   * - Flat worst slack (R16's layouts)
      - SS
      - TT
      - FF
    * - Setup, all paths
-     - +22.9 ps
-     - +223.4 ps
-     - +290.6 ps
+     - +26.2 ps
+     - +215.0 ps
+     - +298.7 ps
    * - Hold, all paths
-     - +23.0 ps
-     - +14.5 ps
-     - +8.1 ps
+     - +27.8 ps
+     - +15.1 ps
+     - +8.0 ps
    * - Setup from inputs, to outputs
-     - +74.8 ps, +270.6 ps
-     - +223.4 ps, +373.6 ps
-     - +290.6 ps, +408.2 ps
+     - +26.2 ps, +297.8 ps
+     - +215.0 ps, +363.6 ps
+     - +298.7 ps, +421.2 ps
    * - Hold from inputs, to outputs
-     - +30.8 ps, +45.6 ps
-     - +22.8 ps, +32.1 ps
-     - +13.0 ps, +32.7 ps
+     - +31.0 ps, +47.1 ps
+     - +15.1 ps, +45.3 ps
+     - +9.2 ps, +19.9 ps
 
-The top's own sign-off run gave +86.4 ps of setup slack at SS and +6.9 ps of hold slack at
-FF, and the partition's +27.5 ps and +8.5 ps (R13). The worst flat path at SS lies
-inside the partitions, from ``u_core.u_writeback.product_load`` to
-``u_core.g_lane[5].u_lane.acc[22]`` in each of the eight, which is also the worst path of
-the partition's own run.
+The top's own sign-off run gave +32.2 ps of setup slack at SS and +7.4 ps of hold slack at
+FF, and the partition's +41.5 ps and +7.1 ps. The worst flat path at SS is the top's own
+worst path, from ``res_ready`` to the drain's ``u_drain.level[3]``, at +26.2 ps. The
+worst path inside the partitions, from ``u_core.u_operand.beat_a[1]`` to
+``u_core.g_lane[3].u_lane.product_even[15]`` in each of the eight, follows at +36.0 ps,
+and it is also the worst path of the partition's own run. Flat timing reads the router's
+extraction of both levels, and the sign-off runs their own.
 
 Port budgets and boundary
 =========================
@@ -435,7 +520,12 @@ The chip must keep its paths to and from each block within these external delays
 the maximum and the minimum.
 
 The partition's own port budgets (300 ps in, 250 ps out) lie inside the block and are
-derived in *Nonius-MXE specification*, section Partition ports.
+derived in *Nonius-MXE specification*, section Partition ports. Also inside the block, the
+partition's layout constraints (``constraints/mxe_part_layout.sdc``) size its drain and
+status output drivers (``drn_valid``, ``drn_data``, ``sts_valid``, ``sts_class``) for
+20 fF at a slew of 50 ps, because a north partition's outputs cross the south partition
+on M7 to the top's drain without a buffer. These settings shape the partition's layout
+only and are not constraints for the chip.
 
 Resets
 ======
@@ -495,22 +585,22 @@ assume the sources below.
      - the 380 M6-to-M7 via points of each rail (19 feed lines on 20 M6 straps), 6.72 µm
        apart
      - 0.75%
-     - 0.30% (2.1 mV), R13
+     - 0.30% (2.1 mV at ``u_core.u_bank6.u_ram``), R16
    * - ``mxe_top``
      - micro-bumps with 16.2 µm square pads on the M9 straps of their rail, VDD and VSS
        alternating every 21.6 µm in x, each rail every 43.2 µm in y
      - 2.25%
-     - 1.81% VDD (12.7 mV at ``u_part6``), 1.42% VSS, R13
+     - 1.80% VDD (12.6 mV at ``u_part6``), 1.41% VSS, R16
 
 The block's 3% starts at the micro-bumps, so the chip must deliver each rail to the bumps
 over the block, with a bump plan at least as dense as the one assumed here, and keep its
-own drop up to the bumps out of the block's share. The top's sign-off run (R13) estimated
-287 mW for the block at TT on its workload: 34.0 mW for each partition, 28.1 mW of it in
-its nine SRAMs, and 14.9 mW for the top's own cells. Each SRAM counts its Liberty power
-plus 3 mW (``fakeram7_128x64``) or 2 mW (``fakeram7_256x32``) at full rate, 26 mW a
-partition and 208 mW for the block (*Nonius-MXE specification*, section Power grid and IR
-drop). Each SRAM's clock is gated by its access, so an idle SRAM draws its leakage alone
-(0.129 mW by its Liberty view).
+own drop up to the bumps out of the block's share. The top's sign-off run (R16) estimated
+284 mW for the block at TT on its workload: 33.7 mW for each partition (from the
+partition's own run), 28.1 mW of it in its nine SRAMs, and 14.3 mW for the top's own
+cells. Each SRAM counts its Liberty power plus 3 mW (``fakeram7_128x64``) or 2 mW
+(``fakeram7_256x32``) at full rate, 26 mW a partition and 208 mW for the block
+(*Nonius-MXE specification*, section Power grid and IR drop). Each SRAM's clock is gated
+by its access, so an idle SRAM draws its leakage alone (0.129 mW by its Liberty view).
 
 Scan
 ====
@@ -519,8 +609,9 @@ The block has 37 scan chains, with one clock per chain and no lockup latches. In
 ``shift`` both clocks run at 100 MHz and ``scan_en`` is timed. Every scan flop passes
 its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
 shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
-level's placement), and the scan flops of R13's final netlists, 4,430 in the partition and
-5,426 in the top, add up to them. The scan shift simulation of R13 shifted all 37 chains.
+level's placement), and the scan flops of R16's final netlists, 4,430 in the partition and
+5,426 in the top, add up to them. The scan shift simulation of R16 shifted all 37 chains
+through the top's netlist, and the five chains of the partition's netlist alone.
 
 .. list-table::
    :header-rows: 1
@@ -569,22 +660,22 @@ pin and taken as the worst entry of each table.
      - Hold TT
      - Hold FF
    * - ``clk``
-     - 2,833 ps
-     - 1,876 ps
-     - 1,358 ps
-     - 349 ps
-     - 255 ps
-     - 196 ps
+     - 2,010 ps
+     - 1,361 ps
+     - 1,019 ps
+     - 372 ps
+     - 271 ps
+     - 209 ps
    * - ``ring_clk``
-     - 1,969 ps
-     - 1,299 ps
-     - 951 ps
-     - 334 ps
-     - 241 ps
-     - 182 ps
+     - 1,451 ps
+     - 985 ps
+     - 722 ps
+     - 245 ps
+     - 190 ps
+     - 157 ps
 
-So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 349 ps after
-one ``clk`` edge and 2,833 ps before the next. The setup figure is long because the enable
+So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 372 ps after
+one ``clk`` edge and 2,010 ps before the next. The setup figure is long because the enable
 fans out through the top's buffer tree and each partition's own to all 40,866 scan flops
 and every clock gate of the block, and the hold figure follows the clock latency inside
 the block.
@@ -694,8 +785,7 @@ one each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``XOR2x1`` and ``BUFx
 outputs are open, and the spare flops have D and CLK tied low, so they are on no scan chain
 and no clock tree. The spares are named ``spare_cNN_<kind>_<i>`` and their tie nets
 ``spare_cNN_tie_lo``. Each level's hand-off folder has the full map in ``spares.csv``
-(instance, master, cluster, position and role, and in the partition's map the net that a
-used spare drives).
+(instance, master, cluster, position and role).
 
 .. list-table::
    :header-rows: 1
@@ -708,63 +798,33 @@ used spare drives).
    * - ``mxe_part``
      - 19
      - 266 and 19
-     - ring node: (29.106, 20.52) and (29.106, 21.06); grid: x 28.998, 50.490, 72.036 and
+     - ring node: (29.970, 20.79) and (29.970, 21.33); grid: x 28.998, 50.490, 72.036 and
        94.392 (94.932 in the upper two rows) at y 11.61, 33.21, 54.81 and 76.41, and
        (61.290, 98.01)
    * - ``mxe_top``
      - 17
      - 238 and 17
-     - top node: (35.640, 245.16) and (39.042, 245.16); north strip: y 255.15 from x 27.216
+     - top node: (57.132, 245.16) and (57.132, 245.70); north strip: y 255.15 from x 27.216
        to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712 (5 clusters)
 
-Release 1.2's ECO uses 8 of the partition's spares, all in the two ring node clusters
-(``spare_c00_and2_0`` and seven of ``spare_c01``). The rest are free.
+Release 1.3 uses no spare. No spare drives a net in R16's final netlists of either level,
+so all 266 spares of the partition and all 238 of the top are free.
 
-Metal-only ECO
-==============
+Metal-only changes
+==================
 
-Release 1.2 changes LAST's rule (*Nonius-MXE interface*, section Error log) on metal only,
-against the base layers that it signs off with the spares in. The procedure is the
-project's own and reruns with ``make signoff``.
-
-#. The base is built from ``rtl/`` and the flow as they stand, and the build stops unless
-   each level's final database and DEF have the SHA-256 in ``eco/base.sha256``.
-#. The changed RTL and benches are ``rtl/`` and ``tb/`` with the patches that
-   ``eco/series`` lists, applied to a copy in ``build/eco_source``. They are resynthesized
-   as the base was, as the reference for the sign-off's ``equiv`` check.
-#. ``flow/mxe_part/eco_edit.py`` reads the base partition's routed netlist and finds every
-   net that the edit reads or moves by its function on random register states: the hold
-   term of LAST's 29 registers, the read multiplexer's two products that decode address
-   0x03, and each place where LAST's own logic reads the event valid. It wires eight
-   spares (NOR2, XOR2, two AND2, NAND2, OR2, AO22 and an inverter), moves five pins of
-   existing cells onto them and then checks that the 29 registers load the new rule and
-   the other 4,439 registers load what they loaded before.
-#. ``flow/mxe_part/eco.tcl`` applies the edit to the base's final database. No cell is
-   added, removed, moved or resized. The edited netlist must be proved equal to the
-   changed RTL (``make equiv-part-eco``) before it is routed.
-#. ``flow/mxe_part/eco_route.tcl`` destroys the wires of the 20 touched nets only, routes
-   them by incremental global and detailed routing, checks routing and antennas, and
-   extracts. Views and GDS are written as for the base, in ``build/mxe_part_eco``.
-#. The top's database is the base's, unchanged. Its GDS is merged again with the ECO
-   partition's and its views are written again from the ECO partition's, in
-   ``build/mxe_top_eco``.
-#. The sign-off configurations ``mxe_part_eco`` and ``mxe_top_eco`` judge the result with
-   the levels' locked limits. The partition is frozen against a copy of the base's final
-   layout, with its ports, base layers, placement, pins, outline and clock tree kept and
-   only metal and via layers free. The top's database and DEF must still have the base's
-   recorded hashes (``make eco-top-check``). The sign-off command refuses a frozen start
-   whose content is the final layout itself, so the top's configuration has no frozen
-   table.
-
-``make mask-list`` compares the base and ECO GDS of the partition layer by layer and fails
-on any change to a front-end layer, a cell instance or a cell definition. For release 1.2
-it lists eight changed masks: M2, M3, M4 and M5, and V1, V2, V3 and V4. M1, V5, M6 and every
-layer below M1 (V0 included) are unchanged. The same script compares the top's GDS with
-the partition's content left out, and finds the top's own layers and its eight placements
-of the partition unchanged.
+Release 1.2 made the change to LAST (*Nonius-MXE interface*, section Error log) on metal
+only, against base layers that it signed off with the spares in. Its procedure and mask
+list are kept in release 1.2's commit ``5225296`` and described in *Nonius-MXE release
+1.2*, sections What changed and Rebuilding. Release 1.3 carries the change in its RTL,
+keeps the spares in the base layers of both levels and has no ECO stage. A later
+metal-only change would start from release 1.3's signed-off layouts, as release 1.2
+started from its base.
 
 Open items
 ==========
 
-None. The scan enable's arcs and the standalone mode constraints, listed here in release
-1.0, are described under Scan and Hand-off views.
+No item is open for the chip from R16. The figures that rest on the SRAMs' typical-only
+timing views are estimates: the SS and FF timing of paths through an SRAM, the power and
+the IR drops (see Hand-off views). The scan enable's arcs and the standalone mode
+constraints, listed here in release 1.0, are described under Scan and Hand-off views.

@@ -14,7 +14,10 @@ carries release 1.2's change to LAST in its RTL, and both levels were placed and
 anew from it with every signal pin placed by script. R16 ran ``make signoff`` with the
 sign-off configurations ``mxe_part`` and ``mxe_top`` and gave SIGNOFF PASS at both levels,
 and the hand-off and every project script passed. It ran at commit ``cc88df7`` with
-uncommitted edits to the documents, so the hand-off's ``COMMIT`` reads ``cc88df7-dirty``.
+uncommitted edits to the documents, so its hand-off's ``COMMIT`` reads ``cc88df7-dirty``.
+Run R17 repeated it from a fresh clone of the release commit ``6957dfb`` with
+``--release``: the layouts, views, netlists, GDS, pin lists and spare maps are byte for
+byte R16's, and its hand-off's ``COMMIT`` reads ``6957dfb``.
 
 Hand-off views
 ==============

@@ -53,8 +53,10 @@ Sign-off state
 ==============
 
 Run R16 (``make signoff`` on ``cc88df7``) gave SIGNOFF PASS at ``mxe_part`` and ``mxe_top``
-with the figures recorded, and the hand-off and the project's scripts passed. The layouts
-and scripts of this release are those of R16.
+with the figures recorded, and the hand-off and the project's scripts passed. At the
+release commit ``6957dfb``, ``make signoff`` from a fresh clone gave SIGNOFF PASS at
+``mxe_part`` (29 checks) and ``mxe_top`` (30 checks) with ``--release``, on layouts byte for
+byte R16's, and the hand-off and the project's scripts passed (run R17).
 
 .. list-table::
    :header-rows: 1

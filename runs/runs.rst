@@ -219,3 +219,14 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
      - 0
      - 4,187, 3,770
      - ``r16_respin.rst``
+   * - R17
+     - ``6957dfb``
+     - both
+     - release 1.3: make signoff from a fresh clone with ``--release``, SIGNOFF PASS at both levels, layouts equal to R16's
+     - +41.5, +32.2 (flat, every path, +26.2)
+     - 0
+     - +7.1, +7.4 (FF; flat +8.0)
+     - 0
+     - 0
+     - 4,187, 3,770
+     - ``r17_release.rst``

@@ -16,15 +16,16 @@ fault injection. The kit is ASAP7 without the withdrawn 64x256 SRAM shape.
 
 Release 1.3 is a full-layer re-spin of the 1.0 GHz block with release 1.2's
 function (*Nonius-MXE release 1.3*): LAST's rule of release 1.2 is in `rtl/`
-and `tb/`, the benches hold at any core period from 0.5 to 2.0 ns, and every
+and `tb/`, the benches hold at any core period from 0.5 to 2.0 ns (run at 15
+periods, 1.0 and 0.833 ns among them), and every
 pin of both levels is placed by script, the top's operand edge where release
 1.2 put it, and held to the committed pin lists `doc/mxe_top_pins.csv` and
 `doc/mxe_part_pins.csv`. Both levels are signed off: `make signoff` in run
 R16 gave SIGNOFF PASS at `mxe_part` and `mxe_top` and recorded the figures,
 and `make signoff` from a fresh clone of the release commit `6957dfb` gave
 SIGNOFF PASS at both with `--release`, layouts byte for byte R16's, and the
-hand-off and the project's scripts passed (run R17). The table gives each target against the measured
-figure and the run that produced it. Run records are in `runs/`, and the
+hand-off and the project's scripts passed (run R17). The table gives each
+target against the measured figure and the run that produced it. Run records are in `runs/`, and the
 partition's layout is in `runs/images/mxe_part.png`.
 
 Earlier releases stay buildable from their commits: check the commit out and

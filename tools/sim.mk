@@ -4,14 +4,14 @@ BUILD        ?= build
 KIT_DIR      ?= $(BUILD)/platform/asap7
 SIM          = timeout 1800 poppy sim --threads 2 --build-threads 2
 SIM_NETLIST  = $(SIM) -nospecify
-SIM_DIR      = $(BUILD)/sim
+SIM_DIR      = $(BUILD)/sim$(GRADE_SUFFIX)
 
 sim_design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 SIM_MODELS       = tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x32.sv
 SIM_RTL_MODELS   = tb/models/ICGx1_ASAP7_75t_R.sv $(SIM_MODELS)
 
-PART_NETLIST ?= $(BUILD)/mxe_part/place/mxe_part.v
-TOP_NETLIST  ?= $(BUILD)/mxe_top/place/mxe_top.v
+PART_NETLIST ?= $(PART)/place/mxe_part.v
+TOP_NETLIST  ?= $(TOP)/place/mxe_top.v
 
 # Runs a bench, keeps its log, and passes only on exit 0 with the bench's own
 # closing line, so a run that stops early never passes.
@@ -41,7 +41,7 @@ endef
 
 # CELL MODELS
 # Built from the kit's Liberty functions for the cells the placed netlists use.
-SIM_LIBS = $(foreach vt,RVT LVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+SIM_LIBS = $(foreach vt,RVT LVT $(if $(GRADE),SLVT),$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
              $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
              INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
 
@@ -55,14 +55,14 @@ $(SIM_DIR)/cells.v: tests/scan/cell_models.py $(SIM_LIBS) $(PART_NETLIST) $(wild
 # compared with the stitching report of the layout.
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
 
-$(SIM_DIR)/scan_part/expected.txt: tests/scan/expected_lengths.py $(BUILD)/mxe_part/place/scan_chains.txt
+$(SIM_DIR)/scan_part/expected.txt: tests/scan/expected_lengths.py $(PART)/place/scan_chains.txt
 	@mkdir -p $(@D)
-	python3 $< --part $(BUILD)/mxe_part/place/scan_chains.txt -o $@
+	python3 $< --part $(PART)/place/scan_chains.txt -o $@
 
-$(SIM_DIR)/scan_top/expected.txt: tests/scan/expected_lengths.py $(BUILD)/mxe_part/place/scan_chains.txt \
-                                  $(BUILD)/mxe_top/place/scan_chains.txt
+$(SIM_DIR)/scan_top/expected.txt: tests/scan/expected_lengths.py $(PART)/place/scan_chains.txt \
+                                  $(TOP)/place/scan_chains.txt
 	@mkdir -p $(@D)
-	python3 $< --part $(BUILD)/mxe_part/place/scan_chains.txt --top $(BUILD)/mxe_top/place/scan_chains.txt -o $@
+	python3 $< --part $(PART)/place/scan_chains.txt --top $(TOP)/place/scan_chains.txt -o $@
 
 scan-part: SIM_COMMAND = $(SIM_NETLIST)
 scan-part: $(SIM_DIR)/cells.v $(PART_NETLIST) $(SIM_DIR)/scan_part/expected.txt

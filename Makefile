@@ -7,6 +7,16 @@ BUILD   ?= build
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
+# GRADES
+# One RTL in two speed grades: GRADE empty is the 1.0 GHz grade, GRADE=1g2
+# the 1.2 GHz grade. Each grade has its own constraints, build folders,
+# sign-off configurations and hand-off, and both share the floorplan, pins
+# and grid. Modules, cells and views are named mxe_part and mxe_top in both.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+PART := $(BUILD)/mxe_part$(GRADE_SUFFIX)
+TOP  := $(BUILD)/mxe_top$(GRADE_SUFFIX)
+
 include tools/flow.mk
 include flow/platform.mk
 include tools/sim.mk
@@ -29,34 +39,39 @@ CONSTRAINTS_DIR ?= constraints
 design_files    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 RTL_FILES       ?= $(if $(wildcard designs/mxe_part.json),$(call design_files,mxe_part),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 TOP_RTL_FILES   ?= $(if $(wildcard designs/mxe_top.json),$(call design_files,mxe_top),$(sort $(wildcard $(RTL_DIR)/*.sv)))
-PART_SDC        ?= $(CONSTRAINTS_DIR)/mxe_part_flow.sdc
-PART_VIEWS_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part_views.sdc
-TOP_SDC         ?= $(CONSTRAINTS_DIR)/mxe_top_flow.sdc
+PART_SDC        ?= $(CONSTRAINTS_DIR)/mxe_part$(GRADE_SUFFIX)_flow.sdc
+PART_VIEWS_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part$(GRADE_SUFFIX)_views.sdc
+TOP_SDC         ?= $(CONSTRAINTS_DIR)/mxe_top$(GRADE_SUFFIX)_flow.sdc
 # Each mode's file sources the level's common constraints.
 PART_SDC_FILES   = $(PART_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_part.sdc)
-PART_LAYOUT_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part_layout.sdc
+PART_LAYOUT_SDC  ?= $(CONSTRAINTS_DIR)/mxe_part$(GRADE_SUFFIX)_layout.sdc
 PART_LAYOUT_SDC_FILES = $(PART_LAYOUT_SDC) $(PART_SDC_FILES)
 TOP_SDC_FILES    = $(TOP_SDC) $(wildcard $(CONSTRAINTS_DIR)/mxe_top.sdc)
 SDC_HELPER_DIR  ?= /opt/signoff
 
 # KIT VIEWS
+# The 1.0 GHz grade maps to RVT first and LVT where time is short. The
+# 1.2 GHz grade works in LVT, with RVT where a path has slack to give back,
+# and takes SLVT only by the scripted swap after routing.
 LIB_DIR       = $(KIT_DIR)/lib/NLDM
-THRESHOLDS    = RVT LVT
-cell_libs     = $(foreach vt,$(THRESHOLDS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+THRESHOLDS    = $(if $(GRADE),LVT RVT,RVT LVT)
+LAYOUT_VTS    = $(THRESHOLDS) $(if $(GRADE),SLVT)
+cell_libs     = $(foreach vt,$(or $(2),$(THRESHOLDS)),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   SEQ_$(vt)_$(1)_nldm_220123.lib))
 TECH_LEF      = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS     = $(foreach vt,$(THRESHOLDS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+cell_lefs     = $(foreach vt,$(1),$(KIT_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+CELL_LEFS     = $(call cell_lefs,$(LAYOUT_VTS))
 SRAMS         = fakeram7_128x64 fakeram7_256x32
 SRAM_LEFS     = $(foreach m,$(SRAMS),$(KIT_DIR)/lef/$(m).lef)
 SRAM_LIBS     = $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
 
 # DFFHQx4 has no scan twin, so only DFFHQN flops are mapped and swapped later.
-DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+# SLVT stays out of every repair, and comes only from the scripted swap.
+DONT_USE_BASE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
                 ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-
-PART := $(BUILD)/mxe_part
+DONT_USE      = $(DONT_USE_BASE) $(if $(GRADE),*_ASAP7_75t_SL)
 
 # PIN LISTS
 # Release 1.2's operand edge, which the top's pin script reads, and the
@@ -65,21 +80,25 @@ PART := $(BUILD)/mxe_part
 OPERAND_PINS := doc/operand_pins.csv
 PART_PINS    := doc/mxe_part_pins.csv
 TOP_PINS     := doc/mxe_top_pins.csv
-TOP  := $(BUILD)/mxe_top
 
 # Shared by every layout run
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
              TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SRAM_LEFS="$(SRAM_LEFS)" \
-             SS_LIBS="$(call cell_libs,SS) $(SRAM_LIBS)" FF_LIBS="$(call cell_libs,FF) $(SRAM_LIBS)" \
-             TT_LIBS="$(call cell_libs,TT) $(SRAM_LIBS)" \
+             SS_LIBS="$(call cell_libs,SS,$(LAYOUT_VTS)) $(SRAM_LIBS)" FF_LIBS="$(call cell_libs,FF,$(LAYOUT_VTS)) $(SRAM_LIBS)" \
+             TT_LIBS="$(call cell_libs,TT,$(LAYOUT_VTS)) $(SRAM_LIBS)" \
              DONT_USE="$(DONT_USE)"
 
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) \
-            SYNTH_LIBS="$(call cell_libs,SS) $(SRAM_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-            SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+            SYNTH_LIBS="$(call cell_libs,SS,$(or $(2),$(THRESHOLDS))) $(SRAM_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+            SYNTH_LEFS="$(call cell_lefs,$(or $(2),$(THRESHOLDS))) $(SRAM_LEFS)" SYNTH_DONT_USE="$(DONT_USE_BASE)" \
             SYNTH_SDC_DIR=$(SDC_HELPER_DIR)
 
-.PHONY: all platform synth-part floorplan-part place-part cts-part route-part final-part views-part \
+# The 1.2 GHz grade's netlists leave synthesis in LVT. The clock gates stay
+# the cell that the RTL names.
+LVT_LIBS = $(call cell_libs,SS,LVT)
+lvt_move = python3 flow/common/threshold_move.py $(1) $(2) --to L --keep 'ICG*' $(addprefix --lib ,$(LVT_LIBS))
+
+.PHONY: all platform synth-part floorplan-part place-part cts-part route-part slvt-part final-part views-part slvt-top \
         power-sources-part power-sources-top synth-top floorplan-top place-top cts-top route-top final-top views-top part top \
         clean-part clean-top
 all: part top
@@ -89,14 +108,29 @@ top: final-top views-top
 platform: $(KIT_DIR)/.copied
 
 # PARTITION: SYNTHESIS
+# Both grades share one synthesized partition, since the frozen core holds
+# exactly the 1.0 GHz grade's netlist at 52%. An LVT synthesis at 833 ps
+# grew the cells by 2.4%, so the 1.2 GHz grade takes that netlist with its
+# cells moved to their LVT twins, of the same footprint, and gains the rest
+# of its speed by sizing in layout.
+BASE_PART := $(BUILD)/mxe_part
 synth-part: $(PART)/synth/mxe_part.v
 
-$(PART)/synth/inputs.sha: $(RTL_FILES) $(PART_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied FORCE
-	$(call record_inputs,$(filter-out FORCE,$^),$(DONT_USE) $(THRESHOLDS) $(SYNTH_VERSION))
+$(BASE_PART)/synth/inputs.sha: $(RTL_FILES) $(CONSTRAINTS_DIR)/mxe_part_flow.sdc $(CONSTRAINTS_DIR)/mxe_part.sdc tools/synth.tcl \
+                               $(KIT_DIR)/.copied FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(DONT_USE_BASE) RVT LVT $(SYNTH_VERSION))
 
-$(PART)/synth/mxe_part.v: $(PART)/synth/inputs.sha
-	env $(call synth_env,mxe_part) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PART_SDC) \
+$(BASE_PART)/synth/mxe_part.v: $(BASE_PART)/synth/inputs.sha
+	env $(call synth_env,mxe_part,RVT LVT) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(CONSTRAINTS_DIR)/mxe_part_flow.sdc \
 	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+ifneq ($(GRADE),)
+$(PART)/synth/mxe_part.v: $(BASE_PART)/synth/mxe_part.v flow/common/threshold_move.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(BASE_PART)/synth/stages $(@D)/stages
+	$(call lvt_move,$<,$@) | tee $(@D)/synth.log
+endif
 
 # PARTITION: FLOORPLAN
 PART_FLOORPLAN_SCRIPTS = flow/mxe_part/floorplan.tcl flow/mxe_part/pins.tcl flow/common/pins.tcl flow/mxe_part/pdn.tcl \
@@ -153,19 +187,36 @@ $(PART)/route/mxe_part.odb: $(PART)/route/inputs.sha
 	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/cts/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/route.tcl 2>&1 | tee $(@D)/route.log
 
+# PARTITION: SLVT SWAP
+# The 1.2 GHz grade only: on the routed database, the cells of paths that
+# still miss move to their SLVT twins, which keep footprint and pins.
+ifneq ($(GRADE),)
+PART_ROUTED := $(PART)/slvt/mxe_part.odb
+slvt-part: $(PART_ROUTED)
+
+$(PART)/slvt/inputs.sha: $(PART)/route/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/common/slvt_swap.tcl $(PART_TREE_SCRIPTS) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(PART)/route/mxe_part.spef,$(LAYOUT_VERSION))
+
+$(PART)/slvt/mxe_part.odb: $(PART)/slvt/inputs.sha
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/route/mxe_part.odb SPEF=$(PART)/route/mxe_part.spef \
+	  SDC=$(PART_LAYOUT_SDC) $(LAYOUT) flow/common/slvt_swap.tcl 2>&1 | tee $(@D)/slvt.log
+else
+PART_ROUTED := $(PART)/route/mxe_part.odb
+endif
+
 # PARTITION: FILL, CHECKS AND GDS
 # The SRAMs have no layout in the kit and stay black boxes in the GDS.
 final-part: $(PART)/final/mxe_part.odb $(PART)/final/mxe_part.gds $(PART)/final/mxe_part.png
 
-$(PART)/final/inputs.sha: $(PART)/route/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/mxe_part/final.tcl flow/common/clock.tcl \
+$(PART)/final/inputs.sha: $(PART_ROUTED) $(PART_LAYOUT_SDC_FILES) flow/mxe_part/final.tcl flow/common/clock.tcl \
                           $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/final/mxe_part.odb: $(PART)/final/inputs.sha
-	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART)/route/mxe_part.odb SDC=$(PART_LAYOUT_SDC) \
+	env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(@D) PREVIOUS_DB=$(PART_ROUTED) SDC=$(PART_LAYOUT_SDC) \
 	  $(LAYOUT) flow/mxe_part/final.tcl 2>&1 | tee $(@D)/final.log
 
-CELL_GDS = $(foreach vt,$(THRESHOLDS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+CELL_GDS = $(foreach vt,$(LAYOUT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 $(PART)/final/mxe_part.gds: $(PART)/final/mxe_part.odb flow/common/merge_gds.py
 	klayout -zz -r flow/common/merge_gds.py -rd in_def=$(PART)/final/mxe_part.def -rd top=mxe_part \
@@ -217,17 +268,20 @@ power-sources-top: $(TOP)/floorplan/mxe_top.odb flow/mxe_top/power_sources.tcl
 	  $(LAYOUT) flow/mxe_top/power_sources.tcl 2>&1 | tee $(TOP)/floorplan/power_sources.log
 
 # TOP: SYNTHESIS
-# The partition stays a black box, timed by its abstract.
+# The partition stays a black box, timed by its abstract. The top is not
+# held to a frozen area, so the 1.2 GHz grade is synthesized at its own
+# clock, in LVT first, and then moved to LVT as the partition is.
 synth-top: $(TOP)/synth/mxe_top.v
 
 $(TOP)/synth/inputs.sha: $(TOP_RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(PART)/abstract/mxe_part_ss.lib \
-                         $(PART)/abstract/mxe_part.lef FORCE
+                         $(PART)/abstract/mxe_part.lef $(if $(GRADE),flow/common/threshold_move.py) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(DONT_USE) $(THRESHOLDS) $(SYNTH_VERSION))
 
 $(TOP)/synth/mxe_top.v: $(TOP)/synth/inputs.sha
 	env $(call synth_env,mxe_top) SYNTH_FILES="$(TOP_RTL_FILES)" SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=mxe_part \
 	  SYNTH_EXTRA_LIBS=$(PART)/abstract/mxe_part_ss.lib \
 	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+	$(if $(GRADE),$(call lvt_move,$@,$@.lvt) | tee -a $(@D)/synth.log && mv $@.lvt $@)
 
 # TOP: FLOORPLAN
 TOP_LAYOUT_ENV = $(LAYOUT_ENV) DESIGN=mxe_top PART_LEF=$(PART)/abstract/mxe_part.lef \
@@ -285,16 +339,31 @@ $(TOP)/route/mxe_top.odb: $(TOP)/route/inputs.sha
 	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/cts/mxe_top.odb SDC=$(TOP_SDC) \
 	  $(LAYOUT) flow/mxe_top/route.tcl 2>&1 | tee $(@D)/route.log
 
+# TOP: SLVT SWAP
+ifneq ($(GRADE),)
+TOP_ROUTED := $(TOP)/slvt/mxe_top.odb
+slvt-top: $(TOP_ROUTED)
+
+$(TOP)/slvt/inputs.sha: $(TOP)/route/mxe_top.odb $(TOP_SDC_FILES) flow/common/slvt_swap.tcl $(PART_TREE_SCRIPTS) FORCE
+	$(call record_inputs,$(filter-out FORCE,$^) $(TOP)/route/mxe_top.spef,$(LAYOUT_VERSION))
+
+$(TOP)/slvt/mxe_top.odb: $(TOP)/slvt/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/route/mxe_top.odb SPEF=$(TOP)/route/mxe_top.spef \
+	  SDC=$(TOP_SDC) $(LAYOUT) flow/common/slvt_swap.tcl 2>&1 | tee $(@D)/slvt.log
+else
+TOP_ROUTED := $(TOP)/route/mxe_top.odb
+endif
+
 # TOP: FILL, CHECKS AND GDS
 # The partitions' own GDS goes in under their abstracts.
 final-top: $(TOP)/final/mxe_top.odb $(TOP)/final/mxe_top.gds $(TOP)/final/mxe_top.png
 
-$(TOP)/final/inputs.sha: $(TOP)/route/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
+$(TOP)/final/inputs.sha: $(TOP_ROUTED) $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
                          flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/final/mxe_top.odb: $(TOP)/final/inputs.sha
-	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/route/mxe_top.odb SDC=$(TOP_SDC) \
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP_ROUTED) SDC=$(TOP_SDC) \
 	  $(LAYOUT) flow/mxe_top/final.tcl 2>&1 | tee $(@D)/final.log
 
 $(TOP)/final/mxe_top.gds: $(TOP)/final/mxe_top.odb $(PART)/final/mxe_part.gds flow/common/merge_gds.py
@@ -311,7 +380,7 @@ $(TOP)/final/mxe_top.png: $(TOP)/final/mxe_top.odb flow/common/picture.tcl
 # TOP: VIEWS FOR THE CHIP
 # As for the partition: from the final database and its extracted wires,
 # one corner a session, from constraints without a port driving cell.
-TOP_VIEWS_SDC ?= $(CONSTRAINTS_DIR)/mxe_top_views.sdc
+TOP_VIEWS_SDC ?= $(CONSTRAINTS_DIR)/mxe_top$(GRADE_SUFFIX)_views.sdc
 views-top: $(TOP)/abstract/mxe_top.lef $(TOP)/abstract/mxe_top_ss.lib $(TOP)/abstract/mxe_top_ff.lib \
            $(TOP)/abstract/mxe_top_tt.lib
 
@@ -331,8 +400,8 @@ $(TOP)/abstract/mxe_top.lef: $(TOP)/abstract/mxe_top_ss.lib
 # THE DESIGN OF RECORD
 # The hand-off, flat timing and the final scripts take these sign-off runs and
 # build folders.
-PART_CONFIG ?= mxe_part
-TOP_CONFIG  ?= mxe_top
+PART_CONFIG ?= mxe_part$(GRADE_SUFFIX)
+TOP_CONFIG  ?= mxe_top$(GRADE_SUFFIX)
 PART_FINAL  ?= $(PART)
 TOP_FINAL   ?= $(TOP)
 config_of    = $(if $(filter mxe_part,$(1)),$(PART_CONFIG),$(TOP_CONFIG))
@@ -393,7 +462,7 @@ include tools/equiv.mk
 # resolved into literals, and the top's operand-edge pin order. The views
 # are held to the layouts before they are copied, and each resolved file to
 # its mode's own files after.
-HANDOFF      := $(BUILD)/handoff
+HANDOFF      := $(BUILD)/handoff$(GRADE_SUFFIX)
 .PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins-check pin-check pin-check-placed pin-lists \
         flat-timing flat-timing-selftest
 
@@ -457,7 +526,7 @@ handoff: part top check-views operand-pins-check pin-check
 # for that mode and corner, and that run must be of the same DEF. The
 # sessions read the Liberty files and parasitics that the sign-off run read
 # (see flow/common/handoff_session.tcl).
-RESOLVE             ?= $(BUILD)/resolve
+RESOLVE             ?= $(BUILD)/resolve$(GRADE_SUFFIX)
 CONSTRAINTS_JOBS    ?= 2
 CONSTRAINTS_THREADS ?= 2
 # openroad, since the router's own at_mean_arrival picks other registers than the sign-off run on the same design and parasitics
@@ -555,7 +624,7 @@ handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_R
 # constraints as resolved for the hand-off, so that every port delay counts
 # from the register that the top's own sign-off chose. Each corner runs in a
 # session of its own, and negative setup or hold slack on any path fails.
-FLAT      := $(BUILD)/flat_timing
+FLAT      := $(BUILD)/flat_timing$(GRADE_SUFFIX)
 FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART_FINAL)/final/mxe_part.v PART_SPEF=$(PART_FINAL)/final/mxe_part.spef \
            TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v TOP_SPEF=$(TOP_FINAL)/final/mxe_top.spef \
            PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
@@ -597,12 +666,14 @@ checks-part: $(PART)/place/mxe_part.odb
 
 # The top as CI builds it: synthesized with the partition as a black box of
 # its RTL ports, since CI does not route the partition that gives its views.
-$(CI)/mxe_top/synth/mxe_top.v: $(TOP_RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied
+CI_TOP := $(CI)/mxe_top$(GRADE_SUFFIX)
+$(CI_TOP)/synth/mxe_top.v: $(TOP_RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(KIT_DIR)/.copied
 	mkdir -p $(@D)
 	env $(call synth_env,mxe_top) SYNTH_FILES="$(TOP_RTL_FILES)" SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=mxe_part \
 	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+	$(if $(GRADE),$(call lvt_move,$@,$@.lvt) | tee -a $(@D)/synth.log && mv $@.lvt $@)
 
-checks-top: $(CI)/mxe_top/synth/mxe_top.v $(PART)/synth/mxe_part.v
+checks-top: $(CI_TOP)/synth/mxe_top.v $(PART)/synth/mxe_part.v
 	python3 scripts/check_withdrawn_macro.py $<
 	python3 scripts/check_slvt_share.py $<
 	python3 scripts/check_operand_latency.py --top $< --part $(PART)/synth/mxe_part.v
@@ -615,26 +686,39 @@ checks-selftest:
 SIGNOFF_CORES ?= 8
 SIGNOFF        = signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: function-part function-top early-part early-top ci
+.PHONY: function-part function-top bench-part bench-top early-part early-top ci-grade ci
 
+# Coverage and mutants judge the RTL, which both grades share, so they run
+# once, in the 1.0 GHz grade's configurations. The benches run in each
+# grade's configuration, at that grade's core period.
 function-part:
-	$(SIGNOFF) signoff/mxe_part.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_part
+	$(SIGNOFF) signoff/$(PART_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI)/function_$(PART_CONFIG)
 
 function-top:
-	$(SIGNOFF) signoff/mxe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_top
+	$(SIGNOFF) signoff/$(TOP_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI)/function_$(TOP_CONFIG)
+
+bench-part:
+	$(SIGNOFF) signoff/$(PART_CONFIG).toml --only lock,design,bench --out $(CI)/function_$(PART_CONFIG)
+
+bench-top:
+	$(SIGNOFF) signoff/$(TOP_CONFIG).toml --only lock,design,bench --out $(CI)/function_$(TOP_CONFIG)
 
 early-part: $(PART)/place/mxe_part.odb
-	$(SIGNOFF) signoff/mxe_part.toml --early $(PART)/place/mxe_part.def --out $(CI)/early_part
+	$(SIGNOFF) signoff/$(PART_CONFIG).toml --early $(PART)/place/mxe_part.def --out $(CI)/early_$(PART_CONFIG)
 
-early-top: $(CI)/mxe_top/synth/mxe_top.v
-	$(SIGNOFF) signoff/mxe_top.toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_top
+early-top: $(CI_TOP)/synth/mxe_top.v
+	$(SIGNOFF) signoff/$(TOP_CONFIG).toml --early $< -D part_views=$(CI)/no_views --out $(CI)/early_$(TOP_CONFIG)
 
 # CI: the function checks of both levels, the partition's flow through global
 # placement with its gate, pin list and equivalence proof, early sign-off of both
 # levels and the project's checks, with the self-test of the bench's access
-# schedule.
-ci: function-part function-top place-part gate-part pin-check-placed equiv-part early-part early-top \
-    checks-part checks-top checks-selftest schedule-selftest
+# schedule; then the 1.2 GHz grade's benches, placed partition, early sign-off
+# and checks.
+ci-grade: place-part gate-part pin-check-placed equiv-part early-part early-top checks-part checks-top
+
+ci: function-part function-top checks-selftest schedule-selftest
+	$(MAKE) ci-grade
+	$(MAKE) GRADE=1g2 bench-part bench-top ci-grade
 	@echo "ci: every step passed"
 
 # WHOLE SIGN-OFF
@@ -645,12 +729,13 @@ ci: function-part function-top place-part gate-part pin-check-placed equiv-part 
 FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v \
                  XRESET_PART_DESIGN=$(PART_CONFIG) XRESET_TOP_DESIGN=$(TOP_CONFIG)
 
-.PHONY: checks-final scripts-final signoff-part signoff-top signoff
+.PHONY: checks-final scripts-final signoff-part signoff-top signoff-grade signoff
 
 checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	python3 scripts/check_withdrawn_macro.py $(PART_FINAL)/final/mxe_part.v $(PART_FINAL)/final/mxe_part.def \
 	  $(TOP_FINAL)/final/mxe_top.v $(TOP_FINAL)/final/mxe_top.def
-	python3 scripts/check_slvt_share.py $(PART_FINAL)/final/mxe_part.def $(TOP_FINAL)/final/mxe_top.def
+	python3 scripts/check_slvt_share.py $(PART_FINAL)/final/mxe_part.def $(TOP_FINAL)/final/mxe_top.def \
+	  --block $(PART_FINAL)/final/mxe_part.def $(TOP_FINAL)/final/mxe_top.def
 	python3 scripts/check_operand_latency.py --top $(TOP_FINAL)/final/mxe_top.v --part $(PART_FINAL)/final/mxe_part.v
 	python3 scripts/check_floorplan.py --level mxe_part --def $(PART_FINAL)/final/mxe_part.def --lef $(PROJECT_LEFS) \
 	  --flow flow/mxe_part
@@ -666,13 +751,19 @@ scripts-final: part top
 	$(MAKE) -j3 bench-period BENCH_PERIOD=0.833
 
 signoff-part: part
-	$(SIGNOFF) signoff/mxe_part.toml --out $(BUILD)/signoff/mxe_part
+	$(SIGNOFF) signoff/$(PART_CONFIG).toml --out $(BUILD)/signoff/$(PART_CONFIG)
 
 signoff-top: top signoff-part
-	$(SIGNOFF) signoff/mxe_top.toml --out $(BUILD)/signoff/mxe_top
+	$(SIGNOFF) signoff/$(TOP_CONFIG).toml --out $(BUILD)/signoff/$(TOP_CONFIG)
 
-signoff: signoff-part signoff-top handoff handoff-selftest scripts-final
-	@echo "signoff: the sign-off command and the project's scripts ran at both levels"
+signoff-grade: signoff-part signoff-top handoff handoff-selftest scripts-final
+	@echo "signoff: the sign-off command and the project's scripts ran at both levels of $(TOP_CONFIG)"
+
+# Both grades, the 1.0 GHz grade first
+signoff:
+	$(MAKE) signoff-grade GRADE=
+	$(MAKE) signoff-grade GRADE=1g2
+	@echo "signoff: both grades ran"
 
 # TOP: DROP SPLIT
 # The top's static drop with the resistance of one part of the path from the
@@ -680,7 +771,7 @@ signoff: signoff-part signoff-top handoff handoff-selftest scripts-final
 # its own sign-off run, for designing the grid. It judges nothing.
 drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top/drop_split.tcl
 	env $(TOP_LAYOUT_ENV) python3 flow/mxe_top/drop_split.py --def $(TOP)/final/mxe_top.def \
-	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/mxe_part/report.json \
+	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/$(PART_CONFIG)/report.json \
 	  --script flow/mxe_top/drop_split.tcl --jobs 4
 
 # LAYOUT PICTURES

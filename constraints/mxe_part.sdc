@@ -33,6 +33,17 @@ if {$port_driver ne ""} {
 }
 set_load 4 [all_outputs]
 
+# TOP LOADS
+# At the top, a north partition's drain and status outputs cross the south
+# partition on M7 to the drain, about 17 fF with no place for a buffer on the
+# way. Synthesis leaves them out, since they grow the netlist beyond the
+# frozen core; layout and sign-off size and time the drivers for that load,
+# at a slew that the top can take without a buffer at the channel.
+if {$top_loads} {
+  set_load 20 [get_ports {drn_valid drn_data[*] sts_valid sts_class[*]}]
+  set_max_transition 50 [get_ports {drn_valid drn_data[*] sts_valid sts_class[*]}]
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

@@ -1,5 +1,6 @@
 set core_period 1000
 set scan_enable free
 set port_driver BUFx2_ASAP7_75t_R
+set top_loads 0
 
 source [file join [file dirname [info script]] mxe_part.sdc]

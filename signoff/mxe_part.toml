@@ -5,3 +5,12 @@ design = "designs/mxe_part.json"
 synth = "build/mxe_part/synth/mxe_part.v"
 def = "build/mxe_part/final/mxe_part.def"
 gds = "build/mxe_part/final/mxe_part.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mxe_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxe_part_shift.sdc"]

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mxe_part_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mxe_part_shift.sdc"]
-
 # PORT BUDGETS
 # Operands and drain requests come from the top's column and drain registers.
 [[timing.port]]

@@ -18,3 +18,12 @@ lef = "$part_views/mxe_part.lef"
 gds = "build/mxe_part/final/mxe_part.gds"
 lib = { slow = "$part_views/mxe_part_ss.lib", typical = "$part_views/mxe_part_tt.lib", fast = "$part_views/mxe_part_ff.lib" }
 report = "build/signoff/mxe_part/report.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mxe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxe_top_shift.sdc"]

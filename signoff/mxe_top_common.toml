@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mxe_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mxe_top_shift.sdc"]
-
 # PORT BUDGETS
 # The streams keep their functional budgets while the chains shift.
 [[timing.port]]

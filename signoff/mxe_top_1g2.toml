@@ -1,0 +1,29 @@
+include = ["signoff/mxe_top_1g2.limits.toml", "signoff/mxe_top_power.toml", "signoff/mxe_top_common.toml"]
+design = "designs/mxe_top_1g2.json"
+
+# The partition's views come from its routed database; CI, which does not
+# route it, points part_views at a folder without them.
+[vars]
+part_views = "build/mxe_part_1g2/abstract"
+
+[files]
+synth = "build/mxe_top_1g2/synth/mxe_top.v"
+def = "build/mxe_top_1g2/final/mxe_top.def"
+gds = "build/mxe_top_1g2/final/mxe_top.gds"
+
+# PARTITION
+[[macro]]
+name = "mxe_part"
+lef = "$part_views/mxe_part.lef"
+gds = "build/mxe_part_1g2/final/mxe_part.gds"
+lib = { slow = "$part_views/mxe_part_ss.lib", typical = "$part_views/mxe_part_tt.lib", fast = "$part_views/mxe_part_ff.lib" }
+report = "build/signoff/mxe_part_1g2/report.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mxe_top_1g2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxe_top_shift.sdc"]

@@ -90,13 +90,23 @@ proc router_violations {file} {
 }
 
 # CELLS BY KIND
-# Clock buffers are the buffers and inverters that drive a clock net; the
-# other buffers come from port buffering and repair.
+# Clock buffers are the buffers and inverters that drive a clock net; hold
+# buffers are those that hold repair named; the other buffers come from port
+# buffering and setup repair. Threshold flavours count every cell but
+# macros, taps and fill.
 proc report_cell_kinds {file} {
-  set counts [dict create macros 0 registers 0 clock_gates 0 logic 0 buffers 0 clock_buffers 0 taps 0 fill 0]
+  set counts [dict create macros 0 registers 0 clock_gates 0 logic 0 buffers 0 hold_buffers 0 clock_buffers 0 taps 0 fill 0 \
+                          rvt 0 lvt 0 slvt 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {![$master isBlock] && ![string match TAPCELL* $name] && ![string match FILLER* $name] && ![string match DECAP* $name]} {
+      switch -regexp -- $name {
+        {_ASAP7_75t_R$} { dict incr counts rvt }
+        {_ASAP7_75t_L$} { dict incr counts lvt }
+        {_ASAP7_75t_SL$} { dict incr counts slvt }
+      }
+    }
     if {[$master isBlock]} {
       set kind macros
     } elseif {[string match TAPCELL* $name]} {
@@ -113,6 +123,8 @@ proc report_cell_kinds {file} {
         set kind clock_buffers
       } elseif {[string match INV* $name]} {
         set kind logic
+      } elseif {[string match hold* [$inst getName]]} {
+        set kind hold_buffers
       } else {
         set kind buffers
       }

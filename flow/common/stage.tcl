@@ -43,6 +43,19 @@ proc save_stage {} {
   write_db $stage_dir/$design.odb
 }
 
+# Plain filler cells of each threshold flavour in the libraries read
+proc plain_fillers {} {
+  set fillers {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^FILLER(xp5)?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+  return [lsort $fillers]
+}
+
 proc micron {value} {
   return [ord::dbu_to_microns $value]
 }

@@ -8,9 +8,11 @@ open_stage_corners
 set rules $::env(KIT_DIR)/rcx_patterns.rules
 
 # FILL
-# Plain fillers of both thresholds close every row. Decap cells are left
-# out, since their M1 shapes would go in beside wires already drawn.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of every threshold that the libraries hold close every row,
+# since each filler must match the implant of its neighbours. Decap cells
+# are left out, since their M1 shapes would go in beside wires already
+# drawn.
+filler_placement [plain_fillers]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

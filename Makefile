@@ -774,6 +774,35 @@ drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top
 	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/$(PART_CONFIG)/report.json \
 	  --script flow/mxe_top/drop_split.tcl --jobs 4
 
+# TOP: DROP ESTIMATE
+# Both levels' static drop on the top's floorplan, before the top is placed:
+# the partition on its own final grid, fed at the floorplan's feed points,
+# and the top at its bump points, each partition drawn as one instance and
+# the top's own cells at the floorplan's taps nearest to where the 1.0 GHz
+# grade's layout placed them. Once at the power of that grade's sign-off
+# runs, to compare with their figures, and once at the 1.2 GHz grade's
+# estimate: dynamic power x1.2, the grade's SRAM power, and TT leakage with
+# every cell in LVT and 25% of them in SLVT. It judges nothing.
+DROP_FLOORPLAN ?= $(TOP)/floorplan
+DROP           ?= $(BUILD)/drop_estimate
+.PHONY: drop-estimate
+drop-estimate: flow/mxe_top/drop_estimate.py flow/mxe_top/drop_estimate.tcl
+	test -s $(DROP_FLOORPLAN)/mxe_top.odb
+	mkdir -p $(DROP)
+	env TOP_DB=$(DROP_FLOORPLAN)/mxe_top.odb SOURCES=$(DROP)/bumps.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
+	  $(LAYOUT) flow/mxe_top/power_sources.tcl 2>&1 | tee $(DROP)/bumps.log
+	env TOP_DB=$(DROP_FLOORPLAN)/mxe_top.odb SOURCES=$(DROP)/feeds.toml \
+	  $(LAYOUT) flow/mxe_part/power_sources.tcl 2>&1 | tee $(DROP)/feeds.log
+	env $(TOP_LAYOUT_ENV) python3 flow/mxe_top/drop_estimate.py --top-floorplan $(DROP_FLOORPLAN)/mxe_top.def \
+	  --bumps $(DROP)/bumps.toml --feeds $(DROP)/feeds.toml \
+	  --part-def $(BUILD)/mxe_part/final/mxe_part.def --top-def $(BUILD)/mxe_top/final/mxe_top.def \
+	  --part-report $(BUILD)/signoff/mxe_part/report.json --top-report $(BUILD)/signoff/mxe_top/report.json \
+	  --part-instances $(BUILD)/signoff/mxe_part/power/instances.tsv \
+	  --top-instances $(BUILD)/signoff/mxe_top/power/instances.tsv \
+	  --base-limits signoff/mxe_part.limits.toml --grade-limits signoff/mxe_part_1g2.limits.toml \
+	  --lib $(call cell_libs,TT,LVT SLVT) --scale 1.2 --slvt 0.25 \
+	  --script flow/mxe_top/drop_estimate.tcl --out $(DROP) --jobs 4 2>&1 | tee $(DROP)/drop_estimate.log
+
 # LAYOUT PICTURES
 # The small picture of the final top that the README shows, and the
 # partition's beside it for the hand-off notes.

@@ -16,9 +16,14 @@ set core [$block getCoreArea]
 # Single-track lines, VSS and VDD on the two free tracks between reserved
 # ones. Twenty pitches make one column step, so every partition gets 19
 # pairs 6.72 um apart and every channel one, at its middle. Each pair
-# takes two of the 105 free M7 tracks in its pitch. With ten pitches
+# takes two of the 70 free M7 tracks (of 105) in its pitch. With ten pitches
 # (13.4 um) the current that a partition draws away from its feed points ran
 # along its single 0.288 um M6 straps and gave most of the top's drop.
+# The sign-off solver draws a partition's current at the middle of its M6
+# straps, and twenty pitches put a pair there, ten pitches from the channel.
+# Closer lines did little for the top in the 1.2 GHz study (one M8 strap
+# of each net, 341 mW: 2.14% at 4.8 um for 2.16% at 6.72 um), and at
+# 3.84 um, with no pair at the middle, the drop rose to 2.27%.
 set m7 [$tech findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin m7_count m7_step
 set m7_width [$m7 getWidth]
@@ -65,9 +70,21 @@ foreach centre [strap_centres [$part getMaster] VDD] {
 set m8_width 0.48
 set m8_shift [expr {($m8_width - 0.288) / 2}]
 set m8_pitch 5.4
-proc m8_offset {y} {
+# A second strap of each net lies beside the first, on the side away from
+# the other net, at the same 0.096 um gap: four straps of 0.48 um in every
+# 5.4 um. The M8 straps carry the current across the partition rows from the
+# M9 straps under the bumps to the middle of each partition, where the
+# sign-off solver draws it, and that run gave most of the top's drop. At the
+# 1.2 GHz grade's 341 mW the second strap took the top from 2.16% to 1.72%
+# (VDD) and 1.69% to 1.41% (VSS) in the floorplan study
+# (flow/mxe_top/drop_estimate.py). A single wider strap is not possible, as
+# above; narrow ones need only 0.04 um to their neighbours.
+set m8_gap 0.096
+set m8_step [expr {$m8_width + $m8_gap}]
+# The offset of a strap centred d um above y (dbu), within the strap pitch
+proc m8_offset {y d} {
   global core m8_pitch
-  return [expr {fmod([micron [expr {$y - [$core yMin]}]] + 100 * $m8_pitch, $m8_pitch)}]
+  return [expr {fmod([micron [expr {$y - [$core yMin]}]] + $d + 100 * $m8_pitch, $m8_pitch)}]
 }
 
 # CORE GRID
@@ -78,8 +95,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [micron $m7_width] -spacing [micron [expr {$m7_step - $m7_width}]] \
   -pitch $feed_pitch -offset $feed_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {[m8_offset $vss_y] - $m8_shift}] -nets VSS
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {[m8_offset $vdd_y] + $m8_shift}] -nets VDD
+foreach d [list [expr {-$m8_shift}] [expr {-$m8_shift - $m8_step}]] {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vss_y $d] -nets VSS
+}
+foreach d [list $m8_shift [expr {$m8_shift + $m8_step}]] {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [m8_offset $vdd_y $d] -nets VDD
+}
 # Dense M9 straps at the kit's widest M9 (2 um), since M9 is thin and carries the
 # whole block from the bumps.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0

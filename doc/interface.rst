@@ -23,7 +23,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - core clock, 1.0 GHz (1.2 GHz in the 1.2 GHz grade) in ``func``, 100 MHz in ``shift``
    * - ``ring_clk``
      - in
      - 1
@@ -724,7 +724,8 @@ may be seen one edge later.
      - ``op_ready`` rises once a configuration copy applies
      - a frame whose first byte is sampled at edge 4 is accepted
    * - minimum length
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns in ``func``; with ``ring_rst_n``,
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns in ``func`` (46.7 ns in the 1.2 GHz
+       grade); with ``ring_rst_n``,
        low until 5 ``ring_clk`` periods plus 8 ``clk`` periods after ``ring_rst_n`` falls
      - 8 ``ring_clk`` periods, 80 ns
 

@@ -6,9 +6,10 @@ Nonius-MXE is a checksum-protected INT8 matrix multiply engine. It computes tile
 C = A·B, 128 rows by 64 columns with INT32 accumulation, checks every tile against a row
 and a column checksum, corrects a single faulty element in place and drains the tile on a
 result stream. The engine is eight identical hardened partitions (``mxe_part``, instances
-``u_part0`` to ``u_part7``) under a top level (``mxe_top``), built on ASAP7 for 1.0 GHz.
-Configuration, the error log and fault injection sit on a register ring with its own
-clock.
+``u_part0`` to ``u_part7``) under a top level (``mxe_top``), built on ASAP7 in two speed
+grades from one RTL, 1.0 GHz and 1.2 GHz, with the same function, cycle counts, outline
+and pins. Configuration, the error log and fault injection sit on a register ring with its
+own clock.
 
 Ports, stream formats, ring registers and everything else that is seen from outside are
 specified in *Nonius-MXE interface*. The accumulator memories are described in the note
@@ -411,7 +412,7 @@ Clocks
      - Frequency
      - Notes
    * - ``clk``
-     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - 1.0 GHz (1.2 GHz in the 1.2 GHz grade) in ``func``, 100 MHz in ``shift``
      - core logic at both levels
    * - ``ring_clk``
      - 100 MHz in both modes
@@ -485,11 +486,11 @@ injection channels.
      - Minimum length
    * - ``rst_n``
      - 4 T_ring + 5 T_clk
-     - 45 ns
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns)
+     - 45 ns (44.2 ns in the 1.2 GHz grade)
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns, 46.7 ns)
    * - ``ring_rst_n``
      - 5 T_ring + 4 T_clk
-     - 54 ns
+     - 54 ns (53.3 ns)
      - 8 ``ring_clk`` periods (80 ns)
 
 The core reset keeps a margin of three ``clk`` cycles over its need, and the ring reset a
@@ -503,7 +504,7 @@ core's synchronizers need two ``clk`` edges more to show those values. Until the
 crossing's request can be unknown or left from before the reset, and a configuration
 channel, which takes a pending request after a core reset, would copy it. So ``rst_n``
 must stay low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods (58 ns in
-``func``) after ``ring_rst_n`` has fallen. The four-state reset simulation and the
+``func``, 56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen. The four-state reset simulation and the
 ``reset_both_min`` run apply exactly this. The
 testbench applies both resets at exactly these lengths. What each reset does is stated in
 *Nonius-MXE interface*, section Resets.
@@ -790,9 +791,11 @@ Budgets
 Core timing
 -----------
 
-The core period is 1,000 ps at SS (0.63 V, 100 °C) with 30 ps of setup uncertainty and 5%
-OCV. Hold uses 8 ps of uncertainty and is met at SS and FF. The ring clock has 10 ns with
-300 ps of setup uncertainty.
+The core period is 1,000 ps in the 1.0 GHz grade and 833 ps in the 1.2 GHz grade, at SS
+(0.63 V, 100 °C) with 30 ps of setup uncertainty and 5% OCV. Hold uses 8 ps of uncertainty
+and is met at SS and FF. The ring clock has 10 ns with 300 ps of setup uncertainty in both
+grades, and the shift mode runs both clocks at 100 MHz. No stage is added in the 1.2 GHz
+grade, so every cycle count below holds for both.
 
 Top ports
 ---------
@@ -823,8 +826,9 @@ Top ports
      - 4 ns of 10 ns
      - ``shift`` only, held at 0 in ``func``
 
-The S1 input paths keep about 500 ps after the external delay and uncertainty. Every top
-output is a register.
+The port budgets are the same absolute figures in both grades. The S1 input paths keep
+about 500 ps after the external delay and uncertainty, and about 330 ps in the 1.2 GHz
+grade. Every top output is a register.
 
 Partition ports
 ---------------
@@ -849,7 +853,8 @@ output. The partition's port budgets follow from the two boundary paths.
 * Minimum input and output delays are 0 ps.
 
 Both levels apply the 30 ps uncertainty to the boundary path, so the budgets are
-conservative by that amount.
+conservative by that amount. The 1.2 GHz grade keeps the same input and output delays, so
+the partition keeps 503 ps after an input and 553 ps before an output.
 
 Drivers and loads
 -----------------
@@ -858,6 +863,13 @@ Every input at both levels, the clocks included, is driven by ``BUFx2_ASAP7_75t_
 every output carries 4 fF. These values stand for the chip's neighbouring logic. Only the
 constraints from which the timing views are written leave the driving cells out (see
 Clock plan).
+
+The partition's drain and status outputs (``drn_valid``, ``drn_data``, ``sts_valid``,
+``sts_class``) carry 20 fF at a slew of at most 50 ps instead. At the top a north
+partition's outputs cross the south partition on M7 to the drain strip, about 17 fF with
+no place for a buffer, so the partition's drivers are sized and timed for that load in its
+layout and sign-off constraints. Synthesis leaves the load out, because it grows the
+netlist beyond the frozen core.
 
 Clock plan
 ----------
@@ -883,8 +895,13 @@ parasitics in place, and runs before every top sign-off.
 Cell and kit rules
 ------------------
 
-* SLVT cells are at most 25% of the cells at each level, counted by the project's script
-  on the final netlist. LVT is unrestricted.
+* SLVT cells are at most 25% of the cells at each level and of the block (eight
+  partitions and the top), counted by the project's script on the final layouts. LVT is
+  unrestricted.
+* The 1.0 GHz grade maps to RVT first and LVT where time is short. The 1.2 GHz grade
+  works in LVT and gives slack back in RVT during repair, and SLVT enters only by a
+  scripted swap of the cells on paths that still miss after routing. The clock gates
+  stay the ``ICGx1_ASAP7_75t_R`` that the RTL instantiates.
 * The flow runs on a reduced copy of the platform, made at run time outside the
   repository, without the withdrawn ``fakeram7_64x256`` views. The project's check fails
   on any instance of that shape in any netlist at either level.

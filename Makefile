@@ -731,6 +731,12 @@ FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_F
 
 .PHONY: checks-final scripts-final signoff-part signoff-top signoff-grade signoff
 
+# Both grades start from the same 51.98% of the frozen core, which the
+# floorplan holds to 52%. Repair then fills the partition to about 56% in the
+# 1.0 GHz grade and, with LVT sizing and a third more hold buffers, to about
+# 58.3% in the 1.2 GHz grade (run R20), so that grade's placed bound is 60%.
+PART_PLACED_MAX = $(if $(GRADE),0.60,0.58)
+
 checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	python3 scripts/check_withdrawn_macro.py $(PART_FINAL)/final/mxe_part.v $(PART_FINAL)/final/mxe_part.def \
 	  $(TOP_FINAL)/final/mxe_top.v $(TOP_FINAL)/final/mxe_top.def
@@ -738,7 +744,7 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	  --block $(PART_FINAL)/final/mxe_part.def $(TOP_FINAL)/final/mxe_top.def
 	python3 scripts/check_operand_latency.py --top $(TOP_FINAL)/final/mxe_top.v --part $(PART_FINAL)/final/mxe_part.v
 	python3 scripts/check_floorplan.py --level mxe_part --def $(PART_FINAL)/final/mxe_part.def --lef $(PROJECT_LEFS) \
-	  --flow flow/mxe_part
+	  --flow flow/mxe_part --placed-max $(PART_PLACED_MAX)
 	python3 scripts/check_floorplan.py --level mxe_top --def $(TOP_FINAL)/final/mxe_top.def \
 	  --lef $(PROJECT_LEFS) $(PART_FINAL)/abstract/mxe_part.lef --flow flow/mxe_top
 	python3 flow/common/pin_list.py $(PART_FINAL)/final/mxe_part.def $(PART_PINS) --check

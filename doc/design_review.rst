@@ -13,10 +13,10 @@ hand-off as chip integration reads it, and changed the views and the top's layou
 the RTL. E1 to E5 came from the review of the plan for release 1.2 (spare cells and a
 metal-only change); from release 1.3 that change is in ``rtl/`` and ``tb/``, and E2 and
 E3 describe release 1.2's metal-only path, which stays buildable from release 1.2's
-commit. F1 to F5 came from the review of the plan for the 1.2 GHz grade (release 1.4);
-release 1.3 makes the benches hold at that grade's period (F4), and the other rows apply
-to that grade's build, which is not made yet. The bench runs are named as in the
-testbench.
+commit. F1 to F5 came from the review of the plan for the 1.2 GHz grade (release 1.4).
+Release 1.3 made the benches hold at that grade's period (F4), and release 1.4 builds the
+grade and covers the other rows. Release 1.4 changed no RTL, so it brought no new row. The
+bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +274,10 @@ testbench.
        at most 4.
      - high
      - The grade adds no cycle anywhere; paths are made faster within their present stages.
-     - both benches on both grades' RTL and netlists, with ``bench_check_latency_cycles``
-       and ``bench_tile_cycles`` in the goals of both tops (release 1.4, not yet run)
+     - both benches on both grades' RTL and netlists (``bench`` and ``gatesim`` in the
+       sign-off of all four levels), with ``bench_check_latency_cycles`` at 4 and
+       ``bench_tile_cycles`` at 4,160 in the goals of both tops, and
+       ``check_operand_latency.py`` on both grades' final netlists (R18, R20)
    * - F2
      - Scaled by 1.2, release 1.2's drops give 0.36% in the partition and 2.17% at the top;
        the top's remaining 0.08% of its share is about 11 mW, less than LVT throughout and
@@ -284,8 +286,10 @@ testbench.
      - Before any 1.2 GHz placement, both levels' IR drop is run on the floorplan with the
        grade's power, and the shared grid is strengthened until each level meets its share
        with margin; both grades use that grid.
-     - the floorplan-stage IR runs and ``ir`` in the sign-off of all four levels (release
-       1.4, not yet run)
+     - the floorplan estimate (``make drop-estimate``, R19), which put the top at 2.16% on
+       the old grid and 1.72% with a second M8 strap of each net, and ``ir`` in the
+       sign-off of all four levels (R18 read 2.19% at the top on the old grid; R20 on the
+       new grid)
    * - F3
      - Levels renamed ``mxe_part_1g2`` and ``mxe_top_1g2`` as modules would need a second
        top source or a rename in synthesis; the benches could not elaborate the netlists,
@@ -296,7 +300,7 @@ testbench.
        reads its own grade's partition views and report by path. In release 1.3 the top's
        configuration already names its partition's sign-off report by path.
      - ``bench``, ``gatesim``, ``equiv`` and ``levels`` in the sign-off of both 1.2 GHz levels
-       (release 1.4, not yet run)
+       (R20)
    * - F4
      - With no period given, the benches clock the core at 1 ns, so a 1.2 GHz build's
        crossing and reset runs would see ten core cycles per ring cycle instead of twelve.
@@ -307,11 +311,13 @@ testbench.
        of both benches passes at 1.0 and 0.833 ns on the RTL before the benches are frozen;
        the 1.2 GHz grade's design files pass 0.833.
      - run R15, and ``make bench-period`` at 1.0 and 0.833 ns in ``make signoff``; the
-       grade's design files in release 1.4
+       1.2 GHz grade's design files give every bench run ``+period_ns=0.833`` in its
+       sign-off and in CI (R18, R20)
    * - F5
      - The plan froze every file of ``tb/`` and also listed misses in ``tb/pending``.
      - low
      - The sign-off command keeps one list of open items; with a locked ``tb/`` it is
        ``tb/pending``, which replaces ``signoff/pending`` and is the one file of ``tb/``
-       that may change. Release 1.3 keeps ``signoff/pending``.
-     - the sign-off command's ``lock`` check in CI (release 1.4)
+       that may change.
+     - the sign-off command's ``lock`` check in CI and in the sign-off of all four levels
+       (R20)

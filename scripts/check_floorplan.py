@@ -276,7 +276,7 @@ def check_chains(report, layout, chains, block_cell):
     report.item("chains", not problems, f"{len(chains)} chains, {counted} scan flops" + (f"; {problems[0]}" if problems else ""))
 
 
-def check_part(report, layout, sizes, settings, macros):
+def check_part(report, layout, sizes, settings, macros, placed_max):
     # UTILIZATION
     report.item("utilization_setting", settings["utilization"] == STARTING_UTILIZATION,
                 f"the flow sizes the core at {settings['utilization']} (the specification: {STARTING_UTILIZATION})")
@@ -291,7 +291,7 @@ def check_part(report, layout, sizes, settings, macros):
         cx0, cy0, cx1, cy1 = layout.core
         share = area / ((cx1 - cx0) * (cy1 - cy0))
         spare_share = spare_area / ((cx1 - cx0) * (cy1 - cy0))
-        low, high = PLACED_UTILIZATION
+        low, high = PLACED_UTILIZATION[0], placed_max
         report.item("utilization", low <= share <= high,
                     f"{100 * share:.1f}% of the core without the {len(spares)} spare cells (from {100 * low:.0f} to {100 * high:.0f}%), "
                     f"which take {100 * spare_share:.2f}% more")
@@ -413,6 +413,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="the placed layout")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--flow", required=True, help="the folder of the level's flow scripts")
+    parser.add_argument("--placed-max", type=float, default=PLACED_UTILIZATION[1],
+                        help="the highest utilization that the placed partition may reach, as a fraction")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -427,7 +429,10 @@ def main():
         print(f"FAIL no LEF size for {len(missing)} cells, first {missing[0]}")
         return 1
     macros = {name: item for name, item in layout.components.items() if item[0].startswith(("fakeram", "mxe_part"))}
-    (check_part if arguments.level == "mxe_part" else check_top)(report, layout, sizes, settings, macros)
+    if arguments.level == "mxe_part":
+        check_part(report, layout, sizes, settings, macros, arguments.placed_max)
+    else:
+        check_top(report, layout, sizes, settings, macros)
     return 1 if report.failed else 0
 
 

@@ -4,31 +4,218 @@ Nonius-MXE integration
 
 Nonius-MXE is handed to the chip as one hard block, ``mxe_top``, which holds eight
 placements of the hardened partition ``mxe_part`` and 72 SRAM macros. It is built on ASAP7
-for ``clk`` at 1.0 GHz, with a ring clock ``ring_clk`` at 100 MHz. These notes give what a
-chip that places 128 of these blocks needs to place, supply, clock, constrain and test
-each of them, and every figure is for one block. The ports and their protocols are given
-in *Nonius-MXE interface*.
+in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ring clock
+``ring_clk`` at 100 MHz in both. These notes give what a chip that places 128 of these
+blocks needs to place, supply, clock, constrain and test each of them, and every figure is
+for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are from release 1.3, run R16, unless another run is named. Release 1.3
-carries release 1.2's change to LAST in its RTL, and both levels were placed and routed
-anew from it with every signal pin placed by script. R16 ran ``make signoff`` with the
-sign-off configurations ``mxe_part`` and ``mxe_top`` and gave SIGNOFF PASS at both levels,
-and the hand-off and every project script passed. It ran at commit ``cc88df7`` with
-uncommitted edits to the documents, so its hand-off's ``COMMIT`` reads ``cc88df7-dirty``.
-Run R17 repeated it from a fresh clone of the release commit ``6957dfb`` with
-``--release``: the layouts, views, netlists, GDS, pin lists and spare maps are byte for
-byte R16's, and its hand-off's ``COMMIT`` reads ``6957dfb``.
+The figures are those of release 1.4, from run R20, for each grade unless another run is
+named. R20 ran ``make signoff`` in a fresh clone of commit ``b69bf8f``. It gave SIGNOFF
+PASS at both levels of both grades, and both hand-offs and their self-tests passed. The
+project's scripts passed for the 1.0 GHz grade. For the 1.2 GHz grade they stopped at the
+floorplan check's bound on the placed partition, which commit ``765b860`` raised for that
+grade, and then passed on the same layouts.
+
+Speed grades
+============
+
+Release 1.4 keeps release 1.3's RTL and builds it twice. Modules, cells, LEF macros and
+GDS cells are named ``mxe_part`` and ``mxe_top`` in both grades, so the chip takes either
+grade by its views alone, with the same outline, pins and supply grid. Each grade's top is
+built, timed and signed off on its own grade's partition views. In R20 the partition's LEF
+is the same file in both grades, and the two top LEFs differ only in the SLVT implant
+obstructions of the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 833 ps
+   * - Sign-off configurations
+     - ``mxe_part``, ``mxe_top``
+     - ``mxe_part_1g2``, ``mxe_top_1g2``
+   * - Build folders
+     - ``build/mxe_part``, ``build/mxe_top``
+     - ``build/mxe_part_1g2``, ``build/mxe_top_1g2``
+   * - Hand-off
+     - ``build/handoff`` (``make handoff``)
+     - ``build/handoff_1g2`` (``make handoff GRADE=1g2``)
+
+``make signoff`` builds and signs off both grades, the 1.0 GHz grade first. Every other
+target takes ``GRADE=1g2`` for the 1.2 GHz grade.
+
+The following are the same in both grades:
+
+* function and cycle counts (a tile block of one K-block every 4,160 cycles, a check
+  latency of 4 cycles, three register stages from the operand pins to the multiplier
+  inputs)
+* the outline (533.52 x 267.84 µm, partition 125.982 x 110.16 µm), the macro places,
+  channels and strips, and the spare clusters but for the places of the top's two ring-node
+  clusters (see Spare cells)
+* every signal pin, held to the committed pin lists ``doc/mxe_top_pins.csv`` and
+  ``doc/mxe_part_pins.csv`` in each grade's hand-off
+* the supply grid, the bump points and the partition feed points
+* the modes ``func`` and ``shift``, with both clocks at 100 MHz in ``shift`` and
+  ``ring_clk`` at 100 MHz in ``func``
+* the port budgets as absolute figures (450 ps on the operand stream, 400 ps on the result
+  stream, 4 ns on the ring)
+
+The grades differ in the core period, the threshold flavours and the power that the
+sign-off counts for each SRAM (3.0 mW per ``fakeram7_128x64`` and 2.0 mW per
+``fakeram7_256x32`` at 1.0 GHz, 3.6 mW and 2.4 mW at 1.2 GHz). Their timing views, clock
+insertion delays, reference registers, hold buffers, power, leakage and drop differ with
+them.
+
+The 1.0 GHz grade maps to RVT first and LVT where time is short. The 1.2 GHz grade's
+partition takes the 1.0 GHz grade's synthesized netlist with every cell but the 64 clock
+gates moved to its LVT twin, because synthesis at 833 ps grew the partition beyond its
+frozen core (run R18). The twins share footprints, so the floorplan is unchanged. Its top
+is synthesized at 833 ps and then moved to LVT in the same way. The repairs in layout give
+slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
+the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
+limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
+and kit rules). In R20 it moved no cell of the partition and two cells of the top. The
+1.0 GHz grade's partition is release 1.3's layout, and its DEF, netlist, GDS and views are
+byte for byte those of run R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Figure (R20)
+     - Level
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - Setup slack at SS, sign-off
+     - partition
+     - +41.5 ps
+     - +22.9 ps
+   * -
+     - top
+     - +34.3 ps
+     - +8.7 ps
+   * - Hold slack at FF, sign-off
+     - partition
+     - +7.1 ps
+     - +8.1 ps
+   * -
+     - top
+     - +6.8 ps
+     - +7.9 ps
+   * - Power at TT on the workload
+     - partition
+     - 33.8 mW
+     - 41.1 mW
+   * -
+     - block (top's run)
+     - 284.4 mW
+     - 347.4 mW
+   * - Leakage power at TT
+     - partition
+     - 1.17 mW
+     - 1.18 mW
+   * -
+     - top's own cells
+     - 0.004 mW
+     - 0.022 mW
+   * -
+     - block
+     - 9.34 mW
+     - 9.48 mW
+   * - Static IR drop, worst rail, against the share
+     - partition
+     - 0.30% of 0.75%
+     - 0.37% of 0.75%
+   * -
+     - top
+     - 1.44% of 2.25%
+     - 1.75% of 2.25%
+   * - Placed cells
+     - partition
+     - 27,160
+     - 30,796
+   * -
+     - top
+     - 22,288
+     - 27,518
+   * -
+     - block
+     - 239,568
+     - 273,886
+   * - Hold buffers
+     - partition
+     - 2,585
+     - 3,525
+   * -
+     - top
+     - 2,902
+     - 4,596
+   * - RVT, LVT and SLVT cells
+     - partition
+     - 23,809, 3,351, 0
+     - 17,666, 13,130, 0
+   * -
+     - top
+     - 20,638, 1,650, 0
+     - 17,080, 10,436, 2
+   * -
+     - block
+     - 211,110, 28,458, 0
+     - 158,408, 115,476, 2
+   * - SLVT share (limit 25%)
+     - partition
+     - 0%
+     - 0%
+   * -
+     - top
+     - 0%
+     - 0.007%
+   * -
+     - block
+     - 0%
+     - 0.0007%
+   * - Mean ``clk`` insertion delay of the views, SS, TT and FF
+     - partition
+     - 276.8, 194.7, 147.5 ps
+     - 319.7, 224.3, 169.5 ps
+   * -
+     - top
+     - 427.8, 308.5, 239.4 ps
+     - 453.9, 330.8, 259.1 ps
+   * - Flat timing, worst setup at SS
+     - block
+     - +29.0 ps
+     - +10.5 ps
+   * - Flat timing, worst hold at FF
+     - block
+     - +8.1 ps
+     - +4.2 ps
+
+The block's power is the top's sign-off figure, which counts each partition at the power
+of its own run. The partition's leakage is almost all that of its nine SRAMs (1.16 mW),
+and the block's is eight partitions and the top's own cells. Cells are counted as the
+final cell report counts them, without fill, decap and taps, and the block's counts are
+those of eight partitions and the top, as in the project's SLVT check. The ``ring_clk``
+insertion delays are given under Clocks.
 
 Hand-off views
 ==============
 
-``make handoff`` brings the layouts and views of both levels up to date, holds the views
-to the layouts (``make check-views``) and the committed pin lists to the final DEFs
-(``make pin-check`` and ``make operand-pins-check``), and copies them into
-``build/handoff``, one folder a level. It writes the constraints of each mode and corner
-and compares each with the mode's own files, as described below. It also writes the
-commit in ``COMMIT`` and a SHA-256 list of every file in ``MANIFEST.sha256``. ``make
-signoff`` ends with the same step and its self-test.
+``make handoff`` brings the layouts and views of both levels of a grade up to date, holds
+the views to the layouts (``make check-views``) and the committed pin lists to the final
+DEFs (``make pin-check`` and ``make operand-pins-check``), and copies them into the
+grade's hand-off folder, ``build/handoff`` or ``build/handoff_1g2``, one folder a level.
+It writes the constraints of each mode and corner and compares each with the mode's own
+files, as described below. It also writes the commit in ``COMMIT`` and a SHA-256 list of
+every file in ``MANIFEST.sha256``. ``make signoff`` ends each grade with the same step and
+its self-test. Both folders hold the same files under the same names. In R20 both
+``COMMIT`` files read ``b69bf8f-dirty``, because the run wrote its record of the sign-off
+figures into the working tree before the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -63,18 +250,19 @@ signoff`` ends with the same step and its self-test.
      - copies of ``doc/mxe_top_pins.csv`` and ``doc/operand_pins.csv``, which the hand-off
        first holds to the top's final DEF
 
-The chip takes the files in ``constraints/``, one for each mode that the sign-off command
-times (``func`` and ``shift``) at each of its corners (SS, TT and FF). A mode's own files
-place every port delay at the register nearest the mean clock arrival, which only a timing
-session of the layout can find, and they source a helper of the sign-off installation.
-So each hand-off file is written by ``flow/common/resolve_constraints.tcl`` in an OpenROAD
-session of its own. The session reads the level's final netlist with the Liberty files and
-parasitics that the level's sign-off run read for that mode and corner, reads the mode's
-files as the sign-off command does and writes back what the timer holds. Every figure is a
-literal in the units set on the file's third line (ps and fF), every port delay names its
-reference register (``-reference_pin``), and nothing is sourced. The first line names the
-generator, the mode file and the layout, netlist and parasitics by the start of their
-SHA-256, and the second names the reference registers.
+The chip takes the files in ``constraints/`` of the grade that it builds, one for each mode
+that the sign-off command times (``func`` and ``shift``) at each of its corners (SS, TT and
+FF). A mode's own files place every port delay at the register nearest the mean clock
+arrival, which only a timing session of the layout can find, and they source a helper of
+the sign-off installation. So each hand-off file is written by
+``flow/common/resolve_constraints.tcl`` in an OpenROAD session of its own. The session
+reads the level's final netlist with the Liberty files and parasitics that the level's
+sign-off run read for that mode and corner, reads the mode's files as the sign-off command
+does and writes back what the timer holds. Every figure is a literal in the units set on
+the file's third line (ps and fF), every port delay names its reference register
+(``-reference_pin``), and nothing is sourced. The first line names the generator, the mode
+file and the layout, netlist and parasitics by the start of their SHA-256, and the second
+names the reference registers.
 
 The register nearest the mean moves with the parasitics and the Liberty files. The
 sign-off command extracts its own parasitics, with other via resistances than the
@@ -87,51 +275,104 @@ nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R16's layouts every one matched, and the reference registers are the
-same in both modes.
+read the same DEF. On R20's layouts every one matched in both grades, and in each grade
+the reference registers are the same in both modes. The 1.0 GHz grade's partition keeps
+release 1.3's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 44 36
+   :widths: 9 10 7 42 32
 
-   * - Level
+   * - Grade
+     - Level
      - Corner
      - ``clk`` reference register
      - ``ring_clk`` reference register
-   * - ``mxe_part``
+   * - 1.0 GHz
+     - ``mxe_part``
      - SS
      - ``u_core.u_writeback.old_data[230]$_DFF_P_``
      - ``u_inj.src_held[53]$_DFFE_PP_``
    * -
+     -
      - TT
      - ``u_core.g_lane[5].u_lane.product_even[3]$_DFF_P_``
      - ``u_node.corrected_count[5]$_DFFE_PP_``
    * -
+     -
      - FF
      - ``u_inj.dst_data[76]$_DFFE_PP_``
      - ``u_node.last_class[1]$_DFFE_PP_``
-   * - ``mxe_top``
+   * -
+     - ``mxe_top``
      - SS
-     - ``u_column0.opr_a[6]$_DFF_P_``
+     - ``u_column0.opr_a[8]$_DFF_P_``
      - ``u_node.ctrl_kblocks_m1[1]$_DFFE_PP_``
    * -
+     -
      - TT
-     - ``u_drain.gen_column[0].capture_q[7]$_DFF_P_``
-     - ``u_node.u_port.frame_data[4]$_DFFE_PP_``
+     - ``u_column0.south_b[89]$_DFF_P_``
+     - ``u_node.status[1]$_DFFE_PP_``
    * -
+     -
      - FF
-     - ``u_input.gen_column[3].north_q[59]$_DFF_P_``
-     - ``u_status.dst_valid$_DFF_P_``
+     - ``u_drain.gen_entry[2].data_q[124]$_DFF_P_``
+     - ``u_status.dst_req_previous$_DFF_P_``
+   * - 1.2 GHz
+     - ``mxe_part``
+     - SS
+     - ``u_core.u_checksum_row.g_set[0].row_q[235]$_DFF_P_``
+     - ``u_inj.src_held[34]$_DFFE_PP_``
+   * -
+     -
+     - TT
+     - ``u_core.u_writeback.old_data[155]$_DFF_P_``
+     - ``u_evt.dst_data[14]$_DFFE_PP_``
+   * -
+     -
+     - FF
+     - ``u_core.u_bank4.wdata_q[34]$_DFF_P_``
+     - ``u_node.uncorrectable_count[1]$_DFFE_PP_``
+   * -
+     - ``mxe_top``
+     - SS
+     - ``u_input.gen_column[1].north_q[87]$_DFF_P_``
+     - ``u_node.u_port.frame_data[18]$_DFFE_PP_``
+   * -
+     -
+     - TT
+     - ``u_drain.gen_entry[1].data_q[40]$_DFF_P_``
+     - ``u_node.u_port.frame_data[19]$_DFFE_PP_``
+   * -
+     -
+     - FF
+     - ``u_input.gen_column[0].north_q[27]$_DFF_P_``
+     - ``u_node.u_port.address[5]$_DFFE_PP_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
 same kind, and the figures are compared with those of the session on the mode's own
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R16's layouts all twelve pairs gave the same figures, with the sign-off run's worst
-slacks (+32.2 ps setup at SS and +7.4 ps hold at FF in the top's ``func`` mode, +41.5 ps
-and +7.1 ps in the partition's). ``make handoff-selftest`` gives each check a bad input.
-A sign-off record that names another ``clk`` register stops the generator, and the
+On R20's layouts all twelve pairs of each grade gave the same figures, with the sign-off
+runs' worst slacks in ``func`` (setup at SS and hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level, ``func`` mode
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``mxe_top``, setup at SS and hold at FF
+     - +34.3 ps, +6.8 ps
+     - +8.7 ps, +7.9 ps
+   * - ``mxe_part``, setup at SS and hold at FF
+     - +41.5 ps, +7.1 ps
+     - +22.9 ps, +8.1 ps
+
+``make handoff-selftest`` gives each check a bad input, and in R20 it passed in both grades. A
+sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
 
@@ -143,26 +384,31 @@ on M8 and M9 only, and obstructions over M1 to M9. The M7 obstruction leaves eve
 reserved track open (see M7 reservation), and the grid below M8 is covered by the
 obstructions rather than given as pin shapes. The partition's LEF has its signal pins on
 M4 and M5, VDD and VSS on M6, and obstructions over M1 to M6. The partition's LEF and
-Liberty are the views with which the top was built and timed. They are written from the
-routed partition, one corner a session, from ``constraints/mxe_part_views.sdc``, which
-puts no driving cell on any port, and the hand-off copies these same files.
+Liberty are the views with which the top of the same grade was built and timed. They are
+written from the routed partition, one corner a session, from
+``constraints/mxe_part_views.sdc`` (``constraints/mxe_part_1g2_views.sdc`` in the 1.2 GHz
+grade), which puts no driving cell on any port, and the hand-off copies these same files.
 
 Each library is named after its level and corner (``mxe_top_ss``), and its comment names
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
-routing, which differs from the hand-off SPEF in its via resistances. The top's SS view
-written from R16's layout reads as follows.
+routing, which differs from the hand-off SPEF in its via resistances. The top's SS views
+written from R20's layouts read as follows, first the 1.0 GHz grade's and then the
+1.2 GHz grade's.
 
 .. code-block:: text
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 bac15cf6968dcece)
-   and mxe_top.spef (sha256 c479f85eb4ad1f82)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 d7578cb1f6fcc6ab)
+   and mxe_top.spef (sha256 d3147a9c643aa2a4)
+
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 f752f7f91713bd0f)
+   and mxe_top.spef (sha256 c9ebb1fdbaf54773)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
-(1,272 ports at the top and 360 in the partition, at all three corners). The views are
-written with ``scan_en`` free, so it has setup and hold arcs to ``clk`` and ``ring_clk``
-(see Scan). VDD and VSS are not Liberty ports.
+(1,272 ports at the top and 360 in the partition, at all three corners, in both grades).
+The views are written with ``scan_en`` free, so it has setup and hold arcs to ``clk`` and
+``ring_clk`` (see Scan). VDD and VSS are not Liberty ports.
 
 The kit ships no layout for ``fakeram7_128x64`` and ``fakeram7_256x32``. Both stay empty
 cells of those names in the GDS, eight and one in every partition, and the chip must put
@@ -182,11 +428,12 @@ and y = 15.12 µm for ``u_part4`` to ``u_part7``. The floorplan is described in
 
 Every signal pin of both levels is placed by the pin scripts (``flow/common/pins.tcl``
 with ``flow/mxe_part/pins.tcl`` and ``flow/mxe_top/pins.tcl``) on a track of its layer, in
-a fixed order, and fixed; the placer chooses none. The top's north edge is read from
+a fixed order, and is fixed. The placer chooses none. The top's north edge is read from
 ``doc/operand_pins.csv`` (release 1.2's list) and every other pin of both levels is
 computed from its order, its edge, a pitch in tracks and an anchor taken from the
 floorplan. The places depend on the floorplan alone, so a grade or re-spin on the same
-floorplan puts every pin in the same place.
+floorplan puts every pin in the same place, and both grades of release 1.4 have their pins
+at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +475,9 @@ layouts to them and fails on any difference, the final checks and the hand-off r
 CI holds the placed partition to its list. ``flow/common/pin_list.py`` writes the lists
 (``make pin-lists``, for a deliberate change only) and, with ``--against``, reports the
 pins of a layout that lie elsewhere than in an earlier list. Each pin is 0.024 µm wide and
-0.084 µm deep, against the die edge.
+0.084 µm deep, against the die edge. In R20 the hand-off of each grade found all 360 and
+1,272 pins of its layouts at their listed places, and the 1,044 north-edge pins at the
+places of ``doc/operand_pins.csv``.
 
 Pins moved against release 1.2
 ------------------------------
@@ -271,7 +520,7 @@ size. 227 of the other 228 pins moved along their edges:
      - 37
      - -7.54 to -1.30 in y
 
-The partition's pins are inside the block and meet only the top's own wiring; all but two
+The partition's pins are inside the block and meet only the top's own wiring. All but two
 of its 360 moved against release 1.2, by up to 53 µm along their edges (the
 ``scan_in`` pins), none across an edge.
 
@@ -342,10 +591,10 @@ together, ``op_data[16+16j +: 8]`` (B[2t][j]) and then ``op_data[24+16j +: 8]``
      - 469.980 to 482.172
 
 The list of the 1,044 north-edge pins with their x positions and layer is
-``doc/operand_pins.csv``, release 1.2's list, kept unchanged: it was generated from
-release 1.2's final top by ``flow/common/operand_pins.py``, and the top's pin script now
-reads it. ``make operand-pins-check`` fails when the built top's north edge differs from
-it.
+``doc/operand_pins.csv``, release 1.2's list, kept unchanged. It was generated from
+release 1.2's final top by ``flow/common/operand_pins.py``, and the top's pin script of
+both grades reads it. ``make operand-pins-check`` fails when the built top's north edge
+differs from it.
 
 M7 reservation
 ==============
@@ -362,8 +611,9 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R16's layout, ``make check-views`` found 2,778 of 2,778 reserved tracks
-open and all 5,558 other tracks obstructed over the die's height, with no M7 pin shape.
+On the views of R20's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
+reserved tracks open and all 5,558 other tracks obstructed over the die's height, with no
+M7 pin shape.
 M8 and M9 are obstructed over the whole block.
 
 Clocks
@@ -377,111 +627,204 @@ partitions' own insertion delay.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in ``build/mxe_top/abstract`` and ``build/mxe_part/abstract``). The views are
-written without a driving cell, so the figures hold no driver delay.
+views in the ``abstract`` folder of each level's build folder). The views are written
+without a driving cell, so the figures hold no driver delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 34 10 12 12 12 20
 
    * - Registers
+     - Grade
      - SS (ps)
      - TT (ps)
      - FF (ps)
      - Worst clock pin slew at SS
    * - top, ``clk``
-     - 425.8
-     - 306.8
-     - 237.9
-     - 49.7 ps
+     - 1.0 GHz
+     - 427.8
+     - 308.5
+     - 239.4
+     - 51.8 ps
+   * -
+     - 1.2 GHz
+     - 453.9
+     - 330.8
+     - 259.1
+     - 51.8 ps
    * - top, ``ring_clk``
-     - 589.2
-     - 436.5
-     - 346.1
+     - 1.0 GHz
+     - 589.3
+     - 436.3
+     - 345.6
+     -
+   * -
+     - 1.2 GHz
+     - 672.9
+     - 504.2
+     - 402.2
      -
    * - partition, ``clk`` from its own pin
+     - 1.0 GHz
      - 276.8
      - 194.7
      - 147.5
      - 39.7 ps
+   * -
+     - 1.2 GHz
+     - 319.7
+     - 224.3
+     - 169.5
+     - 39.1 ps
    * - partition, ``ring_clk`` from its own pin
+     - 1.0 GHz
      - 126.4
      - 89.8
      - 69.1
      -
+   * -
+     - 1.2 GHz
+     - 128.6
+     - 91.2
+     - 70.2
+     -
 
 Within the top, the partitions' registers (the arrival at the partition pin plus the
-partition's own figure) are reached 9.8 to 20.4 ps later than the top's at SS and 2.4 to
-12.0 ps later at FF. For ``ring_clk`` they are reached 22.5 to 36.2 ps earlier at SS and
-2.9 to 11.2 ps earlier at FF. These figures are from the top's partition clock report
-(``build/mxe_top/final/partition_clock.rpt``), written in the final session with the flow
-constraints, which put a driving cell on the clock ports. That report has no TT figure.
+partition's own figure) are reached later or earlier than the top's own registers as the
+next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
+the top's build folder). It is written in the final session with the flow constraints,
+which put a driving cell on the clock ports, and it has no TT figure. In the 1.2 GHz grade
+the partitions' ``clk`` registers are reached 68 to 81 ps after the top's at SS, and flat
+timing (below) includes that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``clk``
+     - SS
+     - 7.0 to 18.5 ps later
+     - 68.2 to 81.1 ps later
+   * -
+     - FF
+     - 0.2 ps earlier to 10.5 ps later
+     - 26.7 to 37.9 ps later
+   * - ``ring_clk``
+     - SS
+     - 22.6 to 31.7 ps earlier
+     - 30.3 ps earlier to 34.4 ps later
+   * -
+     - FF
+     - 9.7 ps earlier to 0.6 ps later
+     - 2.8 ps earlier to 5.1 ps later
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
 own tree. The top's tree therefore sees one buffer input at each partition clock pin,
 wherever the partition's tree root lands. In the partition's SS view the pin load is
-1.2 fF on ``clk`` and 2.2 fF on ``ring_clk``. The ``ring_clk`` buffer was moved by the
-placer to about 12 µm south of its pin, so about 1.1 fF of that load is wire. Without the
-buffer, the first builds of release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``,
-whose pin now stands at the middle of the partition's north edge, and 67.9 ps of clock
-slew at the south-row partition ``clk`` pins, over the flow's limit of 60 ps. In R16 the
-worst clock pin slew at the top is 49.7 ps at SS.
+1.2 fF on ``clk`` in both grades and 2.2 fF on ``ring_clk`` (2.3 fF in the 1.2 GHz
+grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of its pin in
+both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
+release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
+middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
+``clk`` pins, over the flow's limit of 60 ps. In R20 the worst clock pin slew at the top is
+51.8 ps at SS in both grades.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
-latency is the block's insertion delay above, as the top does with its partitions. The
-Liberty views carry the delay in their arcs. With a driving cell on the clock port the
-views would add about 25 ps to every arc, the top would balance to that latency, and
-boundary hold that passes at each level would fail flat by about 22 ps at FF
-(*Nonius-MXE specification*, section Clock plan), which is why both levels' views are
-written without one.
+latency is the block's insertion delay above, for the grade that it places, as the top does
+with its partitions. The Liberty views carry the delay in their arcs. With a driving cell
+on the clock port the views would add about 25 ps to every arc, the top would balance to
+that latency, and boundary hold that passes at each level would fail flat by about 22 ps
+at FF (*Nonius-MXE specification*, section Clock plan), which is why both levels' views
+are written without one.
 
 Because the views time each level apart, we also time both levels flat, with the
 partition's netlist and SPEF under each of its eight instances and the top's ``func``
 constraints as handed off for each corner (``make flat-timing``, part of ``make
-signoff``). The port delays then count from the same reference register as in the top's
-own sign-off run, and every path is judged, ports included, for setup and hold at SS, TT
-and FF.
+signoff`` in each grade). The port delays then count from the same reference register as
+in the top's own sign-off run, and every path is judged, ports included, for setup and hold
+at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R16's layouts)
+   * - Flat worst slack (R20)
+     - Grade
      - SS
      - TT
      - FF
    * - Setup, all paths
-     - +26.2 ps
-     - +215.0 ps
-     - +298.7 ps
+     - 1.0 GHz
+     - +29.0 ps
+     - +213.6 ps
+     - +296.4 ps
+   * -
+     - 1.2 GHz
+     - +10.5 ps
+     - +102.7 ps
+     - +157.9 ps
    * - Hold, all paths
-     - +27.8 ps
-     - +15.1 ps
-     - +8.0 ps
+     - 1.0 GHz
+     - +26.7 ps
+     - +17.0 ps
+     - +8.1 ps
+   * -
+     - 1.2 GHz
+     - +10.1 ps
+     - +10.1 ps
+     - +4.2 ps
    * - Setup from inputs, to outputs
-     - +26.2 ps, +297.8 ps
-     - +215.0 ps, +363.6 ps
-     - +298.7 ps, +421.2 ps
+     - 1.0 GHz
+     - +29.0 ps, +298.6 ps
+     - +213.6 ps, +379.6 ps
+     - +296.4 ps, +416.6 ps
+   * -
+     - 1.2 GHz
+     - +10.5 ps, +115.6 ps
+     - +102.7 ps, +182.3 ps
+     - +157.9 ps, +238.7 ps
    * - Hold from inputs, to outputs
-     - +31.0 ps, +47.1 ps
-     - +15.1 ps, +45.3 ps
-     - +9.2 ps, +19.9 ps
+     - 1.0 GHz
+     - +30.2 ps, +49.8 ps
+     - +17.2 ps, +31.8 ps
+     - +9.9 ps, +27.8 ps
+   * -
+     - 1.2 GHz
+     - +10.1 ps, +32.8 ps
+     - +12.6 ps, +29.8 ps
+     - +4.2 ps, +16.9 ps
 
-The top's own sign-off run gave +32.2 ps of setup slack at SS and +7.4 ps of hold slack at
-FF, and the partition's +41.5 ps and +7.1 ps. The worst flat path at SS is the top's own
-worst path, from ``res_ready`` to the drain's ``u_drain.level[3]``, at +26.2 ps. The
-worst path inside the partitions, from ``u_core.u_operand.beat_a[1]`` to
+In the 1.0 GHz grade the top's own sign-off run gave +34.3 ps of setup slack at SS and
++6.8 ps of hold slack at FF, and the partition's +41.5 ps and +7.1 ps. The worst flat path
+at SS runs from ``res_ready`` into the drain's level count (``u_drain.level[3]``), at
++29.0 ps, and the top's own run is worst on the same count (``u_drain.level[1]``). The worst path inside the
+partitions, from ``u_core.u_operand.beat_a[1]`` to
 ``u_core.g_lane[3].u_lane.product_even[15]`` in each of the eight, follows at +36.0 ps,
-and it is also the worst path of the partition's own run. Flat timing reads the router's
-extraction of both levels, and the sign-off runs their own.
+and it is also the worst path of the partition's own run.
+
+In the 1.2 GHz grade the top's own run gave +8.7 ps and +7.9 ps, and the partition's
++22.9 ps and +8.1 ps. The worst flat path at SS runs from ``op_valid`` to the enable of
+the clock gate of ``u_input.gen_column[0]``, at +10.5 ps. The top's own run is worst on the
+path from ``op_valid`` to the clock gate of ``u_input.gen_column[3]``. The worst path
+inside the partitions, from ``u_core.u_operand.beat_a[11]`` to
+``u_core.u_csum_lane.product_odd[15]``, has +18.1 ps. The worst flat hold path at FF runs
+from ``op_data[958]`` into ``u_input.gen_column[3].south_q[46]``, at +4.2 ps with the 8 ps
+of hold uncertainty counted. Flat timing
+reads the router's extraction of both levels, and the sign-off runs their own.
 
 Port budgets and boundary
 =========================
 
 External delays count from the clock as it reaches the block's registers. The constraints
 name a reference register near the mean arrival, so the chip's registers on the other
-side are taken to be clocked at the same time as the block's.
+side are taken to be clocked at the same time as the block's. The delays are the same
+absolute figures in both grades, so at 1.2 GHz they take a larger part of the 833 ps
+period.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +834,13 @@ side are taken to be clocked at the same time as the block's.
      - External delay
      - Note
    * - ``op_valid``, ``op_data`` in, ``op_ready`` out
-     - 450 ps of 1 ns
+     - 450 ps
      - ``op_ready`` is a register
    * - ``res_ready`` in
-     - 400 ps of 1 ns
+     - 400 ps
      -
    * - ``res_valid``, ``res_data``, ``res_last``, ``res_status`` out
-     - 400 ps of 1 ns
+     - 400 ps
      - every output is a register
    * - ``ring_in_*`` in, ``ring_out_*`` out
      - 4 ns of 10 ns
@@ -522,13 +865,19 @@ the following, and its sign-off runs use these values.
 The chip must keep its paths to and from each block within these external delays, both
 the maximum and the minimum.
 
-The partition's own port budgets (300 ps in, 250 ps out) lie inside the block and are
-derived in *Nonius-MXE specification*, section Partition ports. Also inside the block, the
-partition's layout constraints (``constraints/mxe_part_layout.sdc``) size its drain and
-status output drivers (``drn_valid``, ``drn_data``, ``sts_valid``, ``sts_class``) for
-20 fF at a slew of 50 ps, because a north partition's outputs cross the south partition
-on M7 to the top's drain without a buffer. These settings shape the partition's layout
-only and are not constraints for the chip.
+The partition's own port budgets (300 ps in, 250 ps out) lie inside the block, are the
+same in both grades and are derived in *Nonius-MXE specification*, section Partition ports.
+Also inside the block, a north partition's drain and status outputs (``drn_valid``,
+``drn_data``, ``sts_valid``, ``sts_class``) cross the south partition on M7 to the top's
+drain without a buffer. In release 1.4 the partition's signed-off and hand-off constraints
+(both modes set ``top_loads 1`` for ``constraints/mxe_part.sdc``) put the top's load
+on these outputs, 20 fF at a slew of at most 50 ps, as its layout constraints already did
+in release 1.3. So the partition's sign-off times them as the top loads them. Synthesis
+leaves the load out, because it grows the netlist beyond the frozen core
+(*Nonius-MXE specification*, section Drivers and loads), and the views are written without
+it. In R20 the partition's sign-off found at most 41.6 ps of slew on these outputs at SS
+and a worst setup slack of +297.1 ps (40.8 ps and +170.1 ps in the 1.2 GHz grade). These settings
+concern the partition's boundary inside the block and are not constraints for the chip.
 
 Resets
 ======
@@ -545,12 +894,13 @@ interface*, section Resets.
    * - Reset
      - Minimum length
    * - ``rst_n`` alone
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns in ``func``)
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns in ``func``, 46.7 ns in the
+       1.2 GHz grade)
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` periods (80 ns)
    * - both, as at power-up
      - ``rst_n`` stays low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods
-       (58 ns in ``func``) after ``ring_rst_n`` has fallen
+       (58 ns in ``func``, 56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen
 
 After ``rst_n`` rises, ``op_ready`` stays low until the first configuration copy has been
 applied, which needs ``ring_clk`` running.
@@ -558,63 +908,106 @@ applied, which needs ``ring_clk`` running.
 Supply
 ======
 
-The block takes its supply on M8 and M9, which are its pins in the LEF.
+The block takes its supply on M8 and M9, which are its pins in the LEF. The grid is the
+same in both grades, and in R20 the supply wiring of the two grades' top layouts is
+identical.
 
 * M9 straps run north to south at the kit's widest M9 of 2 µm, a VSS and VDD pair every
   6 µm (the first centred at x = 5.16 µm and 8.16 µm), 88 of each rail.
-* M8 straps of 0.48 µm run east to west, 49 of each rail, among them one over every M6
-  strap of the partitions on its own rail, so that every join down to M6 is a via stack.
-  Each is grown away from the other rail's strap of its pair, whose 0.096 µm gap allows
-  M8 widths under 0.5 µm only.
+* M8 straps of 0.48 µm run east to west, 97 of VDD and 98 of VSS. One lies over every M6
+  strap of the partitions on its own rail, so that every join down to M6 is a via stack,
+  and a second strap of the same rail lies beside it, on the side away from the other
+  rail, at the same 0.096 µm gap. That gap allows M8 widths under 0.5 µm only, which is
+  why each rail takes two straps rather than one wider strap.
 * M6 and M8 both run east to west, so the top joins them with single-track M7 feed lines
   on free tracks beside the reserved ones, 19 pairs over each partition column and one
   pair in each channel, 6.72 µm apart, 79 lines of each rail.
+
+The second M8 strap of each rail is new in release 1.4 (``flow/mxe_top/pdn.tcl``) and
+applies to both grades. On release 1.3's grid, which had one strap of each rail in every
+5.4 µm, the floorplan estimate put the top at 2.16% against its share of 2.25% for the
+1.2 GHz grade's estimated 341 mW. Most of that drop was the run in M8 from the M9 straps
+under the bumps to the middle of each partition (run R19). The bump points and the partition's feed points are
+unchanged.
 
 The IR-drop limit of 3% per rail is split between the levels because their drops add. The
 partition's share is 0.75% and the top's 2.25%. The top takes the larger share because it
 carries the whole block's current from the bumps through M9, M8 and the M7 feed lines,
 while the partition measured 0.74% with free-running SRAM clocks (R4). The analyses
-assume the sources below.
+assume the sources below in both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 10 28
+   :widths: 11 33 9 24 23
 
    * - Level
      - Sources assumed
      - IR share
-     - Measured
+     - 1.0 GHz grade
+     - 1.2 GHz grade
    * - ``mxe_part``
      - the 380 M6-to-M7 via points of each rail (19 feed lines on 20 M6 straps), 6.72 µm
        apart
      - 0.75%
-     - 0.30% (2.1 mV at ``u_core.u_bank6.u_ram``), R16
+     - 0.30% on each rail (2.1 mV at ``u_core.u_bank6.u_ram``)
+     - 0.36% VDD (2.5 mV at ``u_core.u_bank6.u_ram``), 0.37% VSS
    * - ``mxe_top``
      - micro-bumps with 16.2 µm square pads on the M9 straps of their rail, VDD and VSS
        alternating every 21.6 µm in x, each rail every 43.2 µm in y
      - 2.25%
-     - 1.80% VDD (12.6 mV at ``u_part6``), 1.41% VSS, R16
+     - 1.44% VDD (10.1 mV at ``u_part2``), 1.18% VSS
+     - 1.75% VDD (12.3 mV at ``u_part2``), 1.43% VSS
+
+On release 1.3's grid the top read 1.80% (VDD) at release 1.3's power (R16) and 2.19% in
+the first build of the 1.2 GHz grade (R18).
 
 The block's 3% starts at the micro-bumps, so the chip must deliver each rail to the bumps
 over the block, with a bump plan at least as dense as the one assumed here, and keep its
-own drop up to the bumps out of the block's share. The top's sign-off run (R16) estimated
-284 mW for the block at TT on its workload: 33.7 mW for each partition (from the
-partition's own run), 28.1 mW of it in its nine SRAMs, and 14.3 mW for the top's own
-cells. Each SRAM counts its Liberty power plus 3 mW (``fakeram7_128x64``) or 2 mW
-(``fakeram7_256x32``) at full rate, 26 mW a partition and 208 mW for the block
-(*Nonius-MXE specification*, section Power grid and IR drop). Each SRAM's clock is gated
-by its access, so an idle SRAM draws its leakage alone (0.129 mW by its Liberty view).
+own drop up to the bumps out of the block's share. The top's sign-off runs estimated the
+block's power at TT on its workload as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Power at TT (R20)
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - Block
+     - 284.4 mW
+     - 347.4 mW
+   * - Each partition (from the partition's own run)
+     - 33.8 mW
+     - 41.1 mW
+   * - of which its nine SRAMs
+     - 28.1 mW
+     - 33.5 mW
+   * - The top's own cells
+     - 14.4 mW
+     - 18.5 mW
+   * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
+     - 3.0 mW and 2.0 mW
+     - 3.6 mW and 2.4 mW
+   * - SRAM power added, a partition and the block
+     - 26 mW and 208 mW
+     - 31.2 mW and 249.6 mW
+
+Each SRAM counts its Liberty power plus the added power of its grade at full rate
+(*Nonius-MXE specification*, section Power grid and IR drop, gives the 1.0 GHz grade's).
+Each SRAM's clock is gated by its access, so an idle SRAM draws its leakage alone
+(0.129 mW by its Liberty view).
 
 Scan
 ====
 
 The block has 37 scan chains, with one clock per chain and no lockup latches. In
-``shift`` both clocks run at 100 MHz and ``scan_en`` is timed. Every scan flop passes
-its data on inverted (its QN drives the next flop), so a chain of odd length inverts the
-shifted data. The lengths are those of the stitching reports (``scan_chains.txt`` of each
-level's placement), and the scan flops of R16's final netlists, 4,430 in the partition and
-5,426 in the top, add up to them. The scan shift simulation of R16 shifted all 37 chains
-through the top's netlist, and the five chains of the partition's netlist alone.
+``shift`` both clocks run at 100 MHz and ``scan_en`` is timed, in both grades. Every scan
+flop passes its data on inverted (its QN drives the next flop), so a chain of odd length
+inverts the shifted data. The lengths are those of the stitching reports
+(``scan_chains.txt`` of each level's placement), which are the same in both grades, and
+the scan flops of R20's final netlists, 4,430 in the partition and 5,426 in the top, add up
+to them. The scan shift simulation of R20 shifted all 37 chains through each grade's top
+netlist, and the five chains of each grade's partition netlist alone.
 
 .. list-table::
    :header-rows: 1
@@ -653,9 +1046,10 @@ pin and taken as the worst entry of each table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 14 12 12 12 12 12 12 14
 
    * - Against
+     - Grade
      - Setup SS
      - Setup TT
      - Setup FF
@@ -663,25 +1057,43 @@ pin and taken as the worst entry of each table.
      - Hold TT
      - Hold FF
    * - ``clk``
-     - 2,010 ps
-     - 1,361 ps
-     - 1,019 ps
+     - 1.0 GHz
+     - 2,052 ps
+     - 1,386 ps
+     - 1,035 ps
      - 372 ps
      - 271 ps
      - 209 ps
+   * -
+     - 1.2 GHz
+     - 2,640 ps
+     - 1,827 ps
+     - 1,361 ps
+     - 451 ps
+     - 327 ps
+     - 246 ps
    * - ``ring_clk``
-     - 1,451 ps
-     - 985 ps
-     - 722 ps
-     - 245 ps
-     - 190 ps
-     - 157 ps
+     - 1.0 GHz
+     - 1,490 ps
+     - 1,007 ps
+     - 737 ps
+     - 238 ps
+     - 188 ps
+     - 155 ps
+   * -
+     - 1.2 GHz
+     - 2,404 ps
+     - 1,609 ps
+     - 1,184 ps
+     - 330 ps
+     - 259 ps
+     - 210 ps
 
 So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 372 ps after
-one ``clk`` edge and 2,010 ps before the next. The setup figure is long because the enable
-fans out through the top's buffer tree and each partition's own to all 40,866 scan flops
-and every clock gate of the block, and the hold figure follows the clock latency inside
-the block.
+one ``clk`` edge and 2,052 ps before the next in the 1.0 GHz grade, and between 451 ps and
+2,640 ps in the 1.2 GHz grade. The setup figure is long because the enable fans out
+through the top's buffer tree and each partition's own to all 40,866 scan flops and every
+clock gate of the block, and the hold figure follows the clock latency inside the block.
 
 Register ring
 =============
@@ -788,7 +1200,9 @@ one each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``XOR2x1`` and ``BUFx
 outputs are open, and the spare flops have D and CLK tied low, so they are on no scan chain
 and no clock tree. The spares are named ``spare_cNN_<kind>_<i>`` and their tie nets
 ``spare_cNN_tie_lo``. Each level's hand-off folder has the full map in ``spares.csv``
-(instance, master, cluster, position and role).
+(instance, master, cluster, position and role). The partition's map is the same in both
+grades. The top's differs only in the places of its two ring-node clusters, which follow
+the top node's registers.
 
 .. list-table::
    :header-rows: 1
@@ -807,11 +1221,13 @@ and no clock tree. The spares are named ``spare_cNN_<kind>_<i>`` and their tie n
    * - ``mxe_top``
      - 17
      - 238 and 17
-     - top node: (57.132, 245.16) and (57.132, 245.70); north strip: y 255.15 from x 27.216
-       to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712 (5 clusters)
+     - top node: (57.132, 245.16) and (57.132, 245.70) in the 1.0 GHz grade, (59.940,
+       245.16) and (63.342, 245.16) in the 1.2 GHz grade; north strip: y 255.15 from
+       x 27.216 to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712
+       (5 clusters)
 
-Release 1.3 uses no spare. No spare drives a net in R16's final netlists of either level,
-so all 266 spares of the partition and all 238 of the top are free.
+Releases 1.3 and 1.4 use no spare. No spare drives a net in R20's final netlists of either
+level in either grade, so all 266 spares of the partition and all 238 of the top are free.
 
 Metal-only changes
 ==================
@@ -819,15 +1235,27 @@ Metal-only changes
 Release 1.2 made the change to LAST (*Nonius-MXE interface*, section Error log) on metal
 only, against base layers that it signed off with the spares in. Its procedure and mask
 list are kept in release 1.2's commit ``5225296`` and described in *Nonius-MXE release
-1.2*, sections What changed and Rebuilding. Release 1.3 carries the change in its RTL,
-keeps the spares in the base layers of both levels and has no ECO stage. A later
-metal-only change would start from release 1.3's signed-off layouts, as release 1.2
-started from its base.
+1.2*, sections What changed and Rebuilding. Releases 1.3 and 1.4 carry the change in their
+RTL, keep the spares in the base layers of both levels and have no ECO stage. A later
+metal-only change would start from release 1.4's signed-off layouts of the grade that it
+changes, as release 1.2 started from its base.
 
 Open items
 ==========
 
-No item is open for the chip from R16. The figures that rest on the SRAMs' typical-only
-timing views are estimates: the SS and FF timing of paths through an SRAM, the power and
-the IR drops (see Hand-off views). The scan enable's arcs and the standalone mode
-constraints, listed here in release 1.0, are described under Scan and Hand-off views.
+Both grades are signed off at both levels in R20, and no item of the sign-off is open for
+the chip. The placed 1.2 GHz partition holds 30,796 cells (4,542 µm² of cell area, 58.3% of
+the core without the spares) in the same frozen core as the 1.0 GHz grade's 27,160 (4,187
+µm², 55.7%), so the project's floorplan check allows that grade's placed partition up to
+60%. Both start at 51.98%.
+
+The two spare clusters beside the top's ring node stand a few microns apart in the two
+grades (x 57.1 µm in the 1.0 GHz grade, 59.9 and 63.3 µm in the 1.2 GHz grade, at y
+245.2 µm), since the top places them after a first placement of its own netlist. Every
+other spare cluster, and every pin, is the same in both grades. A metal-only change on the
+spares near the ring node must take its own grade's spare map.
+
+The figures that rest on the SRAMs' typical-only timing views are estimates: the SS and FF
+timing of paths through an SRAM, the power and the IR drops (see Hand-off views). The scan
+enable's arcs and the standalone mode constraints, listed here in release 1.0, are
+described under Scan and Hand-off views.

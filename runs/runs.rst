@@ -5,7 +5,7 @@ One row a run and level. Timing is at SS (setup) and at the corner named for
 hold; ``-`` means the stage was not reached or the run made no layout.
 ``signoff.csv`` holds the figures that the record check compares against.
 Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
-``5225296``, and release 1.1's (R10, repeated by R11) at ``dae272f``.
+``5225296``, release 1.1's (R10, repeated by R11) at ``dae272f`` and release 1.3's (R16) at ``6957dfb``.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +230,36 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
      - 0
      - 4,187, 3,770
      - ``r17_release.rst``
+   * - R18
+     - ``dca5af8`` to ``22e76e9``
+     - ``mxe_part_1g2``, ``mxe_top_1g2``
+     - first 1.2 GHz build on release 1.3's grid, whole sign-off runs: every check passed but ``record`` (and the top's ``levels``); top IR 2.19%
+     - +22.9, +8.9
+     - 0
+     - +8.1, +6.9 (FF)
+     - 0
+     - 0
+     - 4,542, 4,292
+     - ``r18_first_1g2_build.rst``
+   * - R19
+     - ``b69bf8f``
+     - top floorplan
+     - static drop estimated on the floorplan at the 1.2 GHz power; a second M8 strap of each net, top 2.16% to 1.72%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r19_grid_for_1g2.rst``
+   * - R20
+     - ``b69bf8f``, ``765b860``
+     - both grades
+     - make signoff with ``--record`` from a fresh clone, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades (the 1.2 GHz grade's after ``765b860``)
+     - +41.5, +34.4 (flat +29.0); 1.2 GHz +22.9, +8.7 (flat +10.5)
+     - 0
+     - +7.1, +6.9 (flat +8.1); 1.2 GHz +8.1, +7.9 (flat +4.2) (FF)
+     - 0
+     - 0
+     - 4,187, 3,773; 1.2 GHz 4,542, 4,232
+     - ``r20_record.rst``

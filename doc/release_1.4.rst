@@ -73,12 +73,12 @@ passed on the same layouts. Both grades start at 51.98% of the frozen core.
      - ``mxe_top_1g2``
    * - Setup slack at SS
      - +41.5 ps
-     - +34.4 ps
+     - +34.3 ps
      - +22.9 ps
      - +8.7 ps
    * - Hold slack at FF
      - +7.1 ps
-     - +6.9 ps
+     - +6.8 ps
      - +8.1 ps
      - +7.9 ps
    * - Flat timing, setup at SS and hold at FF

@@ -50,12 +50,12 @@ Both grades side by side
      - ``mxe_top_1g2``
    * - Setup slack at SS (sign-off)
      - +41.5 ps
-     - +34.4 ps
+     - +34.3 ps
      - +22.9 ps
      - +8.7 ps
    * - Hold slack at FF (sign-off)
      - +7.1 ps
-     - +6.9 ps
+     - +6.8 ps
      - +8.1 ps
      - +7.9 ps
    * - Flat timing, every path: setup at SS, hold at FF
@@ -102,7 +102,7 @@ Both grades side by side
 The 1.0 GHz partition is byte for byte release 1.3's (final DEF, GDS, LEF and views equal
 R17's), so the new load on its outputs in the sign-off constraints changed only its
 timing report. Its power moved from 33.74 to 33.75 mW. The 1.0 GHz top moved from +32.2 to
-+34.4 ps and its drop from 1.80% to 1.44% on the new grid. The 1.2 GHz levels repeat R18's
++34.3 ps and its drop from 1.80% to 1.44% on the new grid. The 1.2 GHz levels repeat R18's
 flow figures: the SLVT swap moved 2 cells at the top, against 6 on the old grid, and none
 in the partition.
 

@@ -256,9 +256,9 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
      - ``b69bf8f``, ``765b860``
      - both grades
      - make signoff with ``--record`` from a fresh clone, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades (the 1.2 GHz grade's after ``765b860``)
-     - +41.5, +34.4 (flat +29.0); 1.2 GHz +22.9, +8.7 (flat +10.5)
+     - +41.5, +34.3 (flat +29.0); 1.2 GHz +22.9, +8.7 (flat +10.5)
      - 0
-     - +7.1, +6.9 (flat +8.1); 1.2 GHz +8.1, +7.9 (flat +4.2) (FF)
+     - +7.1, +6.8 (flat +8.1); 1.2 GHz +8.1, +7.9 (flat +4.2) (FF)
      - 0
      - 0
      - 4,187, 3,773; 1.2 GHz 4,542, 4,232

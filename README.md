@@ -44,8 +44,8 @@ sign-off configurations are `mxe_part` and `mxe_top`, the 1.2 GHz grade's
 
 | Target | Requirement | 1.0 GHz grade | 1.2 GHz grade | Run, commit | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps | `mxe_part` +41.5 ps, `mxe_top` +34.4 ps; flat across both, every path, +29.0 ps | `mxe_part_1g2` +22.9 ps, `mxe_top_1g2` +8.7 ps; flat +10.5 ps | R20 `b69bf8f` | met |
-| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +7.1 ps, +6.9 ps; flat +8.1 ps | +8.1 ps, +7.9 ps; flat +4.2 ps | R20 `b69bf8f` | met |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps | `mxe_part` +41.5 ps, `mxe_top` +34.3 ps; flat across both, every path, +29.0 ps | `mxe_part_1g2` +22.9 ps, `mxe_top_1g2` +8.7 ps; flat +10.5 ps | R20 `b69bf8f` | met |
+| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +7.1 ps, +6.8 ps; flat +8.1 ps | +8.1 ps, +7.9 ps; flat +4.2 ps | R20 `b69bf8f` | met |
 | Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | the same | R20 `b69bf8f` | met |
 | Hand-off constraints | standalone, as signed off | 12 resolved files, each timing exactly as its mode's own files | the same, in `build/handoff_1g2` | R20 `b69bf8f` | met |
 | Pins | placed by script; both grades alike | 1,272 top and 360 partition pins at the places of the committed lists, release 1.2's 1,044 north-edge pins among them | the same lists | `make pin-check`, R20 `b69bf8f` | met |

@@ -80,6 +80,8 @@ DONT_USE      = $(DONT_USE_BASE) $(if $(GRADE),*_ASAP7_75t_SL)
 OPERAND_PINS := doc/operand_pins.csv
 PART_PINS    := doc/mxe_part_pins.csv
 TOP_PINS     := doc/mxe_top_pins.csv
+PART_SPARES  := doc/mxe_part_spares.csv
+TOP_SPARES   := doc/mxe_top_spares.csv
 
 # Shared by every layout run
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
@@ -463,7 +465,7 @@ include tools/equiv.mk
 # are held to the layouts before they are copied, and each resolved file to
 # its mode's own files after.
 HANDOFF      := $(BUILD)/handoff$(GRADE_SUFFIX)
-.PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins-check pin-check pin-check-placed pin-lists \
+.PHONY: handoff handoff-constraints handoff-equivalence handoff-selftest check-views operand-pins-check pin-check pin-check-placed pin-lists spare-check spare-check-placed spare-lists \
         flat-timing flat-timing-selftest
 
 define handoff_level
@@ -504,10 +506,24 @@ pin-lists: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/pin_l
 	python3 flow/common/pin_list.py $(PART)/final/mxe_part.def $(PART_PINS)
 	python3 flow/common/pin_list.py $(TOP)/final/mxe_top.def $(TOP_PINS)
 
+# Both grades keep the spare cells of the 1.0 GHz grade's lists, at the same
+# places. The partition places its spares before any repair, so CI holds its
+# placed layout to the list too.
+spare-check: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/spare_list.py
+	python3 flow/common/spare_list.py $(PART)/final/spares.csv $(PART_SPARES) --check
+	python3 flow/common/spare_list.py $(TOP)/final/spares.csv $(TOP_SPARES) --check
+
+spare-check-placed: $(PART)/place/mxe_part.odb flow/common/spare_list.py
+	python3 flow/common/spare_list.py $(PART)/place/spares.csv $(PART_SPARES) --check
+
+spare-lists: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb flow/common/spare_list.py
+	python3 flow/common/spare_list.py $(PART)/final/spares.csv $(PART_SPARES)
+	python3 flow/common/spare_list.py $(TOP)/final/spares.csv $(TOP_SPARES)
+
 operand-pins-check: $(TOP)/final/mxe_top.odb flow/common/operand_pins.py
 	python3 flow/common/operand_pins.py $(TOP)/final/mxe_top.def $(OPERAND_PINS) --check
 
-handoff: part top check-views operand-pins-check pin-check
+handoff: part top check-views operand-pins-check pin-check spare-check
 	$(MAKE) -j$(CONSTRAINTS_JOBS) handoff-constraints
 	$(call handoff_level,mxe_part,$(PART_FINAL))
 	$(call handoff_level,mxe_top,$(TOP_FINAL))
@@ -714,7 +730,7 @@ early-top: $(CI_TOP)/synth/mxe_top.v
 # levels and the project's checks, with the self-test of the bench's access
 # schedule; then the 1.2 GHz grade's benches, placed partition, early sign-off
 # and checks.
-ci-grade: place-part gate-part pin-check-placed equiv-part early-part early-top checks-part checks-top
+ci-grade: place-part gate-part pin-check-placed spare-check-placed equiv-part early-part early-top checks-part checks-top
 
 ci: function-part function-top checks-selftest schedule-selftest
 	$(MAKE) ci-grade

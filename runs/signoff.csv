@@ -44,16 +44,16 @@ mxe_top,wire_length_um,413096
 mxe_top_1g2,bench_check_latency_cycles,4
 mxe_top_1g2,bench_drain_cycles,2048
 mxe_top_1g2,bench_tile_cycles,4160
-mxe_top_1g2,cell_area_um2,4232.33
+mxe_top_1g2,cell_area_um2,4008.73
 mxe_top_1g2,core_area_um2,139455
 mxe_top_1g2,die_area_um2,142898
 mxe_top_1g2,excepted_endpoints,140
 mxe_top_1g2,exceptions,11
-mxe_top_1g2,hold_slack_ns,0.00788
+mxe_top_1g2,hold_slack_ns,0.006765
 mxe_top_1g2,max_delays_ns,10.833
 mxe_top_1g2,period_ns,0.833
-mxe_top_1g2,power_mw,347.441
-mxe_top_1g2,setup_slack_ns,0.008736
+mxe_top_1g2,power_mw,347.217
+mxe_top_1g2,setup_slack_ns,0.016786
 mxe_top_1g2,synth_cells,12704
 mxe_top_1g2,timed_endpoints,30941
-mxe_top_1g2,wire_length_um,422842
+mxe_top_1g2,wire_length_um,428033

@@ -39,6 +39,11 @@ CASES = [
      "FAIL tests/cases/operand_pins_stale.csv"),
     ("pin off its listed place", ["flow/common/pin_list.py", "tests/cases/views_top.def", "tests/cases/pins_moved.csv", "--check"],
      "FAIL tests/cases/pins_moved.csv: 1 pins differ"),
+    ("ring node spares off their listed places", ["flow/common/spare_list.py", "tests/cases/spares_ring_node.csv",
+                                                  "doc/mxe_top_spares.csv", "--check"],
+     "FAIL doc/mxe_top_spares.csv: 30 spares differ"),
+    ("missing spare map", ["flow/common/spare_list.py", "tests/cases/no_such_map.csv", "doc/mxe_top_spares.csv", "--check"],
+     "FAIL tests/cases/no_such_map.csv: cannot be read"),
     ("missing pin list", ["flow/common/pin_list.py", "tests/cases/views_top.def", "tests/cases/no_such_list.csv", "--check"],
      "FAIL tests/cases/no_such_list.csv: cannot be read"),
 ]

@@ -39,7 +39,11 @@ if {$north_area == 0 || $south_area == 0} {
 }
 
 set clusters [spare_cluster_count]
-set node [register_centroid u_node.]
+# The ring node's clusters stand at one fixed centre in both speed grades:
+# the centroid of the 76 u_node registers at the 1.0 GHz grade's first
+# placement (R21's build). Each grade's own first placement puts those
+# registers a few microns apart, and both grades share their spare clusters.
+set node {58.839 242.275}
 spare_row_space $halo
 
 set strip_clusters [expr {$clusters - 2}]

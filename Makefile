@@ -827,13 +827,14 @@ drop-estimate: flow/mxe_top/drop_estimate.py flow/mxe_top/drop_estimate.tcl
 
 # LAYOUT PICTURES
 # The small picture of the final top that the README shows, and the
-# partition's beside it for the hand-off notes.
+# partition's beside it for the hand-off notes. GRADE=1g2 draws the 1.2 GHz
+# grade's top as runs/images/mxe_top_1g2.png.
 runs/images/mxe_part.png: $(PART_FINAL)/final/mxe_part.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
 	  DEF=$(PART_FINAL)/final/mxe_part.def IMAGE=$@ IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl
 
-runs/images/mxe_top.png: $(TOP_FINAL)/final/mxe_top.odb flow/common/picture.tcl
+runs/images/mxe_top$(GRADE_SUFFIX).png: $(TOP_FINAL)/final/mxe_top.odb flow/common/picture.tcl
 	env KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(PART_FINAL)/abstract/mxe_part.lef" \
 	  DEF=$(TOP_FINAL)/final/mxe_top.def IMAGE=$@ IMAGE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/common/picture.tcl

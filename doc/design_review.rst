@@ -277,7 +277,7 @@ bench runs are named as in the testbench.
      - both benches on both grades' RTL and netlists (``bench`` and ``gatesim`` in the
        sign-off of all four levels), with ``bench_check_latency_cycles`` at 4 and
        ``bench_tile_cycles`` at 4,160 in the goals of both tops, and
-       ``check_operand_latency.py`` on both grades' final netlists (R18, R20)
+       ``check_operand_latency.py`` on both grades' final netlists (R18, R20, R23)
    * - F2
      - Scaled by 1.2, release 1.2's drops give 0.36% in the partition and 2.17% at the top;
        the top's remaining 0.08% of its share is about 11 mW, less than LVT throughout and
@@ -288,8 +288,8 @@ bench runs are named as in the testbench.
        with margin; both grades use that grid.
      - the floorplan estimate (``make drop-estimate``, R19), which put the top at 2.16% on
        the old grid and 1.72% with a second M8 strap of each net, and ``ir`` in the
-       sign-off of all four levels (R18 read 2.19% at the top on the old grid; R20 on the
-       new grid)
+       sign-off of all four levels (R18 read 2.19% at the top on the old grid; R20 and R23
+       on the new grid)
    * - F3
      - Levels renamed ``mxe_part_1g2`` and ``mxe_top_1g2`` as modules would need a second
        top source or a rename in synthesis; the benches could not elaborate the netlists,
@@ -300,7 +300,7 @@ bench runs are named as in the testbench.
        reads its own grade's partition views and report by path. In release 1.3 the top's
        configuration already names its partition's sign-off report by path.
      - ``bench``, ``gatesim``, ``equiv`` and ``levels`` in the sign-off of both 1.2 GHz levels
-       (R20)
+       (R20, R23)
    * - F4
      - With no period given, the benches clock the core at 1 ns, so a 1.2 GHz build's
        crossing and reset runs would see ten core cycles per ring cycle instead of twelve.
@@ -312,7 +312,7 @@ bench runs are named as in the testbench.
        the 1.2 GHz grade's design files pass 0.833.
      - run R15, and ``make bench-period`` at 1.0 and 0.833 ns in ``make signoff``; the
        1.2 GHz grade's design files give every bench run ``+period_ns=0.833`` in its
-       sign-off and in CI (R18, R20)
+       sign-off and in CI (R18, R20, R23)
    * - F5
      - The plan froze every file of ``tb/`` and also listed misses in ``tb/pending``.
      - low
@@ -320,4 +320,4 @@ bench runs are named as in the testbench.
        ``tb/pending``, which replaces ``signoff/pending`` and is the one file of ``tb/``
        that may change.
      - the sign-off command's ``lock`` check in CI and in the sign-off of all four levels
-       (R20)
+       (R20, R23)

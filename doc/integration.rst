@@ -9,12 +9,12 @@ in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ri
 blocks needs to place, supply, clock, constrain and test each of them, and every figure is
 for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are those of release 1.4, from run R20, for each grade unless another run is
-named. R20 ran ``make signoff`` in a fresh clone of commit ``b69bf8f``. It gave SIGNOFF
-PASS at both levels of both grades, and both hand-offs and their self-tests passed. The
-project's scripts passed for the 1.0 GHz grade. For the 1.2 GHz grade they stopped at the
-floorplan check's bound on the placed partition, which commit ``765b860`` raised for that
-grade, and then passed on the same layouts.
+The figures are those of release 1.4, from run R23, for each grade unless another run is
+named. R23 ran ``make signoff`` with the release bars in a fresh clone of commit
+``93090d7``. It gave SIGNOFF PASS at both levels of both grades, and both hand-offs, their
+self-tests and the project's scripts passed. Its layouts of the 1.0 GHz grade and of the
+1.2 GHz partition are those of R20, and its 1.2 GHz top is that of R22, rebuilt with the
+ring node's spares at the 1.0 GHz grade's places.
 
 Speed grades
 ============
@@ -22,9 +22,8 @@ Speed grades
 Release 1.4 keeps release 1.3's RTL and builds it twice. Modules, cells, LEF macros and
 GDS cells are named ``mxe_part`` and ``mxe_top`` in both grades, so the chip takes either
 grade by its views alone, with the same outline, pins and supply grid. Each grade's top is
-built, timed and signed off on its own grade's partition views. In R20 the partition's LEF
-is the same file in both grades, and the two top LEFs differ only in the SLVT implant
-obstructions of the 1.2 GHz grade.
+built, timed and signed off on its own grade's partition views. In R23 the partition's LEF
+is the same file in both grades, and so is the top's.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +54,9 @@ The following are the same in both grades:
   latency of 4 cycles, three register stages from the operand pins to the multiplier
   inputs)
 * the outline (533.52 x 267.84 µm, partition 125.982 x 110.16 µm), the macro places,
-  channels and strips, and the spare clusters but for the places of the top's two ring-node
-  clusters (see Spare cells)
+  channels and strips, and every spare cell, held to the committed spare lists
+  ``doc/mxe_part_spares.csv`` and ``doc/mxe_top_spares.csv`` in each grade's hand-off (see
+  Spare cells)
 * every signal pin, held to the committed pin lists ``doc/mxe_top_pins.csv`` and
   ``doc/mxe_part_pins.csv`` in each grade's hand-off
 * the supply grid, the bump points and the partition feed points
@@ -79,15 +79,15 @@ is synthesized at 833 ps and then moved to LVT in the same way. The repairs in l
 slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
 the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
 limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
-and kit rules). In R20 it moved no cell of the partition and two cells of the top. The
-1.0 GHz grade's partition is release 1.3's layout, and its DEF, netlist, GDS and views are
-byte for byte those of run R17.
+and kit rules). In R23 it moved no cell at either level (in R20 it moved two cells of
+the top). The 1.0 GHz grade's partition is release 1.3's layout, and its DEF, netlist, GDS
+and views are byte for byte those of run R17.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 24 24
 
-   * - Figure (R20)
+   * - Figure (R23)
      - Level
      - 1.0 GHz grade
      - 1.2 GHz grade
@@ -98,7 +98,7 @@ byte for byte those of run R17.
    * -
      - top
      - +34.3 ps
-     - +8.7 ps
+     - +16.8 ps
    * - Hold slack at FF, sign-off
      - partition
      - +7.1 ps
@@ -106,7 +106,7 @@ byte for byte those of run R17.
    * -
      - top
      - +6.8 ps
-     - +7.9 ps
+     - +6.8 ps
    * - Power at TT on the workload
      - partition
      - 33.8 mW
@@ -114,7 +114,7 @@ byte for byte those of run R17.
    * -
      - block (top's run)
      - 284.4 mW
-     - 347.4 mW
+     - 347.2 mW
    * - Leakage power at TT
      - partition
      - 1.17 mW
@@ -122,7 +122,7 @@ byte for byte those of run R17.
    * -
      - top's own cells
      - 0.004 mW
-     - 0.022 mW
+     - 0.021 mW
    * -
      - block
      - 9.34 mW
@@ -142,11 +142,11 @@ byte for byte those of run R17.
    * -
      - top
      - 22,288
-     - 27,518
+     - 24,682
    * -
      - block
      - 239,568
-     - 273,886
+     - 271,050
    * - Hold buffers
      - partition
      - 2,585
@@ -154,7 +154,7 @@ byte for byte those of run R17.
    * -
      - top
      - 2,902
-     - 4,596
+     - 3,712
    * - RVT, LVT and SLVT cells
      - partition
      - 23,809, 3,351, 0
@@ -162,11 +162,11 @@ byte for byte those of run R17.
    * -
      - top
      - 20,638, 1,650, 0
-     - 17,080, 10,436, 2
+     - 15,153, 9,529, 0
    * -
      - block
      - 211,110, 28,458, 0
-     - 158,408, 115,476, 2
+     - 156,481, 114,569, 0
    * - SLVT share (limit 25%)
      - partition
      - 0%
@@ -174,11 +174,11 @@ byte for byte those of run R17.
    * -
      - top
      - 0%
-     - 0.007%
+     - 0%
    * -
      - block
      - 0%
-     - 0.0007%
+     - 0%
    * - Mean ``clk`` insertion delay of the views, SS, TT and FF
      - partition
      - 276.8, 194.7, 147.5 ps
@@ -186,15 +186,15 @@ byte for byte those of run R17.
    * -
      - top
      - 427.8, 308.5, 239.4 ps
-     - 453.9, 330.8, 259.1 ps
+     - 476.0, 343.5, 267.0 ps
    * - Flat timing, worst setup at SS
      - block
      - +29.0 ps
-     - +10.5 ps
+     - +13.2 ps
    * - Flat timing, worst hold at FF
      - block
      - +8.1 ps
-     - +4.2 ps
+     - +8.1 ps
 
 The block's power is the top's sign-off figure, which counts each partition at the power
 of its own run. The partition's leakage is almost all that of its nine SRAMs (1.16 mW),
@@ -213,9 +213,8 @@ grade's hand-off folder, ``build/handoff`` or ``build/handoff_1g2``, one folder 
 It writes the constraints of each mode and corner and compares each with the mode's own
 files, as described below. It also writes the commit in ``COMMIT`` and a SHA-256 list of
 every file in ``MANIFEST.sha256``. ``make signoff`` ends each grade with the same step and
-its self-test. Both folders hold the same files under the same names. In R20 both
-``COMMIT`` files read ``b69bf8f-dirty``, because the run wrote its record of the sign-off
-figures into the working tree before the hand-off.
+its self-test. Both folders hold the same files under the same names. In R23 both
+``COMMIT`` files read ``93090d7``.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +274,7 @@ nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R20's layouts every one matched in both grades, and in each grade
+read the same DEF. On R23's layouts every one matched in both grades, and in each grade
 the reference registers are the same in both modes. The 1.0 GHz grade's partition keeps
 release 1.3's registers.
 
@@ -354,7 +353,7 @@ same kind, and the figures are compared with those of the session on the mode's 
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R20's layouts all twelve pairs of each grade gave the same figures, with the sign-off
+On R23's layouts all twelve pairs of each grade gave the same figures, with the sign-off
 runs' worst slacks in ``func`` (setup at SS and hold at FF).
 
 .. list-table::
@@ -366,12 +365,12 @@ runs' worst slacks in ``func`` (setup at SS and hold at FF).
      - 1.2 GHz grade
    * - ``mxe_top``, setup at SS and hold at FF
      - +34.3 ps, +6.8 ps
-     - +8.7 ps, +7.9 ps
+     - +16.8 ps, +6.8 ps
    * - ``mxe_part``, setup at SS and hold at FF
      - +41.5 ps, +7.1 ps
      - +22.9 ps, +8.1 ps
 
-``make handoff-selftest`` gives each check a bad input, and in R20 it passed in both grades. A
+``make handoff-selftest`` gives each check a bad input, and in R23 it passed in both grades. A
 sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
@@ -393,7 +392,7 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS views
-written from R20's layouts read as follows, first the 1.0 GHz grade's and then the
+written from R23's layouts read as follows, first the 1.0 GHz grade's and then the
 1.2 GHz grade's.
 
 .. code-block:: text
@@ -401,8 +400,8 @@ written from R20's layouts read as follows, first the 1.0 GHz grade's and then t
    corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 d7578cb1f6fcc6ab)
    and mxe_top.spef (sha256 d3147a9c643aa2a4)
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 f752f7f91713bd0f)
-   and mxe_top.spef (sha256 c9ebb1fdbaf54773)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 235ac79519988d14)
+   and mxe_top.spef (sha256 6d62c59d15f9fc33)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -475,7 +474,7 @@ layouts to them and fails on any difference, the final checks and the hand-off r
 CI holds the placed partition to its list. ``flow/common/pin_list.py`` writes the lists
 (``make pin-lists``, for a deliberate change only) and, with ``--against``, reports the
 pins of a layout that lie elsewhere than in an earlier list. Each pin is 0.024 µm wide and
-0.084 µm deep, against the die edge. In R20 the hand-off of each grade found all 360 and
+0.084 µm deep, against the die edge. In R23 the hand-off of each grade found all 360 and
 1,272 pins of its layouts at their listed places, and the 1,044 north-edge pins at the
 places of ``doc/operand_pins.csv``.
 
@@ -611,7 +610,7 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R20's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
+On the views of R23's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
 reserved tracks open and all 5,558 other tracks obstructed over the die's height, with no
 M7 pin shape.
 M8 and M9 are obstructed over the whole block.
@@ -648,10 +647,10 @@ without a driving cell, so the figures hold no driver delay.
      - 51.8 ps
    * -
      - 1.2 GHz
-     - 453.9
-     - 330.8
-     - 259.1
-     - 51.8 ps
+     - 476.0
+     - 343.5
+     - 267.0
+     - 51.4 ps
    * - top, ``ring_clk``
      - 1.0 GHz
      - 589.3
@@ -660,9 +659,9 @@ without a driving cell, so the figures hold no driver delay.
      -
    * -
      - 1.2 GHz
-     - 672.9
-     - 504.2
-     - 402.2
+     - 569.1
+     - 420.0
+     - 332.1
      -
    * - partition, ``clk`` from its own pin
      - 1.0 GHz
@@ -693,9 +692,10 @@ Within the top, the partitions' registers (the arrival at the partition pin plus
 partition's own figure) are reached later or earlier than the top's own registers as the
 next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
 the top's build folder). It is written in the final session with the flow constraints,
-which put a driving cell on the clock ports, and it has no TT figure. In the 1.2 GHz grade
-the partitions' ``clk`` registers are reached 68 to 81 ps after the top's at SS, and flat
-timing (below) includes that.
+which put a driving cell on the clock ports, and it has no TT figure. In R21's build of the
+1.2 GHz top the partitions' ``clk`` registers were reached 68 to 81 ps after the top's at
+SS, and in R22's, which R23 repeats, 1.5 to 12.3 ps after. Flat timing (below) includes
+these offsets.
 
 .. list-table::
    :header-rows: 1
@@ -708,19 +708,19 @@ timing (below) includes that.
    * - ``clk``
      - SS
      - 7.0 to 18.5 ps later
-     - 68.2 to 81.1 ps later
+     - 1.5 to 12.3 ps later
    * -
      - FF
      - 0.2 ps earlier to 10.5 ps later
-     - 26.7 to 37.9 ps later
+     - 5.8 ps earlier to 4.5 ps later
    * - ``ring_clk``
      - SS
      - 22.6 to 31.7 ps earlier
-     - 30.3 ps earlier to 34.4 ps later
+     - 12.9 to 22.5 ps earlier
    * -
      - FF
      - 9.7 ps earlier to 0.6 ps later
-     - 2.8 ps earlier to 5.1 ps later
+     - 12.3 ps earlier to 4.9 ps later
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
@@ -731,8 +731,8 @@ grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of
 both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
 release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
 middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
-``clk`` pins, over the flow's limit of 60 ps. In R20 the worst clock pin slew at the top is
-51.8 ps at SS in both grades.
+``clk`` pins, over the flow's limit of 60 ps. In R23 the worst clock pin slew at the top is
+51.8 ps at SS in the 1.0 GHz grade and 51.4 ps in the 1.2 GHz grade.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, for the grade that it places, as the top does
@@ -753,7 +753,7 @@ at SS, TT and FF.
    :header-rows: 1
    :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R20)
+   * - Flat worst slack (R23)
      - Grade
      - SS
      - TT
@@ -765,9 +765,9 @@ at SS, TT and FF.
      - +296.4 ps
    * -
      - 1.2 GHz
-     - +10.5 ps
-     - +102.7 ps
-     - +157.9 ps
+     - +13.2 ps
+     - +108.4 ps
+     - +159.7 ps
    * - Hold, all paths
      - 1.0 GHz
      - +26.7 ps
@@ -775,9 +775,9 @@ at SS, TT and FF.
      - +8.1 ps
    * -
      - 1.2 GHz
-     - +10.1 ps
-     - +10.1 ps
-     - +4.2 ps
+     - +22.7 ps
+     - +13.0 ps
+     - +8.1 ps
    * - Setup from inputs, to outputs
      - 1.0 GHz
      - +29.0 ps, +298.6 ps
@@ -785,9 +785,9 @@ at SS, TT and FF.
      - +296.4 ps, +416.6 ps
    * -
      - 1.2 GHz
-     - +10.5 ps, +115.6 ps
-     - +102.7 ps, +182.3 ps
-     - +157.9 ps, +238.7 ps
+     - +13.2 ps, +141.3 ps
+     - +108.4 ps, +214.5 ps
+     - +159.7 ps, +252.3 ps
    * - Hold from inputs, to outputs
      - 1.0 GHz
      - +30.2 ps, +49.8 ps
@@ -795,9 +795,9 @@ at SS, TT and FF.
      - +9.9 ps, +27.8 ps
    * -
      - 1.2 GHz
-     - +10.1 ps, +32.8 ps
-     - +12.6 ps, +29.8 ps
-     - +4.2 ps, +16.9 ps
+     - +31.5 ps, +29.8 ps
+     - +19.1 ps, +25.7 ps
+     - +9.8 ps, +19.7 ps
 
 In the 1.0 GHz grade the top's own sign-off run gave +34.3 ps of setup slack at SS and
 +6.8 ps of hold slack at FF, and the partition's +41.5 ps and +7.1 ps. The worst flat path
@@ -807,14 +807,15 @@ partitions, from ``u_core.u_operand.beat_a[1]`` to
 ``u_core.g_lane[3].u_lane.product_even[15]`` in each of the eight, follows at +36.0 ps,
 and it is also the worst path of the partition's own run.
 
-In the 1.2 GHz grade the top's own run gave +8.7 ps and +7.9 ps, and the partition's
+In the 1.2 GHz grade the top's own run gave +16.8 ps and +6.8 ps, and the partition's
 +22.9 ps and +8.1 ps. The worst flat path at SS runs from ``op_valid`` to the enable of
-the clock gate of ``u_input.gen_column[0]``, at +10.5 ps. The top's own run is worst on the
-path from ``op_valid`` to the clock gate of ``u_input.gen_column[3]``. The worst path
-inside the partitions, from ``u_core.u_operand.beat_a[11]`` to
-``u_core.u_csum_lane.product_odd[15]``, has +18.1 ps. The worst flat hold path at FF runs
-from ``op_data[958]`` into ``u_input.gen_column[3].south_q[46]``, at +4.2 ps with the 8 ps
-of hold uncertainty counted. Flat timing
+the clock gate of ``u_input.gen_column[0]``, at +13.2 ps, and the top's own run is worst on
+the same path. The worst path inside the partitions, from
+``u_core.u_operand.beat_a[11]`` to ``u_core.u_csum_lane.product_odd[15]``, has +18.1 ps.
+The worst flat hold path at FF runs between two registers of the top's checksum row
+(``u_checksum_row.pairs[383]`` into ``pairs[593]``), at +8.1 ps with the 8 ps of hold
+uncertainty counted, and the worst from an input, ``op_data[935]`` into
+``u_input.gen_column[3].south_q[23]``, has +9.8 ps. Flat timing
 reads the router's extraction of both levels, and the sign-off runs their own.
 
 Port budgets and boundary
@@ -875,7 +876,7 @@ on these outputs, 20 fF at a slew of at most 50 ps, as its layout constraints al
 in release 1.3. So the partition's sign-off times them as the top loads them. Synthesis
 leaves the load out, because it grows the netlist beyond the frozen core
 (*Nonius-MXE specification*, section Drivers and loads), and the views are written without
-it. In R20 the partition's sign-off found at most 41.6 ps of slew on these outputs at SS
+it. In R23 the partition's sign-off found at most 41.6 ps of slew on these outputs at SS
 and a worst setup slack of +297.1 ps (40.8 ps and +170.1 ps in the 1.2 GHz grade). These settings
 concern the partition's boundary inside the block and are not constraints for the chip.
 
@@ -909,7 +910,7 @@ Supply
 ======
 
 The block takes its supply on M8 and M9, which are its pins in the LEF. The grid is the
-same in both grades, and in R20 the supply wiring of the two grades' top layouts is
+same in both grades, and in R23 the supply wiring of the two grades' top layouts is
 identical.
 
 * M9 straps run north to south at the kit's widest M9 of 2 µm, a VSS and VDD pair every
@@ -970,12 +971,12 @@ block's power at TT on its workload as follows.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT (R20)
+   * - Power at TT (R23)
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Block
      - 284.4 mW
-     - 347.4 mW
+     - 347.2 mW
    * - Each partition (from the partition's own run)
      - 33.8 mW
      - 41.1 mW
@@ -984,7 +985,7 @@ block's power at TT on its workload as follows.
      - 33.5 mW
    * - The top's own cells
      - 14.4 mW
-     - 18.5 mW
+     - 18.3 mW
    * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
      - 3.0 mW and 2.0 mW
      - 3.6 mW and 2.4 mW
@@ -1005,8 +1006,8 @@ The block has 37 scan chains, with one clock per chain and no lockup latches. In
 flop passes its data on inverted (its QN drives the next flop), so a chain of odd length
 inverts the shifted data. The lengths are those of the stitching reports
 (``scan_chains.txt`` of each level's placement), which are the same in both grades, and
-the scan flops of R20's final netlists, 4,430 in the partition and 5,426 in the top, add up
-to them. The scan shift simulation of R20 shifted all 37 chains through each grade's top
+the scan flops of R23's final netlists, 4,430 in the partition and 5,426 in the top, add up
+to them. The scan shift simulation of R23 shifted all 37 chains through each grade's top
 netlist, and the five chains of each grade's partition netlist alone.
 
 .. list-table::
@@ -1200,9 +1201,12 @@ one each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``XOR2x1`` and ``BUFx
 outputs are open, and the spare flops have D and CLK tied low, so they are on no scan chain
 and no clock tree. The spares are named ``spare_cNN_<kind>_<i>`` and their tie nets
 ``spare_cNN_tie_lo``. Each level's hand-off folder has the full map in ``spares.csv``
-(instance, master, cluster, position and role). The partition's map is the same in both
-grades. The top's differs only in the places of its two ring-node clusters, which follow
-the top node's registers.
+(instance, master, cluster, position and role). Both maps are the same in both grades,
+and the hand-off holds each grade's maps to the committed lists ``doc/mxe_part_spares.csv``
+and ``doc/mxe_top_spares.csv`` (``make spare-check``). The two ring-node clusters of the
+top stand at a fixed centre in ``flow/mxe_top/spares.tcl``, the 1.0 GHz grade's centroid
+of the top node's registers, since each grade's own placement puts those registers a few
+microns apart.
 
 .. list-table::
    :header-rows: 1
@@ -1221,12 +1225,11 @@ the top node's registers.
    * - ``mxe_top``
      - 17
      - 238 and 17
-     - top node: (57.132, 245.16) and (57.132, 245.70) in the 1.0 GHz grade, (59.940,
-       245.16) and (63.342, 245.16) in the 1.2 GHz grade; north strip: y 255.15 from
+     - top node: (57.132, 245.16) and (57.132, 245.70); north strip: y 255.15 from
        x 27.216 to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712
        (5 clusters)
 
-Releases 1.3 and 1.4 use no spare. No spare drives a net in R20's final netlists of either
+Releases 1.3 and 1.4 use no spare. No spare drives a net in R23's final netlists of either
 level in either grade, so all 266 spares of the partition and all 238 of the top are free.
 
 Metal-only changes
@@ -1243,17 +1246,11 @@ changes, as release 1.2 started from its base.
 Open items
 ==========
 
-Both grades are signed off at both levels in R20, and no item of the sign-off is open for
-the chip. The placed 1.2 GHz partition holds 30,796 cells (4,542 µm² of cell area, 58.3% of
-the core without the spares) in the same frozen core as the 1.0 GHz grade's 27,160 (4,187
-µm², 55.7%), so the project's floorplan check allows that grade's placed partition up to
-60%. Both start at 51.98%.
-
-The two spare clusters beside the top's ring node stand a few microns apart in the two
-grades (x 57.1 µm in the 1.0 GHz grade, 59.9 and 63.3 µm in the 1.2 GHz grade, at y
-245.2 µm), since the top places them after a first placement of its own netlist. Every
-other spare cluster, and every pin, is the same in both grades. A metal-only change on the
-spares near the ring node must take its own grade's spare map.
+Both grades are signed off at both levels in R23, with the release bars, and no item of the
+sign-off is open for the chip. The placed 1.2 GHz partition holds 30,796 cells (4,542 µm²
+of cell area, 58.3% of the core without the spares) in the same frozen core as the
+1.0 GHz grade's 27,160 (4,187 µm², 55.7%), so the project's floorplan check allows that
+grade's placed partition up to 60%. Both start at 51.98%.
 
 The figures that rest on the SRAMs' typical-only timing views are estimates: the SS and FF
 timing of paths through an SRAM, the power and the IR drops (see Hand-off views). The scan

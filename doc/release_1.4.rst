@@ -37,8 +37,8 @@ What changed
        netlist with every cell but the clock gates moved to its LVT twin, of the same
        footprint. The top is synthesized at 833 ps and moved to LVT likewise. The repairs
        in layout size in LVT and give slack back in RVT, and a scripted stage after
-       routing moves the cells of paths that still miss to SLVT (no cell in the partition,
-       2 at the top).
+       routing moves the cells of paths that still miss to SLVT (in R23 no cell at either
+       level).
      -
    * - A second M8 strap of each net
      - On release 1.3's grid the 1.2 GHz top was estimated at 2.16% on the floorplan (R19)
@@ -52,21 +52,28 @@ What changed
        its sign-off times those outputs as the top loads them. The 1.0 GHz partition's
        layout is byte for byte release 1.3's.
      -
+   * - Spare cells held to committed lists
+     - The top's two ring-node spare clusters followed each grade's own placement of the
+       ring node's registers, a few microns apart (R21). They now stand at a fixed centre,
+       the 1.0 GHz grade's, and both grades' spare maps at both levels are held to
+       ``doc/mxe_part_spares.csv`` and ``doc/mxe_top_spares.csv`` at hand-off. The 1.0 GHz
+       layouts did not change, and the 1.2 GHz top was rebuilt (R22).
+     -
 
 Sign-off state
 ==============
 
-Run R20 (``make signoff`` with ``--record`` from a fresh clone of ``b69bf8f``) gave
-SIGNOFF PASS at all four configurations, and the hand-off of both grades passed. Its
-1.2 GHz grade's final scripts stopped on the floorplan check's placed bound for the
-partition (58.3% against 58%), which ``765b860`` raised to 60% for that grade; they then
-passed on the same layouts. Both grades start at 51.98% of the frozen core.
+Run R23 (``make signoff`` with the release bars, from a fresh clone of ``93090d7``) gave
+SIGNOFF PASS at all four configurations, and the hand-off and the project's scripts of
+both grades passed. The figures of three configurations were recorded by R20 and of the
+1.2 GHz top by R22, and R23's record check held every one of them. Both grades start at
+51.98% of the frozen core.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 17 17
 
-   * - Figure (R20)
+   * - Figure (R23)
      - ``mxe_part``
      - ``mxe_top``
      - ``mxe_part_1g2``
@@ -75,27 +82,27 @@ passed on the same layouts. Both grades start at 51.98% of the frozen core.
      - +41.5 ps
      - +34.3 ps
      - +22.9 ps
-     - +8.7 ps
+     - +16.8 ps
    * - Hold slack at FF
      - +7.1 ps
      - +6.8 ps
      - +8.1 ps
-     - +7.9 ps
+     - +6.8 ps
    * - Flat timing, setup at SS and hold at FF
      -
      - +29.0, +8.1 ps
      -
-     - +10.5, +4.2 ps
+     - +13.2, +8.1 ps
    * - Hold buffers
      - 2,585
      - 2,902
      - 3,525
-     - 4,596
+     - 3,712
    * - Power at TT on the workload
      - 33.8 mW
      - 284.4 mW
      - 41.1 mW
-     - 347.4 mW
+     - 347.2 mW
    * - Static IR drop against the share
      - 0.30% of 0.75%
      - 1.44% of 2.25%
@@ -105,29 +112,27 @@ passed on the same layouts. Both grades start at 51.98% of the frozen core.
      - 27,160
      - 22,288
      - 30,796
-     - 27,518
+     - 24,682
    * - RVT, LVT, SLVT cells
      - 23,809, 3,351, 0
      - 20,638, 1,650, 0
      - 17,666, 13,130, 0
-     - 17,080, 10,436, 2
+     - 15,153, 9,529, 0
    * - SLVT share (the block in brackets)
      - 0%
      - 0% (0%)
      - 0%
-     - 0.007% (0.001%)
+     - 0% (0%)
 
 Known limitations
 =================
 
 - The SRAMs have a typical timing view and no layout in the kit, so every figure through
   an SRAM, the power and the IR drops are estimates.
-- The two spare clusters beside the top's ring node stand a few microns apart in the two
-  grades, since the top places them after a first placement of each grade's own netlist.
-  Every other spare cluster and every pin is the same. This is the one row of
-  ``tb/pending``.
-- The 1.2 GHz top has the least margin: +8.7 ps of setup at SS after the SLVT swap, and
-  +4.2 ps of flat hold at FF on an operand input path. Its partitions' ``clk`` registers are
-  clocked 68 to 81 ps after the top's at SS, against 7 to 19 ps in the 1.0 GHz grade.
-- The 1.2 GHz grade's top has 27,518 placed cells against the locked ceiling of 30,000.
+- The 1.2 GHz grade has the least margin. Its top has +16.8 ps of setup at SS and +6.8 ps
+  of hold at FF, and its partition +8.1 ps of hold at FF. The top's slack moves by chance
+  with its placement: R21's build of the same netlist gave +8.7 ps, and R22's, with two
+  spare clusters moved by a few microns, +16.8 ps.
 - The ``done_first`` mutant of release 1.3 still survives. The mutant bars pass.
+- CI ran for 24 minutes from a fresh clone of ``93090d7`` beside a release run (R23),
+  against its aim of 20 minutes.

@@ -711,8 +711,9 @@ partition therefore takes 1.2% and the top 1.85%, rounded up to whole clusters o
    * - ``mxe_top``
      - 12,592
      - 17
-     - 2 at the top ring node's registers (``u_node``), 10 in the north strip and 5 in the
-       south strip
+     - 2 at a fixed centre, (58.839, 242.275) µm, the centroid of the top ring node's
+       registers (``u_node``) at the 1.0 GHz grade's first placement; 10 in the north strip
+       and 5 in the south strip
      - 238 and 17
 
 Each cluster stands in two abutting rows at the free window nearest its target, clear of the
@@ -724,6 +725,12 @@ place stage lists them with their cluster and position in ``spares.csv``. They a
 The spare flops have D and CLK tied low, which keeps them off the scan chains and the clock
 tree. The layout gate accepts their clock pins, and only theirs, as unclocked, and the
 floorplan check counts the spares apart from the utilization.
+
+Both speed grades carry the same spares at the same places. The top's two ring-node
+clusters take a fixed centre because each grade's own first placement puts the ring node's
+registers a few microns apart. The spare lists ``doc/mxe_part_spares.csv`` and
+``doc/mxe_top_spares.csv`` give every spare's master, lower-left corner and role, and each
+grade's final layouts are held to them.
 
 Routing layers and the M7 budget
 --------------------------------

@@ -39,8 +39,9 @@ input in ``tests/cases``.
 Run
 ---
 
-R22 rebuilt the 1.2 GHz top from placement on, from R21's synthesized netlist, floorplan
-and partition views, at eight threads, and ran
+R22 rebuilt the 1.2 GHz top from placement on, in a working tree that held the change
+committed as ``93090d7``, from R21's synthesized netlist, floorplan and partition views, at
+eight threads, and ran
 ``signoff run -j 10 signoff/mxe_top_1g2.toml --record``:
 
 ::

@@ -6,6 +6,7 @@ hold; ``-`` means the stage was not reached or the run made no layout.
 ``signoff.csv`` holds the figures that the record check compares against.
 Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
 ``5225296``, release 1.1's (R10, repeated by R11) at ``dae272f`` and release 1.3's (R16) at ``6957dfb``.
+Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,36 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
      - 0
      - 4,187, 3,773; 1.2 GHz 4,542, 4,232
      - ``r20_record.rst``
+   * - R21
+     - ``0b4349d``
+     - both grades
+     - make signoff with ``--release`` from a fresh clone on a new machine, SIGNOFF PASS at all four configurations with R20's figures; ``tb/pending`` row on the ring-node spares open
+     - +41.5, +34.3 (flat +29.0); 1.2 GHz +22.9, +8.7 (flat +10.5)
+     - 0
+     - +7.1, +6.8 (flat +8.1); 1.2 GHz +8.1, +7.9 (flat +4.2) (FF)
+     - 0
+     - 0
+     - 4,187, 3,773; 1.2 GHz 4,542, 4,232
+     - ``r21_release.rst``
+   * - R22
+     - ``93090d7``
+     - ``mxe_top_1g2``
+     - ring-node spares at the 1.0 GHz grade's fixed centre; the 1.2 GHz top rebuilt from placement, SIGNOFF PASS with ``--record``, hand-off and scripts passed
+     - +16.8 (flat +13.2)
+     - 0
+     - +6.8 (flat +8.1) (FF)
+     - 0
+     - 0
+     - 4,009
+     - ``r22_shared_spares.rst``
+   * - R23
+     - ``93090d7``
+     - both grades
+     - release 1.4: make signoff with ``--release`` from a fresh clone beside the lock, SIGNOFF PASS at all four configurations (``lock`` and ``record`` passed), hand-off and scripts of both grades passed
+     - +41.5, +34.3 (flat +29.0); 1.2 GHz +22.9, +16.8 (flat +13.2)
+     - 0
+     - +7.1, +6.8 (flat +8.1); 1.2 GHz +8.1, +6.8 (flat +8.1) (FF)
+     - 0
+     - 0
+     - 4,187, 3,773; 1.2 GHz 4,542, 4,009
+     - ``r23_release.rst``

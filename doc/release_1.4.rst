@@ -66,7 +66,9 @@ Sign-off state
 Run R23 (``make signoff`` with the release bars, from a fresh clone of ``93090d7``) gave
 SIGNOFF PASS at all four configurations, and the hand-off and the project's scripts of
 both grades passed. The figures of three configurations were recorded by R20 and of the
-1.2 GHz top by R22, and R23's record check held every one of them. Both grades start at
+1.2 GHz top by R22, and R23's record check held every one of them. R24, a clean
+``make signoff`` with ``--record`` from a fresh clone of ``9ee27a0``, wrote the same figures
+at all four configurations. Both grades start at
 51.98% of the frozen core.
 
 .. list-table::

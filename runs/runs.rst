@@ -297,3 +297,14 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``.
      - 0
      - 4,187, 3,773; 1.2 GHz 4,542, 4,009
      - ``r23_release.rst``
+   * - R24
+     - ``9ee27a0``
+     - both grades
+     - make signoff with ``--record`` from a fresh clone, SIGNOFF PASS at all four configurations; ``runs/signoff.csv`` unchanged
+     - as R23
+     - 0
+     - as R23
+     - 0
+     - 0
+     - as R23
+     - ``r24_record.rst``

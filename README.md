@@ -26,7 +26,9 @@ strap of each net over the partitions for the faster grade's drop, so the
 release, and `tb/pending` is the one list of open items. Run R23, `make
 signoff` with `--release` from a fresh clone of `93090d7`, gave SIGNOFF PASS at
 `mxe_part`, `mxe_top`, `mxe_part_1g2` and `mxe_top_1g2`, with the figures that
-R20 (three configurations) and R22 (the 1.2 GHz top) recorded. The table gives each
+R20 (three configurations) and R22 (the 1.2 GHz top) recorded. Run R24, a
+clean `make signoff` with `--record` at `9ee27a0`, wrote the same figures at
+all four. The table gives each
 target against the measured figure of each grade and the run that produced
 it. Run records are in `runs/`. The picture above is the 1.0 GHz top; the
 1.2 GHz top is in `runs/images/mxe_top_1g2.png` and the partition in

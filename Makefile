@@ -399,6 +399,50 @@ $(TOP)/abstract/mxe_top_%.lib: $(TOP)/abstract/inputs.sha
 $(TOP)/abstract/mxe_top.lef: $(TOP)/abstract/mxe_top_ss.lib
 	test -s $@
 
+# HOLD BUFFER CAUSES
+# Each level's hold buffers by the class of the pin that their chain ends on,
+# from the final netlists
+HOLD_CAUSES := $(BUILD)/hold_causes$(GRADE_SUFFIX)
+.PHONY: hold-causes
+hold-causes: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb scripts/hold_causes.py
+	mkdir -p $(HOLD_CAUSES)
+	python3 scripts/hold_causes.py --level mxe_part $(PART)/final/mxe_part.v \
+	  $(addprefix --lib ,$(call cell_libs,FF,$(LAYOUT_VTS)) $(SRAM_LIBS)) --csv $(HOLD_CAUSES)/mxe_part.csv \
+	  | tee $(HOLD_CAUSES)/mxe_part.txt
+	python3 scripts/hold_causes.py --level mxe_top $(TOP)/final/mxe_top.v \
+	  $(addprefix --lib ,$(call cell_libs,FF,$(LAYOUT_VTS)) $(SRAM_LIBS) $(PART)/abstract/mxe_part_ff.lib) \
+	  --csv $(HOLD_CAUSES)/mxe_top.csv | tee $(HOLD_CAUSES)/mxe_top.txt
+
+# CLOCK TREE REPORTS
+# Insertion delay, skew and the arrivals of groups of sinks, partitions and
+# macros, for both levels at SS and FF, one corner a session as the views
+# are written. A group is a name and a pattern for clock pin full names.
+CLOCK_REPORT      := $(BUILD)/clock_report$(GRADE_SUFFIX)
+PART_CLOCK_GROUPS ?= {sram *.u_ram/clk} {operands u_core.u_operand.*} {checker u_core.u_checker.*} {node u_node.*}
+TOP_CLOCK_GROUPS  ?= {s1 u_input.*} {s2 u_column*} {drain u_drain.*}
+.PHONY: clock-report clock-report-selftest
+
+define clock_report_run
+env $(1) STAGE_DIR=$(CLOCK_REPORT)/$(2) PREVIOUS_DB=$(3)/final/$(2).odb SPEF=$(3)/final/$(2).spef SDC=$(4) \
+  CLOCK_GROUPS='$(5)' CORNER=$(6) $(LAYOUT) flow/common/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT)/$(2)_$(6).log
+
+endef
+
+clock-report: $(PART)/final/mxe_part.odb $(TOP)/final/mxe_top.odb $(PART)/abstract/clocks_ss.rpt \
+              $(PART)/abstract/clocks_ff.rpt flow/common/clock_report.tcl
+	mkdir -p $(CLOCK_REPORT)/mxe_part $(CLOCK_REPORT)/mxe_top
+	$(foreach corner,ss ff,$(call clock_report_run,$(LAYOUT_ENV) DESIGN=mxe_part,mxe_part,$(PART),$(PART_VIEWS_SDC),$(PART_CLOCK_GROUPS),$(corner)))
+	$(foreach corner,ss ff,$(call clock_report_run,$(TOP_LAYOUT_ENV),mxe_top,$(TOP),$(TOP_VIEWS_SDC),$(TOP_CLOCK_GROUPS),$(corner)))
+
+# A group that matches no clock pin must fail the report.
+clock-report-selftest: $(PART)/final/mxe_part.odb flow/common/clock_report.tcl
+	mkdir -p $(CLOCK_REPORT)/selftest
+	if env $(LAYOUT_ENV) DESIGN=mxe_part STAGE_DIR=$(CLOCK_REPORT)/selftest PREVIOUS_DB=$(PART)/final/mxe_part.odb \
+	  SPEF=$(PART)/final/mxe_part.spef SDC=$(PART_VIEWS_SDC) CLOCK_GROUPS='{sram */u_ram/clk}' CORNER=ss \
+	  $(LAYOUT) flow/common/clock_report.tcl > $(CLOCK_REPORT)/selftest/clock_report.log 2>&1 ; then \
+	  echo "FAIL clock report self-test: a group that matches nothing passed" ; exit 1 ; fi
+	grep -m1 -F 'clock report: group sram pattern */u_ram/clk matches no register or macro clock pin' $(CLOCK_REPORT)/selftest/clock_report.log
+
 # THE DESIGN OF RECORD
 # The hand-off, flat timing and the final scripts take these sign-off runs and
 # build folders.
@@ -768,6 +812,7 @@ checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 
 scripts-final: part top
 	$(MAKE) flat-timing flat-timing-selftest checks-final checks-selftest
+	$(MAKE) hold-causes clock-report clock-report-selftest power-groups
 	$(MAKE) $(FINAL_NETLISTS) scan-part scan-top scan-selftest xreset-part xreset-top xreset-selftest schedule-selftest
 	$(MAKE) -j3 bench-period BENCH_PERIOD=1.0
 	$(MAKE) -j3 bench-period BENCH_PERIOD=0.833
@@ -786,6 +831,21 @@ signoff:
 	$(MAKE) signoff-grade GRADE=
 	$(MAKE) signoff-grade GRADE=1g2
 	@echo "signoff: both grades ran"
+
+# POWER BY GROUP OF CELLS
+# Each level's sign-off power file split into registers, clock gates, clock
+# tree, hold buffers, buffers, logic, macros and fill. The files leave out
+# the SRAMs' added power and give the partition instances 0 W at the top,
+# so the totals are below the sign-off figures.
+POWER_GROUPS := $(BUILD)/power_groups$(GRADE_SUFFIX)
+.PHONY: power-groups
+power-groups: $(BUILD)/signoff/$(PART_CONFIG)/power/instances.tsv $(BUILD)/signoff/$(TOP_CONFIG)/power/instances.tsv \
+              $(PART_FINAL)/final/mxe_part.v $(TOP_FINAL)/final/mxe_top.v scripts/power_groups.py
+	mkdir -p $(POWER_GROUPS)
+	python3 scripts/power_groups.py $(BUILD)/signoff/$(PART_CONFIG)/power/instances.tsv $(PART_FINAL)/final/mxe_part.v \
+	  --csv $(POWER_GROUPS)/mxe_part.csv | tee $(POWER_GROUPS)/mxe_part.txt
+	python3 scripts/power_groups.py $(BUILD)/signoff/$(TOP_CONFIG)/power/instances.tsv $(TOP_FINAL)/final/mxe_top.v \
+	  --csv $(POWER_GROUPS)/mxe_top.csv | tee $(POWER_GROUPS)/mxe_top.txt
 
 # TOP: DROP SPLIT
 # The top's static drop with the resistance of one part of the path from the

@@ -46,6 +46,22 @@ CASES = [
      "FAIL tests/cases/no_such_map.csv: cannot be read"),
     ("missing pin list", ["flow/common/pin_list.py", "tests/cases/views_top.def", "tests/cases/no_such_list.csv", "--check"],
      "FAIL tests/cases/no_such_list.csv: cannot be read"),
+    ("hold chain on a clock pin", ["scripts/hold_causes.py", "--level", "mxe_part", "tests/cases/hold_causes_clock_pin.v",
+                                   "--lib", "tests/cases/hold_causes_cells.lib"],
+     "FAIL tests/cases/hold_causes_clock_pin.v: no class takes end pin u_core.u_queue.valid_q$_DFF_P_/CLK"),
+    ("unparsed line in a final netlist", ["scripts/hold_causes.py", "--level", "mxe_part", "tests/cases/hold_causes_unparsed.v",
+                                          "--lib", "tests/cases/hold_causes_cells.lib"],
+     "FAIL tests/cases/hold_causes_unparsed.v: cannot be read"),
+    ("missing Liberty file", ["scripts/hold_causes.py", "--level", "mxe_part", "tests/cases/hold_causes_clock_pin.v",
+                              "--lib", "tests/cases/no_such_cells.lib"],
+     "FAIL tests/cases/hold_causes_clock_pin.v: tests/cases/no_such_cells.lib: no such Liberty file"),
+    ("power file instance not in the netlist", ["scripts/power_groups.py", "tests/cases/power_groups_stranger.tsv",
+                                                "tests/cases/power_groups_tiny.v"],
+     "FAIL tests/cases/power_groups_stranger.tsv: instance u_stranger"),
+    ("malformed power row", ["scripts/power_groups.py", "tests/cases/power_groups_malformed.tsv", "tests/cases/power_groups_tiny.v"],
+     "FAIL tests/cases/power_groups_malformed.tsv: cannot be read (line 3"),
+    ("missing power file", ["scripts/power_groups.py", "tests/cases/no_such_power.tsv", "tests/cases/power_groups_tiny.v"],
+     "FAIL tests/cases/no_such_power.tsv: cannot be read"),
 ]
 
 

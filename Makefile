@@ -851,7 +851,8 @@ power-groups: $(BUILD)/signoff/$(PART_CONFIG)/power/instances.tsv $(BUILD)/signo
 # The top's static drop with the resistance of one part of the path from the
 # bumps to the partitions taken out at a time, each partition at the power of
 # its own sign-off run, for designing the grid. It judges nothing.
-drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top/drop_split.tcl
+drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top/drop_split.tcl flow/mxe_top/drop_procs.tcl \
+                flow/mxe_top/drop_common.py
 	env $(TOP_LAYOUT_ENV) python3 flow/mxe_top/drop_split.py --def $(TOP)/final/mxe_top.def \
 	  --power signoff/mxe_top_power.toml --part-report $(BUILD)/signoff/$(PART_CONFIG)/report.json \
 	  --script flow/mxe_top/drop_split.tcl --jobs 4
@@ -868,7 +869,7 @@ drop-split-top: $(TOP)/final/mxe_top.odb flow/mxe_top/drop_split.py flow/mxe_top
 DROP_FLOORPLAN ?= $(TOP)/floorplan
 DROP           ?= $(BUILD)/drop_estimate
 .PHONY: drop-estimate
-drop-estimate: flow/mxe_top/drop_estimate.py flow/mxe_top/drop_estimate.tcl
+drop-estimate: flow/mxe_top/drop_estimate.py flow/mxe_top/drop_estimate.tcl flow/mxe_top/drop_procs.tcl flow/mxe_top/drop_common.py
 	test -s $(DROP_FLOORPLAN)/mxe_top.odb
 	mkdir -p $(DROP)
 	env TOP_DB=$(DROP_FLOORPLAN)/mxe_top.odb SOURCES=$(DROP)/bumps.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \

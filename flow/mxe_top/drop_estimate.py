@@ -7,11 +7,12 @@ import json
 import math
 import os
 import re
-import subprocess
 import sys
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from drop_common import figure, power_sources, run_script, run_solver, stop
 
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 FLAVOUR = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
@@ -19,11 +20,6 @@ SUFFIX = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
 
 
 # POWER
-
-def figure(report, name):
-    value = json.load(open(report))["figures"][name]
-    return value["value"] if isinstance(value, dict) else value
-
 
 def instance_table(path):
     with open(path) as stream:
@@ -157,10 +153,9 @@ def estimate(args):
 
 def survey(args, db, path):
     if not path.exists():
-        run = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.script],
-                             env=dict(os.environ, DEF=str(db), SURVEY=str(path)), capture_output=True, text=True)
+        run = run_script(args.script, DEF=str(db), SURVEY=str(path))
         if run.returncode != 0 or not path.exists():
-            sys.exit(f"drop estimate: the survey of {db} failed:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+            stop(f"drop estimate: the survey of {db} failed", run)
     wires, insts, units = collections.defaultdict(list), [], None
     for line in open(path):
         word = line.split()
@@ -228,14 +223,9 @@ def solve(args, folder, db, net, watts, points, wires, units, loads):
     for _ in range(4):
         with open(folder / f"{net}.sources.txt", "w") as stream:
             stream.writelines(f"{layer} {' '.join(map(str, box))}\n" for layer, box in boxes)
-        environment = dict(os.environ, DEF=str(db), NET=net, VOLTS=str(args.volts), WATTS=str(folder / "watts.txt"),
-                           SOURCES=str(folder / f"{net}.sources.txt"), STEM=str(stem))
-        run = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.script],
-                             env=environment, capture_output=True, text=True)
-        (folder / f"{net}.log").write_text(run.stdout + run.stderr)
-        found = re.search(r"Percentage drop\s*:\s*([0-9.]+)", run.stdout)
-        if run.returncode != 0 or not found:
-            sys.exit(f"drop estimate: the solver failed on {folder} {net}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        run, solver = run_solver(args.script, f"drop estimate: the solver failed on {folder} {net}", log=folder / f"{net}.log",
+                                 DEF=str(db), NET=net, VOLTS=str(args.volts), WATTS=str(folder / "watts.txt"),
+                                 SOURCES=str(folder / f"{net}.sources.txt"), STEM=str(stem))
         used, boxes = boxes, onto_nodes(boxes, wires, net, f"{stem}.current.csv", units)
         if boxes == used:
             break
@@ -252,7 +242,7 @@ def solve(args, folder, db, net, watts, points, wires, units, loads):
                     if drop > worst[group][0]:
                         worst[group] = (drop, f"{name} ({float(row['X location']):g}, {float(row['Y location']):g})")
     os.remove(f"{stem}.current.csv")
-    return worst, float(found[1])
+    return worst, solver
 
 
 def tap_shares(insts, top_cells, top_def, spread):
@@ -321,8 +311,8 @@ def main():
     part_wires, part_insts, part_units = survey(args, args.part_def, out / "part_survey.txt")
     if units != part_units:
         sys.exit(f"drop estimate: the floorplan has {units} units a micron and the partition {part_units}")
-    bumps = tomllib.load(open(args.bumps, "rb"))["power"]["sources"]
-    feeds = tomllib.load(open(args.feeds, "rb"))["power"]["sources"]
+    bumps = power_sources(args.bumps)
+    feeds = power_sources(args.feeds)
     shares = tap_shares(top_insts, power["top_cells"], power["top_def"], args.top_spread)
     partitions = {name for name, master, _, _ in top_insts if master == "mxe_part"}
     placed = {name for name, _, _, _ in part_insts}

@@ -1,11 +1,7 @@
 import argparse
-import json
-import os
-import re
-import subprocess
-import sys
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
+
+from drop_common import figure, power_sources, run_solver
 
 # Each part of the path from the bumps to a partition's M6 pins, by the
 # layers whose resistance it takes out.
@@ -21,14 +17,10 @@ PARTS = [
 
 
 def solve(args, net, sources, zero):
-    environment = dict(os.environ, NET=net, ZERO=zero, SOURCES=sources, DEF=args.def_file,
-                       PART_WATTS=str(args.part_mw / 1000), VOLTS=str(args.volts))
-    run = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", args.script],
-                         env=environment, capture_output=True, text=True)
-    found = re.search(r"Percentage drop\s*:\s*([0-9.]+)", run.stdout)
-    if run.returncode != 0 or not found:
-        sys.exit(f"drop split: the solver failed on {net} with '{zero}' taken out:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
-    return float(found.group(1))
+    _, drop = run_solver(args.script, f"drop split: the solver failed on {net} with '{zero}' taken out",
+                         NET=net, ZERO=zero, SOURCES=sources, DEF=args.def_file,
+                         PART_WATTS=str(args.part_mw / 1000), VOLTS=str(args.volts))
+    return drop
 
 
 def main():
@@ -41,10 +33,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=7)
     args = parser.parse_args()
 
-    figures = json.load(open(args.part_report))["figures"]
-    power = figures["power_mw"]
-    args.part_mw = power["value"] if isinstance(power, dict) else power
-    points = tomllib.load(open(args.power, "rb"))["power"]["sources"]
+    args.part_mw = figure(args.part_report, "power_mw")
+    points = power_sources(args.power)
 
     print(f"drop split: each partition at {args.part_mw:.2f} mW, the top's own cells left out")
     for net in ("VDD", "VSS"):

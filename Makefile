@@ -171,7 +171,7 @@ PART_TREE_SCRIPTS = flow/common/kit.tcl flow/common/stage.tcl flow/common/report
 cts-part: $(PART)/cts/mxe_part.odb
 
 $(PART)/cts/inputs.sha: $(PART)/place/mxe_part.odb $(PART_LAYOUT_SDC_FILES) flow/mxe_part/cts.tcl flow/common/clock.tcl \
-                        $(PART_TREE_SCRIPTS) FORCE
+                        flow/common/scan.tcl $(PART_TREE_SCRIPTS) FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(PART)/cts/mxe_part.odb: $(PART)/cts/inputs.sha
@@ -321,7 +321,7 @@ $(TOP)/place/mxe_top.png: $(TOP)/place/mxe_top.odb flow/common/picture.tcl
 # TOP: CLOCK TREE
 cts-top: $(TOP)/cts/mxe_top.odb
 
-$(TOP)/cts/inputs.sha: $(TOP)/place/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/cts.tcl flow/common/clock.tcl \
+$(TOP)/cts/inputs.sha: $(TOP)/place/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/cts.tcl flow/common/clock.tcl flow/common/scan.tcl \
                        flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_ss.lib \
                        $(PART)/abstract/mxe_part_ff.lib $(PART)/abstract/clocks_ss.rpt $(PART)/abstract/clocks_ff.rpt FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
@@ -792,10 +792,11 @@ FINAL_NETLISTS = PART_NETLIST=$(PART_FINAL)/final/mxe_part.v TOP_NETLIST=$(TOP_F
 .PHONY: checks-final scripts-final signoff-part signoff-top signoff-grade signoff
 
 # Both grades start from the same 51.98% of the frozen core, which the
-# floorplan holds to 52%. Repair then fills the partition to about 56% in the
-# 1.0 GHz grade and, with LVT sizing and a third more hold buffers, to about
-# 58.3% in the 1.2 GHz grade (run R20), so that grade's placed bound is 60%.
-PART_PLACED_MAX = $(if $(GRADE),0.60,0.58)
+# floorplan holds to 52%. The tree and setup repair add about 3 points in the
+# 1.0 GHz grade and about 5 in the 1.2 GHz grade, whose repair sizes in LVT,
+# and the hold cells that remain once the SRAM clocks, partition inputs and
+# scan order are scheduled add under one point in either grade.
+PART_PLACED_MAX = $(if $(GRADE),0.58,0.56)
 
 checks-final: $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb
 	python3 scripts/check_withdrawn_macro.py $(PART_FINAL)/final/mxe_part.v $(PART_FINAL)/final/mxe_part.def \

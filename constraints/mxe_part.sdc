@@ -49,9 +49,16 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # OPERANDS, DRAIN REQUESTS AND CORE RESET
+# The top's S2 registers drive opr_* and its drain registers drive drn_*.
+# Each group's minimum delay is the earliest that its bits can change after
+# the partition's mean register arrival at FF, as the specification derives
+# it for each grade from the least clock-to-Q of the driving registers, the
+# partition's clock offset against them and the top's own OCV.
 set core_inputs [get_ports {rst_n opr_* drn_req drn_buf drn_row drn_half}]
 set_input_delay {*}$core_outside -max 300 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min $operand_hold [get_ports opr_*]
+set_input_delay {*}$core_outside -min $drain_request_hold [get_ports {drn_req drn_buf drn_row drn_half}]
 
 # DRAIN DATA AND TILE STATUS
 set core_outputs [get_ports {drn_valid drn_data sts_*}]

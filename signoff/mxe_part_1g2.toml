@@ -6,6 +6,18 @@ synth = "build/mxe_part_1g2/synth/mxe_part.v"
 def = "build/mxe_part_1g2/final/mxe_part.def"
 gds = "build/mxe_part_1g2/final/mxe_part.gds"
 
+# PORT BUDGETS
+# The least delays of the operands and drain requests after the mean clock
+# arrival, as the specification derives them for this grade. The shift mode,
+# which both grades share, takes the lower of each pair.
+[[timing.port]]
+name = ["opr_*"]
+input_ns = [0.012, 0.30]
+
+[[timing.port]]
+name = ["drn_req", "drn_buf", "drn_row", "drn_half"]
+input_ns = [0.013, 0.30]
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,7 +1,8 @@
 # PORT BUDGETS
-# Operands and drain requests come from the top's column and drain registers.
+# Operands and drain requests come from the top's column and drain registers,
+# whose least delays after the mean clock arrival each grade's file gives.
 [[timing.port]]
-name = ["opr_*", "drn_req", "drn_buf", "drn_row", "drn_half", "rst_n"]
+name = ["rst_n"]
 input_ns = [0.0, 0.30]
 
 [[timing.port]]

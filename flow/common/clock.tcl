@@ -1,41 +1,153 @@
-# SRAM CLOCK PINS
-# Each macro clock pin must be reached within the spread of the registers
-# of its clock, at each corner, or it is clocked apart from the logic. A
-# picosecond is allowed beyond either end, so that a macro that the tree
-# balanced with the registers is not failed on rounding.
-proc check_macro_arrivals {} {
-  set misplaced 0
-  foreach corner {slow fast} {
-    foreach clock [all_clocks] {
-      set name [get_name $clock]
-      set arrivals [dict values [dict get [::clock_arrival::sinks $name] $corner]]
-      if {![llength $arrivals]} {
-        continue
+# SRAM CLOCK SCHEDULE
+# Rise arrival at a pin, midway between early and late, at one corner
+proc clock_pin_arrival {pin clock corner} {
+  with_output_to_variable found [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $found -> early late]} {
+    error "clock: no $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# The registers whose outputs reach the macro's inputs, and the earliest of
+# their clock arrivals at one corner
+proc macro_launch_arrival {inst clock corner} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set earliest ""
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set at [clock_pin_arrival $pin $clock $corner]
+    if {$earliest eq "" || $at < $earliest} {
+      set earliest $at
+    }
+  }
+  if {$earliest eq ""} {
+    error "clock: no register launches into [$inst getName]"
+  }
+  return $earliest
+}
+
+# The clock gate that drives a macro's clock pin, through buffers
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock: [$inst getName]/clk has no driving gate"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return [$driver getInst]
+    }
+    if {![string match BUF* [$master getName]]} {
+      error "clock: [$inst getName]/clk is driven by [$master getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Each macro's clock gate moves up its branch of the tree, one buffer at a
+# time, until the macro is clocked at least advance ps before the earliest
+# register that launches into it, at FF.
+proc schedule_macro_clocks {clock advance} {
+  foreach inst [macro_instances] {
+    set clock_pin [get_pins [$inst getName]/clk]
+    set launch [macro_launch_arrival $inst $clock fast]
+    set gate [macro_clock_gate $inst]
+    set gate_clock [$gate findITerm CLK]
+    set steps 0
+    while {[clock_pin_arrival $clock_pin $clock fast] > $launch - $advance} {
+      set driver [[$gate_clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "clock: [$gate getName] cannot move further up the tree"
       }
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-          continue
-        }
-        foreach pin [get_pins -quiet [$inst getName]/clk] {
-          with_output_to_variable found [list report_arrival -scene $corner -digits 3 $pin]
-          if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $found -> early late]} {
-            continue
-          }
-          set at [expr {($early + $late) / 2}]
-          set line [format "clock: %s at %.1f ps, registers of %s %.1f to %.1f ps (%s)" [get_full_name $pin] $at $name $low $high $corner]
-          puts $line
-          if {$at < $low - 1.0 || $at > $high + 1.0} {
-            incr misplaced
-          }
-        }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $gate_clock disconnect
+      $gate_clock connect $upper
+      estimate_parasitics -placement
+      incr steps
+    }
+    puts [format "clock: %s clocked %.1f ps before its earliest launch register at FF, gate %d buffers up" \
+      [$inst getName] [expr {$launch - [clock_pin_arrival $clock_pin $clock fast]}] $steps]
+  }
+}
+
+# Each macro's clock pin against its launch registers and the registers'
+# mean, at SS and FF. The schedule must still hold at FF.
+proc check_macro_schedule {clock advance} {
+  set late 0
+  foreach inst [macro_instances] {
+    set clock_pin [get_pins [$inst getName]/clk]
+    foreach corner {slow fast} {
+      set at [clock_pin_arrival $clock_pin $clock $corner]
+      set launch [macro_launch_arrival $inst $clock $corner]
+      set mean [mean_clock_arrival $clock $corner]
+      puts [format "clock: %s at %.1f ps (%s), %.1f ps before its earliest launch register, %.1f ps before the mean" \
+        [get_full_name $clock_pin] $at $corner [expr {$launch - $at}] [expr {$mean - $at}]]
+      if {$corner eq "fast" && $launch - $at < $advance - 1.0} {
+        incr late
       }
     }
   }
-  if {$misplaced > 0} {
-    error "clock: $misplaced macro clock pins lie outside their registers' arrivals"
+  if {$late > 0} {
+    error "clock: $late macro clock pins are less than $advance ps ahead of their launch registers at FF"
   }
+}
+
+# GATE ROOTS
+# A clock gate of the next size up drives its leaf buffers itself, and the
+# root buffer that the tree builder put below it is removed. The gate's own
+# clock stays where the tree put it, so its enable keeps its time, and its
+# registers are reached one buffer earlier.
+proc drive_leaves_from_gate {gate strength} {
+  set block [ord::get_db_block]
+  set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx$strength]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $master_name"
+  }
+  $gate swapMaster $master
+  set gated [[$gate findITerm GCLK] getNet]
+  set roots {}
+  foreach iterm [$gated getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend roots $inst
+    }
+  }
+  if {![llength $roots]} {
+    error "clock: [$gate getName] has no root buffer below it"
+  }
+  set leaves 0
+  foreach root $roots {
+    set out [[$root findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $gated
+        incr leaves
+      }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $out
+  }
+  puts "clock: [$gate getName] as $master_name drives its $leaves leaf buffers"
 }
 
 # CLOCK PORTS

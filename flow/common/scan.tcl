@@ -245,3 +245,75 @@ proc write_chain_list {file chains} {
   }
   close $out
 }
+
+# CHAIN ORDER BY THE TREE
+# Once the clock tree stands, each chain is stitched again so that the flops
+# of one leaf buffer follow each other. Leaves are taken in bands of clock
+# arrival at FF, the latest band first, and within a band in the placed
+# order, so that a shift link never captures more than one band later than
+# it launches, well inside what clock-to-Q covers, and only the few links
+# between bands are long. Membership, length and both ends of every chain
+# stay. band is the band's width in ps.
+proc read_chain_list {file} {
+  set in [open $file]
+  set chains {}
+  set name ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^chain (\S+) (\d+)$} $line -> name length]} {
+      dict set chains $name {}
+      dict set lengths $name $length
+    } elseif {[regexp {^  (\S+)$} $line -> flop] && $name ne ""} {
+      dict lappend chains $name $flop
+    } else {
+      error "scan: unread line in $file: $line"
+    }
+  }
+  close $in
+  dict for {name flops} $chains {
+    if {[llength $flops] != [dict get $lengths $name]} {
+      error "scan: chain $name in $file lists [llength $flops] flops for [dict get $lengths $name]"
+    }
+  }
+  return $chains
+}
+
+proc order_chains_by_tree {chain_file out_file band} {
+  set block [ord::get_db_block]
+  set result {}
+  dict for {name names} [read_chain_list $chain_file] {
+    set flops {}
+    foreach flop_name $names {
+      set flop [$block findInst $flop_name]
+      if {$flop eq "NULL"} {
+        error "scan: chain $name lists $flop_name, which is not in the layout"
+      }
+      lappend flops $flop
+    }
+    set clock [clock_source [[lindex $flops 0] findITerm CLK]]
+    set leaves [dict create]
+    foreach flop [lrange $flops 1 end-1] {
+      set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+      dict lappend leaves [$driver getInst] $flop
+    }
+    set keyed {}
+    set place 0
+    dict for {leaf members} $leaves {
+      set clock_pin [get_pins [[lindex $members 0] getName]/CLK]
+      set arrival [clock_pin_arrival $clock_pin $clock fast]
+      lappend keyed [list [expr {-int(floor($arrival / $band))}] [incr place] $members]
+    }
+    set ordered [list [lindex $flops 0]]
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered {*}[lindex $item 2]
+    }
+    lappend ordered [lindex $flops end]
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+      set si [[lindex $ordered $i] findITerm SI]
+      $si disconnect
+      $si connect [[[lindex $ordered [expr {$i - 1}]] findITerm QN] getNet]
+    }
+    puts "scan: chain $name stitched again over [dict size $leaves] leaf buffers"
+    lappend result $name $ordered
+  }
+  write_chain_list $out_file $result
+}

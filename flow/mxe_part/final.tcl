@@ -48,7 +48,8 @@ read_spef -corner fast $stage_dir/$design.spef
 read_sdc $::env(SDC)
 write_sdc $stage_dir/$design.sdc
 report_stage final
-check_macro_arrivals
+set sram_advance 20
+check_macro_schedule clk $sram_advance
 report_clock_figures $stage_dir/clocks.rpt
 
 # The clock pin slew limit is set at the typical corner; it is held here at

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 open_stage_corners
@@ -90,6 +91,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_partition_clock $stage_dir/partition_clock_tree.rpt
 
+# OPERAND INPUT REGISTERS
+# op_data has 0 ps of hold at the mean register arrival and reaches S1
+# through one port buffer, while S1's gates take their enable from op_valid
+# with the least time of any top path at SS. Each S1 gate therefore drives
+# its leaves without the root buffer below it, which brings S1 ahead of the
+# mean by that buffer and leaves the gate's own clock where it was.
+foreach name [lsort [lmap inst [get_cells -hierarchical u_input.gen_column*.u_gate.u_icg] {get_full_name $inst}]] {
+  drive_leaves_from_gate [$block findInst $name] 4
+}
+estimate_parasitics -placement
+
 # BALANCE
 # Delay stages go in at the head of whichever side is early, the
 # partitions' trunk or the top's tree, until the partitions' registers are
@@ -145,6 +157,9 @@ detailed_placement
 routed_estimate
 read_sdc $::env(SDC)
 report_partition_clock $stage_dir/partition_clock_balanced.rpt
+
+# SCAN ORDER
+order_chains_by_tree [file dirname $::env(PREVIOUS_DB)]/scan_chains.txt $stage_dir/scan_chains.txt 15
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -773,12 +773,17 @@ early-top: $(CI_TOP)/synth/mxe_top.v
 # placement with its gate, pin list and equivalence proof, early sign-off of both
 # levels and the project's checks, with the self-test of the bench's access
 # schedule; then the 1.2 GHz grade's benches, placed partition, early sign-off
-# and checks.
+# and checks. The top's function checks, whose mutants take about ten
+# minutes, run beside all the rest, each side at seven threads.
+.PHONY: ci-layouts
 ci-grade: place-part gate-part pin-check-placed spare-check-placed equiv-part early-part early-top checks-part checks-top
 
-ci: function-part function-top checks-selftest schedule-selftest
-	$(MAKE) ci-grade
-	$(MAKE) GRADE=1g2 bench-part bench-top ci-grade
+ci-layouts: function-part checks-selftest schedule-selftest
+	$(MAKE) -j1 ci-grade
+	$(MAKE) -j1 GRADE=1g2 bench-part bench-top ci-grade
+
+ci:
+	$(MAKE) -j2 THREADS=7 SIGNOFF_CORES=7 function-top ci-layouts
 	@echo "ci: every step passed"
 
 # WHOLE SIGN-OFF

@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -61,8 +62,20 @@ def show_mode(args):
 
 
 # COMPARISON
-# Both summaries must hold exactly the same figures, and each must have been
-# written to its end.
+# Both summaries must hold the same figures, and each must have been written
+# to its end. The timer keeps times in single precision, so two sessions that
+# reach one arrival by different sums can differ in its last bit; figures
+# within two single-precision steps of each other are the same.
+def same_figure(first, second):
+    if first == second:
+        return True
+    try:
+        first, second = float(first), float(second)
+    except (TypeError, ValueError):
+        return False
+    step = 2.0 ** (math.frexp(max(abs(first), abs(second)))[1] - 24)
+    return abs(first - second) <= 2 * step
+
 def read_summary(path):
     figures = {}
     try:
@@ -87,7 +100,7 @@ def compare(args):
     resolved = read_summary(args.resolved)
     differences = []
     for key in sorted(set(source) | set(resolved)):
-        if source.get(key) != resolved.get(key):
+        if not same_figure(source.get(key), resolved.get(key)):
             differences.append(f"{key[0]} {key[1]}: {source.get(key, 'missing')} from the mode files, "
                                f"{resolved.get(key, 'missing')} from {Path(args.resolved).stem}")
     ports = sum(1 for kind, _ in source if kind.startswith("port"))

@@ -15,8 +15,10 @@ metal-only change); from release 1.3 that change is in ``rtl/`` and ``tb/``, and
 E3 describe release 1.2's metal-only path, which stays buildable from release 1.2's
 commit. F1 to F5 came from the review of the plan for the 1.2 GHz grade (release 1.4).
 Release 1.3 made the benches hold at that grade's period (F4), and release 1.4 builds the
-grade and covers the other rows. Release 1.4 changed no RTL, so it brought no new row. The
-bench runs are named as in the testbench.
+grade and covers the other rows. Release 1.4 changed no RTL, so it brought no new row. G1
+to G5 came from the review of the plan for release 1.5 (hold and clock recovery), G5 from
+reading that plan against the released 1.2 GHz top's worst paths. Release 1.5 changed no
+RTL either. The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +323,63 @@ bench runs are named as in the testbench.
        that may change.
      - the sign-off command's ``lock`` check in CI and in the sign-off of all four levels
        (R20, R23)
+   * - G1
+     - At FF, with ``op_data`` at 0 ps at the mean, S1 must be clocked about 23 ps before the
+       mean to take the pins' hold without a cell, but a register step can take up only
+       about 19 ps (clock-to-Q less library hold, uncertainty and OCV). A 30 ps step fails
+       S2's hold by about 11 ps, and the north-row partitions' registers sit up to 10 ps
+       after the top's mean, so the chain is 6 to 9 ps short.
+     - high
+     - The chain is budgeted once per corner and grade from the pins to the partitions'
+       first registers, with one delay stage per bit left where it costs least. S1 is
+       brought one buffer ahead of the mean below its gates; S2 stays. The sign-off bounds
+       every port register within 5% of the period of the mean at every corner, which
+       leaves S1 short of the 23 ps, so one delay cell per ``op_data`` bit stays at S1.
+     - the hold-buffer cause tables of both levels and grades before and after, and flat
+       timing at FF in both grades (R25)
+   * - G2
+     - A partition minimum input delay of "the driving register's clock-to-output less a
+       margin", about 30 ps at the partition's mean, passes inside the partition but fails
+       flat by about 2 ps, since a north-row bit changes only about 20 ps after the latest
+       partition's mean, less about 9 ps of top-side OCV that the partition cannot see;
+       the top's repair would then add about 720 cells that no target counts. Core scan
+       inputs come from top ports and ring inputs from the preceding partition.
+     - high
+     - Each grade's figure is derived per port group from release 1.4's flat terms at FF
+       (the earliest change at the partition pins after the partition's mean, less the
+       top's OCV): 17 ps for ``opr_*`` and 26 ps for the drain requests at 1.0 GHz, 12 and
+       13 ps at 1.2 GHz. The reset, scan and ring inputs keep 0 ps.
+     - flat timing at FF across the hierarchy in both grades, the top's
+       ``partition_input`` hold buffers in the cause tables, and the sign-off command's
+       ``sdc`` check against each grade's stated budgets (R25)
+   * - G3
+     - The top's port budgets count from its mean register arrival, and S1 and S2 are
+       about half of its registers; moving them 23 and 8 ps earlier at FF moves the mean 7
+       to 10 ps earlier, so a schedule sized against release 1.4's mean misses hold on
+       1,030 bits by 7 to 10 ps and the result outputs and ``op_ready`` lose about 15 ps of
+       setup.
+     - medium
+     - The schedule is sized against the mean that results; every port group's setup and
+       hold is read again in both grades, and the integration notes give the moved mean.
+       The locked limits keep ``against = "mean"``. Only S1 moved in the end.
+     - the sign-off command's ``constrained``, ``clocks`` and ``slack`` checks at both
+       tops, the hand-off constraints' comparison, and the clock tree reports (R25)
+   * - G4
+     - The plan's floor for the 1.2 GHz top, release 1.4's +16.8 ps less 5, lay inside the
+       spread between builds of one netlist (+8.7 ps in one build, +16.8 ps in the next).
+     - medium
+     - Each floor is the lower of release 1.4's builds of that level less 5 ps, and any
+       level that loses more than 5 ps against release 1.4's release run has its worst
+       paths before and after in the run record.
+     - the run record of the release 1.5 sign-off (R25)
+   * - G5
+     - S1's four column gates take their enable from ``op_valid`` with its 450 ps outside,
+       and in the released 1.2 GHz top that path is the worst at SS (+14.3 ps in the flow,
+       the gate's clock 178 ps before the reference register). An S1 advance taken above
+       the gates fails it by the advance.
+     - high
+     - The advance is taken below the gates: each gate, one size up, drives its leaf
+       buffers without the root buffer below it, and its own clock stays. Moving the gates
+       up the tree was tried and failed this path by 15.1 ps at 1.2 GHz.
+     - the 1.2 GHz top's sign-off ``slack`` check and the run record's worst paths before
+       and after (R25)

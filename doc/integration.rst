@@ -9,21 +9,22 @@ in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ri
 blocks needs to place, supply, clock, constrain and test each of them, and every figure is
 for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are those of release 1.4, from run R23, for each grade unless another run is
-named. R23 ran ``make signoff`` with the release bars in a fresh clone of commit
-``93090d7``. It gave SIGNOFF PASS at both levels of both grades, and both hand-offs, their
-self-tests and the project's scripts passed. Its layouts of the 1.0 GHz grade and of the
-1.2 GHz partition are those of R20, and its 1.2 GHz top is that of R22, rebuilt with the
-ring node's spares at the 1.0 GHz grade's places.
+The figures are those of release 1.5, from run R26, for each grade unless another run is
+named. R26 ran ``make signoff`` with ``--record`` at commit ``144de7e``. It gave SIGNOFF PASS
+at both levels of both grades, and both hand-offs, their self-tests and the project's
+scripts passed. Release 1.5 changed the clock schedule, the partition's minimum input
+delays and the scan order, and with them every layout. Where a passage below names R23, it
+gives release 1.4's figure, which R26 did not measure again in the same form.
 
 Speed grades
 ============
 
-Release 1.4 keeps release 1.3's RTL and builds it twice. Modules, cells, LEF macros and
+Release 1.5, as release 1.4, builds release 1.3's RTL twice. Modules, cells, LEF macros and
 GDS cells are named ``mxe_part`` and ``mxe_top`` in both grades, so the chip takes either
 grade by its views alone, with the same outline, pins and supply grid. Each grade's top is
-built, timed and signed off on its own grade's partition views. In R23 the partition's LEF
-is the same file in both grades, and so is the top's.
+built, timed and signed off on its own grade's partition views. In R26 the partition's LEF
+is the same file in both grades, and so is the top's, and both are byte for byte release
+1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -79,42 +80,42 @@ is synthesized at 833 ps and then moved to LVT in the same way. The repairs in l
 slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
 the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
 limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
-and kit rules). In R23 it moved no cell at either level (in R20 it moved two cells of
-the top). The 1.0 GHz grade's partition is release 1.3's layout, and its DEF, netlist, GDS
-and views are byte for byte those of run R17.
+and kit rules). In R26 it moved no cell at either level (in R20 it moved two cells of
+the top). In release 1.5 the partition's synthesized netlist is release 1.4's in both
+grades, and its layouts follow the new clock schedule.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 24 24
 
-   * - Figure (R23)
+   * - Figure (R26)
      - Level
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Setup slack at SS, sign-off
      - partition
-     - +41.5 ps
-     - +22.9 ps
+     - +46.0 ps
+     - +23.2 ps
    * -
      - top
-     - +34.3 ps
-     - +16.8 ps
+     - +53.6 ps
+     - +23.6 ps
    * - Hold slack at FF, sign-off
      - partition
-     - +7.1 ps
-     - +8.1 ps
+     - +8.9 ps
+     - +8.8 ps
    * -
      - top
-     - +6.8 ps
-     - +6.8 ps
+     - +8.0 ps
+     - +7.7 ps
    * - Power at TT on the workload
      - partition
-     - 33.8 mW
-     - 41.1 mW
+     - 33.7 mW
+     - 41.2 mW
    * -
      - block (top's run)
-     - 284.4 mW
-     - 347.2 mW
+     - 283.9 mW
+     - 347.0 mW
    * - Leakage power at TT
      - partition
      - 1.17 mW
@@ -122,11 +123,11 @@ and views are byte for byte those of run R17.
    * -
      - top's own cells
      - 0.004 mW
-     - 0.021 mW
+     - 0.019 mW
    * -
      - block
-     - 9.34 mW
-     - 9.48 mW
+     - 9.33 mW
+     - 9.47 mW
    * - Static IR drop, worst rail, against the share
      - partition
      - 0.30% of 0.75%
@@ -137,36 +138,36 @@ and views are byte for byte those of run R17.
      - 1.75% of 2.25%
    * - Placed cells
      - partition
-     - 27,160
-     - 30,796
+     - 25,239
+     - 28,331
    * -
      - top
-     - 22,288
-     - 24,682
+     - 20,480
+     - 22,479
    * -
      - block
-     - 239,568
-     - 271,050
+     - 222,392
+     - 249,127
    * - Hold buffers
      - partition
-     - 2,585
-     - 3,525
+     - 718
+     - 722
    * -
      - top
-     - 2,902
-     - 3,712
+     - 1,696
+     - 2,376
    * - RVT, LVT and SLVT cells
      - partition
-     - 23,809, 3,351, 0
-     - 17,666, 13,130, 0
+     - 21,974, 3,265, 0
+     - 15,927, 12,404, 0
    * -
      - top
-     - 20,638, 1,650, 0
-     - 15,153, 9,529, 0
+     - 18,669, 1,811, 0
+     - 14,235, 8,244, 0
    * -
      - block
-     - 211,110, 28,458, 0
-     - 156,481, 114,569, 0
+     - 194,461, 27,931, 0
+     - 141,651, 107,476, 0
    * - SLVT share (limit 25%)
      - partition
      - 0%
@@ -181,20 +182,20 @@ and views are byte for byte those of run R17.
      - 0%
    * - Mean ``clk`` insertion delay of the views, SS, TT and FF
      - partition
-     - 276.8, 194.7, 147.5 ps
-     - 319.7, 224.3, 169.5 ps
+     - 295.1, 206.4, 156.2 ps
+     - 326.3, 228.7, 172.6 ps
    * -
      - top
-     - 427.8, 308.5, 239.4 ps
-     - 476.0, 343.5, 267.0 ps
+     - 505.8, 357.3, 272.1 ps
+     - 465.3, 336.8, 262.3 ps
    * - Flat timing, worst setup at SS
      - block
-     - +29.0 ps
-     - +13.2 ps
+     - +40.4 ps
+     - +16.6 ps
    * - Flat timing, worst hold at FF
      - block
-     - +8.1 ps
-     - +8.1 ps
+     - +8.2 ps
+     - +8.4 ps
 
 The block's power is the top's sign-off figure, which counts each partition at the power
 of its own run. The partition's leakage is almost all that of its nine SRAMs (1.16 mW),
@@ -626,8 +627,13 @@ partitions' own insertion delay.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in the ``abstract`` folder of each level's build folder). The views are written
-without a driving cell, so the figures hold no driver delay.
+views in the ``abstract`` folder of each level's build folder), in R26. The views are
+written without a driving cell, so the figures hold no driver delay. Release 1.5's
+schedule moved them: in the 1.0 GHz top the mean is 32.7 ps later at FF and 78.0 ps later
+at SS than in release 1.4 (239.4 and 427.8 ps), because the balance between the
+partitions' trunk and the top's tree put a delay stage on each side; in the 1.2 GHz top it
+is 4.7 ps earlier at FF and 10.7 ps at SS (267.0 and 476.0 ps). The partitions' own mean
+is 8.8 and 3.2 ps later at FF (147.5 and 169.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -641,61 +647,71 @@ without a driving cell, so the figures hold no driver delay.
      - Worst clock pin slew at SS
    * - top, ``clk``
      - 1.0 GHz
-     - 427.8
-     - 308.5
-     - 239.4
-     - 51.8 ps
+     - 505.8
+     - 357.3
+     - 272.1
+     - 51.6 ps
    * -
      - 1.2 GHz
-     - 476.0
-     - 343.5
-     - 267.0
-     - 51.4 ps
+     - 465.3
+     - 336.8
+     - 262.3
+     - 51.2 ps
    * - top, ``ring_clk``
      - 1.0 GHz
-     - 589.3
-     - 436.3
-     - 345.6
+     - 486.3
+     - 349.0
+     - 270.1
      -
    * -
      - 1.2 GHz
-     - 569.1
-     - 420.0
-     - 332.1
+     - 564.6
+     - 419.1
+     - 333.5
      -
    * - partition, ``clk`` from its own pin
      - 1.0 GHz
-     - 276.8
-     - 194.7
-     - 147.5
-     - 39.7 ps
+     - 295.1
+     - 206.4
+     - 156.2
+     - 39.6 ps
    * -
      - 1.2 GHz
-     - 319.7
-     - 224.3
-     - 169.5
-     - 39.1 ps
+     - 326.3
+     - 228.7
+     - 172.6
+     - 38.3 ps
    * - partition, ``ring_clk`` from its own pin
      - 1.0 GHz
-     - 126.4
-     - 89.8
-     - 69.1
+     - 125.7
+     - 89.4
+     - 68.7
      -
    * -
      - 1.2 GHz
      - 128.6
      - 91.2
-     - 70.2
+     - 70.1
      -
+
+The views show the scheduled groups only through their arcs. Inside the partition the
+SRAMs are clocked 19.6 to 45.1 ps before the earliest register that launches into each of
+them at FF and 37.5 to 92.2 ps at SS (1.2 GHz grade: 20.6 to 40.1 ps and 47.1 to 83.7
+ps); the macros are not among the registers that the mean counts. At the top S1 is reached
+10.0 ps before the top's mean at FF and 2.2 ps at SS (8.5 and 3.7 ps in the 1.2 GHz grade),
+so the ``op_data`` hold arcs of the top's views ask for about 10 ps less than in release
+1.4, and the ``op_valid`` setup arcs are unchanged, because S1's gates keep their clock.
+Every other port register of the top lies within 5% of the period of the mean at every
+corner, as the sign-off's ``clocks`` check requires. The clock tree reports
+(``make clock-report``, in ``build/clock_report`` and ``build/clock_report_1g2``) give
+these figures for every group.
 
 Within the top, the partitions' registers (the arrival at the partition pin plus the
 partition's own figure) are reached later or earlier than the top's own registers as the
 next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
-the top's build folder). It is written in the final session with the flow constraints,
-which put a driving cell on the clock ports, and it has no TT figure. In R21's build of the
-1.2 GHz top the partitions' ``clk`` registers were reached 68 to 81 ps after the top's at
-SS, and in R22's, which R23 repeats, 1.5 to 12.3 ps after. Flat timing (below) includes
-these offsets.
+the top's build folder) in R26. It is written in the final session with the flow
+constraints, which put a driving cell on the clock ports, and it has no TT figure. Flat
+timing (below) includes these offsets.
 
 .. list-table::
    :header-rows: 1
@@ -707,20 +723,20 @@ these offsets.
      - 1.2 GHz grade
    * - ``clk``
      - SS
-     - 7.0 to 18.5 ps later
-     - 1.5 to 12.3 ps later
+     - 19.4 to 5.0 ps earlier
+     - 18.6 to 30.2 ps later
    * -
      - FF
-     - 0.2 ps earlier to 10.5 ps later
-     - 5.8 ps earlier to 4.5 ps later
+     - 7.9 ps earlier to 4.7 ps later
+     - 2.2 to 12.8 ps later
    * - ``ring_clk``
      - SS
-     - 22.6 to 31.7 ps earlier
-     - 12.9 to 22.5 ps earlier
+     - 55.5 to 4.1 ps earlier
+     - 31.0 to 12.7 ps earlier
    * -
      - FF
-     - 9.7 ps earlier to 0.6 ps later
-     - 12.3 ps earlier to 4.9 ps later
+     - 14.4 ps earlier to 32.3 ps later
+     - 14.2 ps earlier to 1.3 ps later
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
@@ -731,8 +747,8 @@ grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of
 both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
 release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
 middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
-``clk`` pins, over the flow's limit of 60 ps. In R23 the worst clock pin slew at the top is
-51.8 ps at SS in the 1.0 GHz grade and 51.4 ps in the 1.2 GHz grade.
+``clk`` pins, over the flow's limit of 60 ps. In R26 the worst clock pin slew at the top is
+51.6 ps at SS in the 1.0 GHz grade and 51.2 ps in the 1.2 GHz grade.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, for the grade that it places, as the top does
@@ -753,70 +769,70 @@ at SS, TT and FF.
    :header-rows: 1
    :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R23)
+   * - Flat worst slack (R26)
      - Grade
      - SS
      - TT
      - FF
    * - Setup, all paths
      - 1.0 GHz
-     - +29.0 ps
-     - +213.6 ps
-     - +296.4 ps
+     - +40.4 ps
+     - +220.0 ps
+     - +286.2 ps
    * -
      - 1.2 GHz
-     - +13.2 ps
-     - +108.4 ps
-     - +159.7 ps
+     - +16.6 ps
+     - +115.5 ps
+     - +167.3 ps
    * - Hold, all paths
      - 1.0 GHz
-     - +26.7 ps
-     - +17.0 ps
-     - +8.1 ps
+     - +31.6 ps
+     - +13.2 ps
+     - +8.2 ps
    * -
      - 1.2 GHz
-     - +22.7 ps
-     - +13.0 ps
-     - +8.1 ps
+     - +10.6 ps
+     - +12.5 ps
+     - +8.4 ps
    * - Setup from inputs, to outputs
      - 1.0 GHz
-     - +29.0 ps, +298.6 ps
-     - +213.6 ps, +379.6 ps
-     - +296.4 ps, +416.6 ps
+     - +65.4 ps, +246.2 ps
+     - +220.0 ps, +331.7 ps
+     - +286.2 ps, +413.7 ps
    * -
      - 1.2 GHz
-     - +13.2 ps, +141.3 ps
-     - +108.4 ps, +214.5 ps
-     - +159.7 ps, +252.3 ps
+     - +24.7 ps, +78.1 ps
+     - +115.5 ps, +173.9 ps
+     - +167.3 ps, +233.1 ps
    * - Hold from inputs, to outputs
      - 1.0 GHz
-     - +30.2 ps, +49.8 ps
-     - +17.2 ps, +31.8 ps
-     - +9.9 ps, +27.8 ps
+     - +32.3 ps, +53.5 ps
+     - +13.2 ps, +61.3 ps
+     - +12.8 ps, +23.6 ps
    * -
      - 1.2 GHz
-     - +31.5 ps, +29.8 ps
-     - +19.1 ps, +25.7 ps
-     - +9.8 ps, +19.7 ps
+     - +10.6 ps, +64.6 ps
+     - +14.0 ps, +36.7 ps
+     - +8.9 ps, +19.6 ps
 
-In the 1.0 GHz grade the top's own sign-off run gave +34.3 ps of setup slack at SS and
-+6.8 ps of hold slack at FF, and the partition's +41.5 ps and +7.1 ps. The worst flat path
-at SS runs from ``res_ready`` into the drain's level count (``u_drain.level[3]``), at
-+29.0 ps, and the top's own run is worst on the same count (``u_drain.level[1]``). The worst path inside the
-partitions, from ``u_core.u_operand.beat_a[1]`` to
-``u_core.g_lane[3].u_lane.product_even[15]`` in each of the eight, follows at +36.0 ps,
-and it is also the worst path of the partition's own run.
+In the 1.0 GHz grade the top's own sign-off run gave +53.6 ps of setup slack at SS and
++8.0 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
+at SS lies inside the partitions, from ``u_core.u_operand.beat_b[42]`` to
+``u_core.g_lane[2].u_lane.product_odd[13]`` of ``u_part0``, at +40.4 ps. The worst flat
+hold path at FF runs from ``u_column0.opr_valid`` into ``u_column1.south_f[19]``, at
++8.2 ps with the 8 ps of hold uncertainty counted, and the worst from an input, into
+``u_input.gen_column[1].south_q[25]``, has +12.8 ps.
 
-In the 1.2 GHz grade the top's own run gave +16.8 ps and +6.8 ps, and the partition's
-+22.9 ps and +8.1 ps. The worst flat path at SS runs from ``op_valid`` to the enable of
-the clock gate of ``u_input.gen_column[0]``, at +13.2 ps, and the top's own run is worst on
-the same path. The worst path inside the partitions, from
-``u_core.u_operand.beat_a[11]`` to ``u_core.u_csum_lane.product_odd[15]``, has +18.1 ps.
-The worst flat hold path at FF runs between two registers of the top's checksum row
-(``u_checksum_row.pairs[383]`` into ``pairs[593]``), at +8.1 ps with the 8 ps of hold
-uncertainty counted, and the worst from an input, ``op_data[935]`` into
-``u_input.gen_column[3].south_q[23]``, has +9.8 ps. Flat timing
-reads the router's extraction of both levels, and the sign-off runs their own.
+In the 1.2 GHz grade the top's own run gave +23.6 ps and +7.7 ps, and the partition's
++23.2 ps and +8.8 ps. The worst flat path at SS lies inside the partitions, from
+``u_core.u_operand.beat_a[1]`` to ``u_core.g_lane[5].u_lane.product_even[15]`` of
+``u_part7``, at +16.6 ps. The worst flat hold path at FF runs from S1 into S2
+(``u_input.gen_column[2].south_q[70]`` into ``u_column2.south_b[70]``), at +8.4 ps, and
+the worst from an input, into ``u_input.gen_column[1].south_q[78]``, has +8.9 ps. The
+partition's minimum input delays of release 1.5 (*Nonius-MXE specification*, section
+Partition ports) hold flat in both grades: flat hold between registers, which counts S2
+and the drain into the partitions' input registers, is +8.2 and +8.4 ps at FF. Flat timing reads the router's extraction of both levels, and
+the sign-off runs their own.
 
 Port budgets and boundary
 =========================

@@ -590,6 +590,12 @@ The outline was frozen with the RTL at this size. The flow still computes the co
 one. The netlist with the SRAM clock gates needs 123.66 x 108.0 µm and fills 51.9% of the
 frozen core at the floorplan (run R8).
 
+Both grades start at 51.98% of the frozen core. The tree and setup repair add about 3
+points in the 1.0 GHz grade and about 5 in the 1.2 GHz grade, whose repair sizes in LVT,
+and the hold cells that remain once the SRAM clocks, the partition inputs and the scan
+order are scheduled add under one point. The final check therefore bounds the placed
+partition at 56% in the 1.0 GHz grade and 58% in the 1.2 GHz grade.
+
 The top is four partitions wide and two high, with plain channels of 8.42 µm between
 columns and 8.64 µm between the rows and no rows in them. With 2.16 µm core margins, a
 21.6 µm north strip and a 13.0 µm south strip, the die is 533.52 x 267.84 µm
@@ -857,7 +863,45 @@ output. The partition's port budgets follow from the two boundary paths.
 * ``rst_n`` and ``ring_rst_n`` are timed as inputs with the same 300 ps, since they come
   from the top's reset registers.
 * The ring and scan ports keep 4 ns of 10 ns, as at the top.
-* Minimum input and output delays are 0 ps.
+* Minimum output delays are 0 ps. Minimum input delays are the earliest change of each
+  group after the partition's mean register arrival at FF, where hold is at risk, and are
+  given below for each grade.
+
+The operands come from the top's S2 registers and the drain requests from its drain
+request registers, so each group's earliest change is the least clock-to-output of the
+driving registers and the wire to the partition pin, less the partition's clock offset
+against those registers. We take these flat terms from release 1.4's tops, measured at the
+partition pins against the partition's mean register arrival at FF, and keep about 5 ps
+for the OCV of the top's clock branches, which the partition cannot see. The 1.2 GHz
+grade's drivers are LVT, so its figures are lower. ``rst_n`` keeps 0 ps, as do the core
+scan inputs, which come from top ports, and the ring inputs, which come from the
+preceding partition. The shift mode serves both grades and takes the 1.2 GHz figures.
+Flat timing at FF across both levels proves the figures in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Inputs
+     - Earliest change, 1.0 GHz
+     - Minimum delay, 1.0 GHz
+     - Earliest change, 1.2 GHz
+     - Minimum delay, 1.2 GHz
+   * - ``opr_*``
+     - 22.4 ps
+     - 17 ps
+     - 17.5 ps
+     - 12 ps
+   * - ``drn_req``, ``drn_buf``, ``drn_row``, ``drn_half``
+     - 31.3 ps
+     - 26 ps
+     - 18.5 ps
+     - 13 ps
+   * - ``rst_n``, ``ring_*``, ``scan_*``
+     -
+     - 0 ps
+     -
+     - 0 ps
 
 Both levels apply the 30 ps uncertainty to the boundary path, so the budgets are
 conservative by that amount. The 1.2 GHz grade keeps the same input and output delays, so
@@ -891,6 +935,45 @@ session, from an SDC without ``set_driving_cell``. With a driving cell on the cl
 the views add about 25 ps to every arc, the top balances to that latency, and boundary
 hold that passes at both levels fails flat by about 22 ps at FF.
 
+Clock schedule
+--------------
+
+The tree builder reaches every sink of a clock at about the registers' mean. Three
+groups are then scheduled apart from it after the tree, by the clock scripts, because the
+hold paths into them would otherwise need delay cells.
+
+* SRAM clocks (partition). The SRAM views hold every input 50 ps after the clock at every
+  corner, and the registers that launch into a macro (``ce_q``, ``addr_q``, ``we_q``,
+  ``wdata_q``) stand beside it with one inverter after them. Each macro's clock gate
+  (``u_ram_gate``) therefore takes its clock up its branch of the tree, one buffer at a
+  time, until the macro is clocked at least 20 ps before the earliest of its launch
+  registers at FF. Hold (50 ps), uncertainty (8 ps) and the OCV of the branches that
+  differ (about 6 ps) come to 64 ps, the least clock-to-Q and inverter to about 55 ps at
+  FF, and the 20 ps keeps the last buffer off these paths. The write paths give the time
+  from setup, which they have to spare, and the read paths (218 ps to ``rd_out``, then the
+  row gather) gain it. The figures are ``sram_advance`` in ``flow/mxe_part/cts.tcl`` and
+  ``flow/mxe_part/final.tcl``, which checks the schedule.
+* S1 (top). ``op_data`` has 0 ps of hold at the top's mean register arrival, and with OCV
+  over the whole insertion S1 would have to be clocked about 25 to 33 ps before the mean
+  at FF to take it without a delay cell, about twice that at SS. The sign-off holds every
+  register on a port path within 5% of the period of the mean at every corner (50 ps at
+  1.0 GHz, 41.7 ps at 1.2 GHz), and S1's gates take their enable from ``op_valid``, the
+  top's tightest path at SS in the 1.2 GHz grade, so the gates' own clock must not move.
+  S1's four column gates are therefore one size up and drive their leaf buffers
+  themselves, without the root buffer that the tree builder put below each of them.
+  S1 is reached one buffer ahead of the mean, the gates' clock and the enable keep their
+  time, and one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
+  from S1 to S2 can take up only about 19 ps.
+* Scan order (both levels). Once the tree stands, each chain is stitched again, with the
+  flops of one leaf buffer together and the leaves in 15 ps bands of FF arrival, the
+  latest band first, so that no shift link captures much later than it launches.
+  Membership, length, both ends and the scan ports of every chain stay.
+
+Moving S1 moves the top's mean, which every top port budget counts from, because S1 is
+1,024 of the top's 5,460 registers. The clock tree reports of each level and grade
+(``make clock-report``) give the insertion delay, the register skew, the groups' offsets
+from the mean and each macro against its launch registers, at SS and FF.
+
 Hold margin and flat timing
 ---------------------------
 
@@ -908,7 +991,9 @@ Cell and kit rules
 * The 1.0 GHz grade maps to RVT first and LVT where time is short. The 1.2 GHz grade
   works in LVT and gives slack back in RVT during repair, and SLVT enters only by a
   scripted swap of the cells on paths that still miss after routing. The clock gates
-  stay the ``ICGx1_ASAP7_75t_R`` that the RTL instantiates.
+  stay the ``ICGx1`` that the RTL instantiates, except S1's four column gates, which are
+  one size up (``ICGx4``) in layout so that they drive their leaf buffers (see Clock
+  schedule).
 * The flow runs on a reduced copy of the platform, made at run time outside the
   repository, without the withdrawn ``fakeram7_64x256`` views. The project's check fails
   on any instance of that shape in any netlist at either level.

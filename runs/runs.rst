@@ -6,7 +6,8 @@ hold; ``-`` means the stage was not reached or the run made no layout.
 ``signoff.csv`` holds the figures that the record check compares against.
 Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
 ``5225296``, release 1.1's (R10, repeated by R11) at ``dae272f`` and release 1.3's (R16) at ``6957dfb``.
-Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``.
+Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that file at
+``93090d7``. Release 1.5's are R26's.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +309,25 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``.
      - 0
      - as R23
      - ``r24_record.rst``
+   * - R25
+     - ``5fdc461``
+     - both grades
+     - release 1.5's clock schedule: make signoff with ``--record``, SIGNOFF PASS at all four configurations and the 1.0 GHz grade's hand-off and scripts, then stopped at the 1.2 GHz grade's hand-off comparison (17 figures one single-precision step apart)
+     - +46.0, +53.6 (flat +40.4); 1.2 GHz +23.2, +23.6
+     - 0
+     - +8.9, +8.0 (flat +8.2); 1.2 GHz +8.8, +7.7 (FF)
+     - 0
+     - 0
+     - 4,030, 3,628; 1.2 GHz 4,344, 3,823
+     - ``r25_record.rst``
+   * - R26
+     - ``144de7e``
+     - both grades
+     - release 1.5: make signoff with ``--record``, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades passed
+     - as R25
+     - 0
+     - as R25
+     - 0
+     - 0
+     - as R25
+     - ``r26_record.rst``

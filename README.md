@@ -15,85 +15,91 @@ without the withdrawn 64x256 SRAM shape.
 
 ![The routed top: eight partitions in two rows of four, the operand strip along the north edge and the drain strip along the south edge](runs/images/mxe_top.png)
 
-Release 1.4 adds the 1.2 GHz grade beside the 1.0 GHz grade
-(*Nonius-MXE release 1.4*). Both grades have the same function, cycle counts,
-outline, pins and supply grid, and their modules and views keep the names
-`mxe_part` and `mxe_top`, so the chip takes either grade by its views. The
-1.2 GHz grade works in LVT, gives slack back in RVT and takes SLVT only by a
-scripted swap after routing (no cell in R23). The supply grid gained a second M8
-strap of each net over the partitions for the faster grade's drop, so the
-1.0 GHz grade was re-spun on it. The testbench (`tb/`) is frozen for this
-release, and `tb/pending` is the one list of open items. Run R23, `make
-signoff` with `--release` from a fresh clone of `93090d7`, gave SIGNOFF PASS at
-`mxe_part`, `mxe_top`, `mxe_part_1g2` and `mxe_top_1g2`, with the figures that
-R20 (three configurations) and R22 (the 1.2 GHz top) recorded. Run R24, a
-clean `make signoff` with `--record` at `9ee27a0`, wrote the same figures at
-all four. The table gives each
-target against the measured figure of each grade and the run that produced
-it. Run records are in `runs/`. The picture above is the 1.0 GHz top; the
-1.2 GHz top is in `runs/images/mxe_top_1g2.png` and the partition in
-`runs/images/mxe_part.png` (`flow/common/picture.tcl` draws them from the final
-DEFs).
+Release 1.5 removes hold buffers at their causes in both grades
+(*Nonius-MXE release 1.5*): the SRAMs are clocked ahead of the registers that
+launch into them, the partition's operand and drain-request inputs have
+minimum delays derived for each grade, the scan chains are ordered by the
+clock tree, and the top's S1 registers are reached one buffer ahead of the
+mean below their clock gates. The RTL, the testbench (`tb/`, frozen, with
+`tb/pending` the one list of open items), outline, pins, spares, grid and the
+partition's synthesized netlist are release 1.4's. Both grades keep the same
+function, cycle counts and view names `mxe_part` and `mxe_top`, so the chip
+takes either grade by its views. Run R26, a clean `make signoff` with
+`--record` at `144de7e`, gave SIGNOFF PASS at `mxe_part`, `mxe_top`,
+`mxe_part_1g2` and `mxe_top_1g2`. The table gives each target against the
+measured figure of each grade and the run that produced it. Run records are in
+`runs/`. The picture above is the 1.0 GHz top; the 1.2 GHz top is in
+`runs/images/mxe_top_1g2.png` and the partition in `runs/images/mxe_part.png`
+(`flow/common/picture.tcl` draws them from the final DEFs).
 
 Earlier releases stay buildable from their commits: check the commit out and
-run `make signoff`. Release 1.3 (`6957dfb`, run R17) and releases 1.1
-(`dae272f`, run R11) and 1.0 (`d2dd0b2`, run R9) build as they were signed
-off; release 1.2 (`5225296`, run R14) rebuilds its base there, checks it
-against the hashes that it recorded and makes its metal-only ECO.
+run `make signoff`. Release 1.4 (`93090d7`, run R23), release 1.3 (`6957dfb`,
+run R17) and releases 1.1 (`dae272f`, run R11) and 1.0 (`d2dd0b2`, run R9)
+build as they were signed off; release 1.2 (`5225296`, run R14) rebuilds its
+base there, checks it against the hashes that it recorded and makes its
+metal-only ECO.
 
 ## Targets and measured results
 
-Figures are from run R23 at `93090d7` unless another run is named. R23 rebuilt
-every level from a fresh clone and repeats R20's layouts of three
-configurations and R22's of the 1.2 GHz top. The 1.0 GHz grade's
-sign-off configurations are `mxe_part` and `mxe_top`, the 1.2 GHz grade's
-`mxe_part_1g2` and `mxe_top_1g2`.
+Figures are from run R26 at `144de7e` unless another run is named, with
+release 1.4's (R23) in brackets where release 1.5 set a target against it. The
+1.0 GHz grade's sign-off configurations are `mxe_part` and `mxe_top`, the
+1.2 GHz grade's `mxe_part_1g2` and `mxe_top_1g2`.
 
 | Target | Requirement | 1.0 GHz grade | 1.2 GHz grade | Run, commit | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps | `mxe_part` +41.5 ps, `mxe_top` +34.3 ps; flat across both, every path, +29.0 ps | `mxe_part_1g2` +22.9 ps, `mxe_top_1g2` +16.8 ps; flat +13.2 ps | R23 `93090d7` | met |
-| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +7.1 ps, +6.8 ps; flat +8.1 ps | +8.1 ps, +6.8 ps; flat +8.1 ps | R23 `93090d7` | met |
-| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | the same | R23 `93090d7` | met |
-| Hand-off constraints | standalone, as signed off | 12 resolved files, each timing exactly as its mode's own files | the same, in `build/handoff_1g2` | R23 `93090d7` | met |
-| Pins and spares | placed by script; both grades alike | 1,272 top and 360 partition pins at the places of the committed lists, release 1.2's 1,044 north-edge pins among them; 255 top and 285 partition spare cells at the places of the committed spare lists | the same lists | `make pin-check`, `make spare-check`, R23 `93090d7` | met |
-| Benches at the core period | every run passes at 1.0 and 0.833 ns | 16 of 16 runs at each period on the RTL; each grade's sign-off runs its benches at its own period | the same | R23 `93090d7` | met |
-| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | 4,160 | R23 `93090d7` | met |
-| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | 4 | R23 `93090d7` | met |
-| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | 3 | `check_operand_latency.py`, R23 | met |
-| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | the same | top bench `workload`, R23 | met |
-| SLVT share | at most 25% of cells, each level and the block | 0% | `mxe_part_1g2` 0%, `mxe_top_1g2` 0 of 24,682 cells, block 0 of 271,050 | `check_slvt_share.py`, R23 | met |
-| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | the same | R23 `93090d7` | met |
-| Partition utilization at start | 52% with scan flops | 51.98% of the frozen core at floorplan | 51.98% | R23 `93090d7` | met |
-| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | the same | `check_floorplan.py`, R23 | met |
-| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | the same | R23 `93090d7` | met |
-| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part` 0.30% at 33.8 mW; `mxe_top` 1.44% (VDD) and 1.18% (VSS) at 284.4 mW | `mxe_part_1g2` 0.37% at 41.1 mW; `mxe_top_1g2` 1.75% and 1.43% at 347.2 mW | R23 `93090d7` | met |
-| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | R23 `93090d7` | met |
-| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | none | `check_withdrawn_macro.py`, R23 | met |
-| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted; spare flops on no chain | the same | scan simulation, R23 `93090d7` | met |
-| Control outputs after reset | none unknown | none, from unknown state and after a random scan load, on RTL and netlists | the same | four-state reset simulation, R23 `93090d7` | met |
+| Hold buffers, partition | at most half of release 1.4's: 1,292 and 1,762 | 718 (2,585) | 722 (3,525) | R26 | met |
+| Hold buffers, top | at most half of release 1.4's: 1,451 and 1,856 | 1,696 (2,902) | 2,376 (3,712) | R26 | missed, in `tb/pending` |
+| Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps; floors +36.5, +29.3, flat +24.0 ps (1.0 GHz) and +17.9, +3.7, flat +5.5 ps (1.2 GHz) | `mxe_part` +46.0 ps (+41.5), `mxe_top` +53.6 ps (+34.3); flat across both, every path, +40.4 ps (+29.0) | `mxe_part_1g2` +23.2 ps (+22.9), `mxe_top_1g2` +23.6 ps (+16.8); flat +16.6 ps (+13.2) | R26 | met |
+| Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +8.9 ps, +8.0 ps; flat +8.2 ps | +8.8 ps, +7.7 ps; flat +8.4 ps | R26 | met |
+| Power at TT on the workload | no higher than release 1.4's | `mxe_part` 33.73 mW (33.75), `mxe_top` 283.87 mW (284.40) | `mxe_part_1g2` 41.15 mW (41.12), `mxe_top_1g2` 346.99 mW (347.22) | R26 | met at three levels; missed by 0.03 mW (0.08%) at `mxe_part_1g2`, in `tb/pending` |
+| Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | the same | R26 | met |
+| Hand-off constraints | standalone, as signed off | 12 resolved files, each timing as its mode's own files | the same, in `build/handoff_1g2` | R26 | met |
+| Pins and spares | placed by script; both grades alike | 1,272 top and 360 partition pins at the places of the committed lists, release 1.2's 1,044 north-edge pins among them; 255 top and 285 partition spare cells at the places of the committed spare lists | the same lists | `make pin-check`, `make spare-check`, R26 | met |
+| Benches at the core period | every run passes at 1.0 and 0.833 ns | 16 of 16 runs at each period on the RTL; each grade's sign-off runs its benches at its own period | the same | R26 | met |
+| Tile turnaround (`bench_tile_cycles`) | at most 4,160 cycles | 4,160 | 4,160 | R26 | met |
+| Check latency (`bench_check_latency_cycles`) | at most 4 cycles | 4 | 4 | R26 | met |
+| Operand pins to multiplier inputs | at most 4 cycles | 3 register stages (2 in the top, 1 in the partition) | 3 | `check_operand_latency.py`, R26 | met |
+| Lane accumulate loop | one cycle | one beat a cycle a lane (tile interval 4,160) | the same | top bench `workload`, R26 | met |
+| SLVT share | at most 25% of cells, each level and the block | 0% | `mxe_part_1g2` 0%, `mxe_top_1g2` 0 of 22,479 cells, block 0 of 249,127 | `check_slvt_share.py`, R26 | met |
+| Outline | about 2:1, long edges north and south | 533.52 x 267.84 um (1.99:1), 142,898 um2 (goal at most 143,000); partition 125.98 x 110.16 um, 13,878 um2 (goal at most 13,900) | the same | R26 | met |
+| Partition utilization | 52% with scan flops at the start; placed within the plan's bound (56%, 58%) | 51.98% at floorplan, 54.73% placed | 51.98%, 57.08% placed | R26 | met |
+| Channels between partitions | plain, at most 12 um | 8.42 um and 8.64 um, no rows | the same | `check_floorplan.py`, R26 | met |
+| Routing layers | partition M1 to M6; top M1 to M7 less every third M7 track; M8, M9 supply | M2 to M6; M2 to M7 with the 2,778 reserved tracks blocked, and open in the top's LEF | the same | R26 | met |
+| Static IR drop, 3% per rail shared 0.75% (partition) and 2.25% (top) | within each share | `mxe_part` 0.30% and 0.30%; `mxe_top` 1.44% (VDD) and 1.18% (VSS) | `mxe_part_1g2` 0.36% and 0.37%; `mxe_top_1g2` 1.75% and 1.43% | R26 | met |
+| DRC and LVS | no class of error beyond a stock block's | both pass at both levels | the same | R26 | met |
+| Withdrawn 64x256 shape | no instance in any netlist | none, at every stage of both levels | none | `check_withdrawn_macro.py`, R26 | met |
+| Scan | full scan, every chain shifts | 5 chains in the partition, 37 at the top, all shifted in the order of the clock tree; spare flops on no chain | the same | scan simulation, R26 | met |
+| Control outputs after reset | none unknown | none, from unknown state and after a random scan load, on RTL and netlists | the same | four-state reset simulation, R26 | met |
 
 The requirements estimate about 27,000 cells a partition, 15,000 at the top
 and 230,000 placed cells in all; the locked `cells` ceilings are twice each
 level's estimate. Cells exclude fill and taps, and count the spares and
 their tie cells (285 in the partition, 255 at the top). The 1.2 GHz grade's
 partition synthesizes to the 1.0 GHz grade's netlist, moved to LVT, and its
-repairs add LVT sizing and a third more hold buffers.
+repairs add LVT sizing. The hold buffers by cause, the clock tree figures and
+the power by group of cells of both grades, before and after, are in the run
+record of R26.
 
 | Level | Estimate | Synthesized | Placed, 1.0 GHz | Placed, 1.2 GHz | Hold buffers, 1.0 and 1.2 GHz | RVT, LVT, SLVT at 1.2 GHz |
 |---|---|---|---|---|---|---|
-| `mxe_part` | 27,000 | 21,939 | 27,160 | 30,796 | 2,585 and 3,525 | 17,666, 13,130, 0 |
-| `mxe_top` | 15,000 | 12,589 (1.0), 12,704 (1.2) | 22,288 | 24,682 | 2,902 and 3,712 | 15,153, 9,529, 0 |
-| Block (8 partitions and the top) | 230,000 placed | 188,101 (1.0) | 239,568 | 271,050 | | |
+| `mxe_part` | 27,000 | 21,939 | 25,239 (27,160) | 28,331 (30,796) | 718 and 722 (2,585 and 3,525) | 15,927, 12,404, 0 |
+| `mxe_top` | 15,000 | 12,584 (1.0), 12,690 (1.2) | 20,480 (22,288) | 22,479 (24,682) | 1,696 and 2,376 (2,902 and 3,712) | 14,235, 8,244, 0 |
+| Block (8 partitions and the top) | 230,000 placed | 188,096 (1.0) | 222,392 (239,568) | 249,127 (271,050) | 7,440 and 8,152 (23,582 and 31,912) | |
 
 ## Open items
 
-`tb/pending` is empty: no item of the sign-off is open. Its one row of R20 and
-R21, the top's two ring-node spare clusters standing a few microns apart in the
-two grades, was closed by R22, and every spare of both levels is now held to a
-committed list in both grades. The SRAMs have a typical timing view and an
-empty layout in the kit, so every figure through an SRAM, the power and the IR
-drops are estimates. The release note, *Nonius-MXE release 1.4*, lists the
-known limitations.
+`tb/pending` lists what release 1.5 did not reach. The top's hold buffers miss
+half of release 1.4's in both grades, because one delay cell per `op_data`
+bit stays at S1: the sign-off holds every port register within 5% of the
+period of the mean, and S1's gates' clock cannot move earlier for the
+`op_valid` enable at 1.2 GHz. The 1.2 GHz partition's power is 0.03 mW above
+release 1.4's. The top's synthesized netlists differ from release 1.4's,
+because the top is synthesized against the partition's timing view, which
+the clock schedule changed. The SRAMs have a typical timing view and an empty
+layout in the kit, so every figure through an SRAM, the power and the IR drops
+are estimates. The release note, *Nonius-MXE release 1.5*, lists the known
+limitations.
 
 ## Building and testing
 

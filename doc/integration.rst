@@ -884,6 +884,8 @@ the maximum and the minimum.
 
 The partition's own port budgets (300 ps in, 250 ps out) lie inside the block, are the
 same in both grades and are derived in *Nonius-MXE specification*, section Partition ports.
+Since release 1.5 their minimum input delays differ by grade: 17 ps on ``opr_*`` and 26 ps
+on the drain requests at 1.0 GHz, 12 and 13 ps at 1.2 GHz, as the top's drivers give them.
 Also inside the block, a north partition's drain and status outputs (``drn_valid``,
 ``drn_data``, ``sts_valid``, ``sts_class``) cross the south partition on M7 to the top's
 drain without a buffer. In release 1.4 the partition's signed-off and hand-off constraints
@@ -987,21 +989,21 @@ block's power at TT on its workload as follows.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT (R23)
+   * - Power at TT (R26)
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Block
-     - 284.4 mW
-     - 347.2 mW
+     - 283.9 mW
+     - 347.0 mW
    * - Each partition (from the partition's own run)
-     - 33.8 mW
-     - 41.1 mW
+     - 33.7 mW
+     - 41.2 mW
    * - of which its nine SRAMs
      - 28.1 mW
      - 33.5 mW
    * - The top's own cells
-     - 14.4 mW
-     - 18.3 mW
+     - 14.0 mW
+     - 17.8 mW
    * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
      - 3.0 mW and 2.0 mW
      - 3.6 mW and 2.4 mW
@@ -1022,9 +1024,12 @@ The block has 37 scan chains, with one clock per chain and no lockup latches. In
 flop passes its data on inverted (its QN drives the next flop), so a chain of odd length
 inverts the shifted data. The lengths are those of the stitching reports
 (``scan_chains.txt`` of each level's placement), which are the same in both grades, and
-the scan flops of R23's final netlists, 4,430 in the partition and 5,426 in the top, add up
-to them. The scan shift simulation of R23 shifted all 37 chains through each grade's top
-netlist, and the five chains of each grade's partition netlist alone.
+the scan flops of the final netlists, 4,430 in the partition and 5,426 in the top, add up
+to them. From release 1.5 the clock tree stage stitches each chain again in the order of
+the tree (``scan_chains.txt`` of each level's clock tree stage), with the same members,
+lengths and ends, so the scan ports and the shifted lengths are unchanged. The scan shift
+simulation of R26 shifted all 37 chains through each grade's top netlist, and the five
+chains of each grade's partition netlist alone.
 
 .. list-table::
    :header-rows: 1
@@ -1262,11 +1267,13 @@ changes, as release 1.2 started from its base.
 Open items
 ==========
 
-Both grades are signed off at both levels in R23, with the release bars, and no item of the
-sign-off is open for the chip. The placed 1.2 GHz partition holds 30,796 cells (4,542 µm²
-of cell area, 58.3% of the core without the spares) in the same frozen core as the
-1.0 GHz grade's 27,160 (4,187 µm², 55.7%), so the project's floorplan check allows that
-grade's placed partition up to 60%. Both start at 51.98%.
+Both grades are signed off at both levels in R26, and no item of the sign-off is open for
+the chip. ``tb/pending`` lists what release 1.5 did not reach: the top's hold buffers in
+both grades, the 1.2 GHz partition's power (0.03 mW over release 1.4) and the top's
+synthesized netlists, which follow the partition's changed view. The placed partition
+fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz, within the project's
+bounds of 56% and 58% (*Nonius-MXE specification*, section Outlines). Both start at
+51.98%.
 
 The figures that rest on the SRAMs' typical-only timing views are estimates: the SS and FF
 timing of paths through an SRAM, the power and the IR drops (see Hand-off views). The scan

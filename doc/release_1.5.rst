@@ -134,3 +134,6 @@ Known limitations
 - The SRAMs have a typical timing view and no layout in the kit, so every figure through
   an SRAM, the power and the IR drops are estimates.
 - The ``done_first`` mutant of release 1.3 still survives. The mutant bars pass.
+- CI passed in 23.4 minutes from a fresh clone of ``144de7e``, all of it beside run
+  R26, against its aim of 20 minutes, with the top's function checks now beside the rest.
+  It was not timed alone.

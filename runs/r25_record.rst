@@ -1,8 +1,9 @@
 R25: the hold and clock schedule of release 1.5
 ===============================================
 
-Release 1.5 started from release 1.4's final netlists, rebuilt at ``4a2a2ab`` and equal to
-R23's. ``scripts/hold_causes.py`` tabled their hold buffers by the pin that each chain
+Release 1.5 started from release 1.4's final netlists, rebuilt at ``4a2a2ab``, whose four
+final DEFs are byte for byte R23's (SHA-256 ``1368dcb671179e57…``, ``0d9669e381245814…``,
+``63762507bd11c0af…`` and ``874b291181a91748…``). ``scripts/hold_causes.py`` tabled their hold buffers by the pin that each chain
 ends on. Every figure in this record before the sign-off runs is from the flow's final
 stage (``final_summary.rpt``), not from the sign-off command.
 
@@ -180,3 +181,7 @@ A scan order by nearest flop within each band, tried after R25 to shorten the sh
 that hang on functional outputs, gave 804 and 768 partition hold buffers, +26.9 ps of
 setup in the 1.0 GHz partition and 3,378 hold buffers at the 1.2 GHz top, and was not
 kept.
+
+The tables of release 1.4 are ``reports/r25_release14_*``: the hold-buffer causes of each
+level and grade, the clock tree reports at SS and FF, and the power by group, the last from
+sign-off power runs of release 1.4's layouts with ``--only power``.

@@ -25,7 +25,9 @@ Hold buffers by cause
 ---------------------
 
 From ``make hold-causes`` on the final netlists (release 1.4 from R23's netlists, built
-again at ``4a2a2ab``):
+again at ``4a2a2ab``). The full tables are ``reports/r26_hold_causes_*.txt`` and
+``reports/r25_release14_hold_causes_*.txt``, and the clock tree reports and power tables
+sit beside them under the same names.
 
 .. list-table::
    :header-rows: 1

@@ -114,19 +114,25 @@ of that placed netlist against the RTL, the early sign-off of both levels,
 the project's own checks and the self-test of the bench's access schedule,
 and then the 1.2 GHz grade's lock, design and bench checks at 833 ps, placed
 partition, gate, equivalence proof and early sign-off. The placed partition of
-each grade is also held to its pin and spare lists. `.ci/run` installs what it
-needs and runs it; from a fresh clone with an empty HOME it passed in 24
-minutes at `93090d7`, beside run R23, against an aim of 20. `make all` builds
+each grade is also held to its pin and spare lists. The top's function
+checks, whose mutants take about ten minutes, run beside the rest at seven
+threads a side. `.ci/run` installs what it needs and runs it; from a fresh
+clone with an empty HOME it passed in 23.4 minutes at `144de7e`, all of it
+beside run R26, against an aim of 20. It needs the top's mutant
+run and the two grades' placed partitions and early sign-offs, which share
+the machine's 15 cores with any run beside it; it was not timed alone in
+this release. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the
 1.2 GHz grade. `make signoff` builds both grades, the 1.0 GHz grade first, and
 for each runs the sign-off command at both levels, then the hand-off and its
 self-test, and the project's scripts (flat timing, the pin and spare checks, scan shift
-and four-state reset simulations, every bench run at 1.0 and 0.833 ns, and
-the floorplan, SLVT, operand-latency and withdrawn-shape checks). `make
+and four-state reset simulations, every bench run at 1.0 and 0.833 ns, the
+floorplan, SLVT, operand-latency and withdrawn-shape checks, and the
+hold-buffer cause tables, clock tree reports and power by group of cells). `make
 handoff` (and `make handoff GRADE=1g2`) gathers the views, spare maps, pin
-lists and resolved constraints, and needs the sign-off runs. In R23, `make
-signoff` ran for 80 minutes at eight threads a layout stage and 14 sign-off
-jobs, beside CI.
+lists and resolved constraints, and needs the sign-off runs. In R26, `make
+signoff` ran for 78 minutes at eight threads a layout stage and 14 sign-off
+jobs, with CI beside it for 23 of those minutes.
 
 The project needs the sign-off command `signoff`, which is installed on the
 machine and configured in `signoff/`; only its verdict SIGNOFF PASS counts as

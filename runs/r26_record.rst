@@ -312,6 +312,40 @@ No level lost setup against R23. Setup at SS: ``mxe_part`` +46.0 ps (+41.5), ``m
 partitions' input registers, is +8.2 and +8.4 ps, so the partition input figures hold
 flat.
 
+Paths around the schedule, read on R26's final layouts at SS in the ``func`` mode with the
+router's extraction (worst setup slack):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Paths
+     - 1.0 GHz
+     - 1.2 GHz
+   * - into the SRAMs' inputs (partition)
+     - +540.6 ps
+     - +443.6 ps
+   * - into the SRAM clock gates' enables (partition)
+     - +454.0 ps
+     - +374.2 ps
+   * - through the SRAMs' read data (partition)
+     - +555.7 ps
+     - +401.2 ps
+   * - ``op_valid`` into S1's gate enables (top)
+     - +109.1 ps
+     - +31.1 ps
+   * - ``op_valid`` into the sequencer (top)
+     - +90.8 ps
+     - +36.3 ps
+   * - ``res_ready`` into the drain (top)
+     - +80.0 ps
+     - +31.8 ps
+
+The SRAM paths keep hundreds of picoseconds, so the macros' advance costs nothing that
+binds, and the row check keeps its latency of 4 (``bench_check_latency_cycles`` is 4 in
+both grades). The 1.2 GHz enable path from ``op_valid`` kept its time (release 1.4's final
+stage read +23.2 ps on column 0 with the flow's constraints).
+
 Cells
 -----
 

@@ -69,7 +69,10 @@ Sign-off state
 Run R26, a clean ``make signoff`` with ``--record``, gave SIGNOFF PASS at all four
 configurations, and the hand-off and the project's scripts of both grades passed. Its run
 record gives the cause tables, tree figures and power by group of both grades against
-release 1.4. Both grades start at 51.98% of the frozen core.
+release 1.4. Run R27, ``make signoff`` with the release bars from a fresh clone of the
+release commit ``63cd449``, gave SIGNOFF PASS at all four configurations with R26's
+layouts, byte for byte, and its record check held every figure. Both grades start at
+51.98% of the frozen core.
 
 .. list-table::
    :header-rows: 1

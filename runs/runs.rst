@@ -331,3 +331,15 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - 0
      - as R25
      - ``r26_record.rst``
+   * - R27
+     - ``63cd449``
+     - both grades
+     - release 1.5: make signoff with ``--release`` from a fresh clone beside the lock, SIGNOFF PASS at all four configurations (``lock`` and ``record`` passed), final DEFs equal to R26's
+     - as R26
+     - 0
+     - as R26
+     - 0
+     - 0
+     - as R26
+     - ``r27_release.rst``
+

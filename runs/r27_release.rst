@@ -1,0 +1,31 @@
+R27: release 1.5 at 63cd449
+===========================
+
+We ran ``make signoff THREADS=8 SIGNOFF="signoff run -j 14 --release"`` in a fresh clone of
+the release commit ``63cd449``, beside the lock and with an empty build folder. It built
+both grades from ``rtl/`` to GDS and signed each off with the release bars:
+
+::
+
+  SIGNOFF PASS mxe_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mxe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS mxe_part_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mxe_top_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The excerpts are ``reports/r27_*_release.txt``. The ``lock`` check passed at every
+configuration, so ``tb/`` equals the lock apart from ``tb/pending``, whose four rows are the
+project's own. The record check passed 15 of 15 items at each partition and 18 of 18 at
+each top, against R26's figures. The checks that were not applicable, with the command's
+reasons: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has no
+antenna rules), ``rebuilt`` (no rebuilt view is listed), ``levels`` at the partitions (no
+hardened block inside) and ``faults`` (no project fault is listed).
+
+The final DEFs are byte for byte R26's: ``dbf815f289fb8bf8…`` (1.0 GHz partition),
+``85311c7dd7bb9592…`` (1.0 GHz top), ``e5215a7c0d101e5d…`` (1.2 GHz partition) and ``583d03c87971f6ad…`` (1.2 GHz top).
+
+The 1.0 GHz grade's hand-off and its self-test, flat timing at SS, TT and FF (+40.4 ps of
+setup at SS, +8.2 ps of hold at FF) with its self-test, the pin and spare checks, 23 of 23
+bad inputs, the scan shift of 5 and 37 chains, the four-state reset runs and all 16 runs of
+both benches at 1.0 and 0.833 ns passed. The 1.2 GHz grade's hand-off and
+scripts were still running when this record was committed; their outcome is added below
+when the run ends.

@@ -26,7 +26,9 @@ partition's synthesized netlist are release 1.4's. Both grades keep the same
 function, cycle counts and view names `mxe_part` and `mxe_top`, so the chip
 takes either grade by its views. Run R26, a clean `make signoff` with
 `--record` at `144de7e`, gave SIGNOFF PASS at `mxe_part`, `mxe_top`,
-`mxe_part_1g2` and `mxe_top_1g2`. The table gives each target against the
+`mxe_part_1g2` and `mxe_top_1g2`, and run R27, `make signoff` with
+`--release` from a fresh clone of the release commit `63cd449`, gave SIGNOFF
+PASS at all four with the same layouts (`lock` and `record` passed). The table gives each target against the
 measured figure of each grade and the run that produced it. Run records are in
 `runs/`. The picture above is the 1.0 GHz top; the 1.2 GHz top is in
 `runs/images/mxe_top_1g2.png` and the partition in `runs/images/mxe_part.png`

@@ -26,6 +26,8 @@ The final DEFs are byte for byte R26's: ``dbf815f289fb8bf8…`` (1.0 GHz partiti
 The 1.0 GHz grade's hand-off and its self-test, flat timing at SS, TT and FF (+40.4 ps of
 setup at SS, +8.2 ps of hold at FF) with its self-test, the pin and spare checks, 23 of 23
 bad inputs, the scan shift of 5 and 37 chains, the four-state reset runs and all 16 runs of
-both benches at 1.0 and 0.833 ns passed. The 1.2 GHz grade's hand-off and
-scripts were still running when this record was committed; their outcome is added below
-when the run ends.
+both benches at 1.0 and 0.833 ns passed. The 1.2 GHz grade's hand-off and its
+self-test, flat timing (+16.6 ps of setup at SS, +8.4 ps of hold at FF) with its self-test,
+the pin and spare checks, 23 of 23 bad inputs, the scan shift of 5 and 37 chains, the
+four-state reset runs and all 16 bench runs at each period passed as well. The run ended
+with exit status 0 after 109 minutes (06:33 to 08:22), alone on the machine.

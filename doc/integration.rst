@@ -1269,7 +1269,8 @@ Open items
 
 Both grades are signed off at both levels in R26, and no item of the sign-off is open for
 the chip. ``tb/pending`` lists what release 1.5 did not reach: the top's hold buffers in
-both grades, the 1.2 GHz partition's power (0.03 mW over release 1.4) and the top's
+both grades, the 1.2 GHz partition's power (0.03 mW over release 1.4, three attempts in the
+run records R25 and R28) and the top's
 synthesized netlists, which follow the partition's changed view. The placed partition
 fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz, within the project's
 bounds of 56% and 58% (*Nonius-MXE specification*, section Outlines). Both start at

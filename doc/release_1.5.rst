@@ -127,7 +127,11 @@ Known limitations
   switching rose with the longer scan links on their outputs and its repair added LVT
   buffers, against 0.08 mW saved in hold buffers. A scan order by nearest flop lowered
   the wire but moved the 1.0 GHz partition's setup to +26.9 ps in the flow and the
-  1.2 GHz top's hold buffers to 3,378, and was not kept. The row is in ``tb/pending``.
+  1.2 GHz top's hold buffers to 3,378, and was not kept. Two more attempts after the
+  release (run R28) missed too: setup repair that spent slack on power met the figure in
+  the partition (40.98 mW), but the 1.2 GHz top, synthesized again against the new view,
+  fell to +3.4 ps against its +3.7 ps floor; input buffers kept at their size for hold
+  repair read 41.17 mW. The row is in ``tb/pending``.
 - The top's synthesized netlists are not byte for byte release 1.4's, because the top is
   synthesized against its partition's timing view and the partition's clock schedule
   changed that view. The partition's synthesized netlist is release 1.4's in both
@@ -139,4 +143,5 @@ Known limitations
 - The ``done_first`` mutant of release 1.3 still survives. The mutant bars pass.
 - CI passed in 23.4 minutes from a fresh clone of ``144de7e``, all of it beside run
   R26, against its aim of 20 minutes, with the top's function checks now beside the rest.
-  It was not timed alone.
+  Timed with only one eight-thread layout beside its last three minutes (run R28, at
+  ``2cd08b7``), it passed in 7.8 minutes.

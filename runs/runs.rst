@@ -343,3 +343,14 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - as R26
      - ``r27_release.rst``
 
+   * - R28
+     - ``2cd08b7`` with a patch each
+     - ``mxe_part_1g2`` (and ``mxe_part``, ``mxe_top_1g2`` where named)
+     - three attempts at the 1.2 GHz partition's power, read with ``--only timing,power``, none kept: nearest leaf within each band (41.17 mW; ``mxe_part`` +34.9 ps), slack spent on power (40.98 mW; ``mxe_top_1g2`` then +3.4 ps), input buffers kept (41.17 mW); CI in 7.8 minutes
+     - +26.9, +23.1, +23.6 (``mxe_part_1g2``)
+     - 0
+     - +7.9, +8.5, +8.8 (FF)
+     - 0
+     - \-
+     - 4,405, 4,314, 4,400 (flow)
+     - ``r28_record.rst``

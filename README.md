@@ -54,7 +54,7 @@ release 1.4's (R23) in brackets where release 1.5 set a target against it. The
 | Hold buffers, top | at most half of release 1.4's: 1,451 and 1,856 | 1,696 (2,902) | 2,376 (3,712) | R26 | missed, in `tb/pending` |
 | Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps; floors +36.5, +29.3, flat +24.0 ps (1.0 GHz) and +17.9, +3.7, flat +5.5 ps (1.2 GHz) | `mxe_part` +46.0 ps (+41.5), `mxe_top` +53.6 ps (+34.3); flat across both, every path, +40.4 ps (+29.0) | `mxe_part_1g2` +23.2 ps (+22.9), `mxe_top_1g2` +23.6 ps (+16.8); flat +16.6 ps (+13.2) | R26 | met |
 | Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +8.9 ps, +8.0 ps; flat +8.2 ps | +8.8 ps, +7.7 ps; flat +8.4 ps | R26 | met |
-| Power at TT on the workload | no higher than release 1.4's | `mxe_part` 33.73 mW (33.75), `mxe_top` 283.87 mW (284.40) | `mxe_part_1g2` 41.15 mW (41.12), `mxe_top_1g2` 346.99 mW (347.22) | R26 | met at three levels; missed by 0.03 mW (0.08%) at `mxe_part_1g2`, in `tb/pending` |
+| Power at TT on the workload | no higher than release 1.4's | `mxe_part` 33.73 mW (33.75), `mxe_top` 283.87 mW (284.40) | `mxe_part_1g2` 41.15 mW (41.12), `mxe_top_1g2` 346.99 mW (347.22) | R26 | met at three levels; missed by 0.03 mW (0.08%) at `mxe_part_1g2` after three attempts (R25, R28), in `tb/pending` |
 | Modes `func` and `shift`, ring clock 100 MHz | timed in both modes | slack check passes 36 of 36 items at each level | the same | R26 | met |
 | Hand-off constraints | standalone, as signed off | 12 resolved files, each timing as its mode's own files | the same, in `build/handoff_1g2` | R26 | met |
 | Pins and spares | placed by script; both grades alike | 1,272 top and 360 partition pins at the places of the committed lists, release 1.2's 1,044 north-edge pins among them; 255 top and 285 partition spare cells at the places of the committed spare lists | the same lists | `make pin-check`, `make spare-check`, R26 | met |
@@ -96,7 +96,10 @@ half of release 1.4's in both grades, because one delay cell per `op_data`
 bit stays at S1: the sign-off holds every port register within 5% of the
 period of the mean, and S1's gates' clock cannot move earlier for the
 `op_valid` enable at 1.2 GHz. The 1.2 GHz partition's power is 0.03 mW above
-release 1.4's. The top's synthesized netlists differ from release 1.4's,
+release 1.4's; three attempts (run records R25 and R28) missed it or cost another
+target, the nearest being setup repair that spent slack on power, which met it in the
+partition but took the 1.2 GHz top, synthesized against the new view, under its setup
+floor. The top's synthesized netlists differ from release 1.4's,
 because the top is synthesized against the partition's timing view, which
 the clock schedule changed. The SRAMs have a typical timing view and an empty
 layout in the kit, so every figure through an SRAM, the power and the IR drops
@@ -119,11 +122,10 @@ partition, gate, equivalence proof and early sign-off. The placed partition of
 each grade is also held to its pin and spare lists. The top's function
 checks, whose mutants take about ten minutes, run beside the rest at seven
 threads a side. `.ci/run` installs what it needs and runs it; from a fresh
-clone with an empty HOME it passed in 23.4 minutes at `144de7e`, all of it
-beside run R26, against an aim of 20. It needs the top's mutant
-run and the two grades' placed partitions and early sign-offs, which share
-the machine's 15 cores with any run beside it; it was not timed alone in
-this release. `make all` builds
+clone of `2cd08b7` with an empty HOME it passed in 7.8 minutes (run R28),
+against an aim of 20, with one eight-thread layout beside its last three
+minutes. Beside a whole sign-off (R26) it had taken 23.4 minutes, since the
+two share the machine's 15 cores. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the
 1.2 GHz grade. `make signoff` builds both grades, the 1.0 GHz grade first, and
 for each runs the sign-off command at both levels, then the hand-off and its

@@ -380,6 +380,9 @@ RTL either. The bench runs are named as in the testbench.
      - high
      - The advance is taken below the gates: each gate, one size up, drives its leaf
        buffers without the root buffer below it, and its own clock stays. Moving the gates
-       up the tree was tried and failed this path by 15.1 ps at 1.2 GHz.
+       up the tree was tried and failed this path by 15.1 ps at 1.2 GHz. Moving them down
+       to their leaves, a copy at each leaf, gained up to 33 ps at the tree stage but moved
+       S1 later by as much, or, with S1 kept, lost the gain to the enable's 42 pins, and
+       was not kept (R28): the path's margin is the architecture's.
      - the 1.2 GHz top's sign-off ``slack`` check and the run record's worst paths before
-       and after (R25)
+       and after (R25, R28)

@@ -137,7 +137,11 @@ Known limitations
   changed that view. The partition's synthesized netlist is release 1.4's in both
   grades. The row is in ``tb/pending``.
 - The 1.2 GHz top's setup at the tree stage is still -52.5 ps, on ``op_valid`` into the S1
-  gates' enables, and repair after routing recovers it to +19.3 ps in the flow.
+  gates' enables, and repair after routing recovers it to +19.3 ps in the flow. Gates
+  moved to their subtrees' leaves after the release (run R28) took the tree stage to
+  -19.7 ps but moved the loss to the step from S1 into S2, or, with S1 kept, gave the gain
+  back to the enable's wires, and broke the clock pin slew limit; the margin is set by
+  the enable's 450 ps input delay, and removing it needs an RTL change.
 - The SRAMs have a typical timing view and no layout in the kit, so every figure through
   an SRAM, the power and the IR drops are estimates.
 - The ``done_first`` mutant of release 1.3 still survives. The mutant bars pass.

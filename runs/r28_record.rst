@@ -1,5 +1,5 @@
-R28: the 1.2 GHz partition's power, two more attempts, neither kept
-===================================================================
+R28: the 1.2 GHz partition's power and the 1.2 GHz top's limiting path, no change kept
+======================================================================================
 
 Release 1.5 (R26, repeated by R27) left ``mxe_part_1g2`` at 41.15 mW against release 1.4's
 41.12 mW at TT on the workload. One attempt had been made after R25 (a scan order by
@@ -207,6 +207,74 @@ The buffers group fell by 0.029 mW, as the tables foretold, but the 163 hold cel
 took the resizing's place, on operand inputs that switch every beat, cost 0.049 mW
 (``reports/r28_keep_power_groups_mxe_part_1g2.csv``): the resizing was the cheaper way to
 hold these inputs. Not kept; the top was not built.
+
+The 1.2 GHz top's limiting path (G5)
+------------------------------------
+
+In R26 the 1.2 GHz top's worst setup path at sign-off is the one that the design
+review's G5 names, ``op_valid`` into the enable of ``u_input.gen_column[0].u_gate`` at
++23.6 ps, and at the tree stage it is -52.5 ps (column 3). Its window is set by the
+gate's clock, which stands ahead of S1's registers by the gate's own delay and the leaf
+buffers below it: in R26's final top at SS (the flow's extraction) the gates' clock
+arrives at 406 to 411 ps and each column's 256 S1 registers at 503 to 509 ps on average,
+against a mean of 509.5 ps, so about 100 ps apart, while the port arrives 0.45 ns after
+the mean and the derates take about 45 ps more. R28 tried the other remedy, the gates near their registers: each gate moved to the
+leaves of its subtree (``r28/gates_at_leaves.diff``, acting with ``GATES_AT_LEAVES=1``,
+in the 1.2 GHz top only, from R26's placed top): a buffer takes the gate's place at the
+head of its subtree, and the gate and copies of it (10, 13, 10 and 9 a column, each with
+the gate's enable and test enable) take the leaf buffers' places, each driving its
+leaf's registers directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - R26
+     - copies ICGx1, subtree kept
+     - copies ICGx4, subtree kept
+     - copies ICGx4, head BUFx16f drives them
+   * - tree stage, worst setup (ps)
+     - -52.5
+     - -13.4
+     - -19.7
+     - -45.9
+   * - clock pin slew at the final stage (ps, limit 60)
+     - 51.2
+     - 216.7
+     - 60.4
+     - 60.9
+   * - final, worst setup (ps)
+     - +19.3
+     - \- (stage stopped on the slew)
+     - +7.5
+     - +5.0
+   * - final, worst setup path
+     - ``op_valid`` into column 0's gate
+     - \-
+     - S1 into S2, column 1
+     - S1 into S2, column 2
+   * - hold buffers
+     - 2,376
+     - \-
+     - 2,445
+     - 2,546
+
+With ICGx1 copies the leaves' registers saw 209 to 217 ps of clock slew, so the copies
+took the gate's size of R26, ICGx4. With the subtree kept, the tree stage gained 33 ps,
+but the step from S1 into S2 became the final worst path (+7.5 ps) and the hold cells
+rose to 2,445; S1's arrival in that build was not read. With the head driving the copies
+directly, the gates' clock came 38 ps later than in R26 (444 to 450 ps at SS, read on the
+routed top with the flow's extraction) and stood 43 ps ahead of S1, and S1 itself 16 ps
+earlier (487 to 492 ps against a mean of 504.5 ps); yet the tree stage gained only
+6.6 ps: on its worst path the gate's clock came 37 ps later (459.9 against 422.9 ps),
+but the enable, now spread over 42 pins across the columns in place of 4, took 199 ps
+from the port against 168 ps, and the reference register came 5.6 ps later. S1 into S2
+became the final worst path (+5.0 ps). Either way the enable or the clock has to cross
+each column from the port. Neither form kept the clock pin slew under its limit, and
+neither was kept. The path's margin is set by the architecture, an enable from a port with 54% of
+the period as its input delay gating 1,057 registers across the die; removing it needs
+a change of the RTL, such as a register of ``op_valid`` in each column ahead of its gate,
+which is an architecture change for a later release.
 
 After the attempts
 ------------------

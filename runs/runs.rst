@@ -345,8 +345,8 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
 
    * - R28
      - ``2cd08b7`` with a patch each
-     - ``mxe_part_1g2`` (and ``mxe_part``, ``mxe_top_1g2`` where named)
-     - three attempts at the 1.2 GHz partition's power, read with ``--only timing,power``, none kept: nearest leaf within each band (41.17 mW; ``mxe_part`` +34.9 ps), slack spent on power (40.98 mW; ``mxe_top_1g2`` then +3.4 ps), input buffers kept (41.17 mW); CI in 7.8 minutes
+     - ``mxe_part_1g2``, ``mxe_part`` and ``mxe_top_1g2`` as named
+     - three attempts at the 1.2 GHz partition's power, read with ``--only timing,power``, none kept: nearest leaf within each band (41.17 mW; ``mxe_part`` +34.9 ps), slack spent on power (40.98 mW; ``mxe_top_1g2`` then +3.4 ps), input buffers kept (41.17 mW); the 1.2 GHz top's S1 gates at their leaves (tree stage -19.7 and -45.9 ps against -52.5, clock pin slew over its limit); CI in 7.8 minutes
      - +26.9, +23.1, +23.6 (``mxe_part_1g2``)
      - 0
      - +7.9, +8.5, +8.8 (FF)

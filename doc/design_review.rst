@@ -334,7 +334,7 @@ RTL either. The bench runs are named as in the testbench.
        first registers, with one delay stage per bit left where it costs least. S1 is
        brought one buffer ahead of the mean below its gates; S2 stays. The sign-off bounds
        every port register within 5% of the period of the mean at every corner, which
-       leaves S1 short of the 23 ps, so one delay cell per ``op_data`` bit stays at S1.
+       leaves S1 short of the 23 ps, so at least one delay cell per ``op_data`` bit stays at S1.
      - the hold-buffer cause tables of both levels and grades before and after, and flat
        timing at FF in both grades (R25)
    * - G2

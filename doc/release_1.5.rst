@@ -118,7 +118,7 @@ Known limitations
 =================
 
 - The top's hold buffers miss half of release 1.4's in both grades (1,696 against 1,451,
-  2,376 against 1,856). One delay cell per ``op_data`` bit stays at S1, since the sign-off
+  2,376 against 1,856). At least one delay cell per ``op_data`` bit stays at S1 (1,568 and 1,684 on its 1,040 bits), since the sign-off
   holds S1 within 5% of the period of the mean and its gates' clock cannot move for the
   ``op_valid`` enable at 1.2 GHz. At 1.2 GHz the step from S1 to S2 took 516 more. Three
   other schedules were tried and are in the run record of R25. The rows are in

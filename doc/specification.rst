@@ -962,7 +962,7 @@ hold paths into them would otherwise need delay cells.
   S1's four column gates are therefore one size up and drive their leaf buffers
   themselves, without the root buffer that the tree builder put below each of them.
   S1 is reached one buffer ahead of the mean, the gates' clock and the enable keep their
-  time, and one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
+  time, and at least one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
   from S1 to S2 can take up only about 19 ps.
 * Scan order (both levels). Once the tree stands, each chain is stitched again, with the
   flops of one leaf buffer together and the leaves in 15 ps bands of FF arrival, the

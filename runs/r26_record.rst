@@ -107,8 +107,8 @@ sit beside them under the same names.
      - 2,376 (1,856)
 
 In the block (eight partitions and the top) the hold buffers fell from 23,582 to 7,440 at
-1.0 GHz and from 31,912 to 8,152 at 1.2 GHz. The top's targets are missed: one cell per
-``op_data`` bit stays, and at 1.2 GHz the step from S1, now 8.5 ps before the mean at FF,
+1.0 GHz and from 31,912 to 8,152 at 1.2 GHz. The top's targets are missed: at least one cell per
+``op_data`` bit stays (1.5 a bit on average at 1.0 GHz, 1.6 at 1.2 GHz), and at 1.2 GHz the step from S1, now 8.5 ps before the mean at FF,
 into S2 took 516 (R25 gives the four schedules tried).
 
 Clock trees

@@ -92,10 +92,13 @@ record of R26.
 ## Open items
 
 `tb/pending` lists what release 1.5 did not reach. The top's hold buffers miss
-half of release 1.4's in both grades, because one delay cell per `op_data`
-bit stays at S1: the sign-off holds every port register within 5% of the
+half of release 1.4's in both grades, because at least one delay cell per
+`op_data` bit stays at S1 (1,568 cells on its 1,040 bits at 1.0 GHz, 1,684 at
+1.2 GHz, in R26): the sign-off holds every port register within 5% of the
 period of the mean, and S1's gates' clock cannot move earlier for the
-`op_valid` enable at 1.2 GHz. The 1.2 GHz partition's power is 0.03 mW above
+`op_valid` enable at 1.2 GHz. That enable path, the 1.2 GHz top's worst, is
+bounded by its 450 ps input delay: moving the gates to their leaves (R28)
+only moved its loss elsewhere, and removing it needs an RTL change. The 1.2 GHz partition's power is 0.03 mW above
 release 1.4's; three attempts (run records R25 and R28) missed it or cost another
 target, the nearest being setup repair that spent slack on power, which met it in the
 partition but took the 1.2 GHz top, synthesized against the new view, under its setup

@@ -276,6 +276,19 @@ the period as its input delay gating 1,057 registers across the die; removing it
 a change of the RTL, such as a register of ``op_valid`` in each column ahead of its gate,
 which is an architecture change for a later release.
 
+The drain on ``res_ready`` (1.0 GHz top)
+----------------------------------------
+
+Release 1.4's worst path of the 1.0 GHz top, ``res_ready`` into the drain's ``level[3]``,
+had its capture clock 83 ps before the reference register and a 61 ps hold cell on it.
+Read again in R26's sign-off files (equal to R27's): the path from ``res_ready`` with the
+least setup at SS ends on ``level[2]`` at +73.6 ps, 20 ps above the top's worst path
+(``u_drain.position[9]`` into ``drn_row[26]``, +53.6 ps); its capture clock still stands
+81 ps before the reference register with the derates (0.498 against 0.579 ns, about
+27 ps without them), and no chain of hold cells ends on any ``level`` register
+(``make hold-causes``). The drain's strip was not moved towards the mean, so that item of
+the plan is still open, but the path is no longer near the worst and carries no hold cell.
+
 After the attempts
 ------------------
 

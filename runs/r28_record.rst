@@ -288,6 +288,12 @@ least setup at SS ends on ``level[2]`` at +73.6 ps, 20 ps above the top's worst 
 27 ps without them), and no chain of hold cells ends on any ``level`` register
 (``make hold-causes``). The drain's strip was not moved towards the mean, so that item of
 the plan is still open, but the path is no longer near the worst and carries no hold cell.
+A delay stage at the head of the drain's branch would not serve both corners: R26's clock
+tree report puts the drain's 1,913 registers 12.2 ps before the mean at SS and 6.6 ps
+after it at FF (``reports/r26_clock_tree_mxe_top_ss.rpt``, ``_ff.rpt``), so a stage that
+brought it to the mean at SS would take it about 12 ps further from it at FF, where its
+hold is judged. Bringing it to the mean at both corners needs its branch built of the same
+mix of wire and buffers as the others', which was not tried.
 
 After the attempts
 ------------------

@@ -291,8 +291,8 @@ the plan is still open, but the path is no longer near the worst and carries no 
 A delay stage at the head of the drain's branch would not serve both corners: R26's clock
 tree report puts the drain's 1,913 registers 12.2 ps before the mean at SS and 6.6 ps
 after it at FF (``reports/r26_clock_tree_mxe_top_ss.rpt``, ``_ff.rpt``), so a stage that
-brought it to the mean at SS would take it about 12 ps further from it at FF, where its
-hold is judged. Bringing it to the mean at both corners needs its branch built of the same
+brought it to the mean at SS would take it further from it at FF, where hold is at risk
+(to about +13 ps, with a stage's FF delay about half its SS delay). Bringing it to the mean at both corners needs its branch built of the same
 mix of wire and buffers as the others', which was not tried.
 
 After the attempts

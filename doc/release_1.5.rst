@@ -148,4 +148,5 @@ Known limitations
 - CI passed in 23.4 minutes from a fresh clone of ``144de7e``, all of it beside run
   R26, against its aim of 20 minutes, with the top's function checks now beside the rest.
   Timed with only one eight-thread layout beside its last three minutes (run R28, at
-  ``2cd08b7``), it passed in 7.8 minutes.
+  ``2cd08b7``), it passed in 7.8 minutes, and with nothing beside it (at ``bf2f50d``) in
+  7.7 minutes.

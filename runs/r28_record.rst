@@ -321,4 +321,6 @@ CI
 
 ``.ci/run`` in a fresh clone of ``2cd08b7`` with an empty HOME passed in 466 s (7.8
 minutes), against the aim of 20 minutes. The layout of attempt 3, at eight threads, ran
-beside its last three minutes; nothing else ran beside it.
+beside its last three minutes; nothing else ran beside it. Run again in a fresh clone of
+``bf2f50d``, this record's last commit before the figure, with nothing beside it, it
+passed in 464 s (7.7 minutes).

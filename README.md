@@ -125,9 +125,9 @@ partition, gate, equivalence proof and early sign-off. The placed partition of
 each grade is also held to its pin and spare lists. The top's function
 checks, whose mutants take about ten minutes, run beside the rest at seven
 threads a side. `.ci/run` installs what it needs and runs it; from a fresh
-clone of `2cd08b7` with an empty HOME it passed in 7.8 minutes (run R28),
-against an aim of 20, with one eight-thread layout beside its last three
-minutes. Beside a whole sign-off (R26) it had taken 23.4 minutes, since the
+clone with an empty HOME it passed in 7.8 minutes at `2cd08b7`, with one
+eight-thread layout beside its last three minutes, and in 7.7 minutes at
+`bf2f50d` with nothing beside it (run R28), against an aim of 20. Beside a whole sign-off (R26) it had taken 23.4 minutes, since the
 two share the machine's 15 cores. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the
 1.2 GHz grade. `make signoff` builds both grades, the 1.0 GHz grade first, and

@@ -5,6 +5,183 @@ source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
+# GATES ALIGNED ON GLOBAL ROUTES
+# The tree builder balances clock gates on placement estimates, and the
+# routed wires can part them again. A gate whose registers lie more than
+# tolerance ps after their aim at FF on global routes gets a feed of its
+# own: a head buffer beside the driver of a net above it on its own branch
+# and, for a long way, a second buffer midway or beside the gate. The aim
+# is the earliest gate's registers, but no further ahead of the registers
+# that they launch into (below the partner gate) than in that earliest
+# column. Net, buffers and place are chosen by trial, each read on global
+# routes again (the procedure named by estimate), for the arrival nearest
+# the aim that is not earlier, with at most max_slew ps at the gate's clock
+# pin and at most 1 ps added to the tapped net. Moving the gate itself onto
+# a net above, or a buffer midway from it, loaded that net with the wire and
+# made the registers below it later, and a net on another branch parted the
+# gate from its partner higher up, so that on-chip variation cost hold cells
+# on the step into S2 (run R29).
+proc tree_ancestors {net} {
+  set nets {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [$net getFirstOutput]
+    if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]
+        && ![[$upper getInst] isDoNotTouch]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A feed from net to the gate's clock pin: a head buffer beside the net's
+# driver, so that the net takes one more input pin and no wire, and where
+# the feed names a second buffer, that one the given share of the way from
+# the driver to the gate. Returns the buffers.
+proc feed_gate {gate net feed name} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set loads [list [get_pins [$gate getName]/CLK]]
+  set buffers {}
+  if {[llength $feed] == 3} {
+    lassign $feed head second share
+    lassign [$gate getLocation] gate_x gate_y
+    set second_x [expr {int(round($x + $share * ($gate_x - $x)))}]
+    set second_y [expr {int(round($y + $share * ($gate_y - $y)))}]
+    set buffer [insert_buffer -buffer_cell $second -load_pins $loads \
+      -location [list [micron $second_x] [micron $second_y]] -buffer_name ${name}_gate -net_name ${name}_gate]
+    set loads [list [get_pins [get_full_name $buffer]/A]]
+    lappend buffers [sta::sta_to_db_inst $buffer]
+  } else {
+    set head $feed
+  }
+  set buffer [insert_buffer -buffer_cell $head -load_pins $loads \
+    -location [list [micron $x] [micron $y]] -buffer_name ${name}_head -net_name ${name}_head]
+  lappend buffers [sta::sta_to_db_inst $buffer]
+  return $buffers
+}
+
+# The gate's clock pin back on net, and the feed's buffers and nets gone
+proc unfeed_gate {gate buffers net} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  foreach buffer $buffers {
+    set fed [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $fed
+  }
+  $clock_pin connect $net
+}
+
+# Mean arrival at FF of the register clock pins below a gate, through its
+# leaf buffers
+proc gate_register_mean {name clock} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set sum [expr {$sum + [clock_pin_arrival [get_pins [$inst getName]/CLK] $clock fast]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "clock: no registers below $name"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc align_gate_clocks {gates partners clock feeds window tolerance max_slew estimate} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set means {}
+  set partner_means {}
+  foreach name $gates partner $partners {
+    dict set arrivals $name [clock_pin_arrival [get_pins $name/CLK] $clock fast]
+    dict set means $name [gate_register_mean $name $clock]
+    dict set partner_means $name [gate_register_mean $partner $clock]
+  }
+  set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+  set least [dict get $means $earliest]
+  set offset [expr {[dict get $partner_means $earliest] - $least}]
+  puts [format "clock: earliest registers below %s at %.1f ps at FF, %.1f ps before those that they launch into" \
+    $earliest $least $offset]
+  set fed 0
+  foreach name $gates {
+    set now [dict get $arrivals $name]
+    set aim [expr {max($least, [dict get $partner_means $name] - $offset)}]
+    set target [expr {$now - ([dict get $means $name] - $aim)}]
+    if {$now - $target <= $tolerance} {
+      puts [format "clock: %s at %.1f ps at FF, its registers %.1f ps after their aim, stays" $name $now [expr {$now - $target}]]
+      continue
+    }
+    set gate [$block findInst $name]
+    set home [[$gate findITerm CLK] getNet]
+    set candidates {}
+    foreach net [tree_ancestors $home] {
+      set at [clock_pin_arrival [get_pins [[[$net getFirstOutput] getInst] getName]/Y] $clock fast]
+      if {$at <= $target - 5.0 && $at >= $target - $window} {
+        lappend candidates $net
+      }
+    }
+    set best {}
+    set best_gap [expr {abs($now - $target)}]
+    set best_at $now
+    set trial 0
+    foreach net $candidates {
+      set tap [get_pins [[[$net getFirstOutput] getInst] getName]/Y]
+      set tap_before [clock_pin_arrival $tap $clock fast]
+      foreach feed $feeds {
+        set buffers [feed_gate $gate $net $feed clk_gate_trial_[incr trial]]
+        $estimate
+        set at [clock_pin_arrival [get_pins $name/CLK] $clock fast]
+        set slew [get_property [get_pins $name/CLK] slew_max]
+        set shift [expr {[clock_pin_arrival $tap $clock fast] - $tap_before}]
+        unfeed_gate $gate $buffers $home
+        puts [format "clock: trial %s from %s by {%s}, %.1f ps at FF, slew %.1f ps, the net %+.1f ps" \
+          $name [$net getName] $feed $at $slew $shift]
+        if {abs($at - $target) < $best_gap && $at >= $target - 1.0 && $slew <= $max_slew && $shift <= 1.0} {
+          set best [list $net $feed]
+          set best_gap [expr {abs($at - $target)}]
+          set best_at $at
+        }
+      }
+    }
+    if {[llength $best]} {
+      lassign $best net feed
+      set feed_name clk_gate_feed_[incr fed]
+      feed_gate $gate $net $feed $feed_name
+      puts [format "clock: %s from %.1f to %.1f ps at FF by %s {%s} from %s, %d trials, aimed at %.1f ps" \
+        $name $now $best_at $feed_name $feed [$net getName] $trial $target]
+    } else {
+      puts [format "clock: %s at %.1f ps at FF stays, %d trials nearer none, aimed at %.1f ps" \
+        $name $now $trial $target]
+    }
+  }
+  if {$fed} {
+    detailed_placement
+    $estimate
+  }
+  return $fed
+}
+
 open_stage_corners
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -155,6 +332,30 @@ foreach inst $trunk {
 }
 detailed_placement
 routed_estimate
+
+# S1 GATES ALIGNED
+# S1's four column gates are sinks of the tree above. In the 1.0 GHz top the
+# gates of columns 0 and 1 came 12 to 15 ps after those of columns 2 and 3
+# at FF once routed, so their registers sat at the mean rather than one
+# buffer ahead of it, and their op_data bits took two delay cells where
+# columns 2 and 3 took one (run R29). Each S1 gate is aimed at the earliest
+# S1 column, with S2's gate of its column as partner. Global routes put the
+# gates up to 9 ps apart from their routed arrivals (R26), so a gate moves
+# only where it misses its aim by more than 10 ps.
+set s1_gates [lsort [lmap inst [get_cells -hierarchical u_input.gen_column*.u_gate.u_icg] {get_full_name $inst}]]
+set feeds {}
+foreach head {BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+  lappend feeds $head
+}
+foreach head {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+  foreach share {0.5 0.75 1.0} {
+    foreach second {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+      lappend feeds [list $head $second $share]
+    }
+  }
+}
+set s2_gates [lmap name $s1_gates {regsub {^u_input\.gen_column\\?\[(\d)\\?\]\.u_gate} $name {u_column\1.u_beat_gate}}]
+align_gate_clocks $s1_gates $s2_gates clk $feeds 90 10.0 60 routed_estimate
 read_sdc $::env(SDC)
 report_partition_clock $stage_dir/partition_clock_balanced.rpt
 
@@ -163,10 +364,16 @@ order_chains_by_tree [file dirname $::env(PREVIOUS_DB)]/scan_chains.txt $stage_d
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup at SS and hold at FF. Port paths must keep 6 ps of hold in hand at
-# FF for the difference between timing the levels apart and flat. Hold is
-# repaired to 8 ps, since sign-off's own extraction has read a port path
-# a few tenths of a picosecond worse than the flow's.
+# Setup at SS and hold at FF. Port paths (at the top's ports and at the
+# partitions' pins) must keep 6 ps of hold in hand at FF for the difference
+# between timing the levels apart and flat, and are repaired to 8 ps, since
+# sign-off's own extraction has read a port path a few tenths of a
+# picosecond worse than the flow's. Paths between two of the top's own
+# registers time alike apart and flat, and are repaired to 2 ps after
+# routing alone: on placement estimates the step from S1 into S2 took
+# delay cells that the routed paths did not need (u_column1.south_b[17]
+# kept 3.4 ps without its HB1xp67 in the 1.2 GHz top, run R29). The SDC
+# and sign-off keep every check; the repair alone is narrowed.
 #
 # Every operand input needs about 100 ps of hold at SS, from the derates on
 # the clock latency that its input delay counts from, so the delay cells
@@ -177,7 +384,9 @@ set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4
 repair_design
 repair_timing -setup
 unset_dont_use $delay_cells
+hold_on_port_paths_only
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+hold_on_all_paths
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

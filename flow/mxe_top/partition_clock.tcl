@@ -46,3 +46,28 @@ proc report_partition_clock {file} {
   }
   close $out
 }
+
+# HOLD ON PORT PATHS ALONE
+# Hold checks between two of the top's own registers (clock gates among
+# them) are set aside, so that a repair after this reaches only the paths
+# that start or end at a port or a partition pin. The paths are named by
+# the registers' outputs, since a path from an input port counts from a
+# reference register's clock pin, and a -from on the registers took those
+# paths too.
+proc own_register_paths {} {
+  set own {}
+  foreach cell [all_registers -cells] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend own $cell
+    }
+  }
+  return [list -through [get_pins -of_objects $own -filter "direction == output"] -to $own]
+}
+
+proc hold_on_port_paths_only {} {
+  set_false_path -hold {*}[own_register_paths]
+}
+
+proc hold_on_all_paths {} {
+  unset_path_exceptions -hold {*}[own_register_paths]
+}

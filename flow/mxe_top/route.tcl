@@ -64,12 +64,21 @@ report_stage route_first
 report_partition_clock $stage_dir/partition_clock_first.rpt
 
 # Repair on the routed wires touches only the ends that miss, rather than
-# padding every end near the margin as the repairs before routing do.
-if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -hold_args -hold_missed_only \
+# padding every end near the margin as the repairs before routing do. Paths
+# between the top's own registers are repaired to 2 ps, and then port paths
+# alone to 8 ps, as after the tree.
+set own_hold_margin 2
+if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $own_hold_margin} {
+  repair_routed_timing -setup_margin 0 -hold_margin $own_hold_margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $rules]
   read_extracted
 }
+hold_on_port_paths_only
+if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $rules]
+}
+read_extracted
 
 # CHECKS
 set violations [router_violations $stage_dir/drc.rpt]

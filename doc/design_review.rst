@@ -335,8 +335,12 @@ RTL either. The bench runs are named as in the testbench.
        brought one buffer ahead of the mean below its gates; S2 stays. The sign-off bounds
        every port register within 5% of the period of the mean at every corner, which
        leaves S1 short of the 23 ps, so at least one delay cell per ``op_data`` bit stays at S1.
+       Routed, the 1.0 GHz top's columns 0 and 1 were not ahead of the mean at all, since
+       the tree builder had balanced their gates on placement estimates; each column's
+       gate is now aimed on global routes at the earliest column, held by its own S2
+       column, and the top's own paths get their hold cells on routed wires (R29).
      - the hold-buffer cause tables of both levels and grades before and after, and flat
-       timing at FF in both grades (R25)
+       timing at FF in both grades (R25, R29, R30)
    * - G2
      - A partition minimum input delay of "the driving register's clock-to-output less a
        margin", about 30 ps at the partition's mean, passes inside the partition but fails
@@ -383,6 +387,8 @@ RTL either. The bench runs are named as in the testbench.
        up the tree was tried and failed this path by 15.1 ps at 1.2 GHz. Moving them down
        to their leaves, a copy at each leaf, gained up to 33 ps at the tree stage but moved
        S1 later by as much, or, with S1 kept, lost the gain to the enable's 42 pins, and
-       was not kept (R28): the path's margin is the architecture's.
+       was not kept (R28): the path's margin is the architecture's. The gate alignment
+       of R29 moves a gate only where it misses its aim by over 10 ps, and no 1.2 GHz gate
+       does; at a 5 ps tolerance it fed column 2 and the flow's setup fell to +5.4 ps.
      - the 1.2 GHz top's sign-off ``slack`` check and the run record's worst paths before
-       and after (R25, R28)
+       and after (R25, R28, R29)

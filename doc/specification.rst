@@ -964,6 +964,17 @@ hold paths into them would otherwise need delay cells.
   S1 is reached one buffer ahead of the mean, the gates' clock and the enable keep their
   time, and at least one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
   from S1 to S2 can take up only about 19 ps.
+* S1 columns (top). The tree builder balances the four column gates on placement
+  estimates, and routed wires can part them by 15 ps. After the tree the clock script
+  reads the gates on global routes and aims each column's registers at the earliest
+  column's, but no further ahead of its own S2 column than in that column. A gate that
+  misses its aim by more than 10 ps (the gates' estimate on global routes lay up to 9 ps
+  from their routed arrivals) gets a feed of its own from a net above it on its own
+  branch: a head buffer beside the tapped driver, so that the tapped net takes one input
+  pin and none of the wire, and, for a long way, a second buffer near the gate. The net,
+  the buffers and their place are chosen by trial. In the 1.0 GHz grade column 0's gate
+  gets such a feed, and column 1 stays, since its S2 column is 8 ps later than the
+  others. In the 1.2 GHz grade no gate moves.
 * Scan order (both levels). Once the tree stands, each chain is stitched again, with the
   flops of one leaf buffer together and the leaves in 15 ps bands of FF arrival, the
   latest band first, so that no shift link captures much later than it launches.
@@ -978,7 +989,13 @@ Hold margin and flat timing
 ---------------------------
 
 Every port path of the partition keeps at least 6 ps of hold slack at FF beyond the 8 ps
-uncertainty, to cover the difference between per-level and flat timing. The project's flat
+uncertainty, to cover the difference between per-level and flat timing. The top's port
+paths (at its ports and at the partitions' pins) are repaired the same way, after the tree
+and again after routing. A path between two of the top's own registers times alike per
+level and flat, and is repaired after routing alone, on extracted wires, to 2 ps beyond the
+uncertainty; on placement estimates the step from S1 into S2 had taken delay cells that the
+routed paths did not need. Sign-off's extraction has read such a path up to 1.5 ps worse
+than the flow's. The project's flat
 timing script times both levels together at SS and FF, with the partitions' netlists and
 parasitics in place, and runs before every top sign-off.
 

@@ -354,3 +354,25 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - \-
      - 4,405, 4,314, 4,400 (flow)
      - ``r28_record.rst``
+   * - R29
+     - ``74852f3`` with patches, then ``2e375a4``
+     - ``mxe_top`` and ``mxe_top_1g2`` in scratch build folders
+     - the top's hold buffers: S1's columns 0 and 1 of the 1.0 GHz top 12 to 15 ps late once routed; seven forms of gate move at the tree stage and two of hold repair; kept: S1's gates aligned on global routes and the top's own paths repaired on routed wires, 1,416 and 1,948 hold buffers, read with ``--only timing,power,clocks``; the 1.2 GHz partition's slack spent on power beyond 20 ps (top 2,953 hold buffers, not kept)
+     - +58.2, +24.8
+     - 0
+     - +2.5, +0.8 (FF)
+     - 0
+     - \-
+     - 3,685, 3,845 (flow)
+     - ``r29_record.rst``
+   * - R30
+     - ``2e375a4``
+     - both grades
+     - release 1.5.1: make signoff with ``--record``, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades passed; partitions as R26
+     - +58.2 (``mxe_top``), +24.8 (``mxe_top_1g2``)
+     - 0
+     - +2.5, +0.8 (FF)
+     - 0
+     - 0
+     - 3,640, 3,800 (tops)
+     - ``r30_record.rst``

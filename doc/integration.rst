@@ -9,20 +9,23 @@ in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ri
 blocks needs to place, supply, clock, constrain and test each of them, and every figure is
 for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are those of release 1.5, from run R26, for each grade unless another run is
-named. R26 ran ``make signoff`` with ``--record`` at commit ``144de7e``. It gave SIGNOFF PASS
+The figures are those of release 1.5.1, from run R30, for each grade unless another run is
+named. R30 ran ``make signoff`` with ``--record`` at commit ``2e375a4``. It gave SIGNOFF PASS
 at both levels of both grades, and both hand-offs, their self-tests and the project's
 scripts passed. Release 1.5 changed the clock schedule, the partition's minimum input
-delays and the scan order, and with them every layout. Where a passage below names R23, it
-gives release 1.4's figure, which R26 did not measure again in the same form.
+delays and the scan order, and with them every layout. Release 1.5.1 changed the top's
+S1 gates and its hold repair, and with them the top's layout in both grades; the
+partitions' layouts and views and every synthesized netlist are release 1.5's (R26), byte
+for byte. Where a passage below names R26, it gives release 1.5's figure, which R30
+repeated for the partitions, and where it names R23, release 1.4's.
 
 Speed grades
 ============
 
-Release 1.5, as release 1.4, builds release 1.3's RTL twice. Modules, cells, LEF macros and
+Release 1.5.1, as releases 1.4 and 1.5, builds release 1.3's RTL twice. Modules, cells, LEF macros and
 GDS cells are named ``mxe_part`` and ``mxe_top`` in both grades, so the chip takes either
 grade by its views alone, with the same outline, pins and supply grid. Each grade's top is
-built, timed and signed off on its own grade's partition views. In R26 the partition's LEF
+built, timed and signed off on its own grade's partition views. In R30 the partition's LEF
 is the same file in both grades, and so is the top's, and both are byte for byte release
 1.4's.
 
@@ -80,7 +83,7 @@ is synthesized at 833 ps and then moved to LVT in the same way. The repairs in l
 slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
 the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
 limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
-and kit rules). In R26 it moved no cell at either level (in R20 it moved two cells of
+and kit rules). In R26 and R30 it moved no cell at either level (in R20 it moved two cells of
 the top). In release 1.5 the partition's synthesized netlist is release 1.4's in both
 grades, and its layouts follow the new clock schedule.
 
@@ -88,7 +91,7 @@ grades, and its layouts follow the new clock schedule.
    :header-rows: 1
    :widths: 34 18 24 24
 
-   * - Figure (R26)
+   * - Figure (R30)
      - Level
      - 1.0 GHz grade
      - 1.2 GHz grade
@@ -98,16 +101,16 @@ grades, and its layouts follow the new clock schedule.
      - +23.2 ps
    * -
      - top
-     - +53.6 ps
-     - +23.6 ps
+     - +58.2 ps
+     - +24.8 ps
    * - Hold slack at FF, sign-off
      - partition
      - +8.9 ps
      - +8.8 ps
    * -
      - top
-     - +8.0 ps
-     - +7.7 ps
+     - +2.5 ps
+     - +0.8 ps
    * - Power at TT on the workload
      - partition
      - 33.7 mW
@@ -115,7 +118,7 @@ grades, and its layouts follow the new clock schedule.
    * -
      - block (top's run)
      - 283.9 mW
-     - 347.0 mW
+     - 346.9 mW
    * - Leakage power at TT
      - partition
      - 1.17 mW
@@ -142,32 +145,32 @@ grades, and its layouts follow the new clock schedule.
      - 28,331
    * -
      - top
-     - 20,480
-     - 22,479
+     - 20,451
+     - 21,912
    * -
      - block
-     - 222,392
-     - 249,127
+     - 222,363
+     - 248,560
    * - Hold buffers
      - partition
      - 718
      - 722
    * -
      - top
-     - 1,696
-     - 2,376
+     - 1,416
+     - 1,948
    * - RVT, LVT and SLVT cells
      - partition
      - 21,974, 3,265, 0
      - 15,927, 12,404, 0
    * -
      - top
-     - 18,669, 1,811, 0
-     - 14,235, 8,244, 0
+     - 18,831, 1,620, 0
+     - 13,503, 8,409, 0
    * -
      - block
-     - 194,461, 27,931, 0
-     - 141,651, 107,476, 0
+     - 194,623, 27,740, 0
+     - 140,919, 107,641, 0
    * - SLVT share (limit 25%)
      - partition
      - 0%
@@ -186,16 +189,16 @@ grades, and its layouts follow the new clock schedule.
      - 326.3, 228.7, 172.6 ps
    * -
      - top
-     - 505.8, 357.3, 272.1 ps
-     - 465.3, 336.8, 262.3 ps
+     - 505.3, 357.0, 271.9 ps
+     - 465.0, 336.5, 262.0 ps
    * - Flat timing, worst setup at SS
      - block
      - +40.4 ps
      - +16.6 ps
    * - Flat timing, worst hold at FF
      - block
-     - +8.2 ps
-     - +8.4 ps
+     - +2.2 ps
+     - +2.3 ps
 
 The block's power is the top's sign-off figure, which counts each partition at the power
 of its own run. The partition's leakage is almost all that of its nine SRAMs (1.16 mW),
@@ -627,7 +630,7 @@ partitions' own insertion delay.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in the ``abstract`` folder of each level's build folder), in R26. The views are
+views in the ``abstract`` folder of each level's build folder), in R30. The views are
 written without a driving cell, so the figures hold no driver delay. Release 1.5's
 schedule moved them: in the 1.0 GHz top the mean is 32.7 ps later at FF and 78.0 ps later
 at SS than in release 1.4 (239.4 and 427.8 ps), because the balance between the
@@ -647,27 +650,27 @@ is 8.8 and 3.2 ps later at FF (147.5 and 169.5 ps).
      - Worst clock pin slew at SS
    * - top, ``clk``
      - 1.0 GHz
-     - 505.8
-     - 357.3
-     - 272.1
-     - 51.6 ps
+     - 505.3
+     - 357.0
+     - 271.9
+     - 50.3 ps
    * -
      - 1.2 GHz
-     - 465.3
-     - 336.8
-     - 262.3
+     - 465.0
+     - 336.5
+     - 262.0
      - 51.2 ps
    * - top, ``ring_clk``
      - 1.0 GHz
-     - 486.3
-     - 349.0
-     - 270.1
+     - 487.0
+     - 349.5
+     - 270.5
      -
    * -
      - 1.2 GHz
-     - 564.6
-     - 419.1
-     - 333.5
+     - 562.5
+     - 416.5
+     - 331.2
      -
    * - partition, ``clk`` from its own pin
      - 1.0 GHz
@@ -698,9 +701,14 @@ The views show the scheduled groups only through their arcs. Inside the partitio
 SRAMs are clocked 19.6 to 45.1 ps before the earliest register that launches into each of
 them at FF and 37.5 to 92.2 ps at SS (1.2 GHz grade: 20.6 to 40.1 ps and 47.1 to 83.7
 ps); the macros are not among the registers that the mean counts. At the top S1 is reached
-10.0 ps before the top's mean at FF and 2.2 ps at SS (8.5 and 3.7 ps in the 1.2 GHz grade),
-so the ``op_data`` hold arcs of the top's views ask for about 10 ps less than in release
-1.4, and the ``op_valid`` setup arcs are unchanged, because S1's gates keep their clock.
+14.4 ps before the top's mean at FF and 9.5 ps at SS (8.6 and 3.6 ps in the 1.2 GHz grade;
+release 1.5: 10.0 and 2.2 ps, 8.5 and 3.7 ps), so the ``op_data`` hold arcs of the top's
+views ask for about 12 ps less than in release 1.4 at 1.0 GHz, where S1 stood 2.0 ps
+before the mean. In the 1.0 GHz top, S1's column 0 stands 20.9 ps before the mean at FF,
+fed by its own branch (*Nonius-MXE specification*, section Clock schedule), and its bits'
+hold arcs ask for about 19 ps less than release 1.5's, whose column 0 stood 2.2 ps before
+the mean. The ``op_valid`` setup arcs of the 1.2 GHz top are unchanged, because
+no S1 gate moved there.
 Every other port register of the top lies within 5% of the period of the mean at every
 corner, as the sign-off's ``clocks`` check requires. The clock tree reports
 (``make clock-report``, in ``build/clock_report`` and ``build/clock_report_1g2``) give
@@ -709,7 +717,7 @@ these figures for every group.
 Within the top, the partitions' registers (the arrival at the partition pin plus the
 partition's own figure) are reached later or earlier than the top's own registers as the
 next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
-the top's build folder) in R26. It is written in the final session with the flow
+the top's build folder) in R30. It is written in the final session with the flow
 constraints, which put a driving cell on the clock ports, and it has no TT figure. Flat
 timing (below) includes these offsets.
 
@@ -723,20 +731,20 @@ timing (below) includes these offsets.
      - 1.2 GHz grade
    * - ``clk``
      - SS
-     - 19.4 to 5.0 ps earlier
-     - 18.6 to 30.2 ps later
+     - 16.2 to 4.8 ps earlier
+     - 18.2 to 29.6 ps later
    * -
      - FF
-     - 7.9 ps earlier to 4.7 ps later
-     - 2.2 to 12.8 ps later
+     - 6.1 ps earlier to 4.4 ps later
+     - 2.0 to 12.5 ps later
    * - ``ring_clk``
      - SS
-     - 55.5 to 4.1 ps earlier
-     - 31.0 to 12.7 ps earlier
+     - 51.2 to 3.3 ps earlier
+     - 27.1 to 13.5 ps earlier
    * -
      - FF
-     - 14.4 ps earlier to 32.3 ps later
-     - 14.2 ps earlier to 1.3 ps later
+     - 8.1 ps earlier to 30.6 ps later
+     - 11.8 ps earlier to 1.3 ps later
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
@@ -747,8 +755,8 @@ grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of
 both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
 release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
 middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
-``clk`` pins, over the flow's limit of 60 ps. In R26 the worst clock pin slew at the top is
-51.6 ps at SS in the 1.0 GHz grade and 51.2 ps in the 1.2 GHz grade.
+``clk`` pins, over the flow's limit of 60 ps. In R30 the worst clock pin slew at the top is
+50.3 ps at SS in the 1.0 GHz grade and 51.2 ps in the 1.2 GHz grade.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, for the grade that it places, as the top does
@@ -769,7 +777,7 @@ at SS, TT and FF.
    :header-rows: 1
    :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R26)
+   * - Flat worst slack (R30)
      - Grade
      - SS
      - TT
@@ -777,61 +785,64 @@ at SS, TT and FF.
    * - Setup, all paths
      - 1.0 GHz
      - +40.4 ps
-     - +220.0 ps
-     - +286.2 ps
+     - +238.3 ps
+     - +295.7 ps
    * -
      - 1.2 GHz
      - +16.6 ps
-     - +115.5 ps
-     - +167.3 ps
+     - +116.1 ps
+     - +164.8 ps
    * - Hold, all paths
      - 1.0 GHz
-     - +31.6 ps
-     - +13.2 ps
-     - +8.2 ps
+     - +14.4 ps
+     - +7.6 ps
+     - +2.2 ps
    * -
      - 1.2 GHz
-     - +10.6 ps
-     - +12.5 ps
-     - +8.4 ps
+     - +9.0 ps
+     - +5.3 ps
+     - +2.3 ps
    * - Setup from inputs, to outputs
      - 1.0 GHz
-     - +65.4 ps, +246.2 ps
-     - +220.0 ps, +331.7 ps
-     - +286.2 ps, +413.7 ps
+     - +72.9 ps, +215.2 ps
+     - +238.3 ps, +320.5 ps
+     - +295.7 ps, +403.6 ps
    * -
      - 1.2 GHz
-     - +24.7 ps, +78.1 ps
-     - +115.5 ps, +173.9 ps
-     - +167.3 ps, +233.1 ps
+     - +20.1 ps, +108.0 ps
+     - +116.1 ps, +171.0 ps
+     - +164.8 ps, +241.5 ps
    * - Hold from inputs, to outputs
      - 1.0 GHz
-     - +32.3 ps, +53.5 ps
-     - +13.2 ps, +61.3 ps
-     - +12.8 ps, +23.6 ps
+     - +29.0 ps, +57.2 ps
+     - +19.5 ps, +65.4 ps
+     - +13.9 ps, +24.7 ps
    * -
      - 1.2 GHz
-     - +10.6 ps, +64.6 ps
-     - +14.0 ps, +36.7 ps
-     - +8.9 ps, +19.6 ps
+     - +25.1 ps, +34.9 ps
+     - +14.6 ps, +42.5 ps
+     - +9.7 ps, +16.8 ps
 
-In the 1.0 GHz grade the top's own sign-off run gave +53.6 ps of setup slack at SS and
-+8.0 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
+In the 1.0 GHz grade the top's own sign-off run gave +58.2 ps of setup slack at SS and
++2.5 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
 at SS lies inside the partitions, from ``u_core.u_operand.beat_b[42]`` to
 ``u_core.g_lane[2].u_lane.product_odd[13]`` of ``u_part0``, at +40.4 ps. The worst flat
-hold path at FF runs from ``u_column0.opr_valid`` into ``u_column1.south_f[19]``, at
-+8.2 ps with the 8 ps of hold uncertainty counted, and the worst from an input, into
-``u_input.gen_column[1].south_q[25]``, has +12.8 ps.
+hold path at FF runs from S1 into S2 (``u_input.gen_column[0].south_q[68]`` into
+``u_column0.south_b[68]``), at +2.2 ps with the 8 ps of hold uncertainty counted, and the
+worst from an input, into ``u_input.gen_column[1].south_q[25]``, has +13.9 ps.
 
-In the 1.2 GHz grade the top's own run gave +23.6 ps and +7.7 ps, and the partition's
-+23.2 ps and +8.8 ps. The worst flat path at SS lies inside the partitions, from
-``u_core.u_operand.beat_a[1]`` to ``u_core.g_lane[5].u_lane.product_even[15]`` of
-``u_part7``, at +16.6 ps. The worst flat hold path at FF runs from S1 into S2
-(``u_input.gen_column[2].south_q[70]`` into ``u_column2.south_b[70]``), at +8.4 ps, and
-the worst from an input, into ``u_input.gen_column[1].south_q[78]``, has +8.9 ps. The
-partition's minimum input delays of release 1.5 (*Nonius-MXE specification*, section
-Partition ports) hold flat in both grades: flat hold between registers, which counts S2
-and the drain into the partitions' input registers, is +8.2 and +8.4 ps at FF. Flat timing reads the router's extraction of both levels, and
+In the 1.2 GHz grade the top's own run gave +24.8 ps and +0.8 ps, and the partition's
++23.2 ps and +8.8 ps. The worst flat path at SS lies inside the partitions, at +16.6 ps,
+as in release 1.5. The worst flat hold path at FF runs between two drain registers
+(``u_drain.res_data[37]`` into ``u_drain.gen_entry[6].data_q[89]``), at +2.3 ps, and the
+worst from an input, ``ring_in_data[1]`` into ``u_node.u_port.address[1]``, has +9.7 ps. Paths
+between the top's own registers are repaired to 2 ps after routing and port paths to 8 ps
+(*Nonius-MXE specification*, section Hold margin and flat timing), so the least hold of
+both grades now lies between the top's own registers. The partition's minimum input
+delays of release 1.5 (*Nonius-MXE specification*, section Partition ports) hold flat in
+both grades: the least flat hold at FF of a path through a partition pin is +34.1 ps at
+1.0 GHz and +24.6 ps at 1.2 GHz (S2 into the partitions' operand registers,
+``hold_boundary_ff.rpt`` of each grade's flat timing). Flat timing reads the router's extraction of both levels, and
 the sign-off runs their own.
 
 Port budgets and boundary
@@ -989,12 +1000,12 @@ block's power at TT on its workload as follows.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT (R26)
+   * - Power at TT (R30)
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Block
      - 283.9 mW
-     - 347.0 mW
+     - 346.9 mW
    * - Each partition (from the partition's own run)
      - 33.7 mW
      - 41.2 mW
@@ -1002,8 +1013,8 @@ block's power at TT on its workload as follows.
      - 28.1 mW
      - 33.5 mW
    * - The top's own cells
-     - 14.0 mW
-     - 17.8 mW
+     - 14.1 mW
+     - 17.7 mW
    * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
      - 3.0 mW and 2.0 mW
      - 3.6 mW and 2.4 mW
@@ -1028,7 +1039,7 @@ the scan flops of the final netlists, 4,430 in the partition and 5,426 in the to
 to them. From release 1.5 the clock tree stage stitches each chain again in the order of
 the tree (``scan_chains.txt`` of each level's clock tree stage), with the same members,
 lengths and ends, so the scan ports and the shifted lengths are unchanged. The scan shift
-simulation of R26 shifted all 37 chains through each grade's top netlist, and the five
+simulation of R30 shifted all 37 chains through each grade's top netlist, and the five
 chains of each grade's partition netlist alone.
 
 .. list-table::
@@ -1267,11 +1278,11 @@ changes, as release 1.2 started from its base.
 Open items
 ==========
 
-Both grades are signed off at both levels in R26, and no item of the sign-off is open for
-the chip. ``tb/pending`` lists what release 1.5 did not reach: the top's hold buffers in
-both grades, the 1.2 GHz partition's power (0.03 mW over release 1.4, three attempts in the
-run records R25 and R28) and the top's
-synthesized netlists, which follow the partition's changed view. The placed partition
+Both grades are signed off at both levels in R30, and no item of the sign-off is open for
+the chip. ``tb/pending`` lists what release 1.5.1 did not reach: the 1.2 GHz top's hold
+buffers (1,948 against 1,856), the 1.2 GHz partition's power (0.03 mW over release 1.4,
+four attempts in the run records R25, R28 and R29) and the top's synthesized netlists,
+which follow the partition's changed view. The placed partition
 fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz, within the project's
 bounds of 56% and 58% (*Nonius-MXE specification*, section Outlines). Both start at
 51.98%.

@@ -38,8 +38,11 @@ Sign-off state
 ==============
 
 Run R30, ``make signoff`` with ``--record`` at ``2e375a4``, gave SIGNOFF PASS at all four
-configurations, and the hand-off and the project's scripts of both grades passed. The
-figures are R30's, with release 1.5's (R26) in brackets.
+configurations, and the hand-off and the project's scripts of both grades passed. Run R31,
+``make signoff`` with the release bars from a fresh clone of the release commit
+``c030559``, gave SIGNOFF PASS at all four configurations with R30's layouts, byte for
+byte, and its record check held every figure. The figures are R30's, with release 1.5's
+(R26) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +103,5 @@ Known limitations
   which follow the partition's view, the 1.2 GHz top's tree-stage setup on the S1 gates'
   enables, and the estimates through the SRAMs' typical-only views (*Nonius-MXE release
   1.5*).
+- CI passed in 9.0 minutes from a fresh clone of ``c030559``, beside the first nine minutes
+  of run R31, against its aim of 20 minutes.

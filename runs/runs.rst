@@ -376,3 +376,14 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - 0
      - 3,640, 3,800 (tops)
      - ``r30_record.rst``
+   * - R31
+     - ``c030559``
+     - both grades
+     - release 1.5.1: make signoff with ``--release`` from a fresh clone beside the lock, SIGNOFF PASS at all four configurations (``lock`` and ``record`` passed), final DEFs equal to R30's; CI beside it in 9.0 minutes
+     - as R30
+     - 0
+     - as R30
+     - 0
+     - 0
+     - as R30
+     - ``r31_release.rst``

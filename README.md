@@ -30,7 +30,10 @@ synthesized netlist are release 1.5's. Both grades keep the same function,
 cycle counts and view names `mxe_part` and `mxe_top`, so the chip takes either
 grade by its views. Run R30, `make signoff` with `--record` at `2e375a4`, gave
 SIGNOFF PASS at `mxe_part`, `mxe_top`, `mxe_part_1g2` and `mxe_top_1g2`, with
-the partitions' layouts byte for byte release 1.5's. The table gives each target against the
+the partitions' layouts byte for byte release 1.5's, and run R31, `make
+signoff` with `--release` from a fresh clone of the release commit `c030559`,
+gave SIGNOFF PASS at all four with the same layouts (`lock` and `record`
+passed). The table gives each target against the
 measured figure of each grade and the run that produced it. Run records are in
 `runs/`. The picture above is the 1.0 GHz top; the 1.2 GHz top is in
 `runs/images/mxe_top_1g2.png` and the partition in `runs/images/mxe_part.png`
@@ -131,10 +134,11 @@ partition, gate, equivalence proof and early sign-off. The placed partition of
 each grade is also held to its pin and spare lists. The top's function
 checks, whose mutants take about ten minutes, run beside the rest at seven
 threads a side. `.ci/run` installs what it needs and runs it; from a fresh
-clone with an empty HOME it passed in 7.8 minutes at `2cd08b7`, with one
-eight-thread layout beside its last three minutes, and in 7.7 minutes at
-`bf2f50d` with nothing beside it (run R28), against an aim of 20. Beside a whole sign-off (R26) it had taken 23.4 minutes, since the
-two share the machine's 15 cores. `make all` builds
+clone of `c030559` with an empty HOME it passed in 9.0 minutes beside the
+first nine minutes of the release run R31, against an aim of 20. Alone on the
+machine it had passed in 7.7 minutes at `bf2f50d` (run R28), and beside a
+whole sign-off (R26) in 23.4 minutes, since the two share the machine's 15
+cores. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the
 1.2 GHz grade. `make signoff` builds both grades, the 1.0 GHz grade first, and
 for each runs the sign-off command at both levels, then the hand-off and its

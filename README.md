@@ -135,10 +135,9 @@ each grade is also held to its pin and spare lists. The top's function
 checks, whose mutants take about ten minutes, run beside the rest at seven
 threads a side. `.ci/run` installs what it needs and runs it; from a fresh
 clone of `c030559` with an empty HOME it passed in 9.0 minutes beside the
-first nine minutes of the release run R31, against an aim of 20. Alone on the
-machine it had passed in 7.7 minutes at `bf2f50d` (run R28), and beside a
-whole sign-off (R26) in 23.4 minutes, since the two share the machine's 15
-cores. `make all` builds
+first nine minutes of the release run R31, and alone on the machine in 7.7
+minutes (462 s) at `9f83c07`, against an aim of 20. Beside a whole sign-off
+(R26) it had taken 23.4 minutes, since the two share the machine's 15 cores. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the
 1.2 GHz grade. `make signoff` builds both grades, the 1.0 GHz grade first, and
 for each runs the sign-off command at both levels, then the hand-off and its

@@ -1192,10 +1192,10 @@ Partition node registers.
 Configuration order. CTRL resets to ENABLE 1 and one K-block, and its value is copied to
 the core continuously. A new count is applied only while the engine is disabled and idle,
 so a count written while the engine runs stays pending until software clears ENABLE and
-the engine has stopped and drained. An enable of 1 is applied only once the count written
-before it has been applied, so writing the count and then ENABLE = 1 always runs the next
-tile block with the new count. STATUS reports what is applied (*Nonius-MXE interface*,
-section Configuration).
+the engine has stopped and is idle. An enable of 1 is applied only once the count written
+before it has been applied. Once STATUS shows the applied enable 0, writing the count and
+then ENABLE = 1 runs the next tile block with the new count. STATUS reports what is
+applied (*Nonius-MXE interface*, section Configuration).
 
 Error log. Every check of class 1, 2 or 3 increments the matching counter of its
 partition's node and loads LAST, except that a class 1 or 2 event leaves a class 3 event
@@ -1206,10 +1206,10 @@ The tile number in LAST counts the checked tile blocks since the last core reset
 eight partitions agree on it (*Nonius-MXE interface*, section Error log).
 
 Fault injection. Setting INJ_ARM copies both entries to the core, and the copy applies to
-the next tile block. Software arms while the engine is idle or at least 20 ``ring_clk``
-cycles before that tile block's first beat. One entry with a nonzero mask gives class 1
-on a data lane and class 2 on the checksum lane or row, and two on different elements give
-class 3 (*Nonius-MXE interface*, section Fault injection).
+the next tile block. The copy is sure to apply to a tile block when ARM is written at
+least 20 ``ring_clk`` cycles before its first beat. One entry with a nonzero mask gives
+class 1 on a data lane and class 2 on the checksum lane or row, and two on different
+elements give class 3 (*Nonius-MXE interface*, section Fault injection).
 
 Checker reports
 ===============

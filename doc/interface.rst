@@ -23,12 +23,16 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz (1.2 GHz in the 1.2 GHz grade) in ``func``, 100 MHz in ``shift``
+     - core clock, 1.0 GHz (1.2 GHz in the 1.2 GHz grade) in ``func``, 100 MHz in
+       ``shift``. ``func`` also holds with ``clk`` at 100 MHz, with the same function and
+       cycle counts.
    * - ``ring_clk``
      - in
      - 1
      -
-     - ring clock, 100 MHz in both modes, asynchronous to ``clk``
+     - ring clock, 100 MHz in both modes, asynchronous to ``clk``. It may stop in
+       ``func``. The engine runs on, and each partition keeps at most one error event until
+       the clock returns and drops later ones.
    * - ``rst_n``
      - in
      - 1
@@ -156,17 +160,19 @@ for the tile block at its first beat. The tile block computes, modulo 2^32,
 
    C[r][j] = sum over the K-blocks b and k = 0 to 63 of A_b[r][k] · B_b[k][j].
 
-``op_ready`` is a register. During a tile block it stays 1. It is 1 between tile blocks
-only when the applied enable is 1 and a tile buffer is free for the next tile block. It
-therefore falls only at a tile boundary (after the last beat of a tile block), when the
-next buffer has not yet been drained, when the applied enable is 0, and in a core reset
-and after it until a configuration copy has been applied.
+``op_ready`` is a register. Outside a core reset it stays 1 during a tile block, and
+between tile blocks it is 1 exactly when the applied enable is 1 and the next tile block's
+buffer is free. It therefore falls only at a tile boundary (after the last beat of a tile
+block), when that buffer is not free or the applied enable is 0, and in a core reset.
+After a core reset it stays 0 until a configuration copy has been applied.
 
 Result stream
 =============
 
 A beat is transferred at a rising ``clk`` edge at which ``res_valid`` and ``res_ready``
-are both 1. With ``res_ready`` held at 1 the stream runs at one beat per cycle.
+are both 1. With ``res_ready`` held at 1 the stream runs at one beat per cycle. Once
+``res_valid`` is 1, it and the offered beat stay unchanged until the beat is transferred,
+except in a core reset.
 
 A tile block drains as 2,048 beats, for row r = 0 to 127, partition p = 0 to 7, half
 h = 0 to 1.
@@ -373,7 +379,8 @@ top's output register. Each node is one register stage, so ``ring_out`` repeats
   cycle). It forwards only bytes of frames it accepted, at most six. Further bytes while
   valid stays high are dropped, and the first six bytes act as a frame of their own, so
   an owned write held valid for more than six bytes still writes. A frame cut short is
-  forwarded as far as it went.
+  forwarded as far as it went, and a read cut short carries read data in the data bytes
+  that it forwards.
 * The register that holds a node's previous input valid has no reset and keeps sampling in
   reset, so the rest of a frame that was running when a reset ended is neither decoded nor
   forwarded.
@@ -402,8 +409,9 @@ Top node registers
      - [0] applied enable, [7:4] applied KBLOCKS_M1, [8] engine idle
      - 0 until the first report after a ring reset
 
-The engine is idle when no tile block is in flight and both buffers are drained. STATUS is
-the core's latest report, which is at most two transfers of the status crossing old.
+The engine is idle when no tile block is in flight and both buffers are free, so up to nine
+result beats can still be waiting. Except in a reset and for two transfers of the status
+crossing after its release, STATUS is a report made at most two transfers before the read.
 
 Partition node registers
 ------------------------
@@ -486,10 +494,11 @@ its shadow. The applied enable and the applied count follow these rules.
 
 A tile boundary is any edge from the one at which the last beat of a tile block is
 transferred up to, but not including, the one at which the first beat of the next tile
-block is transferred. A count written while the engine is enabled stays pending until
-software clears ENABLE and the engine has stopped and drained. Writing a new count and
-then ENABLE = 1 while the engine drains after being disabled applies the count first, so
-the next tile block uses it.
+block is transferred. Every edge after a core reset up to, but not including, the one at
+which the first beat after it is transferred is also a tile boundary. A count written
+while the engine is enabled stays pending until software clears ENABLE, the disable
+applies and the engine is idle. Once the applied enable is 0, writing a new count and then
+ENABLE = 1 applies the count first, so the next tile block uses it.
 
 Error log
 =========
@@ -529,8 +538,9 @@ LAST update
 
 An owned write to LAST is a clearing write, whatever its data. Like every register write
 it takes effect at the ``ring_clk`` edge after the one at which the owner samples byte 5.
-An event takes effect at the edge at which the node counts it. At each ``ring_clk`` edge
-outside a ring reset LAST is updated as follows.
+An event takes effect at the edge at which the node counts it, which is within two ``clk``
+periods plus five ``ring_clk`` periods of its check's ``sts_valid``. At each ``ring_clk``
+edge outside a ring reset LAST is updated as follows.
 
 .. list-table::
    :header-rows: 1
@@ -791,8 +801,8 @@ Where requests meet
        still to be transferred
    * - injection copy and the first beat of a tile block
      - the copy applies from the next tile block as defined in Fault injection. Seen from
-       the ring the order is free within the crossing time, so software arms while the
-       engine is idle or at least 20 ``ring_clk`` cycles before the tile block's first
+       the ring the order is free within the crossing time, so the copy is sure to apply to
+       a tile block when ARM is written at least 20 ``ring_clk`` cycles before its first
        beat.
    * - two entries on one element
      - both masks apply
@@ -800,6 +810,8 @@ Where requests meet
      - the copy holds the entries as they were when its transfer started
    * - a ring write of ARM = 1 at the edge at which ARM clears itself
      - the write wins, ARM stays 1 and a new copy is sent
+   * - a ring write of ARM = 1 while ARM is still 1, before its clearing edge
+     - ARM stays 1 until that edge, and no further copy is sent
    * - a new copy while an earlier one is unused
      - the new copy replaces the earlier one
    * - CTRL write and a tile boundary
@@ -827,4 +839,6 @@ Where requests meet
        that runs while the reset ends is ignored, and the next frame after a cycle of
        valid low is taken.
    * - ring frame and a core reset
-     - the ring is not affected, and STATUS reports the applied state of the core
+     - the ring is not affected, and STATUS reports the applied state of the core. STATUS
+       keeps the last report from before the reset until the first report after it, within
+       two transfers of the release.

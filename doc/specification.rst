@@ -316,7 +316,8 @@ loads a held-data register when a transfer starts and raises the request one cyc
 The destination loads its own data register when the synchronized request rises, and the
 acknowledge is the synchronized request, registered. The source drops the request when it
 sees the synchronized acknowledge and starts the next transfer only after it has fallen.
-These are the only modules with two clocks.
+These are the only modules with two clocks. One transfer takes at most 10 ``ring_clk``
+periods plus 10 ``clk`` periods.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +360,12 @@ Configuration
 
 The core keeps the last CTRL copy as its shadow. The K-block count is applied only at
 idle with the engine disabled, the enable only at a tile boundary, and an enable of 1 only
-once the shadow's count has been applied. A count written before an enable therefore
-always takes effect first. Without that last condition, an enable written after a new
-count could apply while the engine is still draining, and the next tile block would run
-with the old count while the source sends the new one. The exact rules are in
-*Nonius-MXE interface*, section Configuration, and STATUS reports what is applied.
+once the shadow's count has been applied. A count written after the disable has applied
+therefore takes effect before the next enable. Without that last condition, an enable
+written after a new count could apply while the engine is still draining, and the next
+tile block would run with the old count while the source sends the new one. The exact
+rules are in *Nonius-MXE interface*, section Configuration, and STATUS reports what is
+applied.
 
 Error events and fault injection
 --------------------------------
@@ -413,10 +415,13 @@ Clocks
      - Notes
    * - ``clk``
      - 1.0 GHz (1.2 GHz in the 1.2 GHz grade) in ``func``, 100 MHz in ``shift``
-     - core logic at both levels
+     - core logic at both levels. ``func`` also holds with ``clk`` at 100 MHz, with the
+       same function and cycle counts.
    * - ``ring_clk``
      - 100 MHz in both modes
-     - ring nodes and the ring side of every crossing, asynchronous to ``clk``
+     - ring nodes and the ring side of every crossing, asynchronous to ``clk``. It may stop
+       in ``func``. The engine runs on, and each partition keeps at most one error event
+       until the clock returns and drops later ones.
 
 The two clocks are asynchronous groups. The only paths between them are inside the
 crossing modules, where the held data is stable for at least two destination cycles
@@ -543,12 +548,12 @@ the ring chains along the ring.
      - the ring chain: the ring chains of ``u_part0`` to ``u_part7`` in ring order, then
        the top's ring flops
 
-The chains are stitched in layout, and ``scan_out`` is tied to 0 in RTL except where it
-passes a partition's chain through. In RTL, ``scan_in[4+4p+c]`` drives
+The chains are stitched in layout. In RTL, ``scan_in[4+4p+c]`` drives
 ``u_part{p}.scan_in[c]``, ``scan_out[4+4p+c]`` is ``u_part{p}.scan_out[c]``,
 ``scan_in[36]`` drives ``u_part0.scan_in[4]``, ``u_part{p}.scan_out[4]`` drives
 ``u_part{p+1}.scan_in[4]``, ``scan_out[36]`` is ``u_part7.scan_out[4]``, and
-``scan_out[3:0]`` is 0. The top's own ring flops are inserted in layout between
+``scan_out[3:0]`` is 0. The partition ties ``scan_out`` to 0 in RTL, so every bit of the
+top's ``scan_out`` is 0 in RTL. The top's own ring flops are inserted in layout between
 ``u_part7.scan_out[4]`` and ``scan_out[36]``, so every partition input stays as the RTL
 connects it.
 
@@ -860,8 +865,8 @@ output. The partition's port budgets follow from the two boundary paths.
   no clock-to-output, so after uncertainty and setup it keeps about 200 ps for a crossing
   that we estimate at about 70 ps. The partition keeps 720 ps for a register at its south
   edge.
-* ``rst_n`` and ``ring_rst_n`` are timed as inputs with the same 300 ps, since they come
-  from the top's reset registers.
+* ``rst_n`` is timed as an input with the same 300 ps, since it comes from the top's reset
+  register, and ``ring_rst_n`` with the ring ports' 4 ns.
 * The ring and scan ports keep 4 ns of 10 ns, as at the top.
 * Minimum output delays are 0 ps. Minimum input delays are the earliest change of each
   group after the partition's mean register arrival at FF, where hold is at risk, and are

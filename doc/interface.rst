@@ -599,9 +599,9 @@ Fault injection
 Each partition has two entries (INJ0 and INJ1 with their masks) under one arm. Setting ARM
 copies both entries to the core, and ARM clears when the core has taken the copy. The copy
 applies to the next tile block, which is the first tile block whose first beat is loaded
-into the partition's input register at a later edge than the copy. A tile block whose
-first beat arrives at the same edge or earlier is not affected. The copy is used up by
-that tile block.
+into the partition's input register at the edge at which the core takes the copy or later.
+A tile block whose first beat arrives at an earlier edge is not affected. The copy is used
+up by that tile block.
 
 Each enabled entry XORs its mask into the final write of its element in that tile block,
 which is the write of the last K-block.

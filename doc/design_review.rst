@@ -45,11 +45,14 @@ RTL either. The bench runs are named as in the testbench.
        checksums all agree, so C is wrong and nothing is reported. A ring reset alone is
        the mirror case.
      - high
-     - CTRL and STATUS cross continuously, so each side holds the other's latest values
-       again after either reset. The core holds ``op_ready`` low after its reset until a
+     - CTRL and STATUS cross continuously, and a destination takes no request that is high
+       across its own reset, so each side holds the other's latest values again after
+       either reset. The core holds ``op_ready`` low after its reset until a
        copy applies. ARM clears itself once copied.
      - ``reset_core``, ``reset_ring``, each followed by a multi-block tile block checked
-       against the model and an access in the first cycle after the reset
+       against the model and an access in the first cycle after the reset. CTRL written
+       during a core reset, alone (``reset_core``) and at power-up (``reset_both_min``), and
+       STATUS read across a ring reset (``reset_ring``)
    * - R3
      - Partition views written with a driving cell on the clock port add about 25 ps to
        every arc, and the top balances its tree to that latency. Flat, the S2 to S3 operand

@@ -924,13 +924,13 @@ interface*, section Resets.
    * - Reset
      - Minimum length
    * - ``rst_n`` alone
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns in ``func``, 46.7 ns in the
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods (48 ns at 1.0 GHz, 46.7 ns in the
        1.2 GHz grade)
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` periods (80 ns)
    * - both, as at power-up
      - ``rst_n`` stays low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods
-       (58 ns in ``func``, 56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen
+       (58 ns at 1.0 GHz, 56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen
 
 After ``rst_n`` rises, ``op_ready`` stays low until the first configuration copy has been
 applied, which needs ``ring_clk`` running.

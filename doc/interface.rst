@@ -734,7 +734,7 @@ may be seen one edge later.
      - ``op_ready`` rises once a configuration copy applies
      - a frame whose first byte is sampled at edge 4 is accepted
    * - minimum length
-     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns in ``func`` (46.7 ns in the 1.2 GHz
+     - 4 ``ring_clk`` periods plus 8 ``clk`` periods, 48 ns at 1.0 GHz (46.7 ns in the 1.2 GHz
        grade); with ``ring_rst_n``,
        low until 5 ``ring_clk`` periods plus 8 ``clk`` periods after ``ring_rst_n`` falls
      - 8 ``ring_clk`` periods, 80 ns
@@ -826,11 +826,16 @@ Where requests meet
    * - error event and a ring reset
      - the ring side's previous-request register resets to 1, so a request that is high
        across the reset is not counted. A pending event is lost, as are the counters.
+   * - status report and a ring reset
+     - a report whose request is high across the reset is not taken, so STATUS reads 0
+       until a report made after the reset arrives
    * - an error event while the previous one is in flight
      - the new event is dropped. This cannot occur with ``ring_clk`` running, since
        events are at least 4,160 cycles apart.
    * - configuration copy and a core reset
-     - a request that is high across the reset is taken after it
+     - a request that is high across the reset is acknowledged but not taken, and the
+       copy that follows carries CTRL as it stands. A CTRL write that completes at least
+       three ``ring_clk`` periods before ``rst_n`` rises is in the first copy after the reset.
    * - injection copy and a core reset
      - a copy that the core has taken, or whose request rose before the core left reset,
        is lost, and ARM clears once the crossing completes

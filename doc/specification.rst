@@ -321,39 +321,36 @@ periods plus 10 ``clk`` periods.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 12 12 38
+   :widths: 20 22 12 46
 
    * - Instance
      - Direction
      - Width
-     - PREV_RESET
      - Use
    * - ``u_cfg`` (top)
      - ring to core
      - 5
-     - 0
      - CTRL copy, sent continuously
    * - ``u_status`` (top)
      - core to ring
      - 6
-     - 0
      - STATUS copy, sent continuously
    * - ``u_inj`` (partition)
      - ring to core
      - 90
-     - 1
      - fault-injection entries, sent while INJ_ARM is set
    * - ``u_evt`` (partition)
      - core to ring
      - 29
-     - 1
      - error events, one per check of class 1 to 3
 
-PREV_RESET is the reset value of the destination's previous-request register. With 0, a
-request that is high across a destination reset is taken after it. With 1 it is not.
-Because the configuration and status channels restart a transfer as soon as the previous
-one ends, both levels hold the other domain's latest values again after either reset
-alone, with no extra logic.
+Every instance resets the destination's previous-request register to 1 (PREV_RESET), so a
+request that is high across a destination reset is acknowledged but not taken, and its
+data is dropped. After its reset a destination takes only a request that rises later,
+whose data the source loaded at most one source clock period and two destination clock
+periods before the destination left reset. Because the configuration and status channels
+restart a transfer as soon as the previous one ends, both levels hold the other domain's
+latest values again after either reset alone, with no extra logic.
 
 Configuration
 -------------
@@ -506,13 +503,12 @@ ring side of every crossing has. The ring reset reaches a partition's ring regis
 the fifth ``ring_clk`` edge after its pin falls (three synchronizer and register edges at
 the top, one partition stage, one edge for the registers to take their values), and the
 core's synchronizers need two ``clk`` edges more to show those values. Until then a
-crossing's request can be unknown or left from before the reset, and a configuration
-channel, which takes a pending request after a core reset, would copy it. So ``rst_n``
-must stay low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods (58 ns in
-``func``, 56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen. The four-state reset simulation and the
-``reset_both_min`` run apply exactly this. The
-testbench applies both resets at exactly these lengths. What each reset does is stated in
-*Nonius-MXE interface*, section Resets.
+crossing's ring side can hold an unknown request and unknown data, and a core that has
+left reset would take them once the request falls and rises again. So ``rst_n`` must stay
+low until at least 5 ``ring_clk`` periods plus 8 ``clk`` periods (58 ns at 1.0 GHz,
+56.7 ns in the 1.2 GHz grade) after ``ring_rst_n`` has fallen. The four-state reset
+simulation and the ``reset_both_min`` run apply exactly these lengths. What each reset
+does is stated in *Nonius-MXE interface*, section Resets.
 
 Clock gating
 ------------

@@ -74,7 +74,7 @@ module mxe_top #(
 
   mxe_handshake #(
     .WIDTH      (5),
-    .PREV_RESET (1'b0)
+    .PREV_RESET (1'b1)
   ) u_cfg (
     .src_clk   (ring_clk),
     .src_rst_n (ring_rst_n_q),
@@ -90,7 +90,7 @@ module mxe_top #(
 
   mxe_handshake #(
     .WIDTH      (6),
-    .PREV_RESET (1'b0)
+    .PREV_RESET (1'b1)
   ) u_status (
     .src_clk   (clk),
     .src_rst_n (core_rst_n_q),

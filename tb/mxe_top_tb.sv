@@ -639,6 +639,25 @@ module mxe_top_tb;
     if (op_ready !== 1'b1) fail($sformatf("%s: op_ready never rose", what));
   endtask
 
+  // Core periods in a time, rounded up.
+  function automatic int core_cycles(real ns);
+    return int'((longint'(ns * 1000.0) + 2 * core_half_ps - 1) / (2 * core_half_ps));
+  endfunction
+
+  // A core reset of 2 us with CTRL written from 0.2 us into it, while the ring runs.
+  task automatic core_reset_writing(bit [31:0] values[$]);
+    fork
+      core_reset(core_cycles(2000.0));
+      begin
+        @(negedge rst_n);
+        #200;
+        foreach (values[n]) write_reg(0, REG_CTRL, values[n]);
+        expect_reg(0, REG_CTRL, values[values.size() - 1], "CTRL written during a core reset");
+        if (rst_n !== 1'b0) fail("CTRL writes not done before the core reset ended");
+      end
+    join
+  endtask
+
   // TESTS
   task automatic test_workload();
     mxe_tile tiles[5];
@@ -1267,6 +1286,142 @@ module mxe_top_tb;
     wait_drained("after the crossing sweep");
   endtask
 
+  // CONFIGURATION AND STATUS ACROSS RESETS
+  // Each case runs after a reset test and starts from the state that test leaves.
+  task automatic case_reset_core_count();
+    bit [31:0] writes[$] = '{32'h20, 32'h21};
+    bit [31:0] status;
+    configure(1);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS before the core reset");
+    core_reset_writing(writes);
+    #1000;
+
+    // The tile block runs only with its count applied. With one K-block the engine would take
+    // it as three tile blocks, and the mismatches would hide the messages of the next case.
+    read_reg(0, REG_STATUS, status);
+    if (status !== 32'h121) begin
+      fail({"STATUS 1 us after a core reset with CTRL 21 written during it: ",
+            $sformatf("node 0 register %h reads %h, expected %h", REG_STATUS, status, 32'h121)});
+    end else begin
+      send(make_tile(3, 0));
+      wait_drained("three K-blocks after the core reset");
+    end
+  endtask
+
+  // op_ready is watched for 1 us, many times the two configuration transfers that bring a
+  // copy to the core.
+  task automatic case_reset_core_disable();
+    bit [31:0] writes[$] = '{32'h0};
+    int watch_cycles = core_cycles(1000.0);
+    int opened = 0;
+    int first_open = 0;
+    configure(1);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS before the core reset");
+    core_reset_writing(writes);
+
+    // core_reset has watched edges 1 to 4 after the release
+    for (int edge_count = 5; edge_count < 5 + watch_cycles; edge_count++) begin
+      @(posedge clk);
+      if (op_ready !== 1'b0) begin
+        if (opened == 0) first_open = edge_count;
+        opened++;
+      end
+    end
+    if (opened > 0) begin
+      fail($sformatf("op_ready high at %0d core edges from edge %0d after a core reset with ENABLE 0 written in it",
+                     opened, first_open));
+    end
+    expect_reg(0, REG_STATUS, 32'h100, "STATUS after a core reset with ENABLE 0 written during it");
+
+    write_reg(0, REG_CTRL, 32'h1);
+    wait_ready("ENABLE written after the core reset");
+    send(make_tile(1, 0));
+    wait_drained("after ENABLE");
+  endtask
+
+  // Both pins fall together and the ring leaves reset first, as at power-up. CTRL is written
+  // 1 us after ring_rst_n rises, and rst_n rises at the first core input slot 4 us after it.
+  task automatic case_power_up_config();
+    fork
+      ring_reset(8);
+      begin
+        longint release_ps;
+        @(negedge ring_rst_n);
+        release_ps = now_ps() + 8 * RING_PERIOD_PS + 4000000;
+        core_reset(core_cycles(real'(release_ps - core_edge_ps(cycle)) / 1000.0 - core_skew));
+      end
+      begin
+        @(posedge ring_rst_n);
+        #1000;
+        write_reg(0, REG_CTRL, 32'h20);
+        write_reg(0, REG_CTRL, 32'h21);
+        expect_reg(0, REG_CTRL, 32'h21, "CTRL written while the core is in its power-up reset");
+        if (rst_n !== 1'b0) fail("CTRL writes not done before the core reset ended");
+      end
+    join
+    #1000;
+    expect_reg(0, REG_STATUS, 32'h121, "STATUS after power-up with CTRL 21 written before the core reset ended");
+    send(make_tile(3, 0));
+    wait_drained("three K-blocks after power-up");
+  endtask
+
+  // The last beats of a checked tile block wait in the result FIFO across a ring reset of
+  // 1.2 us, so the core's report from before the reset is busy. res_ready rises 0.2 us into
+  // the reset and the engine is idle long before the release. STATUS is read with byte 0 at
+  // ring edges 5 to 25 after the pin rises, three reads a round, seven rounds.
+  task automatic case_status_after_ring_reset();
+    bit [31:0] status_at[int];           // STATUS read, by the ring edge that samples byte 0
+    int last_zero = 0;
+    int first_report = 0;
+    configure(1);
+    poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h101, "STATUS before the held tile blocks");
+    for (int round = 0; round < 7; round++) begin
+      longint edge_one;
+      bit [31:0] data[$];
+      send(make_tile(1, 0));
+      while (expect_queue.size() == 0 || result_index < DRAIN_BEATS - 20) @(posedge clk);
+      ready_percent = 0;
+      repeat (100) @(posedge clk);
+      poll_reg(0, REG_STATUS, 32'hffff_ffff, 32'h001, "STATUS with the last result beats held");
+      fork
+        ring_reset(120);
+        begin
+          @(negedge ring_rst_n);
+          #200;
+          ready_percent = 100;
+          // the counter already holds the number of the first edge after the pin rises
+          @(posedge ring_rst_n);
+          edge_one = ring_cycle;
+          if (expect_queue.size() != 0) fail("tile block still draining when the ring reset ended");
+        end
+      join
+      for (int sample = 5 + round; sample <= 25; sample += 7) begin
+        ring_send_at(edge_one + sample - 1, make_frame(1'b0, 0, REG_STATUS, $urandom));
+      end
+      timed_results(data);
+      foreach (data[n]) status_at[5 + round + 7 * n] = data[n];
+      wait_drained("tile block held across a ring reset");
+    end
+
+    foreach (status_at[sample]) begin
+      if (status_at[sample] !== 32'h0 && status_at[sample] !== 32'h101) begin
+        fail($sformatf("STATUS %h read at ring edge %0d after a ring reset, expected 0 or 101", status_at[sample],
+                       sample));
+      end else if (status_at[sample] == 32'h0) begin
+        last_zero = sample;
+      end else if (first_report == 0) begin
+        first_report = sample;
+      end
+    end
+    if (first_report == 0 || last_zero > first_report) begin
+      fail($sformatf("STATUS after a ring reset reads 0 up to ring edge %0d and 101 from edge %0d, expected 0 first",
+                     last_zero, first_report));
+    end
+    if (status_at[25] !== 32'h101) fail($sformatf("STATUS %h at ring edge 25 after a ring reset, expected 101",
+                                                  status_at[25]));
+    $display("status after ring reset: 0 up to ring edge %0d, 101 from edge %0d", last_zero, first_report);
+  endtask
+
   // LAST LOG
   // Each tile here is sent once the engine is idle, and its events are placed in ring edges
   // from the clock times. Every partition raises its event request at a known core edge after
@@ -1584,9 +1739,19 @@ module mxe_top_tb;
       "errors_double": test_errors_double();
       "ring_config": test_ring_config();
       "count_while_streaming": test_count_while_streaming();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both_min": test_reset_both_min();
+      "reset_core": begin
+        test_reset_core();
+        case_reset_core_count();
+        case_reset_core_disable();
+      end
+      "reset_ring": begin
+        test_reset_ring();
+        case_status_after_ring_reset();
+      end
+      "reset_both_min": begin
+        test_reset_both_min();
+        case_power_up_config();
+      end
       "reset_crossing": test_reset_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -282,9 +282,13 @@ estimate_parasitics -placement
 # BALANCE
 # Delay stages go in at the head of whichever side is early, the
 # partitions' trunk or the top's tree, until the partitions' registers are
-# reached within half a stage of the top's at FF, where hold is at risk.
-# Arrivals are read on global routes: the placement estimate had the wires
-# to the south pins 35 ps slower than they routed on M7.
+# reached no later than the top's and less than a stage before them at FF,
+# where hold is at risk. A late partition costs hold cells on its operand
+# and drain-request inputs: in the 1.0 GHz top the operand inputs took no
+# cell with the partitions 7.8 ps early (run R30) and 508 with them 9.6 ps
+# late (R32), and the partitions' outputs into the south strip took none at
+# either. Arrivals are read on global routes: the placement estimate had the
+# wires to the south pins 35 ps slower than they routed on M7.
 set_routing_layers -signal M2-M7 -clock M2-M7
 proc routed_estimate {} {
   global_route -allow_congestion
@@ -303,7 +307,7 @@ proc fast_offset {} {
 }
 set offset [fast_offset]
 set step 15.0
-for {set stages 1} {$stages <= 40 && abs($offset) > $step / 2} {incr stages} {
+for {set stages 1} {$stages <= 40 && ($offset > 0 || $offset <= -$step)} {incr stages} {
   if {$offset < 0} {
     set head $partition_root
     set side partition
@@ -339,9 +343,12 @@ routed_estimate
 # at FF once routed, so their registers sat at the mean rather than one
 # buffer ahead of it, and their op_data bits took two delay cells where
 # columns 2 and 3 took one (run R29). Each S1 gate is aimed at the earliest
-# S1 column, with S2's gate of its column as partner. Global routes put the
-# gates up to 9 ps apart from their routed arrivals (R26), so a gate moves
-# only where it misses its aim by more than 10 ps.
+# S1 column, with S2's gate of its column as partner. A gate moves only
+# where it misses its aim by more than GATE_TOLERANCE. Global routes put the
+# 1.2 GHz gates up to 9 ps apart from their routed arrivals (R26), and there
+# a 5 ps tolerance cost 10 ps of setup (R29), so that grade keeps 10 ps. The
+# 1.0 GHz top has setup to spare and takes 5 ps: at 10 ps its gates 6 to
+# 9 ps late stayed, and 440 op_data bits took two delay cells (R32).
 set s1_gates [lsort [lmap inst [get_cells -hierarchical u_input.gen_column*.u_gate.u_icg] {get_full_name $inst}]]
 set feeds {}
 foreach head {BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
@@ -355,7 +362,7 @@ foreach head {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
   }
 }
 set s2_gates [lmap name $s1_gates {regsub {^u_input\.gen_column\\?\[(\d)\\?\]\.u_gate} $name {u_column\1.u_beat_gate}}]
-align_gate_clocks $s1_gates $s2_gates clk $feeds 90 10.0 60 routed_estimate
+align_gate_clocks $s1_gates $s2_gates clk $feeds 90 $::env(GATE_TOLERANCE) 60 routed_estimate
 read_sdc $::env(SDC)
 report_partition_clock $stage_dir/partition_clock_balanced.rpt
 

@@ -7,7 +7,8 @@ hold; ``-`` means the stage was not reached or the run made no layout.
 Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
 ``5225296``, release 1.1's (R10, repeated by R11) at ``dae272f`` and release 1.3's (R16) at ``6957dfb``.
 Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that file at
-``93090d7``. Release 1.5's are R26's.
+``93090d7``. Release 1.5's are R26's, release 1.5.1's R30's (at ``c030559``) and release
+1.5.2's R33's.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +388,25 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - 0
      - as R30
      - ``r31_release.rst``
+   * - R32
+     - ``030d991``, ``bdf14e5``
+     - ``mxe_top``, ``mxe_top_1g2``
+     - the tops laid out again from the mended crossings: at 1.0 GHz 1,886 hold buffers (508 on the partitions' operand inputs, with the balance 9.6 ps late), 1,645 with the partitions balanced no later than the top, 1,356 with a 5 ps S1 gate tolerance; at 1.2 GHz 1,877, and a 5 ps tolerance cost setup (not kept)
+     - +36.5, +9.3 (flow)
+     - 0
+     - +2.1, +2.3 (flow, FF)
+     - 0
+     - \-
+     - as R33 (flow)
+     - ``r32_record.rst``
+   * - R33
+     - ``bdf14e5``
+     - both grades
+     - release 1.5.2: make signoff with ``--record``, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades passed; partitions as R26
+     - +45.8 (``mxe_top``), +7.9 (``mxe_top_1g2``)
+     - 0
+     - +1.2, +0.5 (FF)
+     - 0
+     - 0
+     - 3,758, 3,825 (tops)
+     - ``r33_record.rst``

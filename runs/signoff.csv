@@ -28,32 +28,32 @@ mxe_part_1g2,wire_length_um,217092
 mxe_top,bench_check_latency_cycles,4
 mxe_top,bench_drain_cycles,2048
 mxe_top,bench_tile_cycles,4160
-mxe_top,cell_area_um2,3640.26
+mxe_top,cell_area_um2,3757.94
 mxe_top,core_area_um2,139455
 mxe_top,die_area_um2,142898
 mxe_top,excepted_endpoints,140
 mxe_top,exceptions,11
-mxe_top,hold_slack_ns,0.002539
+mxe_top,hold_slack_ns,0.001208
 mxe_top,max_delays_ns,11
 mxe_top,period_ns,1
-mxe_top,power_mw,283.901
-mxe_top,setup_slack_ns,0.058181
-mxe_top,synth_cells,12584
+mxe_top,power_mw,284.336
+mxe_top,setup_slack_ns,0.045809
+mxe_top,synth_cells,12612
 mxe_top,timed_endpoints,30941
-mxe_top,wire_length_um,422902
+mxe_top,wire_length_um,420748
 mxe_top_1g2,bench_check_latency_cycles,4
 mxe_top_1g2,bench_drain_cycles,2048
 mxe_top_1g2,bench_tile_cycles,4160
-mxe_top_1g2,cell_area_um2,3799.81
+mxe_top_1g2,cell_area_um2,3824.87
 mxe_top_1g2,core_area_um2,139455
 mxe_top_1g2,die_area_um2,142898
 mxe_top_1g2,excepted_endpoints,140
 mxe_top_1g2,exceptions,11
-mxe_top_1g2,hold_slack_ns,0.000813
+mxe_top_1g2,hold_slack_ns,0.0005
 mxe_top_1g2,max_delays_ns,10.833
 mxe_top_1g2,period_ns,0.833
-mxe_top_1g2,power_mw,346.944
-mxe_top_1g2,setup_slack_ns,0.024813
-mxe_top_1g2,synth_cells,12690
+mxe_top_1g2,power_mw,347.045
+mxe_top_1g2,setup_slack_ns,0.007889
+mxe_top_1g2,synth_cells,12707
 mxe_top_1g2,timed_endpoints,30941
-mxe_top_1g2,wire_length_um,421819
+mxe_top_1g2,wire_length_um,424874

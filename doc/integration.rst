@@ -9,25 +9,29 @@ in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ri
 blocks needs to place, supply, clock, constrain and test each of them, and every figure is
 for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are those of release 1.5.1, from run R30, for each grade unless another run is
-named. R30 ran ``make signoff`` with ``--record`` at commit ``2e375a4``. It gave SIGNOFF PASS
+The figures are those of release 1.5.2, from run R33, for each grade unless another run is
+named. R33 ran ``make signoff`` with ``--record`` at commit ``bdf14e5``. It gave SIGNOFF PASS
 at both levels of both grades, and both hand-offs, their self-tests and the project's
-scripts passed. Release 1.5 changed the clock schedule, the partition's minimum input
-delays and the scan order, and with them every layout. Release 1.5.1 changed the top's
-S1 gates and its hold repair, and with them the top's layout in both grades; the
-partitions' layouts and views and every synthesized netlist are release 1.5's (R26), byte
-for byte. Where a passage below names R26, it gives release 1.5's figure, which R30
-repeated for the partitions, and where it names R23, release 1.4's.
+scripts passed. The release bars were not run for release 1.5.2 (see Open items). Release
+1.5 changed the clock schedule, the partition's minimum input delays and the scan order,
+and with them every layout. Release 1.5.2 changed the reset value of the top's
+configuration and status crossings, and the partition balance and S1 gate tolerance of the
+top's tree stage, and with them the top's synthesized netlist, layouts and views in both
+grades. The partitions' RTL, netlists, layouts and views are release 1.5's (R26), byte for
+byte. Where a passage below names R26, it gives release 1.5's figure, which R33 repeated
+for the partitions, and where it names R23, release 1.4's.
 
 Speed grades
 ============
 
-Release 1.5.1, as releases 1.4 and 1.5, builds release 1.3's RTL twice. Modules, cells, LEF macros and
-GDS cells are named ``mxe_part`` and ``mxe_top`` in both grades, so the chip takes either
-grade by its views alone, with the same outline, pins and supply grid. Each grade's top is
-built, timed and signed off on its own grade's partition views. In R30 the partition's LEF
-is the same file in both grades, and so is the top's, and both are byte for byte release
-1.4's.
+Release 1.5.2 builds one RTL twice, release 1.3's with the new reset value of the top's
+two crossings. Modules, cells, LEF macros and GDS cells are named ``mxe_part`` and
+``mxe_top`` in both grades, so the chip takes either grade by its views alone, with the
+same outline, pins and supply grid. Each grade's top is built, timed and signed off on its
+own grade's partition views. In R33 the partition's LEF is the same file in both grades,
+byte for byte release 1.4's. The 1.2 GHz grade's top LEF adds SLVT implant obstructions
+(``SLVTN`` and ``SLVTP``) over the whole block, because one of its cells is SLVT, and is
+otherwise the 1.0 GHz grade's.
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +87,15 @@ is synthesized at 833 ps and then moved to LVT in the same way. The repairs in l
 slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
 the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
 limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
-and kit rules). In R26 and R30 it moved no cell at either level (in R20 it moved two cells of
-the top). In release 1.5 the partition's synthesized netlist is release 1.4's in both
-grades, and its layouts follow the new clock schedule.
+and kit rules). In R33 it moved one cell of the top and, as in R26, none of the partition
+(in R20 it moved two cells of the top). In release 1.5 the partition's synthesized netlist
+is release 1.4's in both grades, and its layouts follow the new clock schedule.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 24 24
 
-   * - Figure (R30)
+   * - Figure (R33)
      - Level
      - 1.0 GHz grade
      - 1.2 GHz grade
@@ -101,31 +105,31 @@ grades, and its layouts follow the new clock schedule.
      - +23.2 ps
    * -
      - top
-     - +58.2 ps
-     - +24.8 ps
+     - +45.8 ps
+     - +7.9 ps
    * - Hold slack at FF, sign-off
      - partition
      - +8.9 ps
      - +8.8 ps
    * -
      - top
-     - +2.5 ps
-     - +0.8 ps
+     - +1.2 ps
+     - +0.5 ps
    * - Power at TT on the workload
      - partition
      - 33.7 mW
      - 41.2 mW
    * -
      - block (top's run)
-     - 283.9 mW
-     - 346.9 mW
+     - 284.3 mW
+     - 347.0 mW
    * - Leakage power at TT
      - partition
      - 1.17 mW
      - 1.18 mW
    * -
      - top's own cells
-     - 0.004 mW
+     - 0.005 mW
      - 0.019 mW
    * -
      - block
@@ -145,32 +149,32 @@ grades, and its layouts follow the new clock schedule.
      - 28,331
    * -
      - top
-     - 20,451
-     - 21,912
+     - 21,677
+     - 22,350
    * -
      - block
-     - 222,363
-     - 248,560
+     - 223,589
+     - 248,998
    * - Hold buffers
      - partition
      - 718
      - 722
    * -
      - top
-     - 1,416
-     - 1,948
+     - 1,356
+     - 1,877
    * - RVT, LVT and SLVT cells
      - partition
      - 21,974, 3,265, 0
      - 15,927, 12,404, 0
    * -
      - top
-     - 18,831, 1,620, 0
-     - 13,503, 8,409, 0
+     - 20,202, 1,475, 0
+     - 14,175, 8,174, 1
    * -
      - block
-     - 194,623, 27,740, 0
-     - 140,919, 107,641, 0
+     - 195,994, 27,595, 0
+     - 141,591, 107,406, 1
    * - SLVT share (limit 25%)
      - partition
      - 0%
@@ -178,26 +182,26 @@ grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 0%
-     - 0%
+     - 0.004%
    * -
      - block
      - 0%
-     - 0%
+     - 0.0004%
    * - Mean ``clk`` insertion delay of the views, SS, TT and FF
      - partition
      - 295.1, 206.4, 156.2 ps
      - 326.3, 228.7, 172.6 ps
    * -
      - top
-     - 505.3, 357.0, 271.9 ps
-     - 465.0, 336.5, 262.0 ps
+     - 432.6, 313.8, 244.9 ps
+     - 473.9, 341.7, 265.3 ps
    * - Flat timing, worst setup at SS
      - block
-     - +40.4 ps
-     - +16.6 ps
+     - +38.0 ps
+     - +4.7 ps
    * - Flat timing, worst hold at FF
      - block
-     - +2.2 ps
+     - +2.1 ps
      - +2.3 ps
 
 The block's power is the top's sign-off figure, which counts each partition at the power
@@ -217,8 +221,9 @@ grade's hand-off folder, ``build/handoff`` or ``build/handoff_1g2``, one folder 
 It writes the constraints of each mode and corner and compares each with the mode's own
 files, as described below. It also writes the commit in ``COMMIT`` and a SHA-256 list of
 every file in ``MANIFEST.sha256``. ``make signoff`` ends each grade with the same step and
-its self-test. Both folders hold the same files under the same names. In R23 both
-``COMMIT`` files read ``93090d7``.
+its self-test. Both folders hold the same files under the same names. In R33 both
+``COMMIT`` files read ``bdf14e5-dirty``, because the run was made in a working tree with
+uncommitted changes.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +283,8 @@ nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R23's layouts every one matched in both grades, and in each grade
-the reference registers are the same in both modes. The 1.0 GHz grade's partition keeps
-release 1.3's registers.
+read the same DEF. On R33's layouts every one matched in both grades, and in each grade
+the reference registers are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -294,70 +298,70 @@ release 1.3's registers.
    * - 1.0 GHz
      - ``mxe_part``
      - SS
-     - ``u_core.u_writeback.old_data[230]$_DFF_P_``
-     - ``u_inj.src_held[53]$_DFFE_PP_``
+     - ``u_core.u_queue.g_entry[4].entry_q[29]$_DFF_P_``
+     - ``u_node.u_port.frame_data[2]$_DFFE_PP_``
    * -
      -
      - TT
-     - ``u_core.g_lane[5].u_lane.product_even[3]$_DFF_P_``
-     - ``u_node.corrected_count[5]$_DFFE_PP_``
+     - ``u_core.u_csum_lane.acc[18]$_DFF_P_``
+     - ``u_inj.src_held[12]$_DFFE_PP_``
    * -
      -
      - FF
-     - ``u_inj.dst_data[76]$_DFFE_PP_``
-     - ``u_node.last_class[1]$_DFFE_PP_``
+     - ``u_core.u_checksum_row.g_set[0].row_q[263]$_DFF_P_``
+     - ``u_node.u_port.out_data[4]$_SDFF_PP0_``
    * -
      - ``mxe_top``
      - SS
-     - ``u_column0.opr_a[8]$_DFF_P_``
-     - ``u_node.ctrl_kblocks_m1[1]$_DFFE_PP_``
+     - ``u_drain.gen_entry[3].data_q[67]$_DFF_P_``
+     - ``u_node.u_port.frame_data[29]$_DFFE_PP_``
    * -
      -
      - TT
-     - ``u_column0.south_b[89]$_DFF_P_``
-     - ``u_node.status[1]$_DFFE_PP_``
+     - ``u_checksum_row.pairs[505]$_DFF_P_``
+     - ``u_node.u_port.out_data[2]$_SDFF_PP0_``
    * -
      -
      - FF
-     - ``u_drain.gen_entry[2].data_q[124]$_DFF_P_``
-     - ``u_status.dst_req_previous$_DFF_P_``
+     - ``u_column3.south_b[30]$_DFF_P_``
+     - ``u_node.u_port.out_data[2]$_SDFF_PP0_``
    * - 1.2 GHz
      - ``mxe_part``
      - SS
-     - ``u_core.u_checksum_row.g_set[0].row_q[235]$_DFF_P_``
-     - ``u_inj.src_held[34]$_DFFE_PP_``
+     - ``u_core.u_error_event.evt_data[2]$_DFFE_PP_``
+     - ``u_node.u_port.frame_data[31]$_DFFE_PP_``
    * -
      -
      - TT
-     - ``u_core.u_writeback.old_data[155]$_DFF_P_``
-     - ``u_evt.dst_data[14]$_DFFE_PP_``
+     - ``u_core.u_bank7.wdata_q[32]$_DFF_P_``
+     - ``u_node.u_port.frame_data[2]$_DFFE_PP_``
    * -
      -
      - FF
-     - ``u_core.u_bank4.wdata_q[34]$_DFF_P_``
+     - ``u_core.u_writeback.old_data[72]$_DFF_P_``
      - ``u_node.uncorrectable_count[1]$_DFFE_PP_``
    * -
      - ``mxe_top``
      - SS
-     - ``u_input.gen_column[1].north_q[87]$_DFF_P_``
-     - ``u_node.u_port.frame_data[18]$_DFFE_PP_``
+     - ``u_column0.north_b[38]$_DFF_P_``
+     - ``u_node.u_port.frame_data[30]$_DFFE_PP_``
    * -
      -
      - TT
-     - ``u_drain.gen_entry[1].data_q[40]$_DFF_P_``
-     - ``u_node.u_port.frame_data[19]$_DFFE_PP_``
+     - ``u_checksum_row.pairs[342]$_DFF_P_``
+     - ``u_node.status[0]$_DFFE_PP_``
    * -
      -
      - FF
-     - ``u_input.gen_column[0].north_q[27]$_DFF_P_``
-     - ``u_node.u_port.address[5]$_DFFE_PP_``
+     - ``u_column2.south_b[20]$_DFF_P_``
+     - ``u_node.u_port.frame_data[6]$_DFFE_PP_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
 same kind, and the figures are compared with those of the session on the mode's own
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R23's layouts all twelve pairs of each grade gave the same figures, with the sign-off
+On R33's layouts all twelve pairs of each grade gave the same figures, with the sign-off
 runs' worst slacks in ``func`` (setup at SS and hold at FF).
 
 .. list-table::
@@ -368,13 +372,13 @@ runs' worst slacks in ``func`` (setup at SS and hold at FF).
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - ``mxe_top``, setup at SS and hold at FF
-     - +34.3 ps, +6.8 ps
-     - +16.8 ps, +6.8 ps
+     - +45.8 ps, +1.2 ps
+     - +7.9 ps, +0.5 ps
    * - ``mxe_part``, setup at SS and hold at FF
-     - +41.5 ps, +7.1 ps
-     - +22.9 ps, +8.1 ps
+     - +46.0 ps, +8.9 ps
+     - +23.2 ps, +8.8 ps
 
-``make handoff-selftest`` gives each check a bad input, and in R23 it passed in both grades. A
+``make handoff-selftest`` gives each check a bad input, and in R33 it passed in both grades. A
 sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
@@ -396,16 +400,16 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS views
-written from R23's layouts read as follows, first the 1.0 GHz grade's and then the
+written from R33's layouts read as follows, first the 1.0 GHz grade's and then the
 1.2 GHz grade's.
 
 .. code-block:: text
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 d7578cb1f6fcc6ab)
-   and mxe_top.spef (sha256 d3147a9c643aa2a4)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 a460a003ea16337b)
+   and mxe_top.spef (sha256 1b438f23c7c11ba8)
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 235ac79519988d14)
-   and mxe_top.spef (sha256 6d62c59d15f9fc33)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 1b4e981732fd465e)
+   and mxe_top.spef (sha256 92453a3a515e1d7b)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -435,7 +439,7 @@ a fixed order, and is fixed. The placer chooses none. The top's north edge is re
 ``doc/operand_pins.csv`` (release 1.2's list) and every other pin of both levels is
 computed from its order, its edge, a pitch in tracks and an anchor taken from the
 floorplan. The places depend on the floorplan alone, so a grade or re-spin on the same
-floorplan puts every pin in the same place, and both grades of release 1.4 have their pins
+floorplan puts every pin in the same place, and both grades of release 1.5.2 have their pins
 at the same places.
 
 .. list-table::
@@ -478,7 +482,7 @@ layouts to them and fails on any difference, the final checks and the hand-off r
 CI holds the placed partition to its list. ``flow/common/pin_list.py`` writes the lists
 (``make pin-lists``, for a deliberate change only) and, with ``--against``, reports the
 pins of a layout that lie elsewhere than in an earlier list. Each pin is 0.024 µm wide and
-0.084 µm deep, against the die edge. In R23 the hand-off of each grade found all 360 and
+0.084 µm deep, against the die edge. In R33 the hand-off of each grade found all 360 and
 1,272 pins of its layouts at their listed places, and the 1,044 north-edge pins at the
 places of ``doc/operand_pins.csv``.
 
@@ -614,7 +618,7 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R23's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
+On the views of R33's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
 reserved tracks open and all 5,558 other tracks obstructed over the die's height, with no
 M7 pin shape.
 M8 and M9 are obstructed over the whole block.
@@ -626,17 +630,19 @@ Clocks
 edge (y 129.756 µm). The two clocks are asynchronous, and only the handshake crossings of
 *Nonius-MXE specification*, section Crossings, join them. The top's tree serves its own
 registers and the eight partition clock pins, and balances its registers to the
-partitions' own insertion delay.
+partitions' own insertion delay. The tree stage puts delay stages at the head of the earlier
+side until, on global routes at FF, the partitions' registers are reached no later than the
+top's registers and less than one stage before them. In R33 it stopped with them 10.8 ps
+before the top's registers at 1.0 GHz and 4.7 ps before them at 1.2 GHz.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in the ``abstract`` folder of each level's build folder), in R30. The views are
-written without a driving cell, so the figures hold no driver delay. Release 1.5's
-schedule moved them: in the 1.0 GHz top the mean is 32.7 ps later at FF and 78.0 ps later
-at SS than in release 1.4 (239.4 and 427.8 ps), because the balance between the
-partitions' trunk and the top's tree put a delay stage on each side; in the 1.2 GHz top it
-is 4.7 ps earlier at FF and 10.7 ps at SS (267.0 and 476.0 ps). The partitions' own mean
-is 8.8 and 3.2 ps later at FF (147.5 and 169.5 ps).
+views in the ``abstract`` folder of each level's build folder), in R33. The views are
+written without a driving cell, so the figures hold no driver delay. In the 1.0 GHz top
+the mean is 5.5 ps later at FF and 4.8 ps later at SS than in release 1.4 (239.4 and
+427.8 ps), and in the 1.2 GHz top it is 1.7 ps earlier at FF and 2.1 ps at SS (267.0 and
+476.0 ps). The partitions' own mean is 8.8 and 3.2 ps later at FF than in release 1.4
+(147.5 and 169.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -650,27 +656,27 @@ is 8.8 and 3.2 ps later at FF (147.5 and 169.5 ps).
      - Worst clock pin slew at SS
    * - top, ``clk``
      - 1.0 GHz
-     - 505.3
-     - 357.0
-     - 271.9
-     - 50.3 ps
+     - 432.6
+     - 313.8
+     - 244.9
+     - 52.5 ps
    * -
      - 1.2 GHz
-     - 465.0
-     - 336.5
-     - 262.0
-     - 51.2 ps
+     - 473.9
+     - 341.7
+     - 265.3
+     - 52.3 ps
    * - top, ``ring_clk``
      - 1.0 GHz
-     - 487.0
-     - 349.5
-     - 270.5
+     - 573.9
+     - 422.2
+     - 333.6
      -
    * -
      - 1.2 GHz
-     - 562.5
-     - 416.5
-     - 331.2
+     - 586.0
+     - 430.3
+     - 338.6
      -
    * - partition, ``clk`` from its own pin
      - 1.0 GHz
@@ -701,14 +707,13 @@ The views show the scheduled groups only through their arcs. Inside the partitio
 SRAMs are clocked 19.6 to 45.1 ps before the earliest register that launches into each of
 them at FF and 37.5 to 92.2 ps at SS (1.2 GHz grade: 20.6 to 40.1 ps and 47.1 to 83.7
 ps); the macros are not among the registers that the mean counts. At the top S1 is reached
-14.4 ps before the top's mean at FF and 9.5 ps at SS (8.6 and 3.6 ps in the 1.2 GHz grade;
-release 1.5: 10.0 and 2.2 ps, 8.5 and 3.7 ps), so the ``op_data`` hold arcs of the top's
-views ask for about 12 ps less than in release 1.4 at 1.0 GHz, where S1 stood 2.0 ps
-before the mean. In the 1.0 GHz top, S1's column 0 stands 20.9 ps before the mean at FF,
-fed by its own branch (*Nonius-MXE specification*, section Clock schedule), and its bits'
-hold arcs ask for about 19 ps less than release 1.5's, whose column 0 stood 2.2 ps before
-the mean. The ``op_valid`` setup arcs of the 1.2 GHz top are unchanged, because
-no S1 gate moved there.
+13.8 ps before the top's mean at FF and 9.7 ps at SS (8.6 and 2.3 ps in the 1.2 GHz
+grade), so the ``op_data`` hold arcs of the top's views ask for about 12 ps less than in
+release 1.4 at 1.0 GHz, where S1 stood 2.0 ps before the mean. The tree stage feeds an S1
+gate from a branch of its own (*Nonius-MXE specification*, section Clock schedule) when
+its registers miss their aim on global routes by more than 5 ps at 1.0 GHz or 10 ps at
+1.2 GHz. In R33 the gates of columns 0, 2 and 3 of the 1.0 GHz top are fed so, and no gate
+of the 1.2 GHz top.
 Every other port register of the top lies within 5% of the period of the mean at every
 corner, as the sign-off's ``clocks`` check requires. The clock tree reports
 (``make clock-report``, in ``build/clock_report`` and ``build/clock_report_1g2``) give
@@ -717,9 +722,10 @@ these figures for every group.
 Within the top, the partitions' registers (the arrival at the partition pin plus the
 partition's own figure) are reached later or earlier than the top's own registers as the
 next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
-the top's build folder) in R30. It is written in the final session with the flow
-constraints, which put a driving cell on the clock ports, and it has no TT figure. Flat
-timing (below) includes these offsets.
+the top's build folder) in R33. It is written in the final session with the flow
+constraints, which put a driving cell on the clock ports, and it has no TT figure. Routed,
+the partitions' registers stand later against the top's than on the tree stage's global
+routes. Flat timing (below) includes these offsets.
 
 .. list-table::
    :header-rows: 1
@@ -731,20 +737,20 @@ timing (below) includes these offsets.
      - 1.2 GHz grade
    * - ``clk``
      - SS
-     - 16.2 to 4.8 ps earlier
-     - 18.2 to 29.6 ps later
+     - 19.4 to 30.9 ps later
+     - 7.6 to 21.8 ps later
    * -
      - FF
-     - 6.1 ps earlier to 4.4 ps later
-     - 2.0 to 12.5 ps later
+     - 2.8 to 13.3 ps later
+     - 3.4 ps earlier to 9.7 ps later
    * - ``ring_clk``
      - SS
-     - 51.2 to 3.3 ps earlier
-     - 27.1 to 13.5 ps earlier
+     - 25.2 to 8.3 ps earlier
+     - 44.0 to 26.7 ps earlier
    * -
      - FF
-     - 8.1 ps earlier to 30.6 ps later
-     - 11.8 ps earlier to 1.3 ps later
+     - 12.9 ps earlier to 14.5 ps later
+     - 10.6 to 1.9 ps earlier
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
@@ -755,8 +761,8 @@ grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of
 both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
 release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
 middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
-``clk`` pins, over the flow's limit of 60 ps. In R30 the worst clock pin slew at the top is
-50.3 ps at SS in the 1.0 GHz grade and 51.2 ps in the 1.2 GHz grade.
+``clk`` pins, over the flow's limit of 60 ps. In R33 the worst clock pin slew at the top is
+52.5 ps at SS in the 1.0 GHz grade and 52.3 ps in the 1.2 GHz grade.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, for the grade that it places, as the top does
@@ -777,73 +783,77 @@ at SS, TT and FF.
    :header-rows: 1
    :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R30)
+   * - Flat worst slack (R33)
      - Grade
      - SS
      - TT
      - FF
    * - Setup, all paths
      - 1.0 GHz
-     - +40.4 ps
-     - +238.3 ps
-     - +295.7 ps
+     - +38.0 ps
+     - +216.1 ps
+     - +303.9 ps
    * -
      - 1.2 GHz
-     - +16.6 ps
-     - +116.1 ps
-     - +164.8 ps
+     - +4.7 ps
+     - +100.6 ps
+     - +155.0 ps
    * - Hold, all paths
      - 1.0 GHz
-     - +14.4 ps
-     - +7.6 ps
-     - +2.2 ps
+     - +22.4 ps
+     - +10.5 ps
+     - +2.1 ps
    * -
      - 1.2 GHz
-     - +9.0 ps
-     - +5.3 ps
+     - +13.1 ps
+     - +7.4 ps
      - +2.3 ps
    * - Setup from inputs, to outputs
      - 1.0 GHz
-     - +72.9 ps, +215.2 ps
-     - +238.3 ps, +320.5 ps
-     - +295.7 ps, +403.6 ps
+     - +38.0 ps, +208.2 ps
+     - +216.1 ps, +312.5 ps
+     - +303.9 ps, +383.7 ps
    * -
      - 1.2 GHz
-     - +20.1 ps, +108.0 ps
-     - +116.1 ps, +171.0 ps
-     - +164.8 ps, +241.5 ps
+     - +4.7 ps, +106.7 ps
+     - +100.6 ps, +192.1 ps
+     - +155.0 ps, +239.3 ps
    * - Hold from inputs, to outputs
      - 1.0 GHz
-     - +29.0 ps, +57.2 ps
-     - +19.5 ps, +65.4 ps
-     - +13.9 ps, +24.7 ps
+     - +22.4 ps, +72.7 ps
+     - +17.3 ps, +40.0 ps
+     - +11.7 ps, +28.7 ps
    * -
      - 1.2 GHz
-     - +25.1 ps, +34.9 ps
-     - +14.6 ps, +42.5 ps
-     - +9.7 ps, +16.8 ps
+     - +14.8 ps, +33.8 ps
+     - +12.7 ps, +28.0 ps
+     - +7.4 ps, +23.9 ps
 
-In the 1.0 GHz grade the top's own sign-off run gave +58.2 ps of setup slack at SS and
-+2.5 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
-at SS lies inside the partitions, from ``u_core.u_operand.beat_b[42]`` to
-``u_core.g_lane[2].u_lane.product_odd[13]`` of ``u_part0``, at +40.4 ps. The worst flat
-hold path at FF runs from S1 into S2 (``u_input.gen_column[0].south_q[68]`` into
-``u_column0.south_b[68]``), at +2.2 ps with the 8 ps of hold uncertainty counted, and the
-worst from an input, into ``u_input.gen_column[1].south_q[25]``, has +13.9 ps.
+In the 1.0 GHz grade the top's own sign-off run gave +45.8 ps of setup slack at SS and
++1.2 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
+at SS runs from ``res_ready`` into the drain (``u_drain.level[1]``), at +38.0 ps, and the
+worst inside the partitions, from ``u_core.u_operand.beat_b[42]`` to
+``u_core.g_lane[2].u_lane.product_odd[13]`` of ``u_part0``, has +40.4 ps. The worst flat
+hold path at FF runs from S1 into S2 (``u_input.gen_column[0].south_q[82]`` into
+``u_column0.south_b[82]``), at +2.1 ps with the 8 ps of hold uncertainty counted, and the
+worst from an input, ``ring_in_data[6]`` into ``u_node.u_port.address[6]``, has +11.7 ps.
 
-In the 1.2 GHz grade the top's own run gave +24.8 ps and +0.8 ps, and the partition's
-+23.2 ps and +8.8 ps. The worst flat path at SS lies inside the partitions, at +16.6 ps,
-as in release 1.5. The worst flat hold path at FF runs between two drain registers
-(``u_drain.res_data[37]`` into ``u_drain.gen_entry[6].data_q[89]``), at +2.3 ps, and the
-worst from an input, ``ring_in_data[1]`` into ``u_node.u_port.address[1]``, has +9.7 ps. Paths
-between the top's own registers are repaired to 2 ps after routing and port paths to 8 ps
-(*Nonius-MXE specification*, section Hold margin and flat timing), so the least hold of
-both grades now lies between the top's own registers. The partition's minimum input
-delays of release 1.5 (*Nonius-MXE specification*, section Partition ports) hold flat in
-both grades: the least flat hold at FF of a path through a partition pin is +34.1 ps at
-1.0 GHz and +24.6 ps at 1.2 GHz (S2 into the partitions' operand registers,
-``hold_boundary_ff.rpt`` of each grade's flat timing). Flat timing reads the router's extraction of both levels, and
-the sign-off runs their own.
+In the 1.2 GHz grade the top's own run gave +7.9 ps and +0.5 ps, and the partition's
++23.2 ps and +8.8 ps. The worst flat path at SS is the ``op_valid`` enable of S1's
+column 3 gate (``u_input.gen_column[3].u_gate.u_icg``), at +4.7 ps, and the worst inside
+the partitions has +16.6 ps, as in release 1.5. The worst flat hold path at FF runs along a
+scan link (``u_column1.south_b[25]`` into the scan input of ``u_column0.opr_a[13]``), at
++2.3 ps, and the worst from an input, ``op_data[709]`` into
+``u_input.gen_column[1].south_q[53]``, has +7.4 ps. Paths between the top's own registers
+are repaired to 2 ps after routing and port paths to 8 ps (*Nonius-MXE specification*,
+section Hold margin and flat timing), so the least hold of both grades lies between the
+top's own registers. The partition's minimum input delays of release 1.5 (*Nonius-MXE
+specification*, section Partition ports) hold flat in both grades. The least flat hold at
+FF of a path through a partition pin is +32.0 ps at 1.0 GHz (``scan_in[17]`` into a scan
+flop of ``u_part3``, with S2 into the partitions' operand registers at +32.2 ps) and
++25.3 ps at 1.2 GHz (S2 into the partitions' operand registers), from
+``hold_boundary_ff.rpt`` of each grade's flat timing. Flat timing reads the router's
+extraction of both levels, and the sign-off runs their own.
 
 Port budgets and boundary
 =========================
@@ -939,7 +949,7 @@ Supply
 ======
 
 The block takes its supply on M8 and M9, which are its pins in the LEF. The grid is the
-same in both grades, and in R23 the supply wiring of the two grades' top layouts is
+same in both grades, and in R33 the supply wiring of the two grades' top layouts is
 identical.
 
 * M9 straps run north to south at the kit's widest M9 of 2 µm, a VSS and VDD pair every
@@ -1000,12 +1010,12 @@ block's power at TT on its workload as follows.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT (R30)
+   * - Power at TT (R33)
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Block
-     - 283.9 mW
-     - 346.9 mW
+     - 284.3 mW
+     - 347.0 mW
    * - Each partition (from the partition's own run)
      - 33.7 mW
      - 41.2 mW
@@ -1013,8 +1023,8 @@ block's power at TT on its workload as follows.
      - 28.1 mW
      - 33.5 mW
    * - The top's own cells
-     - 14.1 mW
-     - 17.7 mW
+     - 14.5 mW
+     - 17.8 mW
    * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
      - 3.0 mW and 2.0 mW
      - 3.6 mW and 2.4 mW
@@ -1039,7 +1049,7 @@ the scan flops of the final netlists, 4,430 in the partition and 5,426 in the to
 to them. From release 1.5 the clock tree stage stitches each chain again in the order of
 the tree (``scan_chains.txt`` of each level's clock tree stage), with the same members,
 lengths and ends, so the scan ports and the shifted lengths are unchanged. The scan shift
-simulation of R30 shifted all 37 chains through each grade's top netlist, and the five
+simulation of R33 shifted all 37 chains through each grade's top netlist, and the five
 chains of each grade's partition netlist alone.
 
 .. list-table::
@@ -1074,8 +1084,8 @@ It may change only within a scan sequence, with both clocks at the shift rate. T
 scan flop and clock gate are timed at the shift period with an external delay of 4 ns and
 a minimum of 0 ns, at all three corners, and the Liberty views of both levels carry its
 arcs. The partition's arcs time its ``scan_en`` pins at the top. At the block's pin the
-top's views give the budget below, counted from the clock edge at the block's own clock
-pin and taken as the worst entry of each table.
+top's views of R33 give the budget below, counted from the clock edge at the block's own
+clock pin and taken as the worst entry of each table.
 
 .. list-table::
    :header-rows: 1
@@ -1091,40 +1101,40 @@ pin and taken as the worst entry of each table.
      - Hold FF
    * - ``clk``
      - 1.0 GHz
-     - 2,052 ps
-     - 1,386 ps
-     - 1,035 ps
-     - 372 ps
-     - 271 ps
-     - 209 ps
+     - 1,872 ps
+     - 1,255 ps
+     - 934 ps
+     - 426 ps
+     - 308 ps
+     - 236 ps
    * -
      - 1.2 GHz
-     - 2,640 ps
-     - 1,827 ps
-     - 1,361 ps
-     - 451 ps
-     - 327 ps
-     - 246 ps
+     - 1,896 ps
+     - 1,266 ps
+     - 935 ps
+     - 293 ps
+     - 220 ps
+     - 170 ps
    * - ``ring_clk``
      - 1.0 GHz
-     - 1,490 ps
-     - 1,007 ps
-     - 737 ps
-     - 238 ps
-     - 188 ps
-     - 155 ps
+     - 1,026 ps
+     - 708 ps
+     - 522 ps
+     - 263 ps
+     - 206 ps
+     - 170 ps
    * -
      - 1.2 GHz
-     - 2,404 ps
-     - 1,609 ps
-     - 1,184 ps
-     - 330 ps
-     - 259 ps
-     - 210 ps
+     - 1,745 ps
+     - 1,123 ps
+     - 806 ps
+     - 189 ps
+     - 153 ps
+     - 138 ps
 
-So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 372 ps after
-one ``clk`` edge and 2,052 ps before the next in the 1.0 GHz grade, and between 451 ps and
-2,640 ps in the 1.2 GHz grade. The setup figure is long because the enable fans out
+So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 426 ps after
+one ``clk`` edge and 1,872 ps before the next in the 1.0 GHz grade, and between 293 ps and
+1,896 ps in the 1.2 GHz grade. The setup figure is long because the enable fans out
 through the top's buffer tree and each partition's own to all 40,866 scan flops and every
 clock gate of the block, and the hold figure follows the clock latency inside the block.
 
@@ -1197,6 +1207,11 @@ before it has been applied. Once STATUS shows the applied enable 0, writing the 
 then ENABLE = 1 runs the next tile block with the new count. STATUS reports what is
 applied (*Nonius-MXE interface*, section Configuration).
 
+Configuration across resets. The first copy after a core reset carries CTRL as it stands,
+so a CTRL write made during the core reset is in that copy when it completes at least
+three ``ring_clk`` periods before ``rst_n`` rises. After a ring reset STATUS reads 0 until a
+report made after the reset arrives (*Nonius-MXE interface*, section Where requests meet).
+
 Error log. Every check of class 1, 2 or 3 increments the matching counter of its
 partition's node and loads LAST, except that a class 1 or 2 event leaves a class 3 event
 in LAST. Software reads LAST and then writes it (any data) to clear it, so that the next
@@ -1261,8 +1276,9 @@ microns apart.
        x 27.216 to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712
        (5 clusters)
 
-Releases 1.3 and 1.4 use no spare. No spare drives a net in R23's final netlists of either
-level in either grade, so all 266 spares of the partition and all 238 of the top are free.
+Releases 1.3, 1.4 and 1.5.2 use no spare. No spare drives a net in R33's final netlists
+of either level in either grade, so all 266 spares of the partition and all 238 of the top
+are free.
 
 Metal-only changes
 ==================
@@ -1278,14 +1294,21 @@ changes, as release 1.2 started from its base.
 Open items
 ==========
 
-Both grades are signed off at both levels in R30, and no item of the sign-off is open for
-the chip. ``tb/pending`` lists what release 1.5.1 did not reach: the 1.2 GHz top's hold
-buffers (1,948 against 1,856), the 1.2 GHz partition's power (0.03 mW over release 1.4,
-four attempts in the run records R25, R28 and R29) and the top's synthesized netlists,
-which follow the partition's changed view. The placed partition
-fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz, within the project's
-bounds of 56% and 58% (*Nonius-MXE specification*, section Outlines). Both start at
-51.98%.
+Both grades pass the sign-off at both levels in R33, which ran with ``--record``. The
+release bars, ``make signoff`` with ``--release`` from a fresh clone of the release commit,
+were not run for release 1.5.2. ``tb/pending`` lists what release 1.5.2 did not reach.
+
+* The 1.2 GHz top's hold buffers, 1,877 against the target of 1,856.
+* The 1.2 GHz partition's power, 0.03 mW over release 1.4's after four attempts in the run
+  records R25, R28 and R29.
+* The top's synthesized netlists, which differ from release 1.4's because they follow the
+  partition's changed view and the top's changed crossings.
+* The 1.2 GHz grade's flat setup at SS, +4.7 ps against the project's flat floor of
+  +5.5 ps, on the ``op_valid`` enable of S1's column 3 gate.
+
+The placed partition fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz,
+within the project's bounds of 56% and 58% (*Nonius-MXE specification*, section
+Outlines). Both start at 51.98%.
 
 The figures that rest on the SRAMs' typical-only timing views are estimates: the SS and FF
 timing of paths through an SRAM, the power and the IR drops (see Hand-off views). The scan

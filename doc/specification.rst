@@ -929,7 +929,9 @@ Clock plan
 ``clk`` enters at the north middle. The top's tree serves the two strips and the eight
 partition clock pins. Each partition clock pin is a sink whose latency is the partition's
 own insertion delay, taken from its timing views, and the top balances its registers to
-it. ``ring_clk`` enters at the west edge and drives a small tree along the ring.
+it, with the partitions' registers reached no later than the top's and less than one
+delay stage (about 20 ps at FF) before them on global routes, since a late partition
+costs hold cells on its operand and drain-request inputs. ``ring_clk`` enters at the west edge and drives a small tree along the ring.
 
 The partition's timing views are written from the routed partition, one corner per
 session, from an SDC without ``set_driving_cell``. With a driving cell on the clock port
@@ -961,7 +963,9 @@ hold paths into them would otherwise need delay cells.
   1.0 GHz, 41.7 ps at 1.2 GHz), and S1's gates take their enable from ``op_valid``, the
   top's tightest path at SS in the 1.2 GHz grade, so the gates' own clock must not move.
   S1's four column gates are therefore one size up and drive their leaf buffers
-  themselves, without the root buffer that the tree builder put below each of them.
+  themselves, without the root buffer that the tree builder put below each of them. In
+  the 1.2 GHz grade they are LVT, whose enable setup is about 16 ps shorter than RVT's
+  at SS.
   S1 is reached one buffer ahead of the mean, the gates' clock and the enable keep their
   time, and at least one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
   from S1 to S2 can take up only about 19 ps.
@@ -969,13 +973,12 @@ hold paths into them would otherwise need delay cells.
   estimates, and routed wires can part them by 15 ps. After the tree the clock script
   reads the gates on global routes and aims each column's registers at the earliest
   column's, but no further ahead of its own S2 column than in that column. A gate that
-  misses its aim by more than 10 ps (the gates' estimate on global routes lay up to 9 ps
-  from their routed arrivals) gets a feed of its own from a net above it on its own
-  branch: a head buffer beside the tapped driver, so that the tapped net takes one input
-  pin and none of the wire, and, for a long way, a second buffer near the gate. The net,
-  the buffers and their place are chosen by trial. In the 1.0 GHz grade column 0's gate
-  gets such a feed, and column 1 stays, since its S2 column is 8 ps later than the
-  others. In the 1.2 GHz grade no gate moves.
+  misses its aim by more than 5 ps in the 1.0 GHz grade, or 10 ps in the 1.2 GHz grade,
+  where the gates' estimate on global routes lay up to 9 ps from their routed arrivals
+  and the enable has no setup to give, gets a feed of its own from a net above it on its
+  own branch: a head buffer beside the tapped driver, so that the tapped net takes one
+  input pin and none of the wire, and, for a long way, a second buffer near the gate.
+  The net, the buffers and their place are chosen by trial.
 * Scan order (both levels). Once the tree stands, each chain is stitched again, with the
   flops of one leaf buffer together and the leaves in 15 ps bands of FF arrival, the
   latest band first, so that no shift link captures much later than it launches.

@@ -963,9 +963,7 @@ hold paths into them would otherwise need delay cells.
   1.0 GHz, 41.7 ps at 1.2 GHz), and S1's gates take their enable from ``op_valid``, the
   top's tightest path at SS in the 1.2 GHz grade, so the gates' own clock must not move.
   S1's four column gates are therefore one size up and drive their leaf buffers
-  themselves, without the root buffer that the tree builder put below each of them. In
-  the 1.2 GHz grade they are LVT, whose enable setup is about 16 ps shorter than RVT's
-  at SS.
+  themselves, without the root buffer that the tree builder put below each of them.
   S1 is reached one buffer ahead of the mean, the gates' clock and the enable keep their
   time, and at least one delay cell per ``op_data`` bit stays. S2 keeps its place, since the step
   from S1 to S2 can take up only about 19 ps.

@@ -115,12 +115,9 @@ proc check_macro_schedule {clock advance} {
 # root buffer that the tree builder put below it is removed. The gate's own
 # clock stays where the tree put it, so its enable keeps its time, and its
 # registers are reached one buffer earlier.
-proc drive_leaves_from_gate {gate strength {flavour ""}} {
+proc drive_leaves_from_gate {gate strength} {
   set block [ord::get_db_block]
   set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx$strength]
-  if {$flavour ne ""} {
-    set master_name [regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_$flavour]
-  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "clock: no cell $master_name"

@@ -275,7 +275,7 @@ report_partition_clock $stage_dir/partition_clock_tree.rpt
 # its leaves without the root buffer below it, which brings S1 ahead of the
 # mean by that buffer and leaves the gate's own clock where it was.
 foreach name [lsort [lmap inst [get_cells -hierarchical u_input.gen_column*.u_gate.u_icg] {get_full_name $inst}]] {
-  drive_leaves_from_gate [$block findInst $name] 4 $::env(GATE_FLAVOUR)
+  drive_leaves_from_gate [$block findInst $name] 4
 }
 estimate_parasitics -placement
 

@@ -110,12 +110,14 @@ Known limitations
 - The 1.2 GHz top's hold buffers miss half of release 1.4's (1,877 against 1,856). S1's
   gates of columns 0, 1 and 3 come 4 to 8 ps after column 2's, 747 of the 1,040
   ``op_data`` bits take two delay cells, and the gates cannot come earlier for the
-  ``op_valid`` enable (review G5). A 5 ps gate tolerance cost setup there (R32). The row
-  is in ``tb/pending``.
+  ``op_valid`` enable (review G5). A 5 ps gate tolerance cost setup there (R32). LVT
+  gates met the target with 1,757 hold buffers (R34), but sign-off then failed hold at FF
+  by 0.24 ps on two drain endpoints, and they were reverted. The row is in
+  ``tb/pending``.
 - The 1.2 GHz top's setup fell from +24.8 to +7.9 ps, on the ``op_valid`` enable of S1's
   column 0 gate, still above its floor of +3.7 ps. Flat, the enable of column 3's gate
-  reads +4.7 ps, 0.8 ps under the flat floor of +5.5 ps. The row is in ``tb/pending`` and
-  has not been worked on.
+  reads +4.7 ps, 0.8 ps under the flat floor of +5.5 ps. That gate is RVT, and R34's LVT
+  gates were reverted before their flat figure was read. The row is in ``tb/pending``.
 - The least hold at FF is a path between the top's own registers (+1.2 ps at 1.0 GHz,
   +0.5 ps at 1.2 GHz, with the 8 ps of uncertainty counted).
 - The 1.0 GHz top's power is 0.06 mW under release 1.4's, 0.44 mW over release 1.5.1's,

@@ -410,3 +410,14 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - 0
      - 3,758, 3,825 (tops)
      - ``r33_record.rst``
+   * - R34
+     - ``b588d0d``
+     - ``mxe_top_1g2``
+     - S1's gates in LVT at 1.2 GHz: 1,757 hold buffers (target 1,856 met), but sign-off failed hold at FF by 0.24 ps on two drain endpoints; reverted in ``093d0eb``, not kept
+     - +9.4 (flow)
+     - 0
+     - -0.24 (FF, sign-off)
+     - 0
+     - not read
+     - \-
+     - ``r34_record.rst``

@@ -64,7 +64,7 @@ The partitions are release 1.5's (R26) in both grades, byte for byte. The
 | Target | Requirement | 1.0 GHz grade | 1.2 GHz grade | Run, commit | State |
 |---|---|---|---|---|---|
 | Hold buffers, partition | at most half of release 1.4's: 1,292 and 1,762 | 718 (2,585) | 722 (3,525) | R33 | met |
-| Hold buffers, top | at most half of release 1.4's: 1,451 and 1,856 | 1,356 (2,902) | 1,877 (3,712) | R33 | met at 1.0 GHz; missed at 1.2 GHz after attempts in R25, R28, R29 and R32, in `tb/pending` |
+| Hold buffers, top | at most half of release 1.4's: 1,451 and 1,856 | 1,356 (2,902) | 1,877 (3,712) | R33 | met at 1.0 GHz; missed at 1.2 GHz after attempts in R25, R28, R29, R32 and R34, in `tb/pending` |
 | Core clock, setup at SS (extracted, 5% OCV, 30 ps) | no negative slack at 1,000 and 833 ps; floors +36.5, +29.3, flat +24.0 ps (1.0 GHz) and +17.9, +3.7, flat +5.5 ps (1.2 GHz) | `mxe_part` +46.0 ps (+41.5), `mxe_top` +45.8 ps (+34.3); flat across both, every path, +38.0 ps (+29.0) | `mxe_part_1g2` +23.2 ps (+22.9), `mxe_top_1g2` +7.9 ps (+16.8); flat +4.7 ps (+13.2) | R33 | met but for the 1.2 GHz grade's flat floor (+4.7 against +5.5 ps), in `tb/pending` |
 | Hold at SS, TT and FF (8 ps uncertainty) | no negative slack | worst at FF: +8.9 ps, +1.2 ps; flat +2.1 ps | +8.8 ps, +0.5 ps; flat +2.3 ps | R33 | met |
 | Power at TT on the workload | no higher than release 1.4's | `mxe_part` 33.73 mW (33.75), `mxe_top` 284.34 mW (284.40) | `mxe_part_1g2` 41.15 mW (41.12), `mxe_top_1g2` 347.04 mW (347.22) | R33 | met at three levels; missed by 0.03 mW (0.08%) at `mxe_part_1g2` after four attempts (R25, R28, R29), in `tb/pending` |
@@ -111,7 +111,8 @@ columns 0, 1 and 3 come 4 to 8 ps after column 2's, so 747 of the 1,040
 earlier for the `op_valid` enable, the 1.2 GHz top's worst path (+7.9 ps at
 SS in R33), which its 450 ps input delay bounds (moving the gates to their
 leaves in R28 only moved its loss elsewhere, a 5 ps gate tolerance in R32 cost
-setup, and removing the path needs an RTL change). The 1.2 GHz partition's
+setup, and LVT gates in R34 met the target with 1,757 but failed sign-off hold
+at FF by 0.24 ps on two drain endpoints and were reverted). The 1.2 GHz partition's
 power is 0.03 mW above release 1.4's; four attempts (run records R25, R28 and
 R29) missed it or cost another target, the nearest being setup repair that
 spent slack on power, which met it in the partition but moved the 1.2 GHz top,
@@ -123,8 +124,9 @@ of both tops is on a path between the top's own registers (+1.2 and +0.5 ps
 with the 8 ps of uncertainty counted). Flat timing of the 1.2 GHz grade reads
 +4.7 ps of setup at SS in R33, under its floor of +5.5 ps: its worst path is
 the same `op_valid` enable, into column 3's gate, timed from the flat mean,
-which the partitions' later registers put after the top's own. It is in
-`tb/pending` and has not been worked on. Release 1.5.2 has not been through the
+which the partitions' later registers put after the top's own. That gate is
+RVT, and R34's LVT gates were reverted before their flat figure was read. It
+is in `tb/pending`. Release 1.5.2 has not been through the
 release bars (`--release` from a fresh clone), which at this machine's speed
 take about three hours. The top bench's twelve runs took 63 s together in
 R33, over the 40 s that the sign-off command asks for so that its gate-level

@@ -153,7 +153,8 @@ each grade is also held to its pin and spare lists. The top's function
 checks, whose mutants take about ten minutes, run beside the rest at seven
 threads a side. `.ci/run` installs what it needs and runs it; from a fresh
 clone of `bdf14e5` with an empty HOME it passed in 15.8 minutes (945 s)
-beside the last part of R33, against an aim of 20. At `9f83c07` it had passed
+beside the last part of R33, and from one of `3aa76ae` in 12.0 minutes (721 s)
+beside a layout run of the 1.2 GHz top, against an aim of 20. At `9f83c07` it had passed
 alone on the machine of R30 in 7.7 minutes. Beside a whole sign-off (R26) it
 had taken 23.4 minutes, since the two share the machine's 15 cores. `make all` builds
 both levels of the 1.0 GHz grade to GDS, and `make all GRADE=1g2` those of the

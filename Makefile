@@ -686,11 +686,14 @@ handoff-selftest: $(RESOLVE)/mxe_part/equivalence/func_ss_source.tsv $(HANDOFF_R
 # partition's under each of its eight instances, with the top's functional
 # constraints as resolved for the hand-off, so that every port delay counts
 # from the register that the top's own sign-off chose. Each corner runs in a
-# session of its own, and negative setup or hold slack on any path fails.
+# session of its own, and negative setup or hold slack on any path fails, as
+# does setup at SS under the grade's flat floor, the lower figure of
+# release 1.4's builds less 5 ps: +24.0 ps at 1.0 GHz, +5.5 ps at 1.2 GHz.
 FLAT      := $(BUILD)/flat_timing$(GRADE_SUFFIX)
+FLAT_SETUP_FLOOR ?= $(if $(GRADE),5.5,24.0)
 FLAT_ENV = $(LAYOUT_ENV) PART_NETLIST=$(PART_FINAL)/final/mxe_part.v PART_SPEF=$(PART_FINAL)/final/mxe_part.spef \
            TOP_NETLIST=$(TOP_FINAL)/final/mxe_top.v TOP_SPEF=$(TOP_FINAL)/final/mxe_top.spef \
-           PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc
+           PART_CROSSINGS_SDC=$(CONSTRAINTS_DIR)/mxe_part_crossings.sdc SETUP_FLOOR=$(FLAT_SETUP_FLOOR)
 FLAT_INPUTS = $(PART_FINAL)/final/mxe_part.odb $(TOP_FINAL)/final/mxe_top.odb flow/common/flat_timing.tcl flow/common/kit.tcl \
               $(CONSTRAINTS_DIR)/mxe_part_crossings.sdc $(foreach corner,ss tt ff,$(RESOLVE)/mxe_top/mxe_top_func_$(corner).sdc)
 
@@ -702,7 +705,9 @@ flat-timing: $(FLAT_INPUTS)
 	done
 
 # The same run at FF with 200 ps more hold uncertainty on clk must fail on
-# hold.
+# hold. At SS, the setup uncertainty on clk is raised by the worst setup
+# slack that the run above read less half the floor, so that the worst slack
+# falls to half the floor: still positive, it must fail on the floor alone.
 flat-timing-selftest: $(FLAT_INPUTS)
 	mkdir -p $(FLAT)/selftest
 	if env $(FLAT_ENV) SDC=$(RESOLVE)/mxe_top/mxe_top_func_ff.sdc STAGE_DIR=$(FLAT)/selftest CORNER=ff \
@@ -710,6 +715,14 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	  echo "flat timing self-test: the raised uncertainty passed" ; exit 1 ; fi
 	grep -m1 'flat timing: FAILED, hold slack' $(FLAT)/selftest/flat_ff.log
 	@echo "flat timing self-test: the raised uncertainty failed on hold"
+	raise=$$(sed -n 's/^worst setup slack, all paths (ps): \(-\?[0-9.]*\)$$/\1/p' $(FLAT)/summary_ss.rpt | \
+	  awk -v floor=$(FLAT_SETUP_FLOOR) 'NF == 1 { printf "%.1f", $$1 - floor / 2 }') ; \
+	test -n "$$raise" || { echo "flat timing self-test: no worst setup slack in $(FLAT)/summary_ss.rpt" ; exit 1 ; } ; \
+	if env $(FLAT_ENV) SDC=$(RESOLVE)/mxe_top/mxe_top_func_ss.sdc STAGE_DIR=$(FLAT)/selftest CORNER=ss \
+	    EXTRA_SETUP_UNCERTAINTY=$$raise $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/selftest/flat_ss.log 2>&1 ; then \
+	  echo "flat timing self-test: setup under the floor passed" ; exit 1 ; fi
+	grep -m1 -E 'flat timing: FAILED, setup slack [0-9.]+ ps at SS, under $(FLAT_SETUP_FLOOR) ps' $(FLAT)/selftest/flat_ss.log
+	@echo "flat timing self-test: positive setup slack under the floor failed at SS"
 
 # CHECKS AND SIGN-OFF
 

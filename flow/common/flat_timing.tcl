@@ -46,6 +46,10 @@ foreach name $partitions {
   source $::env(PART_CROSSINGS_SDC)
 }
 
+if {[info exists ::env(EXTRA_SETUP_UNCERTAINTY)]} {
+  set_clock_uncertainty -setup [expr {30 + $::env(EXTRA_SETUP_UNCERTAINTY)}] [get_clocks clk]
+  puts "flat timing: setup uncertainty on clk raised by $::env(EXTRA_SETUP_UNCERTAINTY) ps"
+}
 if {[info exists ::env(EXTRA_HOLD_UNCERTAINTY)]} {
   set_clock_uncertainty -hold [expr {8 + $::env(EXTRA_HOLD_UNCERTAINTY)}] [get_clocks clk]
   puts "flat timing: hold uncertainty on clk raised by $::env(EXTRA_HOLD_UNCERTAINTY) ps"
@@ -101,15 +105,20 @@ foreach line [list \
 close $out
 
 # VERDICT
-# Every path, ports included, setup and hold at every corner.
+# Every path, ports included, setup and hold at every corner, and at SS
+# setup no less than the grade's floor (SETUP_FLOOR, in ps).
+if {![info exists ::env(SETUP_FLOOR)] || ![string is double -strict $::env(SETUP_FLOOR)]} {
+  error "flat timing: SETUP_FLOOR is not set to a number"
+}
+set setup_floor [expr {$corner eq "SS" ? $::env(SETUP_FLOOR) : 0.0}]
 set failed 0
-foreach {kind slack} [list setup $setup hold $hold] {
-  if {$slack < 0} {
-    puts "flat timing: FAILED, $kind slack [format %.1f $slack] ps at $corner"
+foreach {kind slack floor} [list setup $setup $setup_floor hold $hold 0.0] {
+  if {$slack < $floor} {
+    puts "flat timing: FAILED, $kind slack [format %.1f $slack] ps at $corner, under [format %.1f $floor] ps"
     set failed 1
   }
 }
 if {$failed} {
   exit 1
 }
-puts "flat timing: passed, setup slack [format %.1f $setup] ps and hold slack [format %.1f $hold] ps at $corner"
+puts "flat timing: passed, setup slack [format %.1f $setup] ps (at least [format %.1f $setup_floor]) and hold slack [format %.1f $hold] ps at $corner"

@@ -322,15 +322,18 @@ $(TOP)/place/mxe_top.png: $(TOP)/place/mxe_top.odb flow/common/picture.tcl
 # An S1 gate whose registers miss their aim by more than GATE_TOLERANCE ps
 # on global routes is fed again (flow/mxe_top/cts.tcl).
 GATE_TOLERANCE ?= $(if $(GRADE),10.0,5.0)
+# S1's gates take the flavour that GATE_FLAVOUR names (L, R or SL), or keep
+# the tree builder's where it is empty.
+GATE_FLAVOUR   ?= $(if $(GRADE),L)
 cts-top: $(TOP)/cts/mxe_top.odb
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/cts.tcl flow/common/clock.tcl flow/common/scan.tcl \
                        flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(PART)/abstract/mxe_part_ss.lib \
                        $(PART)/abstract/mxe_part_ff.lib $(PART)/abstract/clocks_ss.rpt $(PART)/abstract/clocks_ff.rpt FORCE
-	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION) gate tolerance $(GATE_TOLERANCE))
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION) gate tolerance $(GATE_TOLERANCE) flavour $(GATE_FLAVOUR))
 
 $(TOP)/cts/mxe_top.odb: $(TOP)/cts/inputs.sha
-	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/place/mxe_top.odb SDC=$(TOP_SDC) GATE_TOLERANCE=$(GATE_TOLERANCE) \
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/place/mxe_top.odb SDC=$(TOP_SDC) GATE_TOLERANCE=$(GATE_TOLERANCE) GATE_FLAVOUR=$(GATE_FLAVOUR) \
 	  $(LAYOUT) flow/mxe_top/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # TOP: ROUTING

@@ -114,10 +114,14 @@ proc check_macro_schedule {clock advance} {
 # A clock gate of the next size up drives its leaf buffers itself, and the
 # root buffer that the tree builder put below it is removed. The gate's own
 # clock stays where the tree put it, so its enable keeps its time, and its
-# registers are reached one buffer earlier.
-proc drive_leaves_from_gate {gate strength} {
+# registers are reached one buffer earlier. Given a flavour (L, R or SL),
+# the gate takes that threshold flavour as well.
+proc drive_leaves_from_gate {gate strength {flavour ""}} {
   set block [ord::get_db_block]
   set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx$strength]
+  if {$flavour ne ""} {
+    set master_name [regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_$flavour]
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "clock: no cell $master_name"

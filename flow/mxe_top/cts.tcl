@@ -274,8 +274,16 @@ report_partition_clock $stage_dir/partition_clock_tree.rpt
 # with the least time of any top path at SS. Each S1 gate therefore drives
 # its leaves without the root buffer below it, which brings S1 ahead of the
 # mean by that buffer and leaves the gate's own clock where it was.
+#
+# The tree builder picks each gate's flavour for its own balance, not for
+# the enable. An RVT gate's enable setup at SS is about 20 ps longer than an
+# LVT gate's, which the 1.2 GHz grade, whose shortest top path this enable
+# is, cannot spare: there GATE_FLAVOUR makes each S1 gate LVT. The 1.0 GHz
+# grade names none and keeps the tree builder's flavours: its enables keep
+# over 150 ps at SS, and LVT gates there took 1,497 hold buffers against
+# its target of 1,451 (run R37).
 foreach name [lsort [lmap inst [get_cells -hierarchical u_input.gen_column*.u_gate.u_icg] {get_full_name $inst}]] {
-  drive_leaves_from_gate [$block findInst $name] 4
+  drive_leaves_from_gate [$block findInst $name] 4 $::env(GATE_FLAVOUR)
 }
 estimate_parasitics -placement
 

@@ -101,7 +101,7 @@ LVT_LIBS = $(call cell_libs,SS,LVT)
 lvt_move = python3 flow/common/threshold_move.py $(1) $(2) --to L --keep 'ICG*' $(addprefix --lib ,$(LVT_LIBS))
 
 .PHONY: all platform synth-part floorplan-part place-part cts-part route-part slvt-part final-part views-part slvt-top \
-        power-sources-part power-sources-top synth-top floorplan-top place-top cts-top route-top final-top views-top part top \
+        power-sources-part power-sources-top synth-top floorplan-top place-top cts-top route-top eco-top final-top views-top part top \
         clean-part clean-top
 all: part top
 part: final-part views-part
@@ -362,16 +362,33 @@ else
 TOP_ROUTED := $(TOP)/route/mxe_top.odb
 endif
 
+# TOP: HOLD ECO
+# The routed top is timed on OpenRCX's extraction, and each end under
+# ECO_HOLD_MARGIN ps of hold there gets hold cells, placed and routed into
+# the standing layout; with none, the layout passes unchanged
+# (flow/mxe_top/eco_hold.tcl).
+ECO_HOLD_MARGIN ?= 1.0
+OPENROAD_VERSION = $(shell openroad -version 2>&1 | head -1)
+eco-top: $(TOP)/eco/mxe_top.odb
+
+$(TOP)/eco/inputs.sha: $(TOP_ROUTED) $(TOP_SDC_FILES) flow/mxe_top/eco_hold.tcl flow/common/rcx_extract.tcl flow/common/clock.tcl \
+                       flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/setRC.tcl FORCE
+	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(OPENROAD_VERSION) margin $(ECO_HOLD_MARGIN))
+
+$(TOP)/eco/mxe_top.odb: $(TOP)/eco/inputs.sha
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP_ROUTED) SDC=$(TOP_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYOUT) flow/mxe_top/eco_hold.tcl 2>&1 | tee $(@D)/eco.log
+
 # TOP: FILL, CHECKS AND GDS
 # The partitions' own GDS goes in under their abstracts.
 final-top: $(TOP)/final/mxe_top.odb $(TOP)/final/mxe_top.gds $(TOP)/final/mxe_top.png
 
-$(TOP)/final/inputs.sha: $(TOP_ROUTED) $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
+$(TOP)/final/inputs.sha: $(TOP)/eco/mxe_top.odb $(TOP_SDC_FILES) flow/mxe_top/final.tcl flow/common/clock.tcl \
                          flow/mxe_top/partition_clock.tcl $(PART_TREE_SCRIPTS) $(KIT_DIR)/rcx_patterns.rules FORCE
 	$(call record_inputs,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
 
 $(TOP)/final/mxe_top.odb: $(TOP)/final/inputs.sha
-	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP_ROUTED) SDC=$(TOP_SDC) \
+	env $(TOP_LAYOUT_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TOP)/eco/mxe_top.odb SDC=$(TOP_SDC) \
 	  $(LAYOUT) flow/mxe_top/final.tcl 2>&1 | tee $(@D)/final.log
 
 $(TOP)/final/mxe_top.gds: $(TOP)/final/mxe_top.odb $(PART)/final/mxe_part.gds flow/common/merge_gds.py

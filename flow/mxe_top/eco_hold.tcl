@@ -6,8 +6,8 @@ source $::env(FLOW_DIR)/mxe_top/partition_clock.tcl
 
 # HOLD ECO ON THE ROUTED TOP
 # The routed database is timed on OpenRCX's extraction
-# (flow/common/rcx_extract.tcl), and each end whose hold at FF is under
-# ECO_HOLD_MARGIN ps there gets hold cells, which are placed and routed
+# (flow/common/rcx_extract.tcl), and each end whose hold at SS or FF is
+# under ECO_HOLD_MARGIN ps there gets hold cells, which are placed and routed
 # into the standing layout. A layout with no such end passes unchanged.
 set ::clock_tree_built 1
 open_stage_corners
@@ -53,9 +53,9 @@ read_openrcx before
 report_stage eco_before
 set ends [hold_ends $margin]
 foreach end $ends {
-  puts [format "eco: %s at %.2f ps of hold at FF" {*}$end]
+  puts [format "eco: %s at %.2f ps of hold" {*}$end]
 }
-puts "eco: [llength $ends] ends under $margin ps of hold at FF"
+puts "eco: [llength $ends] ends under $margin ps of hold at SS or FF"
 
 if {[llength $ends]} {
   set placed [llength [$block getInsts]]
@@ -72,13 +72,13 @@ if {[llength $ends]} {
   read_openrcx after
   set left [hold_ends 0.0]
   if {[llength $left]} {
-    error "eco: [llength $left] ends still miss hold at FF, the worst [lindex $left 0]"
+    error "eco: [llength $left] ends still miss hold, the worst [lindex $left 0]"
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   if {$setup < 0} {
     error "eco: setup slack [format %.1f $setup] ps after the ECO"
   }
-  puts [format "eco: worst hold at FF %.2f ps, worst setup %.1f ps" \
+  puts [format "eco: worst hold %.2f ps, worst setup %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $setup]
 }
 

@@ -393,5 +393,8 @@ RTL either. The bench runs are named as in the testbench.
        was not kept (R28): the path's margin is the architecture's. The gate alignment
        of R29 moves a gate only where it misses its aim by over 10 ps, and no 1.2 GHz gate
        does; at a 5 ps tolerance it fed column 2 and the flow's setup fell to +5.4 ps.
-     - the 1.2 GHz top's sign-off ``slack`` check and the run record's worst paths before
-       and after (R25, R28, R29)
+       The tree builder chose the gates' flavour, and left two RVT in one 1.2 GHz layout,
+       whose enable setup is about 20 ps longer; in the 1.2 GHz grade the tree stage makes
+       all four LVT (R35, R38).
+     - the 1.2 GHz top's sign-off ``slack`` check, flat timing's floor at SS, and the run
+       records' worst paths before and after (R25, R28, R29, R35)

@@ -9,17 +9,19 @@ in two speed grades from one RTL, with ``clk`` at 1.0 GHz or at 1.2 GHz and a ri
 blocks needs to place, supply, clock, constrain and test each of them, and every figure is
 for one block. The ports and their protocols are given in *Nonius-MXE interface*.
 
-The figures are those of release 1.5.2, from run R33, for each grade unless another run is
-named. R33 ran ``make signoff`` with ``--record`` at commit ``bdf14e5``. It gave SIGNOFF PASS
-at both levels of both grades, and both hand-offs, their self-tests and the project's
-scripts passed. The release bars were not run for release 1.5.2 (see Open items). Release
-1.5 changed the clock schedule, the partition's minimum input delays and the scan order,
-and with them every layout. Release 1.5.2 changed the reset value of the top's
-configuration and status crossings, and the partition balance and S1 gate tolerance of the
-top's tree stage, and with them the top's synthesized netlist, layouts and views in both
-grades. The partitions' RTL, netlists, layouts and views are release 1.5's (R26), byte for
-byte. Where a passage below names R26, it gives release 1.5's figure, which R33 repeated
-for the partitions, and where it names R23, release 1.4's.
+The figures are those of release 1.5.2, from run R38, for each grade unless another run is
+named. R38 ran ``make signoff`` with ``--record`` in a fresh clone at commit ``e62627b``.
+It gave SIGNOFF PASS at both levels of both grades, and both hand-offs, their self-tests
+and the project's scripts passed. The release bars were not run for release 1.5.2 (see Open
+items). Release 1.5 changed the clock schedule, the partition's minimum input delays and
+the scan order, and with them every layout. Release 1.5.2 changed the reset value of the
+top's configuration and status crossings, and the partition balance and S1 gate tolerance
+of the top's tree stage, and with them the top's synthesized netlist, layouts and views in
+both grades. It also made S1's clock gates LVT in the 1.2 GHz grade and added a hold ECO
+stage to the top's flow (see Clocks). The partitions' RTL, netlists, layouts and views are
+release 1.5's (R26), byte for byte, and R38's 1.0 GHz top is R33's, byte for byte. Where a
+passage below names R26, it gives release 1.5's figure, which R38 repeated for the
+partitions, and where it names R23, release 1.4's.
 
 Speed grades
 ============
@@ -28,10 +30,10 @@ Release 1.5.2 builds one RTL twice, release 1.3's with the new reset value of th
 two crossings. Modules, cells, LEF macros and GDS cells are named ``mxe_part`` and
 ``mxe_top`` in both grades, so the chip takes either grade by its views alone, with the
 same outline, pins and supply grid. Each grade's top is built, timed and signed off on its
-own grade's partition views. In R33 the partition's LEF is the same file in both grades,
-byte for byte release 1.4's. The 1.2 GHz grade's top LEF adds SLVT implant obstructions
-(``SLVTN`` and ``SLVTP``) over the whole block, because one of its cells is SLVT, and is
-otherwise the 1.0 GHz grade's.
+own grade's partition views. In R38, as in R33, the partition's LEF is the same file in
+both grades, byte for byte release 1.4's. A top with an SLVT cell has SLVT implant
+obstructions (``SLVTN`` and ``SLVTP``) over the whole block in its LEF. In R38 neither
+grade's top has one, and the two grades' top LEFs are the same file.
 
 .. list-table::
    :header-rows: 1
@@ -83,19 +85,20 @@ The 1.0 GHz grade maps to RVT first and LVT where time is short. The 1.2 GHz gra
 partition takes the 1.0 GHz grade's synthesized netlist with every cell but the 64 clock
 gates moved to its LVT twin, because synthesis at 833 ps grew the partition beyond its
 frozen core (run R18). The twins share footprints, so the floorplan is unchanged. Its top
-is synthesized at 833 ps and then moved to LVT in the same way. The repairs in layout give
-slack back in RVT. A scripted stage after routing (``flow/common/slvt_swap.tcl``) moves
-the cells of paths that still miss to SLVT, at most 20% of a level's cells, against the
-limit of 25% at each level and for the block (*Nonius-MXE specification*, section Cell
-and kit rules). In R33 it moved one cell of the top and, as in R26, none of the partition
-(in R20 it moved two cells of the top). In release 1.5 the partition's synthesized netlist
-is release 1.4's in both grades, and its layouts follow the new clock schedule.
+is synthesized at 833 ps and then moved to LVT in the same way, and its tree stage makes
+S1's four column gates LVT (see Clocks). The repairs in layout give slack back in RVT. A
+scripted stage after routing (``flow/common/slvt_swap.tcl``) moves the cells of paths that
+still miss to SLVT, at most 20% of a level's cells, against the limit of 25% at each level
+and for the block (*Nonius-MXE specification*, section Cell and kit rules). In R38 it moved
+no cell of the top and, as in R26, none of the partition (in R33 it moved one cell of the
+top, in R20 two). In release 1.5 the partition's synthesized netlist is release 1.4's in
+both grades, and its layouts follow the new clock schedule.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 24 24
 
-   * - Figure (R33)
+   * - Figure (R38)
      - Level
      - 1.0 GHz grade
      - 1.2 GHz grade
@@ -106,7 +109,7 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - +45.8 ps
-     - +7.9 ps
+     - +17.9 ps
    * - Hold slack at FF, sign-off
      - partition
      - +8.9 ps
@@ -114,7 +117,7 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - +1.2 ps
-     - +0.5 ps
+     - +1.4 ps
    * - Power at TT on the workload
      - partition
      - 33.7 mW
@@ -122,7 +125,7 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - block (top's run)
      - 284.3 mW
-     - 347.0 mW
+     - 346.9 mW
    * - Leakage power at TT
      - partition
      - 1.17 mW
@@ -150,11 +153,11 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 21,677
-     - 22,350
+     - 22,047
    * -
      - block
      - 223,589
-     - 248,998
+     - 248,695
    * - Hold buffers
      - partition
      - 718
@@ -162,7 +165,7 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 1,356
-     - 1,877
+     - 1,764
    * - RVT, LVT and SLVT cells
      - partition
      - 21,974, 3,265, 0
@@ -170,11 +173,11 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 20,202, 1,475, 0
-     - 14,175, 8,174, 1
+     - 14,400, 7,647, 0
    * -
      - block
      - 195,994, 27,595, 0
-     - 141,591, 107,406, 1
+     - 141,816, 106,879, 0
    * - SLVT share (limit 25%)
      - partition
      - 0%
@@ -182,11 +185,11 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 0%
-     - 0.004%
+     - 0%
    * -
      - block
      - 0%
-     - 0.0004%
+     - 0%
    * - Mean ``clk`` insertion delay of the views, SS, TT and FF
      - partition
      - 295.1, 206.4, 156.2 ps
@@ -194,15 +197,15 @@ is release 1.4's in both grades, and its layouts follow the new clock schedule.
    * -
      - top
      - 432.6, 313.8, 244.9 ps
-     - 473.9, 341.7, 265.3 ps
+     - 472.0, 340.6, 264.6 ps
    * - Flat timing, worst setup at SS
      - block
      - +38.0 ps
-     - +4.7 ps
+     - +9.4 ps
    * - Flat timing, worst hold at FF
      - block
      - +2.1 ps
-     - +2.3 ps
+     - +2.1 ps
 
 The block's power is the top's sign-off figure, which counts each partition at the power
 of its own run. The partition's leakage is almost all that of its nine SRAMs (1.16 mW),
@@ -221,9 +224,10 @@ grade's hand-off folder, ``build/handoff`` or ``build/handoff_1g2``, one folder 
 It writes the constraints of each mode and corner and compares each with the mode's own
 files, as described below. It also writes the commit in ``COMMIT`` and a SHA-256 list of
 every file in ``MANIFEST.sha256``. ``make signoff`` ends each grade with the same step and
-its self-test. Both folders hold the same files under the same names. In R33 both
-``COMMIT`` files read ``bdf14e5-dirty``, because the run was made in a working tree with
-uncommitted changes.
+its self-test. Both folders hold the same files under the same names. In R38 the 1.0 GHz
+grade's ``COMMIT`` reads ``e62627b`` and the 1.2 GHz grade's ``e62627b-dirty``, because by
+then the sign-off run's ``--record`` had written the 1.2 GHz top's new figures into
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +287,7 @@ nearest in ``shift`` at SS while that mode held scan enable at 1, as in release 
 the helper chose another register even with the sign-off run's parasitics, so the files
 are written in OpenROAD. The generator stops unless each clock's reference register is the
 one that the level's sign-off run recorded for that mode and corner, and unless that run
-read the same DEF. On R33's layouts every one matched in both grades, and in each grade
+read the same DEF. On R38's layouts every one matched in both grades, and in each grade
 the reference registers are the same in both modes.
 
 .. list-table::
@@ -343,17 +347,17 @@ the reference registers are the same in both modes.
    * -
      - ``mxe_top``
      - SS
-     - ``u_column0.north_b[38]$_DFF_P_``
-     - ``u_node.u_port.frame_data[30]$_DFFE_PP_``
+     - ``u_drain.gen_column[2].capture_q[65]$_DFF_P_``
+     - ``u_node.u_port.frame_data[13]$_DFFE_PP_``
    * -
      -
      - TT
-     - ``u_checksum_row.pairs[342]$_DFF_P_``
-     - ``u_node.status[0]$_DFFE_PP_``
+     - ``u_column1.north_b[122]$_DFF_P_``
+     - ``u_node.u_port.address[4]$_DFFE_PP_``
    * -
      -
      - FF
-     - ``u_column2.south_b[20]$_DFF_P_``
+     - ``u_input.s1_pass[4]$_DFF_P_``
      - ``u_node.u_port.frame_data[6]$_DFFE_PP_``
 
 Each hand-off file is then read alone, with the hand-off netlist, in a new session of the
@@ -361,7 +365,7 @@ same kind, and the figures are compared with those of the session on the mode's 
 files. These are the worst and total negative setup and hold slack, the counts that
 ``check_setup`` gives (unconstrained endpoints among them) and the worst setup and hold
 slack of the paths through each port. Any difference, to 0.0001 ps, stops ``make handoff``.
-On R33's layouts all twelve pairs of each grade gave the same figures, with the sign-off
+On R38's layouts all twelve pairs of each grade gave the same figures, with the sign-off
 runs' worst slacks in ``func`` (setup at SS and hold at FF).
 
 .. list-table::
@@ -373,13 +377,13 @@ runs' worst slacks in ``func`` (setup at SS and hold at FF).
      - 1.2 GHz grade
    * - ``mxe_top``, setup at SS and hold at FF
      - +45.8 ps, +1.2 ps
-     - +7.9 ps, +0.5 ps
+     - +17.9 ps, +1.4 ps
    * - ``mxe_part``, setup at SS and hold at FF
      - +46.0 ps, +8.9 ps
      - +23.2 ps, +8.8 ps
 
-``make handoff-selftest`` gives each check a bad input, and in R33 it passed in both grades. A
-sign-off record that names another ``clk`` register stops the generator, and the
+``make handoff-selftest`` gives each check a bad input, and in R38 it passed in both
+grades. A sign-off record that names another ``clk`` register stops the generator, and the
 partition's ``func`` file at SS without the input delays of ``opr_valid`` fails the
 comparison on that port.
 
@@ -400,7 +404,7 @@ Each library is named after its level and corner (``mxe_top_ss``), and its comme
 the corner, its voltage and temperature, and the database and SPEF that it was written
 from, by the start of their SHA-256. That SPEF is the router's extraction of the same
 routing, which differs from the hand-off SPEF in its via resistances. The top's SS views
-written from R33's layouts read as follows, first the 1.0 GHz grade's and then the
+written from R38's layouts read as follows, first the 1.0 GHz grade's and then the
 1.2 GHz grade's.
 
 .. code-block:: text
@@ -408,8 +412,8 @@ written from R33's layouts read as follows, first the 1.0 GHz grade's and then t
    corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 a460a003ea16337b)
    and mxe_top.spef (sha256 1b438f23c7c11ba8)
 
-   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 1b4e981732fd465e)
-   and mxe_top.spef (sha256 92453a3a515e1d7b)
+   corner SS at 0.63 V and 100 C, written from mxe_top.odb (sha256 7aadefc7d5f47d6e)
+   and mxe_top.spef (sha256 b80e4d07cbc6846a)
 
 The corners are SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C). Every
 signal pin of each LEF is a port of each of its libraries, and every port has a timing arc
@@ -482,7 +486,7 @@ layouts to them and fails on any difference, the final checks and the hand-off r
 CI holds the placed partition to its list. ``flow/common/pin_list.py`` writes the lists
 (``make pin-lists``, for a deliberate change only) and, with ``--against``, reports the
 pins of a layout that lie elsewhere than in an earlier list. Each pin is 0.024 µm wide and
-0.084 µm deep, against the die edge. In R33 the hand-off of each grade found all 360 and
+0.084 µm deep, against the die edge. In R38 the hand-off of each grade found all 360 and
 1,272 pins of its layouts at their listed places, and the 1,044 north-edge pins at the
 places of ``doc/operand_pins.csv``.
 
@@ -618,7 +622,7 @@ The abstract flow reads the reserved tracks back from the floorplan's M7 blockag
 M7 track grid, and fails unless they are exactly every third track. It then cuts the LEF's
 M7 obstruction into 2,779 strips between them, so that each reserved track keeps 0.032 µm
 clear on either side of its 0.032 µm wire (an opening of 0.096 µm centred on the track).
-On the views of R33's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
+On the views of R38's layouts, in both grades, ``make check-views`` found 2,778 of 2,778
 reserved tracks open and all 5,558 other tracks obstructed over the die's height, with no
 M7 pin shape.
 M8 and M9 are obstructed over the whole block.
@@ -632,15 +636,15 @@ edge (y 129.756 µm). The two clocks are asynchronous, and only the handshake cr
 registers and the eight partition clock pins, and balances its registers to the
 partitions' own insertion delay. The tree stage puts delay stages at the head of the earlier
 side until, on global routes at FF, the partitions' registers are reached no later than the
-top's registers and less than one stage before them. In R33 it stopped with them 10.8 ps
-before the top's registers at 1.0 GHz and 4.7 ps before them at 1.2 GHz.
+top's registers and less than one stage before them. In R38 it stopped with them 10.8 ps
+before the top's registers at 1.0 GHz and 4.9 ps before them at 1.2 GHz.
 
 The table gives the mean clock arrival at the registers from the clock pin, midway between
 early and late, from the clock reports written with the views (``clocks_*.rpt`` beside the
-views in the ``abstract`` folder of each level's build folder), in R33. The views are
+views in the ``abstract`` folder of each level's build folder), in R38. The views are
 written without a driving cell, so the figures hold no driver delay. In the 1.0 GHz top
 the mean is 5.5 ps later at FF and 4.8 ps later at SS than in release 1.4 (239.4 and
-427.8 ps), and in the 1.2 GHz top it is 1.7 ps earlier at FF and 2.1 ps at SS (267.0 and
+427.8 ps), and in the 1.2 GHz top it is 2.4 ps earlier at FF and 4.0 ps at SS (267.0 and
 476.0 ps). The partitions' own mean is 8.8 and 3.2 ps later at FF than in release 1.4
 (147.5 and 169.5 ps).
 
@@ -662,10 +666,10 @@ the mean is 5.5 ps later at FF and 4.8 ps later at SS than in release 1.4 (239.4
      - 52.5 ps
    * -
      - 1.2 GHz
-     - 473.9
-     - 341.7
-     - 265.3
-     - 52.3 ps
+     - 472.0
+     - 340.6
+     - 264.6
+     - 51.1 ps
    * - top, ``ring_clk``
      - 1.0 GHz
      - 573.9
@@ -674,9 +678,9 @@ the mean is 5.5 ps later at FF and 4.8 ps later at SS than in release 1.4 (239.4
      -
    * -
      - 1.2 GHz
-     - 586.0
-     - 430.3
-     - 338.6
+     - 583.9
+     - 428.2
+     - 336.8
      -
    * - partition, ``clk`` from its own pin
      - 1.0 GHz
@@ -707,22 +711,28 @@ The views show the scheduled groups only through their arcs. Inside the partitio
 SRAMs are clocked 19.6 to 45.1 ps before the earliest register that launches into each of
 them at FF and 37.5 to 92.2 ps at SS (1.2 GHz grade: 20.6 to 40.1 ps and 47.1 to 83.7
 ps); the macros are not among the registers that the mean counts. At the top S1 is reached
-13.8 ps before the top's mean at FF and 9.7 ps at SS (8.6 and 2.3 ps in the 1.2 GHz
+13.8 ps before the top's mean at FF and 9.7 ps at SS (10.6 and 8.3 ps in the 1.2 GHz
 grade), so the ``op_data`` hold arcs of the top's views ask for about 12 ps less than in
 release 1.4 at 1.0 GHz, where S1 stood 2.0 ps before the mean. The tree stage feeds an S1
 gate from a branch of its own (*Nonius-MXE specification*, section Clock schedule) when
 its registers miss their aim on global routes by more than 5 ps at 1.0 GHz or 10 ps at
-1.2 GHz. In R33 the gates of columns 0, 2 and 3 of the 1.0 GHz top are fed so, and no gate
+1.2 GHz. In R38 the gates of columns 0, 2 and 3 of the 1.0 GHz top are fed so, and no gate
 of the 1.2 GHz top.
 Every other port register of the top lies within 5% of the period of the mean at every
 corner, as the sign-off's ``clocks`` check requires. The clock tree reports
 (``make clock-report``, in ``build/clock_report`` and ``build/clock_report_1g2``) give
 these figures for every group.
 
+S1's four column gates (``u_input.gen_column[0..3].u_gate.u_icg``) are ``ICGx4`` in layout.
+In the 1.2 GHz grade the tree stage makes them LVT (``GATE_FLAVOUR = L``), since their
+``op_valid`` enable is that grade's shortest top path and an RVT gate's enable setup at SS
+is about 20 ps longer. In the 1.0 GHz grade the variable is empty, and the gates keep the
+flavour that the tree builder chose (in R38 LVT in columns 0, 1 and 3, RVT in column 2).
+
 Within the top, the partitions' registers (the arrival at the partition pin plus the
 partition's own figure) are reached later or earlier than the top's own registers as the
 next table gives, from the top's partition clock report (``final/partition_clock.rpt`` in
-the top's build folder) in R33. It is written in the final session with the flow
+the top's build folder) in R38. It is written in the final session with the flow
 constraints, which put a driving cell on the clock ports, and it has no TT figure. Routed,
 the partitions' registers stand later against the top's than on the tree stage's global
 routes. Flat timing (below) includes these offsets.
@@ -738,19 +748,19 @@ routes. Flat timing (below) includes these offsets.
    * - ``clk``
      - SS
      - 19.4 to 30.9 ps later
-     - 7.6 to 21.8 ps later
+     - 10.8 to 22.0 ps later
    * -
      - FF
      - 2.8 to 13.3 ps later
-     - 3.4 ps earlier to 9.7 ps later
+     - 1.7 ps earlier to 8.6 ps later
    * - ``ring_clk``
      - SS
      - 25.2 to 8.3 ps earlier
-     - 44.0 to 26.7 ps earlier
+     - 41.2 to 25.3 ps earlier
    * -
      - FF
      - 12.9 ps earlier to 14.5 ps later
-     - 10.6 to 1.9 ps earlier
+     - 11.1 to 0.8 ps earlier
 
 Each partition clock pin (``clk`` and ``ring_clk``) drives a single ``BUFx12`` placed
 inside it (``buffer_clock_pins`` in ``flow/common/clock.tcl``), which feeds the partition's
@@ -761,8 +771,8 @@ grade). The ``ring_clk`` buffer was moved by the placer to about 12 µm south of
 both grades, so about 1.1 fF of that load is wire. Without the buffer, the first builds of
 release 1.3 (before R16, not rerun) had 4.9 fF on ``clk``, whose pin now stands at the
 middle of the partition's north edge, and 67.9 ps of clock slew at the south-row partition
-``clk`` pins, over the flow's limit of 60 ps. In R33 the worst clock pin slew at the top is
-52.5 ps at SS in the 1.0 GHz grade and 52.3 ps in the 1.2 GHz grade.
+``clk`` pins, over the flow's limit of 60 ps. In R38 the worst clock pin slew at the top is
+52.5 ps at SS in the 1.0 GHz grade and 51.1 ps in the 1.2 GHz grade.
 
 The chip's tree should treat each block's ``clk`` and ``ring_clk`` pins as sinks whose
 latency is the block's insertion delay above, for the grade that it places, as the top does
@@ -777,13 +787,18 @@ partition's netlist and SPEF under each of its eight instances and the top's ``f
 constraints as handed off for each corner (``make flat-timing``, part of ``make
 signoff`` in each grade). The port delays then count from the same reference register as
 in the top's own sign-off run, and every path is judged, ports included, for setup and hold
-at SS, TT and FF.
+at SS, TT and FF. The run fails on negative slack at any corner, and on setup at SS under
+the grade's flat floor, +24.0 ps at 1.0 GHz and +5.5 ps at 1.2 GHz. Its self-test (``make
+flat-timing-selftest``) has two cases that must fail. The first raises the hold uncertainty
+until hold fails at FF. The second raises the setup uncertainty on ``clk`` so that the
+worst slack at SS falls to half the floor, still positive. In R38 both cases failed as
+required in both grades.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 12 19 19 20
 
-   * - Flat worst slack (R33)
+   * - Flat worst slack (R38)
      - Grade
      - SS
      - TT
@@ -795,9 +810,9 @@ at SS, TT and FF.
      - +303.9 ps
    * -
      - 1.2 GHz
-     - +4.7 ps
-     - +100.6 ps
-     - +155.0 ps
+     - +9.4 ps
+     - +109.4 ps
+     - +163.1 ps
    * - Hold, all paths
      - 1.0 GHz
      - +22.4 ps
@@ -805,9 +820,9 @@ at SS, TT and FF.
      - +2.1 ps
    * -
      - 1.2 GHz
-     - +13.1 ps
-     - +7.4 ps
-     - +2.3 ps
+     - +9.8 ps
+     - +5.5 ps
+     - +2.1 ps
    * - Setup from inputs, to outputs
      - 1.0 GHz
      - +38.0 ps, +208.2 ps
@@ -815,9 +830,9 @@ at SS, TT and FF.
      - +303.9 ps, +383.7 ps
    * -
      - 1.2 GHz
-     - +4.7 ps, +106.7 ps
-     - +100.6 ps, +192.1 ps
-     - +155.0 ps, +239.3 ps
+     - +10.0 ps, +102.3 ps
+     - +109.4 ps, +196.7 ps
+     - +163.1 ps, +244.0 ps
    * - Hold from inputs, to outputs
      - 1.0 GHz
      - +22.4 ps, +72.7 ps
@@ -825,9 +840,9 @@ at SS, TT and FF.
      - +11.7 ps, +28.7 ps
    * -
      - 1.2 GHz
-     - +14.8 ps, +33.8 ps
-     - +12.7 ps, +28.0 ps
-     - +7.4 ps, +23.9 ps
+     - +15.3 ps, +50.7 ps
+     - +17.7 ps, +29.4 ps
+     - +7.9 ps, +25.3 ps
 
 In the 1.0 GHz grade the top's own sign-off run gave +45.8 ps of setup slack at SS and
 +1.2 ps of hold slack at FF, and the partition's +46.0 ps and +8.9 ps. The worst flat path
@@ -838,22 +853,37 @@ hold path at FF runs from S1 into S2 (``u_input.gen_column[0].south_q[82]`` into
 ``u_column0.south_b[82]``), at +2.1 ps with the 8 ps of hold uncertainty counted, and the
 worst from an input, ``ring_in_data[6]`` into ``u_node.u_port.address[6]``, has +11.7 ps.
 
-In the 1.2 GHz grade the top's own run gave +7.9 ps and +0.5 ps, and the partition's
-+23.2 ps and +8.8 ps. The worst flat path at SS is the ``op_valid`` enable of S1's
-column 3 gate (``u_input.gen_column[3].u_gate.u_icg``), at +4.7 ps, and the worst inside
-the partitions has +16.6 ps, as in release 1.5. The worst flat hold path at FF runs along a
-scan link (``u_column1.south_b[25]`` into the scan input of ``u_column0.opr_a[13]``), at
-+2.3 ps, and the worst from an input, ``op_data[709]`` into
-``u_input.gen_column[1].south_q[53]``, has +7.4 ps. Paths between the top's own registers
-are repaired to 2 ps after routing and port paths to 8 ps (*Nonius-MXE specification*,
-section Hold margin and flat timing), so the least hold of both grades lies between the
-top's own registers. The partition's minimum input delays of release 1.5 (*Nonius-MXE
-specification*, section Partition ports) hold flat in both grades. The least flat hold at
-FF of a path through a partition pin is +32.0 ps at 1.0 GHz (``scan_in[17]`` into a scan
-flop of ``u_part3``, with S2 into the partitions' operand registers at +32.2 ps) and
-+25.3 ps at 1.2 GHz (S2 into the partitions' operand registers), from
-``hold_boundary_ff.rpt`` of each grade's flat timing. Flat timing reads the router's
-extraction of both levels, and the sign-off runs their own.
+In the 1.2 GHz grade the top's own run gave +17.9 ps and +1.4 ps, and the partition's
++23.2 ps and +8.8 ps. The worst flat path at SS runs from S1 into S2
+(``u_input.gen_column[1].north_q[89]`` into ``u_column1.north_f[20]``), at +9.4 ps. The
+``op_valid`` enable of S1's column 3 gate (``u_input.gen_column[3].u_gate.u_icg``), the
+top's own worst path, has +15.3 ps flat, and the worst inside the partitions has +16.6 ps,
+as in release 1.5. The worst flat hold path at FF runs from S1 into S2
+(``u_input.gen_column[3].north_q[74]`` into ``u_column3.north_b[74]``), at +2.1 ps, and the
+worst from an input, ``op_data[634]`` into ``u_input.gen_column[0].south_q[106]``, has
++7.9 ps.
+
+Paths between the top's own registers are repaired to 2 ps after routing and port paths to
+8 ps (*Nonius-MXE specification*, section Hold margin and flat timing), so the least hold of
+both grades lies between the top's own registers. The partition's minimum input delays of
+release 1.5 (*Nonius-MXE specification*, section Partition ports) hold flat in both grades.
+The least flat hold at FF of a path through a partition pin is +32.0 ps at 1.0 GHz
+(``scan_in[17]`` into a scan flop of ``u_part3``, with S2 into the partitions' operand
+registers at +32.2 ps) and +27.3 ps at 1.2 GHz (S2 into the partitions' operand
+registers), from ``hold_boundary_ff.rpt`` of each grade's flat timing. Flat timing reads
+the router's extraction of both levels, and the sign-off runs their own.
+
+The router's extraction reads some clock nets lighter than OpenRCX, the extractor whose
+parasitics the sign-off command reads, and a path between two gated clock branches can then
+show more hold in the flow than at sign-off. A hold ECO stage of the top
+(``flow/mxe_top/eco_hold.tcl``) therefore runs in both grades after routing (after the
+SLVT swap in the 1.2 GHz grade) and before fill. It times the routed top on OpenRCX's
+extraction (``flow/common/rcx_extract.tcl``, with the kit's rules and the platform's via
+resistances) and gives each end with less than ``ECO_HOLD_MARGIN`` (1.0 ps) of hold at SS
+or FF its hold cells, which are placed and routed into the layout. The top is then
+extracted again. A top with no such end passes unchanged. In R38 the stage found none in
+the 1.0 GHz top (least +1.2 ps). In the 1.2 GHz top it found six
+drain ends (``u_drain.res_data``, -0.24 to +0.99 ps) and added seven ``HB1xp67`` cells.
 
 Port budgets and boundary
 =========================
@@ -949,7 +979,7 @@ Supply
 ======
 
 The block takes its supply on M8 and M9, which are its pins in the LEF. The grid is the
-same in both grades, and in R33 the supply wiring of the two grades' top layouts is
+same in both grades, and in R38 the supply wiring of the two grades' top layouts is
 identical.
 
 * M9 straps run north to south at the kit's widest M9 of 2 µm, a VSS and VDD pair every
@@ -1010,12 +1040,12 @@ block's power at TT on its workload as follows.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Power at TT (R33)
+   * - Power at TT (R38)
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - Block
      - 284.3 mW
-     - 347.0 mW
+     - 346.9 mW
    * - Each partition (from the partition's own run)
      - 33.7 mW
      - 41.2 mW
@@ -1024,7 +1054,7 @@ block's power at TT on its workload as follows.
      - 33.5 mW
    * - The top's own cells
      - 14.5 mW
-     - 17.8 mW
+     - 17.7 mW
    * - SRAM power added at full rate, ``fakeram7_128x64`` and ``fakeram7_256x32``
      - 3.0 mW and 2.0 mW
      - 3.6 mW and 2.4 mW
@@ -1049,7 +1079,7 @@ the scan flops of the final netlists, 4,430 in the partition and 5,426 in the to
 to them. From release 1.5 the clock tree stage stitches each chain again in the order of
 the tree (``scan_chains.txt`` of each level's clock tree stage), with the same members,
 lengths and ends, so the scan ports and the shifted lengths are unchanged. The scan shift
-simulation of R33 shifted all 37 chains through each grade's top netlist, and the five
+simulation of R38 shifted all 37 chains through each grade's top netlist, and the five
 chains of each grade's partition netlist alone.
 
 .. list-table::
@@ -1084,7 +1114,7 @@ It may change only within a scan sequence, with both clocks at the shift rate. T
 scan flop and clock gate are timed at the shift period with an external delay of 4 ns and
 a minimum of 0 ns, at all three corners, and the Liberty views of both levels carry its
 arcs. The partition's arcs time its ``scan_en`` pins at the top. At the block's pin the
-top's views of R33 give the budget below, counted from the clock edge at the block's own
+top's views of R38 give the budget below, counted from the clock edge at the block's own
 clock pin and taken as the worst entry of each table.
 
 .. list-table::
@@ -1109,12 +1139,12 @@ clock pin and taken as the worst entry of each table.
      - 236 ps
    * -
      - 1.2 GHz
-     - 1,896 ps
-     - 1,266 ps
-     - 935 ps
-     - 293 ps
-     - 220 ps
-     - 170 ps
+     - 1,943 ps
+     - 1,312 ps
+     - 969 ps
+     - 282 ps
+     - 214 ps
+     - 167 ps
    * - ``ring_clk``
      - 1.0 GHz
      - 1,026 ps
@@ -1125,16 +1155,16 @@ clock pin and taken as the worst entry of each table.
      - 170 ps
    * -
      - 1.2 GHz
-     - 1,745 ps
-     - 1,123 ps
-     - 806 ps
-     - 189 ps
-     - 153 ps
-     - 138 ps
+     - 1,789 ps
+     - 1,160 ps
+     - 839 ps
+     - 170 ps
+     - 145 ps
+     - 123 ps
 
 So in a 10 ns shift cycle at SS, ``scan_en`` must settle at the pin between 426 ps after
-one ``clk`` edge and 1,872 ps before the next in the 1.0 GHz grade, and between 293 ps and
-1,896 ps in the 1.2 GHz grade. The setup figure is long because the enable fans out
+one ``clk`` edge and 1,872 ps before the next in the 1.0 GHz grade, and between 282 ps and
+1,943 ps in the 1.2 GHz grade. The setup figure is long because the enable fans out
 through the top's buffer tree and each partition's own to all 40,866 scan flops and every
 clock gate of the block, and the hold figure follows the clock latency inside the block.
 
@@ -1276,7 +1306,7 @@ microns apart.
        x 27.216 to 503.172 (10 clusters); south strip: y 7.83 from x 53.352 to 476.712
        (5 clusters)
 
-Releases 1.3, 1.4 and 1.5.2 use no spare. No spare drives a net in R33's final netlists
+Releases 1.3, 1.4 and 1.5.2 use no spare. No spare drives a net in R38's final netlists
 of either level in either grade, so all 266 spares of the partition and all 238 of the top
 are free.
 
@@ -1287,24 +1317,22 @@ Release 1.2 made the change to LAST (*Nonius-MXE interface*, section Error log) 
 only, against base layers that it signed off with the spares in. Its procedure and mask
 list are kept in release 1.2's commit ``5225296`` and described in *Nonius-MXE release
 1.2*, sections What changed and Rebuilding. Releases 1.3 and 1.4 carry the change in their
-RTL, keep the spares in the base layers of both levels and have no ECO stage. A later
-metal-only change would start from release 1.4's signed-off layouts of the grade that it
-changes, as release 1.2 started from its base.
+RTL, keep the spares in the base layers of both levels and have no ECO stage. The hold ECO
+stage of release 1.5.2's top flow (see Clocks) adds cells in the base layers and is not a
+metal-only change. A later metal-only change would start from release 1.4's signed-off
+layouts of the grade that it changes, as release 1.2 started from its base.
 
 Open items
 ==========
 
-Both grades pass the sign-off at both levels in R33, which ran with ``--record``. The
+Both grades pass the sign-off at both levels in R38, which ran with ``--record``. The
 release bars, ``make signoff`` with ``--release`` from a fresh clone of the release commit,
 were not run for release 1.5.2. ``tb/pending`` lists what release 1.5.2 did not reach.
 
-* The 1.2 GHz top's hold buffers, 1,877 against the target of 1,856.
-* The 1.2 GHz partition's power, 0.03 mW over release 1.4's after four attempts in the run
-  records R25, R28 and R29.
+* The 1.2 GHz partition's power, 41.15 mW against release 1.4's 41.12 mW, after four
+  attempts in the run records R25, R28 and R29.
 * The top's synthesized netlists, which differ from release 1.4's because they follow the
   partition's changed view and the top's changed crossings.
-* The 1.2 GHz grade's flat setup at SS, +4.7 ps against the project's flat floor of
-  +5.5 ps, on the ``op_valid`` enable of S1's column 3 gate.
 
 The placed partition fills 54.73% of its frozen core at 1.0 GHz and 57.08% at 1.2 GHz,
 within the project's bounds of 56% and 58% (*Nonius-MXE specification*, section

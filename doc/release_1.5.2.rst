@@ -3,7 +3,8 @@ Nonius-MXE release 1.5.2
 ========================
 
 Release 1.5.2 mends the top's configuration and status crossings, which took a request
-held across the destination's reset, and lays the top out again in both grades. The
+held across the destination's reset, and lays the top out again in both grades, with S1's
+clock gates in LVT in the 1.2 GHz grade and a hold ECO on the routed top. The
 partitions' RTL, netlists, layouts and views are release 1.5's, byte for byte, so a chip
 keeps their views. The top's netlist, layout, views and hand-off change, and its outline,
 pins, spares and supply grid stay.
@@ -42,6 +43,27 @@ What changed
        1.0 GHz grade, which has setup to spare, now feeds a gate that misses its aim by
        more than 5 ps. The 1.2 GHz grade keeps 10 ps.
      - G1
+   * - S1's four column gates in LVT in the 1.2 GHz grade
+     - The tree builder chose the gates' flavour for its own balance and, in the top laid
+       out from the new RTL, left columns 1 and 3 RVT, whose enable setup at SS is about
+       20 ps longer than LVT's. The ``op_valid`` enable is the 1.2 GHz grade's shortest top
+       path, and flat setup fell to +4.7 ps, under the grade's floor of +5.5 ps. The tree
+       stage now makes all four gates LVT in that grade. The 1.0 GHz grade keeps the tree
+       builder's flavours, since its enables have over 150 ps at SS and LVT gates there
+       took 1,497 hold buffers against its target of 1,451.
+     - G5
+   * - A hold ECO on the routed top, before fill
+     - With LVT gates, two drain paths between differently gated branches read +4.96 ps of
+       hold at FF in the flow and -0.23 ps at sign-off, whose extraction (OpenRCX) reads
+       some clock nets heavier. The ECO stage times the routed top on OpenRCX's
+       extraction and gives each end under 1.0 ps of hold there its hold cells. It added
+       seven cells to the 1.2 GHz top and none to the 1.0 GHz top.
+     -
+   * - Flat timing held to each grade's floor
+     - Flat timing failed only on negative slack. It now also fails at SS under the
+       grade's flat floor, +24.0 ps at 1.0 GHz and +5.5 ps at 1.2 GHz, and its self-test
+       shows a positive slack under the floor failing.
+     -
    * - Documents
      - The interface and specification state the crossings' reset rule, the length of a
        transfer, the configuration order after a disable, the result stream's hold of an
@@ -54,10 +76,11 @@ What changed
 Sign-off state
 ==============
 
-Run R33, ``make signoff`` with ``--record`` at ``bdf14e5``, gave SIGNOFF PASS at all four
-configurations, and the hand-off and the project's scripts of both grades passed. The
+Run R38, ``make signoff`` with ``--record`` in a fresh clone of ``e62627b``, gave SIGNOFF
+PASS at all four configurations, and the hand-off and the project's scripts of both grades
+passed. The partitions are release 1.5's and the 1.0 GHz top R33's, byte for byte. The
 release bars (``make signoff`` with ``--release`` from a fresh clone of the release commit)
-have not been run for this release. The figures are R33's, with release 1.5.1's (R30) in
+have not been run for this release. The figures are R38's, with release 1.5.1's (R30) in
 brackets.
 
 .. list-table::
@@ -73,57 +96,50 @@ brackets.
      - 718 (718)
      - 1,356 (1,416)
      - 722 (722)
-     - 1,877 (1,948)
+     - 1,764 (1,948)
    * - Hold-buffer target, half of release 1.4's
      - 1,292, met
      - 1,451, met
      - 1,762, met
-     - 1,856, missed
+     - 1,856, met
    * - Setup slack at SS, against the floor
      - +46.0 ps, floor +36.5
      - +45.8 ps (+58.2), floor +29.3
      - +23.2 ps, floor +17.9
-     - +7.9 ps (+24.8), floor +3.7
+     - +17.9 ps (+24.8), floor +3.7
    * - Hold slack at FF
      - +8.9 ps
      - +1.2 ps (+2.5)
      - +8.8 ps
-     - +0.5 ps (+0.8)
+     - +1.4 ps (+0.8)
    * - Power at TT on the workload (release 1.4)
      - 33.73 mW (33.75)
      - 284.34 mW (284.40)
      - 41.15 mW (41.12)
-     - 347.04 mW (347.22)
+     - 346.95 mW (347.22)
    * - Placed cells
      - 25,239
      - 21,677 (20,451)
      - 28,331
-     - 22,350 (21,912)
+     - 22,047 (21,912)
 
 Flat timing across both levels gives +38.0 ps of setup at SS and +2.1 ps of hold at FF
-at 1.0 GHz, and +4.7 ps of setup, under its floor of +5.5 ps, and +2.3 ps of hold at
-1.2 GHz (R30: +16.6 ps and +2.3 ps).
+at 1.0 GHz (floor +24.0 ps), and +9.4 ps and +2.1 ps at 1.2 GHz (floor +5.5 ps; R30:
++16.6 ps and +2.3 ps).
 
 Known limitations
 =================
 
-- The 1.2 GHz top's hold buffers miss half of release 1.4's (1,877 against 1,856). S1's
-  gates of columns 0, 1 and 3 come 4 to 8 ps after column 2's, 747 of the 1,040
-  ``op_data`` bits take two delay cells, and the gates cannot come earlier for the
-  ``op_valid`` enable (review G5). A 5 ps gate tolerance cost setup there (R32). LVT
-  gates met the target with 1,757 hold buffers (R34), but sign-off then failed hold at FF
-  by 0.24 ps on two drain endpoints, and they were reverted. The row is in
-  ``tb/pending``.
-- The 1.2 GHz top's setup fell from +24.8 to +7.9 ps, on the ``op_valid`` enable of S1's
-  column 0 gate, still above its floor of +3.7 ps. Flat, the enable of column 3's gate
-  reads +4.7 ps, 0.8 ps under the flat floor of +5.5 ps. That gate is RVT, and R34's LVT
-  gates were reverted before their flat figure was read. The row is in ``tb/pending``.
+- The 1.2 GHz top's worst setup path is the ``op_valid`` enable of S1's column 3 gate
+  (+17.9 ps at SS), which the 450 ps input delay bounds (review G5). Flat, the worst path
+  at SS is a step from S1 into S2 of column 1 (+9.4 ps), 3.8 ps under release 1.4's
+  +13.2 ps.
 - The least hold at FF is a path between the top's own registers (+1.2 ps at 1.0 GHz,
-  +0.5 ps at 1.2 GHz, with the 8 ps of uncertainty counted).
+  +1.4 ps at 1.2 GHz, with the 8 ps of uncertainty counted).
 - The 1.0 GHz top's power is 0.06 mW under release 1.4's, 0.44 mW over release 1.5.1's,
   with 1,226 more placed cells from the repairs of its new netlist.
-- The top bench's twelve runs took 63 s together in the sign-off command's simulator, over
-  the 40 s that it asks for.
+- The top bench's twelve runs took 57 s (1.0 GHz) and 52 s (1.2 GHz) together in the
+  sign-off command's simulator, over the 40 s that it asks for.
 - Release 1.5's other limitations stand: the 1.2 GHz partition's power (0.03 mW over
   release 1.4 after four attempts), the top's synthesized netlists, which follow the
   partition's view and now the RTL, and the estimates through the SRAMs' typical-only

@@ -996,10 +996,14 @@ paths (at its ports and at the partitions' pins) are repaired the same way, afte
 and again after routing. A path between two of the top's own registers times alike per
 level and flat, and is repaired after routing alone, on extracted wires, to 2 ps beyond the
 uncertainty; on placement estimates the step from S1 into S2 had taken delay cells that the
-routed paths did not need. Sign-off's extraction has read such a path up to 1.5 ps worse
-than the flow's. The project's flat
-timing script times both levels together at SS and FF, with the partitions' netlists and
-parasitics in place, and runs before every top sign-off.
+routed paths did not need. Sign-off's extraction has read such a path up to 5.2 ps worse
+than the flow's, where the capture register sits behind another clock gate than the launch
+register, so the routed top is timed again on OpenRCX's extraction, which is sign-off's,
+and a hold ECO stage gives each end under 1 ps of hold there its hold cells before fill.
+The project's flat timing script times both levels together at SS, TT and FF, with the
+partitions' netlists and parasitics in place, and runs before every top sign-off. It fails
+on negative slack at any corner and on setup at SS under the grade's flat floor, +24.0 ps
+at 1.0 GHz and +5.5 ps at 1.2 GHz.
 
 Cell and kit rules
 ------------------
@@ -1012,7 +1016,7 @@ Cell and kit rules
   scripted swap of the cells on paths that still miss after routing. The clock gates
   stay the ``ICGx1`` that the RTL instantiates, except S1's four column gates, which are
   one size up (``ICGx4``) in layout so that they drive their leaf buffers (see Clock
-  schedule).
+  schedule), and LVT in the 1.2 GHz grade, whose shortest top path is their enable.
 * The flow runs on a reduced copy of the platform, made at run time outside the
   repository, without the withdrawn ``fakeram7_64x256`` views. The project's check fails
   on any instance of that shape in any netlist at either level.

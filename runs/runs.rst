@@ -8,7 +8,7 @@ Release 1.2's figures (R12 for its base, R13 for its ECO) are in that file at
 ``5225296``, release 1.1's (R10, repeated by R11) at ``dae272f`` and release 1.3's (R16) at ``6957dfb``.
 Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that file at
 ``93090d7``. Release 1.5's are R26's, release 1.5.1's R30's (at ``c030559``) and release
-1.5.2's R33's.
+1.5.2's R38's (R33's before the 1.2 GHz top was laid out again).
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +421,47 @@ Release 1.4's figures are R20's, with R22's for ``mxe_top_1g2``, and are in that
      - not read
      - \-
      - ``r34_record.rst``
+   * - R35
+     - ``c030559``
+     - ``mxe_top_1g2``
+     - R30's 1.2 GHz top built again for comparison (final DEF R30's byte for byte), and R30's and R33's S1 enables read flat: the tree builder had left R33's gates of columns 1 and 3 RVT
+     - +24.8 (sign-off ``slack`` only)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 0
+     - not read
+     - \-
+     - ``r35_record.rst``
+   * - R36
+     - scratch, from ``422818f``
+     - ``mxe_top_1g2``
+     - S1's gates in LVT and the top's own paths repaired to 4 ps after routing: 1,793 hold buffers, sign-off hold at FF still -0.23 ps on the drain ends of R34 (not kept)
+     - +9.3 (flow)
+     - 0
+     - -0.23 (FF, sign-off)
+     - 0
+     - not read
+     - \-
+     - ``r35_record.rst``
+   * - R37
+     - scratch, ``GATE_FLAVOUR=L``
+     - ``mxe_top``
+     - S1's gates in LVT at 1.0 GHz: 1,497 hold buffers against the target of 1,451, power 284.31 mW (not kept)
+     - +73.8 (sign-off ``slack``)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - not read
+     - \-
+     - ``r35_record.rst``
+   * - R38
+     - ``e62627b``
+     - both grades
+     - release 1.5.2 recorded again: make signoff with ``--record`` in a fresh clone, SIGNOFF PASS at all four configurations, hand-off and scripts of both grades passed; partitions as R26, 1.0 GHz top as R33, 1.2 GHz top with LVT S1 gates and seven ECO hold cells
+     - +45.8 (``mxe_top``), +17.9 (``mxe_top_1g2``)
+     - 0
+     - +1.2, +1.4 (FF)
+     - 0
+     - 0
+     - 3,758, 3,798 (tops)
+     - ``r38_record.rst``

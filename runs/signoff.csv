@@ -44,16 +44,16 @@ mxe_top,wire_length_um,420748
 mxe_top_1g2,bench_check_latency_cycles,4
 mxe_top_1g2,bench_drain_cycles,2048
 mxe_top_1g2,bench_tile_cycles,4160
-mxe_top_1g2,cell_area_um2,3824.87
+mxe_top_1g2,cell_area_um2,3797.87
 mxe_top_1g2,core_area_um2,139455
 mxe_top_1g2,die_area_um2,142898
 mxe_top_1g2,excepted_endpoints,140
 mxe_top_1g2,exceptions,11
-mxe_top_1g2,hold_slack_ns,0.0005
+mxe_top_1g2,hold_slack_ns,0.001377
 mxe_top_1g2,max_delays_ns,10.833
 mxe_top_1g2,period_ns,0.833
-mxe_top_1g2,power_mw,347.045
-mxe_top_1g2,setup_slack_ns,0.007889
+mxe_top_1g2,power_mw,346.947
+mxe_top_1g2,setup_slack_ns,0.017869
 mxe_top_1g2,synth_cells,12707
 mxe_top_1g2,timed_endpoints,30941
-mxe_top_1g2,wire_length_um,424874
+mxe_top_1g2,wire_length_um,423030
